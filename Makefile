@@ -32,7 +32,8 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LANE_SYNTH_INPUTS := \
   $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv)) \
-  $(sort $(wildcard constraints/fps_lane.*.sdc)) \
+  constraints/fps_lane.common.sdc \
+  constraints/fps_lane.flow.sdc \
   flow/fps_lane/config.mk \
   flow/fps_lane/checks.tcl \
   flow/fps_lane/synth_checks.tcl
@@ -41,7 +42,7 @@ LANE_FLOORPLAN_INPUTS := \
   flow/fps_lane/config.mk \
   flow/fps_lane/checks.tcl \
   flow/fps_lane/floorplan.tcl \
-  flow/fps_lane/scan_swap.tcl \
+  flow/common/scan_swap.tcl \
   flow/fps_lane/pins.tcl \
   flow/fps_lane/macros.tcl \
   flow/fps_lane/pdn.tcl \
@@ -51,6 +52,7 @@ LANE_PLACE_INPUTS := \
   flow/fps_lane/config.mk \
   flow/fps_lane/checks.tcl \
   flow/fps_lane/scan_stitch.tcl \
+  flow/common/scan_chains.tcl \
   flow/fps_lane/place_checks.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place check-floorplan
@@ -95,29 +97,49 @@ check-floorplan: $(LANE_WORK)/place.done
 # Lane views
 # ============================================================================
 
-# Placed views stand in for the routed ones until the lane has a clock
-# tree. They serve the top's synthesis, floorplan and constraint checks, but
-# not its timing: with no tree the model carries the unbuffered clock net's
-# delay (1.59 ns) into every arc. Set LANE_VIEW_SOURCE=4_cts and
-# LANE_VIEW_SOURCE_STAGE=cts for views after the lane's tree. Each corner is
-# written in a session of its own, since with both corners loaded the fast
-# view takes the slow clock-to-output delays.
-LANE_VIEW_SOURCE       ?= 3_place
-LANE_VIEW_SOURCE_STAGE ?= place
+.PHONY: lane-cts lane-route lane-final lane-views
 
-.PHONY: lane-cts lane-views
+LANE_CTS_INPUTS := \
+  flow/fps_lane/config.mk \
+  flow/fps_lane/backend.mk \
+  flow/fps_lane/checks.tcl \
+  flow/fps_lane/cts_pre.tcl \
+  flow/fps_lane/cts_post.tcl \
+  flow/common/memory_clock.tcl
 
 lane-cts: $(LANE_WORK)/cts.done
+lane-route: $(LANE_WORK)/route.done
+lane-final: $(LANE_WORK)/final.done
 lane-views: $(LANE_WORK)/views.done
 
-$(LANE_WORK)/cts.done: $(LANE_WORK)/place.done
+$(LANE_WORK)/cts.sum: FORCE
+	$(call write_sum,$(LANE_CTS_INPUTS))
+
+$(LANE_WORK)/cts.done: $(LANE_WORK)/place.done $(LANE_WORK)/cts.sum
 	$(LANE_ORFS) do-cts
 	touch $@
 
-$(LANE_WORK)/views.done: $(LANE_WORK)/$(LANE_VIEW_SOURCE_STAGE).done
-	$(LANE_ORFS) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=slow do-generate_abstract
-	$(LANE_ORFS) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=fast do-generate_abstract
-	$(LANE_ORFS) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=typical do-generate_abstract
+$(LANE_WORK)/route.done: $(LANE_WORK)/cts.done
+	$(LANE_ORFS) do-route
+	touch $@
+
+$(LANE_WORK)/final.done: $(LANE_WORK)/route.done
+	$(LANE_ORFS) do-finish
+	touch $@
+
+# Each corner is written in a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output delays.
+LANE_VIEW_RUN = $(LANE_ORFS) LANE_VIEW_SDC_FILE=$(CURDIR)/constraints/fps_lane.view.sdc \
+  RUN_SCRIPT=$(CURDIR)/flow/fps_lane/views.tcl
+
+$(LANE_WORK)/views.sum: FORCE
+	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.common.sdc flow/fps_lane/views.tcl)
+
+$(LANE_WORK)/views.done: $(LANE_WORK)/final.done $(LANE_WORK)/views.sum
+	rm -f $(LANE_RESULTS)/fps_lane.lef $(LANE_RESULTS)/fps_lane.v $(LANE_RESULTS)/fps_lane_*.lib
+	$(LANE_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(LANE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	$(LANE_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 	touch $@
 
 # ============================================================================

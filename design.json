@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/fps_top/config.mk",
     "sdc": [
-      "constraints/fps_top.func.sdc"
+      "constraints/fps_top.flow.sdc"
     ]
   },
   "goal": {

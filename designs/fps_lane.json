@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/fps_lane/config.mk",
     "sdc": [
-      "constraints/fps_lane.func.sdc"
+      "constraints/fps_lane.flow.sdc"
     ]
   },
   "goal": null,

@@ -245,7 +245,7 @@ macro placement.
 The flow was run from synthesis through detailed placement with four
 threads. It has not been run through the clock tree or routing, and the
 grid's drop has not been analyzed. The results are listed in the following
-table, and the slack is given in ``doc/timing.rst``, section 6.
+table, and the slack is given in *Sampler Timing Constraints*, section 6.
 
 .. table:: Lane after detailed placement
 

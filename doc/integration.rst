@@ -15,7 +15,7 @@ sweep. Each is one hard block ``fps_top`` whose outline is a 4:1 strip. The
 voxelizer's stream enters on the north long edge and the samples leave on
 the south long edge toward the feature engine. The block takes only the
 bumps over its own outline, so the power grid of the SoC above M9 must
-leave those bumps to it (``doc/power_grid.rst``).
+leave those bumps to it (*Sampler Power Grid*).
 
 The block's views are built by the repository's Makefile under
 ``build/``. At this stage of the design they are written from placed

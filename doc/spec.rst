@@ -427,22 +427,22 @@ the slots of the descriptor.
 
 The lane ports are grouped by prefix. Every lane output is driven by a
 register and every lane input is captured by a register, except the test inputs ``scan_en``, ``test_mode`` and ``scan_in``.
-``doc/interface.rst`` gives every bit.
+*Sampler Interfaces* gives every bit.
 
 .. table:: Lane port groups
 
-   ==========  =========  ==================================================
-   Prefix      Direction  Content
-   ==========  =========  ==================================================
-   ``ld_``     In         Load: valid, slot, point half-word (75 bits)
-   ``ds_``     In         Dispatch: two descriptors a cycle (71 bits)
-   ``ds_``     Out        Credit: descriptors taken from the queue (2 bits)
-   ``sm_``     In         Sample broadcast: valid, coordinates (49 bits)
-   ``rt_``     Out        Return: two records a cycle or a closing record
-                          (107 bits)
-   ``rt_``     In         Stall: the top's record queue is nearly full
-   ``lane_id`` In         Lane number, tied at the top
-   ==========  =========  ==================================================
+   ===========  =========  ==================================================
+   Prefix       Direction  Content
+   ===========  =========  ==================================================
+   ``ld_``      In         Load: valid, slot, point half-word (75 bits)
+   ``ds_``      In         Dispatch: two descriptors a cycle (71 bits)
+   ``ds_``      Out        Credit: descriptors taken from the queue (2 bits)
+   ``sm_``      In         Sample broadcast: valid, coordinates (49 bits)
+   ``rt_``      Out        Return: two records a cycle or a closing record
+                           (107 bits)
+   ``rt_``      In         Stall: the top's record queue is nearly full
+   ``lane_id``  In         Lane number, tied at the top
+   ===========  =========  ==================================================
 
 7 Memories
 ==========

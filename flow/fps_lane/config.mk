@@ -18,8 +18,9 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                           $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv))
 
-# The func SDC leaves scan_en and test_mode free, so it serves the flow.
-export SDC_FILE         = $(PROJECT_DIR)/constraints/fps_lane.func.sdc
+# The flow SDC leaves scan_en and test_mode free, so that shift paths get
+# hold repair.
+export SDC_FILE         = $(PROJECT_DIR)/constraints/fps_lane.flow.sdc
 export LANE_SDC_FILE    = $(SDC_FILE)
 
 LANE_MEMORIES           = fakeram_256x128 fakeregfile_128x64
@@ -82,3 +83,7 @@ export IO_PLACER_V      = M5
 export PLACE_DENSITY    = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW_DIR)/place_checks.tcl
+
+# Settings of the clock tree and the later stages, kept apart so that a
+# change there does not count as a change of the earlier stages' inputs.
+include $(LANE_FLOW_DIR)/backend.mk

@@ -34,8 +34,9 @@ export SYNTH_HDL_FRONTEND      =  slang
 export VERILOG_FILES           ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                                   $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 
-# The func SDC leaves scan_en and test_mode free, so it serves the flow.
-export SDC_FILE                ?= $(PROJECT_DIR)/constraints/fps_top.func.sdc
+# The flow SDC leaves scan_en and test_mode free, so that shift paths get
+# hold repair.
+export SDC_FILE                ?= $(PROJECT_DIR)/constraints/fps_top.flow.sdc
 export GDS_ALLOW_EMPTY         =  fake.*
 
 export ASAP7_USE_VT            =  LVT RVT SLVT
@@ -77,6 +78,11 @@ LANE_REACH                     := $(shell echo $(LANE_SIZE) | awk '{ printf "%d"
 export DIE_AREA                =  0 0 $(word 1,$(CORE_SIZE)) $(shell echo $(CORE_SIZE) | awk '{ printf "%.3f", $$2 + 0.54 }')
 export CORE_AREA               =  0 0.27 $(word 1,$(CORE_SIZE)) $(shell echo $(CORE_SIZE) | awk '{ printf "%.3f", $$2 + 0.27 }')
 
+# Synchronizer flops stay off the chains, so that no chain ends on a first
+# stage and the shift path never crosses a synchronizer.
+export POST_FLOORPLAN_TCL      =  $(TOP_FLOW_DIR)/floorplan.tcl
+export SCAN_KEEP_OFF           =  *_sync.*
+
 export MACRO_PLACEMENT_TCL     =  $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL    =  $(TOP_FLOW_DIR)/check_macros.tcl
 # The macro placer only checks the fixed macros here, and a halo would make
@@ -94,6 +100,7 @@ export POST_PDN_TCL            =  $(TOP_FLOW_DIR)/post_pdn.tcl
 # ============================================================================
 
 export PRE_IO_PLACEMENT_TCL    =  $(TOP_FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL   =  $(TOP_FLOW_DIR)/scan_stitch.tcl
 export IO_PLACER_H             =  M4
 export IO_PLACER_V             =  M5
 export PLACE_DENSITY           =  0.60
@@ -105,14 +112,6 @@ export POST_DETAIL_PLACE_TCL   =  $(TOP_FLOW_DIR)/check_place.tcl
 export LANE_REACH
 export DETAIL_PLACEMENT_ARGS   =  -max_displacement {$(LANE_REACH) 30}
 
-# ============================================================================
-# Clock tree and routing
-# ============================================================================
-
-export MIN_ROUTING_LAYER       =  M2
-export MAX_ROUTING_LAYER       =  M7
-# Timing is repaired once, on global-route parasitics, by the repair hook.
-export SKIP_CTS_REPAIR_TIMING  =  1
-export SKIP_INCREMENTAL_REPAIR =  1
-export PRE_GLOBAL_ROUTE_TCL    =  $(TOP_FLOW_DIR)/global_route_repair.tcl
-export POST_GLOBAL_ROUTE_TCL   =  $(TOP_FLOW_DIR)/congestion.tcl
+# Settings of the clock tree and the later stages, kept apart so that a
+# change there does not count as a change of the earlier stages' inputs.
+include $(TOP_FLOW_DIR)/backend.mk

@@ -129,8 +129,8 @@ module fps_top (
   logic              table_bist_done;
   logic              table_bist_fail;
 
-  // Chains are stitched after placement
-  assign scan_out = '0;
+  // The top's own chains 16 to 19 are stitched after placement
+  assign scan_out = {4'b0000, lane_scan_out};
 
   // ==========================================================================
   // Resets and input stream

@@ -1,28 +1,36 @@
 # ============================================================================
 # scan_swap.tcl
-# Swap lane flops for scan flops
+# Swap plain flops for scan flops
 # ============================================================================
 
 # Every DFFHQN becomes the SDFH of the same drive and flavor, with SE on
 # scan_en. SDFH has QN only, like DFFHQN, so the functional wiring stays as
 # it is. SI is wired when the chains are stitched after global placement.
+# Instances that match SCAN_KEEP_OFF (glob patterns) stay plain flops.
 set block       [ord::get_db_block]
 set db          [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set keep_off    [expr { [info exists ::env(SCAN_KEEP_OFF)] ? $::env(SCAN_KEEP_OFF) : {} }]
 
 set swapped 0
 set left    {}
 foreach inst [$block getInsts] {
+  set name        [$inst getName]
   set master_name [[$inst getMaster] getName]
-  if { ![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavor] } {
+  set kept        0
+  foreach pattern $keep_off {
+    if { [string match $pattern $name] } {
+      set kept 1
+    }
+  }
+  if { $kept || ![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavor] } {
     if { [regexp {^(DFF|SDF|DHL|DLL)} $master_name] } {
-      lappend left "[$inst getName] ($master_name)"
+      lappend left "$name ($master_name)"
     }
     continue
   }
 
-  set name  [$inst getName]
-  set nets  {}
+  set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }

@@ -1,0 +1,177 @@
+# ============================================================================
+# memory_clock.tcl
+# Memory clock pins kept off the macro tree and hung on the register tree
+# ============================================================================
+
+# The tree builder puts every macro on one macro tree of its own, which
+# clocks the memories well before the registers that talk to them. The
+# memories' clock pins are therefore taken off the clock net before the tree
+# is built and joined to the register tree afterwards.
+# Hook scripts are sourced inside a procedure, so the shared list is global.
+
+set ::memory_clock_buffer BUFx4_ASAP7_75t_L
+
+# Clock pins by memory master
+set ::memory_clock_mterms {
+  fakeram_256x128     {clk}
+  fakeregfile_128x64  {rclk wclk}
+  fakeregfile_64x64   {rclk wclk}
+}
+
+proc memory_clock_iterms { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $::memory_clock_mterms $master] } {
+      continue
+    }
+    foreach name [dict get $::memory_clock_mterms $master] {
+      set iterm [$inst findITerm $name]
+      if { $iterm eq "NULL" } {
+        utl::error FLW 820 "[$inst getName] has no pin $name."
+      }
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc detach_memory_clocks { } {
+  set ::memory_clock_detached {}
+  foreach iterm [memory_clock_iterms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      utl::error FLW 821 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock net."
+    }
+    lappend ::memory_clock_detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+  puts "Memory clock pins taken off the tree: [llength $::memory_clock_detached]"
+}
+
+# Leaf nets of the built tree: outputs of clock buffers that reach a
+# register clock pin directly and trace back through buffers only to the
+# memories' own clock net, so that no leaf behind a clock gate is used. The
+# tree builder splits registers from macros with a buffer of its own name,
+# so buffers are found by their master.
+proc tree_root_net { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+      return $net
+    }
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set upstream [$iterm getNet]
+      }
+    }
+    if { $upstream eq "NULL" } {
+      return $net
+    }
+    set net $upstream
+  }
+}
+
+proc clock_leaf_drivers { root_name } {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match "clkbuf_*" [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set reaches_register 0
+      foreach sink [$net getITerms] {
+        if { [$sink isInputSignal] && [[$sink getMTerm] getSigType] eq "CLOCK" \
+               && ![string match "clkbuf_*" [[$sink getInst] getName]] } {
+          set reaches_register 1
+          break
+        }
+      }
+      if { $reaches_register && [[tree_root_net $net] getName] eq $root_name } {
+        lappend leaves [list $inst $net]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each memory gets a clock buffer of its own beside its clock pins, fed
+# from the net one level above the nearest leaf buffer. The memory's two
+# clock pins and the wire to it load a leaf too heavily (25 fF each), which
+# put the memories up to 290 ps behind the registers on the first routed
+# lane; one buffer level in place of the leaf's keeps them level.
+proc attach_memory_clocks { } {
+  if { ![info exists ::memory_clock_detached] } {
+    utl::error FLW 822 "No memory clock pins were taken off before the tree."
+  }
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::memory_clock_buffer]
+  if { $master eq "NULL" } {
+    utl::error FLW 824 "No clock buffer $::memory_clock_buffer."
+  }
+
+  set by_memory [dict create]
+  foreach entry $::memory_clock_detached {
+    lassign $entry iterm root_name
+    dict lappend by_memory [[$iterm getInst] getName] $entry
+  }
+
+  dict for {memory entries} $by_memory {
+    set root_name [lindex $entries 0 1]
+    set leaves [clock_leaf_drivers $root_name]
+    if { [llength $leaves] == 0 } {
+      utl::error FLW 823 "The tree of $root_name has no leaf buffers."
+    }
+
+    lassign [[lindex $entries 0 0] getAvgXY] - x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf inst net
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set parent "NULL"
+    foreach iterm [$best getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set parent [$iterm getNet]
+      }
+    }
+
+    set name   "clkbuf_memory_[string map {[ _ ] _ . _} $memory]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block "clknet_memory_[string map {[ _ ] _ . _} $memory]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+      [lindex $entry 0] connect $net
+    }
+
+    # Beside the pins, outside the macro; legalized with the rest
+    set macro_box [[[lindex $entries 0 0] getInst] getBBox]
+    set side_x [expr { abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ?
+                       [$macro_box xMin] - [ord::microns_to_dbu 3.0] : [$macro_box xMax] + [ord::microns_to_dbu 3.0] }]
+    $buffer setLocation $side_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s on %s from %s (leaf %s %.1f um away)" $memory $name [$parent getName] [$best getName] \
+      [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  }
+}

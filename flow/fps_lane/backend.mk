@@ -1,0 +1,17 @@
+# ============================================================================
+# backend.mk
+# ORFS settings of the lane from the clock tree on (included by config.mk)
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The port budgets follow the tree, so the flow's own repair after the tree
+# is skipped and cts_post.tcl reads the constraints again first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(LANE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL     = $(LANE_FLOW_DIR)/cts_post.tcl
+# Hold inside the lane reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,35 @@
+# ============================================================================
+# cts_post.tcl
+# Lane: memories onto the tree, constraints again, timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common memory_clock.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+attach_memory_clocks
+
+# The port budgets count from the mean clock arrival at the registers,
+# which exists only now that the tree is built. SDC_FILE is unset in this
+# stage, so the path comes under a name of the project's own.
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+stop_on_unconstrained_endpoints

@@ -1,0 +1,35 @@
+# ============================================================================
+# views.tcl
+# Lane timing view and abstract of one corner
+# ============================================================================
+
+# Run through ORFS's run target with CORNERS set to one corner, so that the
+# view holds that corner's delays only. The constraints are the view SDC,
+# which leaves the ports without a driving cell because write_timing_model
+# would count the driver into every arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set corner [lindex $::env(CORNERS) 0]
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 860 "Write one corner per session, not $::env(CORNERS)."
+}
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(LANE_VIEW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# write_timing_model adds the source latency into the model
+set_clock_latency -source 0 [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
+}

@@ -1,0 +1,25 @@
+# ============================================================================
+# backend.mk
+# ORFS settings of the top from the clock tree on (included by config.mk)
+# ============================================================================
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+# The lanes' views give their own insertion delay, which the tree builder
+# balances against. The bucket table's clock pins are hung on the register
+# tree after it is built.
+export PRE_CTS_TCL             =  $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL            =  $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_SDC_FILE            =  $(SDC_FILE)
+export HOLD_SLACK_MARGIN       =  10
+export SETUP_SLACK_MARGIN      =  0
+
+export MIN_ROUTING_LAYER       =  M2
+export MAX_ROUTING_LAYER       =  M7
+# Timing is repaired once, on global-route parasitics, by the repair hook.
+export SKIP_CTS_REPAIR_TIMING  =  1
+export SKIP_INCREMENTAL_REPAIR =  1
+export PRE_GLOBAL_ROUTE_TCL    =  $(TOP_FLOW_DIR)/global_route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL   =  $(TOP_FLOW_DIR)/congestion.tcl

@@ -1,0 +1,9 @@
+# ============================================================================
+# cts_pre.tcl
+# Top: before the clock tree
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common memory_clock.tcl]
+
+set_wire_rc -clock -layer M5
+detach_memory_clocks
