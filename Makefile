@@ -129,11 +129,11 @@ $(LANE_WORK)/final.done: $(LANE_WORK)/route.done
 
 # Each corner is written in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output delays.
-LANE_VIEW_RUN = $(LANE_ORFS) LANE_VIEW_SDC_FILE=$(CURDIR)/constraints/fps_lane.view.sdc \
-  RUN_SCRIPT=$(CURDIR)/flow/fps_lane/views.tcl
+LANE_VIEW_RUN = $(LANE_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_lane.view.sdc \
+  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl
 
 $(LANE_WORK)/views.sum: FORCE
-	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.common.sdc flow/fps_lane/views.tcl)
+	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.common.sdc flow/common/views.tcl)
 
 $(LANE_WORK)/views.done: $(LANE_WORK)/final.done $(LANE_WORK)/views.sum
 	rm -f $(LANE_RESULTS)/fps_lane.lef $(LANE_RESULTS)/fps_lane.v $(LANE_RESULTS)/fps_lane_*.lib
@@ -155,23 +155,66 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_SYNTH_INPUTS := \
   $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
-  $(sort $(wildcard constraints/fps_top.*.sdc)) \
+  constraints/fps_top.common.sdc \
+  constraints/fps_top.flow.sdc \
   flow/fps_top/config.mk
 
-TOP_FLOORPLAN_INPUTS := $(sort $(wildcard flow/fps_top/*.tcl)) flow/fps_top/config.mk
+TOP_FLOORPLAN_INPUTS := \
+  flow/fps_top/config.mk \
+  flow/fps_top/util.tcl \
+  flow/fps_top/floorplan.tcl \
+  flow/common/scan_swap.tcl \
+  flow/fps_top/macros.tcl \
+  flow/fps_top/check_macros.tcl \
+  flow/fps_top/channels.tcl \
+  flow/fps_top/pdn.tcl \
+  flow/fps_top/post_pdn.tcl
 
-.PHONY: top-synth top-floorplan top-place top-groute
+TOP_PLACE_INPUTS := \
+  flow/fps_top/config.mk \
+  flow/fps_top/util.tcl \
+  flow/fps_top/pins.tcl \
+  flow/fps_top/scan_stitch.tcl \
+  flow/common/scan_chains.tcl \
+  flow/fps_top/check_place.tcl
+
+TOP_CTS_INPUTS := \
+  flow/fps_top/backend.mk \
+  flow/fps_top/cts_pre.tcl \
+  flow/fps_top/cts_post.tcl \
+  flow/common/memory_clock.tcl
+
+TOP_ROUTE_INPUTS := \
+  flow/fps_top/backend.mk \
+  flow/fps_top/util.tcl \
+  flow/fps_top/global_route_repair.tcl \
+  flow/fps_top/congestion.tcl
+
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-views
 
 top-synth: $(TOP_WORK)/synth.done
 top-floorplan: $(TOP_WORK)/floorplan.done
 top-place: $(TOP_WORK)/place.done
+top-cts: $(TOP_WORK)/cts.done
 top-groute: $(TOP_WORK)/groute.done
+top-route: $(TOP_WORK)/route.done
+top-final: $(TOP_WORK)/final.done
+top-views: $(TOP_WORK)/views.done
 
 $(TOP_WORK)/synth.sum: FORCE
 	$(call write_sum,$(TOP_SYNTH_INPUTS),yosys -V; $(OPENROAD_EXE) -version;)
 
 $(TOP_WORK)/floorplan.sum: FORCE
 	$(call write_sum,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_WORK)/place.sum: FORCE
+	$(call write_sum,$(TOP_PLACE_INPUTS))
+
+$(TOP_WORK)/cts.sum: FORCE
+	$(call write_sum,$(TOP_CTS_INPUTS))
+
+$(TOP_WORK)/route.sum: FORCE
+	$(call write_sum,$(TOP_ROUTE_INPUTS))
 
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sum $(LANE_WORK)/views.done
 	$(TOP_ORFS) clean_synth
@@ -182,14 +225,67 @@ $(TOP_WORK)/floorplan.done: $(TOP_WORK)/synth.done $(TOP_WORK)/floorplan.sum
 	$(TOP_ORFS) do-floorplan
 	touch $@
 
-$(TOP_WORK)/place.done: $(TOP_WORK)/floorplan.done
+$(TOP_WORK)/place.done: $(TOP_WORK)/floorplan.done $(TOP_WORK)/place.sum
 	$(TOP_ORFS) do-place
 	touch $@
 
-$(TOP_WORK)/groute.done: $(TOP_WORK)/place.done
+$(TOP_WORK)/cts.done: $(TOP_WORK)/place.done $(TOP_WORK)/cts.sum
 	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_WORK)/groute.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 	$(TOP_ORFS) do-grt
 	touch $@
+
+$(TOP_WORK)/route.done: $(TOP_WORK)/groute.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/route.done
+	$(TOP_ORFS) do-finish
+	touch $@
+
+TOP_VIEW_RUN = $(TOP_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_top.view.sdc \
+  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl
+
+$(TOP_WORK)/views.sum: FORCE
+	$(call write_sum,constraints/fps_top.view.sdc constraints/fps_top.common.sdc flow/common/views.tcl)
+
+$(TOP_WORK)/views.done: $(TOP_WORK)/final.done $(TOP_WORK)/views.sum
+	rm -f $(TOP_RESULTS)/fps_top.lef $(TOP_RESULTS)/fps_top.v $(TOP_RESULTS)/fps_top_*.lib
+	$(TOP_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(TOP_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	$(TOP_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	touch $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: views signoff check-scan check-four-state check-flat-timing check-physical check-port-skew
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
+# SPEF and SDC, under each level's results folder
+views: $(LANE_WORK)/views.done $(TOP_WORK)/views.done
+
+signoff: views
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh
+
+check-scan: $(LANE_WORK)/final.done $(TOP_WORK)/final.done
+	python3 scripts/scan/scan_flush.py $(LANE_RESULTS)/6_final.v --top fps_lane
+	python3 scripts/scan/scan_flush.py $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v --top fps_top
+
+check-four-state:
+	python3 scripts/scan/four_state.py
+
+check-flat-timing: $(LANE_WORK)/final.done $(TOP_WORK)/final.done
+	scripts/flat_timing.sh
+
+check-physical: $(LANE_WORK)/final.done $(TOP_WORK)/final.done
+	$(OPENROAD_EXE) -no_init -exit scripts/physical_checks.tcl
+
+check-port-skew: $(LANE_WORK)/final.done
+	$(OPENROAD_EXE) -no_init -exit scripts/port_clock_skew.tcl
 
 # ============================================================================
 # Simulation

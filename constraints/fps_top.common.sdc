@@ -59,7 +59,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Port environment
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if { ![info exists port_driver] } {
+  set port_driver BUFx2_ASAP7_75t_L
+}
+if { $port_driver ne "" } {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ============================================================================

@@ -12,9 +12,12 @@ set port_budget          470
 
 source constraints/fps_top.common.sdc
 
-# Test inputs
+# Test ports
 # scan_en and test_mode stay free, so that the flow repairs hold on the
 # shift paths and on the clock gates' test enables as well. Every sign-off
-# mode holds both by case analysis (0 in func and mbist, 1 in shift), so
-# no mode times a path from them and their setup is not repaired here.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# mode holds both by case analysis (0 in func and mbist, 1 in shift). The
+# chain ends are gated with scan_en, so scan_in and scan_out carry data in
+# shift mode only, which is timed at 10 ns. Setup from or to any of these
+# ports is therefore not repaired here.
+set_false_path -setup -from [get_ports {scan_en test_mode scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]

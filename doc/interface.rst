@@ -31,7 +31,7 @@ specification, section 3.
    ``scan_en``       in   1      clk       Scan shift enable
    ``test_mode``     in   1      static    Test mode, holds clock gates open
    ``scan_in``       in   20     clk       Scan chain inputs (chain 19 on fab_clk)
-   ``scan_out``      out  20     clk       Scan chain outputs (chain 19 on fab_clk)
+   ``scan_out``      out  20     clk       Scan chain outputs, low while ``scan_en`` is low (chain 19 on fab_clk)
    ``mbist_start``   in   1      clk       Starts memory BIST on its rising edge
    ``mbist_done``    out  1      clk       Memory BIST finished
    ``mbist_fail``    out  1      clk       Memory BIST found a fault

@@ -480,8 +480,11 @@ placement, four in each lane and four at the top (three on ``clk``, one on
 ``fab_clk``), 20 in all. Each lane chain holds 915 or 916 flip-flops. The kit's
 scan flip-flop has only an inverting output, so data shifted through a
 lane chain is inverted once per flip-flop. The scan ports (``scan_en``, ``test_mode``,
-``scan_in``, ``scan_out``) are declared in the RTL. Reset synchronizer
-stages are left off the chains.
+``scan_in``, ``scan_out``) are declared in the RTL. Both ends of every
+chain are gated with ``scan_en`` at the top, so ``scan_out`` is low and the
+chains see 0 from ``scan_in`` whenever ``scan_en`` is low. Synchronizer
+stages (reset and FIFO pointer synchronizers, 22 flip-flops) are left off
+the chains.
 
 Clock gates use the kit's ICG cell behind the wrapper ``fps_clock_gate``,
 with the test enable tied to ``test_mode``.

@@ -6,6 +6,7 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 
@@ -74,10 +75,11 @@ def feed_points(die, straps, x, y, net):
     return sorted(points)
 
 
-def sources(die, straps, phase_x, phase_y, first):
+def sources(die, straps, phase_x, phase_y, first, corner=None):
     result = {net: [] for net in NETS}
     for x, y, net in bumps(die, phase_x, phase_y, first):
-        result[net].extend(feed_points(die, straps, x, y, net))
+        if corner is None or math.hypot(x - die[0], y - die[1]) <= corner:
+            result[net].extend(feed_points(die, straps, x, y, net))
     return result
 
 
@@ -92,10 +94,12 @@ def region_of(regions, x):
 # Output
 # ============================================================================
 
-def toml_text(die, straps, phase_x, phase_y, first):
-    lines = [f"# bump grid phase {phase_x:g} um, {phase_y:g} um, {first} on the first bump",
-             "[power]"]
-    for net, points in sources(die, straps, phase_x, phase_y, first).items():
+def toml_text(die, straps, phase_x, phase_y, first, corner=None):
+    lines = [f"# bump grid phase {phase_x:g} um, {phase_y:g} um, {first} on the first bump"]
+    if corner is not None:
+        lines.append(f"# only the bumps within {corner:g} um of the lower left corner")
+    lines.append("[power]")
+    for net, points in sources(die, straps, phase_x, phase_y, first, corner).items():
         lines.append(f"sources.{net} = [")
         lines.extend(f'  ["M9", {x:.3f}, {y:.3f}],' for x, y in points)
         lines.append("]")
@@ -236,6 +240,8 @@ def main():
     parser.add_argument("--phase", nargs=2, type=float, metavar=("X", "Y"),
                         help="offset of the bump grid from the die origin, 0 to 50 um")
     parser.add_argument("--first", choices=NETS, default="VDD", help="net of the bump at the phase origin")
+    parser.add_argument("--corner", type=float, metavar="UM",
+                        help="with --phase, keep only the bumps within this distance of the lower left corner")
     parser.add_argument("--sweep", metavar="DIR", help="write every phase in 5 um steps, both assignments")
     parser.add_argument("--check", action="store_true", help="check every landing of every phase")
     parser.add_argument("--self-test", action="store_true", help="run the built-in cases")
@@ -256,7 +262,7 @@ def main():
         phase_x, phase_y = args.phase
         if not (0.0 <= phase_x < PITCH and 0.0 <= phase_y < PITCH):
             parser.error("phase must lie in [0, 50) um")
-        sys.stdout.write(toml_text(die, straps, phase_x, phase_y, args.first))
+        sys.stdout.write(toml_text(die, straps, phase_x, phase_y, args.first, args.corner))
 
     if args.sweep:
         count = sweep(die, regions, straps, args.sweep)

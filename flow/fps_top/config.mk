@@ -18,6 +18,7 @@ export LANE_VIEWS              ?= $(PROJECT_DIR)/build/fps_lane/results/asap7/fp
 export LANE_LEF                ?= $(LANE_VIEWS)/fps_lane.lef
 export LANE_SLOW_LIB           ?= $(LANE_VIEWS)/fps_lane_slow.lib
 export LANE_FAST_LIB           ?= $(LANE_VIEWS)/fps_lane_fast.lib
+export LANE_TYPICAL_LIB        ?= $(LANE_VIEWS)/fps_lane_typical.lib
 
 TABLE_LEF                      =  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 TABLE_LIB                      =  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -49,6 +50,8 @@ export ABC_CLOCK_PERIOD_IN_PS  =  943
 export CORNERS                 =  slow fast
 export SLOW_LIB_FILES          =  $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(TABLE_LIB)
 export FAST_LIB_FILES          =  $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(TABLE_LIB)
+# Typical libraries for the top's typical timing view only
+export TYPICAL_LIB_FILES       =  $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB) $(TABLE_LIB)
 
 # ============================================================================
 # Floorplan

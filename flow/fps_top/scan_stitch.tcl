@@ -39,6 +39,20 @@ proc clock_source { net } {
   }
 }
 
+# AND gate of a chain end with scan_en, placed at a flop of the chain
+proc gate_with_enable { block net name flop } {
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  set enable [[$block findBTerm scan_en] getNet]
+  set gate   [odb::dbInst_create $block $master "scan_gate_$name"]
+  set gated  [odb::dbNet_create $block "scan_gated_$name"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[[lindex $flop 0] getLocation]
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 # ============================================================================
 # Scan flops by clock
 # ============================================================================
@@ -66,20 +80,26 @@ if { [llength $core_flops] < 3 || [llength $fabric_flops] < 1 } {
 
 # The core clock's flops are cut into three bands of equal count from west
 # to east, each walked in columns. The fabric clock's flops form chain 19.
-# The four lanes' chains reach scan_out[15:0] through the RTL.
+# The four lanes' chains reach scan_out[15:0] through the RTL. Both ends of
+# each chain are gated with scan_en, as the lanes' are in the RTL, so that
+# no functional path runs through them.
+proc stitch_gated { block chain order } {
+  set head [gate_with_enable $block [scan_in_net $block "scan_in\[$chain\]"] in$chain [lindex $order 0]]
+  set tail [stitch_chain $block $head $order $chain]
+  connect_scan_out $block "scan_out\[$chain\]" [gate_with_enable $block $tail out$chain [lindex $order end]]
+}
+
 set flops [lsort -real -index 1 [scan_flop_locations $core_flops]]
 set count [llength $flops]
 for { set band 0 } { $band < 3 } { incr band } {
   set chain [expr { 16 + $band }]
   set order [serpentine [lrange $flops [expr { $band * $count / 3 }] [expr { ($band + 1) * $count / 3 - 1 }]] 0 $column]
-  set net   [stitch_chain $block [scan_in_net $block "scan_in\[$chain\]"] $order $chain]
-  connect_scan_out $block "scan_out\[$chain\]" $net
+  stitch_gated $block $chain $order
   utl::info FLW 846 "Chain $chain on clk: [llength $order] flops."
 }
 
 set order [serpentine [scan_flop_locations $fabric_flops] 0 $column]
-set net   [stitch_chain $block [scan_in_net $block "scan_in\[19\]"] $order 19]
-connect_scan_out $block "scan_out\[19\]" $net
+stitch_gated $block 19 $order
 utl::info FLW 846 "Chain 19 on fab_clk: [llength $order] flops."
 
 global_connect

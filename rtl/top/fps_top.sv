@@ -119,6 +119,7 @@ module fps_top (
   logic [3:0]        rt_close;
   logic [3:0][103:0] rt_data;
   logic [3:0]        rt_stall;
+  logic [3:0][3:0]   lane_scan_in;
   logic [3:0][3:0]   lane_scan_out;
   logic              lane_mbist_start;
   logic [3:0]        lane_mbist_done;
@@ -129,8 +130,11 @@ module fps_top (
   logic              table_bist_done;
   logic              table_bist_fail;
 
-  // The top's own chains 16 to 19 are stitched after placement
-  assign scan_out = {4'b0000, lane_scan_out};
+  // Scan data passes only while scan_en is high, so that functional and
+  // BIST modes have no path through the chain ends. The top's own chains
+  // 16 to 19 are stitched and gated the same way after placement.
+  assign lane_scan_in = scan_in[15:0] & {16{scan_en}};
+  assign scan_out     = {4'b0000, lane_scan_out & {16{scan_en}}};
 
   // ==========================================================================
   // Resets and input stream
@@ -400,7 +404,7 @@ module fps_top (
     .rt_stall    (rt_stall[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
+    .scan_in     (lane_scan_in[0]),
     .scan_out    (lane_scan_out[0]),
     .mbist_start (lane_mbist_start),
     .mbist_done  (lane_mbist_done[0]),
@@ -429,7 +433,7 @@ module fps_top (
     .rt_stall    (rt_stall[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (lane_scan_in[1]),
     .scan_out    (lane_scan_out[1]),
     .mbist_start (lane_mbist_start),
     .mbist_done  (lane_mbist_done[1]),
@@ -458,7 +462,7 @@ module fps_top (
     .rt_stall    (rt_stall[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (lane_scan_in[2]),
     .scan_out    (lane_scan_out[2]),
     .mbist_start (lane_mbist_start),
     .mbist_done  (lane_mbist_done[2]),
@@ -487,7 +491,7 @@ module fps_top (
     .rt_stall    (rt_stall[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (lane_scan_in[3]),
     .scan_out    (lane_scan_out[3]),
     .mbist_start (lane_mbist_start),
     .mbist_done  (lane_mbist_done[3]),

@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Lane timing view and abstract of one corner
+# Timing view and abstract of a level, one corner
 # ============================================================================
 
 # Run through ORFS's run target with CORNERS set to one corner, so that the
@@ -19,7 +19,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::clock_tree_built 1
-read_sdc $::env(LANE_VIEW_SDC_FILE)
+read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # write_timing_model adds the source latency into the model

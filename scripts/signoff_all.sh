@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh
+# Sign-off runs of both levels and the project's own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores="${NUM_CORES:-8}"
+log_dir=build/signoff_all
+mkdir -p "$log_dir"
+lane=build/fps_lane/results/asap7/fps_lane/base
+top=build/fps_top/results/asap7/fps_top/base
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $name ($((SECONDS - start)) s): $(tail -n 1 "$log_dir/$name.log")"
+    else
+        failed=$((failed + 1))
+        failed_steps="$failed_steps $name"
+        echo "FAIL $name ($((SECONDS - start)) s): $(tail -n 1 "$log_dir/$name.log")"
+    fi
+}
+
+# A signoff run exits 0 with SIGNOFF OPEN, so the verdict line decides.
+signoff_full() {
+    local name="$1"
+    shift
+    signoff run "$@" -j "$cores" --out "build/signoff/$name" | tee "$log_dir/$name.verdict"
+    grep -q "^SIGNOFF PASS" "$log_dir/$name.verdict"
+}
+
+# Sign-off command, lane first
+step fps_lane         signoff_full fps_lane signoff/fps_lane.toml
+step fps_top          signoff_full fps_top signoff/fps_top.toml
+
+# Own checks
+step scan_flush_lane  python3 scripts/scan/scan_flush.py "$lane/6_final.v" --top fps_lane
+step scan_flush_top   python3 scripts/scan/scan_flush.py "$top/6_final.v" "$lane/6_final.v" --top fps_top
+step four_state_rtl   python3 scripts/scan/four_state.py
+step four_state_gates python3 scripts/scan/four_state.py --netlist "$top/6_final.v" "$lane/6_final.v"
+step flat_timing      scripts/flat_timing.sh
+step physical         openroad -no_init -exit scripts/physical_checks.tcl
+step port_clock_skew  openroad -no_init -exit scripts/port_clock_skew.tcl
+
+echo "$passed passed, $failed failed${failed_steps:+:$failed_steps}"
+[ "$failed" -eq 0 ]
