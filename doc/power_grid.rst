@@ -278,14 +278,94 @@ shared as in the following table.
    Total                                  2.4%                 3.0%
    =====================================  ===================  ==============
 
+7.1 Power window
+----------------
+
 The power is taken over the busiest window of the peak workload, the scan
 phase of an iteration that dispatches every bucket of a full cloud. The
 bucket table, the bound test and all four lanes then run at once, and an
 average over whole iterations would dilute the table and the bound test
-about five-fold. The memories draw their stated power (2.8 mW for
-``fakeram_256x128``, 1.9 mW for ``fakeregfile_128x64`` and 1.2 mW for
-``fakeregfile_64x64``, each at one access a cycle) scaled by their reads
-and writes a cycle in that window, and never less than the stated power.
+about five-fold. The testbench prints this window in the workload run
+(``+test=workload``) as ``scan_window_from_ns`` and ``scan_window_to_ns``.
+It opens 8 cycles after the SAMPLE word that starts the second full
+iteration and lasts 65 cycles, from 5,781.061 to 5,842.356 ns. Both levels
+name these figures in their ``[power]`` settings, so every cell's activity
+is counted in the window only.
+
+The memories draw their stated power (2.8 mW for ``fakeram_256x128``,
+1.9 mW for ``fakeregfile_128x64`` and 1.2 mW for ``fakeregfile_64x64``, each
+at one access a cycle) scaled by their reads and writes a cycle in the
+window, and never less than the stated power. The accesses are counted on
+the RTL by ``scripts/macro_power.py``, which builds the testbench with a
+monitor bound to every memory wrapper (``tb/power/``) and runs the workload
+twice, first to read the window and then to count in it. The following
+table gives the busiest instance of each master.
+
+.. table:: Memory accesses in the window and macro power
+
+   ======================  ========  =======  ========  ==========  ============
+   Master                  Level     Reads a  Writes a  Accesses a  ``macro_mw``
+                                     cycle    cycle     cycle
+   ======================  ========  =======  ========  ==========  ============
+   ``fakeram_256x128``     Lane      0.723    0         0.723       2.8 mW
+   ``fakeregfile_128x64``  Lane      0.369    0.308     0.677       1.9 mW
+   ``fakeregfile_64x64``   Top       0.292    0.138     0.431       1.2 mW
+   ======================  ========  =======  ========  ==========  ============
+
+No memory reaches one access a cycle, so each counts with its stated power
+(for example 1.9 mW x max(1, 0.677) = 1.9 mW). Note that sign-off adds
+``macro_mw`` to what the kit's Liberty gives the macro, which is 2.69 pJ a
+cycle on every clock pin whether the memory is accessed or not. That is
+3.0 mW for ``fakeram_256x128`` and 5.8 mW for each register file at
+1.06 GHz, so every memory counts with the sum, which exceeds the stated
+power by the Liberty's part.
+
+In the workload the first table read comes 20 cycles after the SAMPLE
+word, once the axis terms are ready, and the lanes' first read 26 cycles
+after it. The window therefore holds 18 cycles in which the lanes do not
+yet read. After its first rows the scan runs at the lanes' pace, one row
+every four cycles, and takes about 230 cycles. Over that whole scan
+(5,792.377 to 6,010.210 ns) the busiest instances make 0.974 accesses a
+cycle (point memory), 0.961 (distance memory) and 0.506 (table), which
+leaves the macro power unchanged.
+
+7.2 Phase sweep
+---------------
+
+``scripts/ir_sweep.py`` runs the sign-off power and ir checks once for each
+phase of section 6.1. It writes each phase's map with ``bump_map.py``
+(``build/power/sweep/maps/``), after the landing check of that script, and
+names it to sign-off with ``-D bumps=FILE``, which selects the second
+include of the top's configuration. Each run writes to
+``build/power/sweep/PHASE``. The drop of each lane copy is the largest drop
+in the run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` within that
+copy's outline, which the script reads from the database. The script
+writes ``sweep.tsv`` and ``summary.txt`` with the worst phase of each net
+and copy, and exits with 1 when any phase exceeds the limit or cannot be
+analyzed.
+
+Sign-off keeps no result from one run to the next, so every phase repeats
+the gate-level workload simulation, the extraction and the power analysis
+before its ir check. One phase of the lane takes 4 min 50 s with four
+threads, of which the power check takes 3 min 20 s. Each lane copy counts
+with the power of the lane's own sign-off run on the same GDS, so the lane
+is signed off before the sweep, and a phase whose report does not say so
+fails. The commands are listed in the following table.
+
+.. table:: Power and sweep commands
+
+   =============================================  ==================================  ================================
+   Command                                        Options                             Output
+   =============================================  ==================================  ================================
+   ``scripts/macro_power.py``                     None                                Accesses of every memory in the
+                                                                                      window, and ``macro_mw`` of each
+                                                                                      master
+   ``scripts/ir_sweep.py signoff/fps_top.toml``   ``--straps STRAPS --define bumps``  Every phase, four at a time
+                                                  ``--parallel 4``
+   ``scripts/ir_sweep.py signoff/fps_top.toml``   ``--straps STRAPS --define bumps``  One phase
+                                                  ``--phase 15 20 VSS``
+   ``scripts/ir_sweep.py signoff/fps_lane.toml``  None                                The lane, fed over its own pins
+   =============================================  ==================================  ================================
 
 8 Checks
 ========
@@ -316,6 +396,9 @@ script's own cases passed.
 9 Status
 ========
 
+9.1 Grid and global route
+-------------------------
+
 The top has been run from synthesis through a global route on the current
 top RTL and on the lane's LEF and Liberty views, which the lane flow writes
 from its placed database. The grid passed the checks of section 8 there.
@@ -340,10 +423,49 @@ The figures in the following table rest on those views and are estimates.
 The gcell usage counts the tracks that the straps and the router's 25%
 derating take, which is most of the far-lane figure.
 
-The drop has not been analyzed at either level, and the sweep's maps have
-not yet been run through sign-off.
-
 .. figure:: images/fps_top_placement.png
    :width: 100%
 
    The top after detailed placement.
+
+9.2 IR drop
+-----------
+
+The lane has been analyzed on its first routed database, fed over its own
+M5 pins, with the power window and macro power of section 7.1, in one run
+of ``scripts/ir_sweep.py`` on the lane's configuration. The results are
+given in the following table.
+
+.. table:: Lane drop on its first routed database
+
+   ==============================================  ===============================
+   Figure                                          Value
+   ==============================================  ===============================
+   Lane power in the window                        60.45 mW, of which 42.89 mW in
+                                                   the macros
+   Lane power over the whole workload, without     36.43 mW
+   ``macro_mw``
+   ``VDD`` drop                                    0.80% (5.59 mV) at
+                                                   ``clkbuf_leaf_6_clk_regs``
+   ``VSS`` drop                                    0.90% (6.27 mV) at
+                                                   ``clkbuf_2_0_0_clk_regs``
+   Instances above 0.6%, ``VDD`` and ``VSS``       10 and 15
+   Median drop of all instances                    0.03%
+   ==============================================  ===============================
+
+The lane exceeds its share of 0.6% in three spots: around the two clock
+buffers named in the table, at (62.5, 99.1) um and (90.5, 53.5) um, and at
+(56.5, 31.9) um. The second spot lies at the west end of rows that start
+beside the east point memory. Of the 79,260 instances, 77 on ``VDD`` and 70
+on ``VSS`` exceed 0.4%.
+
+The same run with the lane fed at one point of each net in its lower left
+corner (``tests/cases/power/fps_lane_one_corner.toml``) gave 816% and
+784%, and the script failed it as expected. The map with every third M9
+strap (``tests/cases/power/fps_top_sparse_straps.json``) was refused by
+the landing check before any run.
+
+The top has not been analyzed, because its routed database does not exist
+yet. A trial phase on the global-routed database stopped at extraction,
+since the power check needs routed nets. None of the 200 maps has been run
+through sign-off, so the worst phase is not known.

@@ -116,12 +116,13 @@ def outlines(odb, master, folder):
     return found
 
 
-def read_phase(out, blocks):
-    """Top drop of each net, with the drop of each block outline, from one run's report and voltage files."""
+def read_phase(out, log, blocks):
+    """Drop of each net at this level and within each block outline, from one run's report and voltage files."""
     result = {"verdict": "missing", "nets": {}, "blocks": {}, "power_mw": None, "problem": "", "notes": []}
     path = out / "report.json"
     if not path.is_file():
-        result["problem"] = "no report.json"
+        said = [line for line in log.read_text().splitlines() if line.strip()] if log.is_file() else []
+        result["problem"] = said[-1] if said else "no report.json"
         return result
     report = json.loads(path.read_text())
     result["verdict"] = report.get("verdict", "")
@@ -138,7 +139,7 @@ def read_phase(out, blocks):
     result["problem"] = "; ".join(problems)
     for item in checks.get("ir", {}).get("items", []):
         match = re.match(r"drop/(\S+)", item["name"])
-        value = re.match(r"([\d.]+) %.*?([\d.]+) mV", item.get("text", ""))
+        value = re.match(r"([-+\d.eE]+) % .*?([-+\d.eE]+) mV", item.get("text", ""))
         if match and value:
             result["nets"][match[1]] = {"pct": float(value[1]), "mv": float(value[2]), "status": item["status"],
                                         "text": item["text"]}
@@ -148,23 +149,23 @@ def read_phase(out, blocks):
         if supply is None or not voltages.is_file():
             continue
         level = supply if net == "VDD" else 0.0
-        worst = {name: 0.0 for name in blocks}
+        worst = {}
         with open(voltages) as stream:
             for row in csv.DictReader(stream):
                 x, y = float(row["X location"]), float(row["Y location"])
                 for name, box in blocks.items():
                     if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
                         drop = abs(float(row["Voltage"]) - level)
-                        worst[name] = max(worst[name], drop)
+                        worst[name] = max(worst.get(name, 0.0), drop)
         for name, drop in worst.items():
             result["blocks"].setdefault(name, {})[net] = 100.0 * drop / supply
     return result
 
 
-def summary(phases, results, blocks, limit_note):
+def summary(level, phases, results, blocks, limit_note):
     lines = []
     names = sorted(blocks)
-    header = ["phase", "verdict", "power_mw"] + [f"top_{net}" for net in NETS]
+    header = ["phase", "verdict", "power_mw"] + [f"{level}_{net}" for net in NETS]
     header += [f"{name}_{net}" for name in names for net in NETS]
     rows = ["\t".join(header)]
     for name, _ in phases:
@@ -192,7 +193,7 @@ def summary(phases, results, blocks, limit_note):
         measured = [(results[name]["nets"][net]["pct"], name) for name, _ in phases if net in results[name]["nets"]]
         if measured:
             value, where = max(measured)
-            lines.append(f"  top {net:4} {value:7.3f}  {where}")
+            lines.append(f"  {level} {net:4} {value:7.3f}  {where}")
         for block in names:
             measured = [(results[name]["blocks"][block][net], name) for name, _ in phases
                         if net in results[name]["blocks"].get(block, {})]
@@ -229,6 +230,8 @@ def main():
     parser.add_argument("--settings", type=Path, action="append", default=[],
                         help="another file to include in each phase's configuration")
     parser.add_argument("--block", default="fps_lane", help="master whose copies get a figure of their own")
+    parser.add_argument("--block-power-given", action="store_true",
+                        help="the block's power comes from power.macro_mw, not from its own sign-off run")
     parser.add_argument("--out", type=Path, default=Path("build/power/sweep"))
     parser.add_argument("--parallel", type=int, default=1, help="phases run at once")
     parser.add_argument("-j", "--threads", type=int, default=4, help="threads over all runs")
@@ -253,7 +256,7 @@ def main():
     # Block outlines
     odb = tomllib.loads((ROOT / args.config).read_text()).get("files", {}).get("odb")
     blocks = outlines(odb, args.block, args.out) if odb and (ROOT / odb).is_file() else {}
-    print(f"{len(phases)} phases, {len(blocks)} copies of {args.block}: {' '.join(sorted(blocks))}")
+    print(f"phases: {len(phases)}, copies of {args.block}: {len(blocks)} {' '.join(sorted(blocks))}".rstrip())
 
     # Runs
     parallel = max(1, min(args.parallel, args.threads))
@@ -265,10 +268,11 @@ def main():
             print(f"{name}: {seconds:.0f} s", flush=True)
 
     # Figures
-    results = {name: read_phase(args.out / name, blocks) for name, _ in phases}
+    results = {name: read_phase(args.out / name, args.out / "logs" / f"{name}.log", blocks) for name, _ in phases}
     limits = {item["text"].split("(at most ")[1].split(")")[0] for result in results.values()
               for item in result["nets"].values() if "(at most " in item["text"]}
-    text, table = summary(phases, results, blocks, f", limit {', '.join(sorted(limits))} %" if limits else "")
+    limit_note = f", limit {', '.join(sorted(limits))} %" if limits else ""
+    text, table = summary(args.config.stem, phases, results, blocks, limit_note)
     (args.out / "sweep.tsv").write_text(table)
     (args.out / "summary.txt").write_text(text)
     print(text, end="")
@@ -276,15 +280,25 @@ def main():
     notes = sorted({note for result in results.values() for note in result["notes"] if args.block in note})
     for note in notes:
         print(f"note: {note}")
+
+    # Without a run of its own, a hardened block draws only what its Liberty states, which may be nothing
+    if blocks and not args.block_power_given:
+        for result in results.values():
+            if result["nets"] and not any(f"each {args.block} counts with" in note for note in result["notes"]):
+                missing = f"the copies of {args.block} do not count with the power of its own run"
+                result["problem"] = "; ".join(filter(None, [result["problem"], missing]))
+
     failed = [name for name, result in results.items()
               if result["problem"] or not result["nets"]
               or any(figure["status"] != "pass" for figure in result["nets"].values())]
     for name in failed:
         result = results[name]
-        reason = result["problem"] or "; ".join(f"{net} {figure['text']}" for net, figure in result["nets"].items()
-                                                if figure["status"] != "pass")
+        reasons = [result["problem"]] + [f"{net} {figure['text']}" for net, figure in result["nets"].items()
+                                         if figure["status"] != "pass"]
+        reason = "; ".join(filter(None, reasons))
         print(f"FAIL {name}: {reason or 'no drop reported'}")
-    print(f"sweep {'failed' if failed else 'passed'}: {len(phases) - len(failed)} of {len(phases)} phases within the limit")
+    passed = len(phases) - len(failed)
+    print(f"sweep {'failed' if failed else 'passed'}: {passed} of {len(phases)} phases within the limit")
     return 1 if failed else 0
 
 

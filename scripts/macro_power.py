@@ -12,7 +12,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-MONITOR = ["tb/models/asap7_cells.sv", "tb/power/fps_access_monitor.sv", "tb/power/fps_access_binds.sv"]
+# Cell models of the clock gates, then the access monitors
+EXTRA_FILES = ["tb/models/asap7_cells.sv", "tb/power/fps_access_monitor.sv", "tb/power/fps_access_binds.sv"]
 PERIOD_NS = 0.943
 
 # Stated power of each master at one access a cycle, in mW, and its level
@@ -30,7 +31,7 @@ INSTANCES = {"fakeram_256x128": 8, "fakeregfile_128x64": 16, "fakeregfile_64x64"
 
 def build(folder, threads):
     design = json.loads((ROOT / "design.json").read_text())
-    files = design["files"] + design["bench"]["files"] + MONITOR
+    files = design["files"] + design["bench"]["files"] + EXTRA_FILES
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(threads),
                "--top-module", design["bench"]["top"], "-Mdir", str(folder / "obj"), *files]
     with open(folder / "build.log", "w") as log:
@@ -84,11 +85,9 @@ def check(found, cycles_expected):
         seen = sum(1 for name, *_ in found.values() if name == master)
         if seen != count:
             errors.append(f"{master}: {seen} instances monitored, expected {count}")
-    for instance, (_, cycles, reads, writes) in found.items():
+    for instance, (_, cycles, _, _) in found.items():
         if abs(cycles - cycles_expected) > 1:
             errors.append(f"{instance}: {cycles} cycles in the window, expected {cycles_expected}")
-        if cycles == 0:
-            errors.append(f"{instance}: no cycle in the window")
     return errors
 
 

@@ -71,3 +71,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Power is taken in the scan window of the workload run. Each memory adds
+# its stated power at one access a cycle; the window's accesses a cycle
+# (0.72 for a point memory, 0.68 for a distance memory) stay below one.
+[power]
+workload = "test=workload"
+from_ns  = "scan_window_from_ns"
+to_ns    = "scan_window_to_ns"
+macro_mw.fakeram_256x128    = 2.8
+macro_mw.fakeregfile_128x64 = 1.9
+

@@ -3,9 +3,13 @@
 # Sign-off configuration of the sampler top level
 # ============================================================================
 
-include = "signoff/fps_top.limits.toml"
+include = ["signoff/fps_top.limits.toml", "$bumps"]
 design  = "design.json"
 patience = 4
+
+# The bump map of the sign-off phase; the phase sweep gives each map by -D
+[vars]
+bumps = "signoff/fps_top.bumps.toml"
 
 [files]
 synth = "build/fps_top/results/asap7/fps_top/base/1_2_yosys.v"
@@ -59,4 +63,18 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+reason = "the top's own chains 16 to 19 are stitched after placement; the RTL declares the ports and ties scan_out[19:16] low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Power is taken in the scan window of the workload run. Each lane copy
+# counts with the power of the lane's own sign-off run, and each table
+# memory adds its stated power (0.43 accesses a cycle in the window).
+[power]
+workload = "test=workload"
+from_ns  = "scan_window_from_ns"
+to_ns    = "scan_window_to_ns"
+macro_mw.fakeregfile_64x64 = 1.2
+
