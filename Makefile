@@ -97,7 +97,7 @@ check-floorplan: $(LANE_WORK)/place.done
 # Lane views
 # ============================================================================
 
-.PHONY: lane-cts lane-route lane-final lane-views
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views
 
 LANE_CTS_INPUTS := \
   flow/fps_lane/config.mk \
@@ -109,6 +109,7 @@ LANE_CTS_INPUTS := \
 
 lane-cts: $(LANE_WORK)/cts.done
 lane-route: $(LANE_WORK)/route.done
+lane-eco: $(LANE_WORK)/eco.done
 lane-final: $(LANE_WORK)/final.done
 lane-views: $(LANE_WORK)/views.done
 
@@ -123,8 +124,25 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done
 	$(LANE_ORFS) do-route
 	touch $@
 
-$(LANE_WORK)/final.done: $(LANE_WORK)/route.done
-	$(LANE_ORFS) do-finish
+# Last repairs on the routed database: buffers and resizing, routed again,
+# then threshold swaps that need no routing. The result takes the place of
+# 5_route.odb, from which the stock finish continues.
+$(LANE_WORK)/eco.sum: FORCE
+	$(call write_sum,flow/common/eco.tcl flow/common/eco_vt.tcl flow/common/memory_clock.tcl constraints/fps_lane.flow.sdc)
+
+LANE_ECO_RUN = $(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.flow.sdc
+
+$(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
+	$(LANE_ECO_RUN) ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(LANE_ECO_RUN) ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	cp $(LANE_RESULTS)/5_5_eco.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_5_eco.sdc $(LANE_RESULTS)/5_route.sdc
+	touch $@
+
+$(LANE_WORK)/final.done: $(LANE_WORK)/eco.done
+	$(LANE_ORFS) do-finish do-gds
 	touch $@
 
 # Each corner is written in a session of its own, since with several
@@ -133,7 +151,16 @@ LANE_VIEW_RUN = $(LANE_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_lane.view.s
   RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl
 
 $(LANE_WORK)/views.sum: FORCE
-	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.common.sdc flow/common/views.tcl)
+	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc flow/common/views.tcl)
+
+# Views of the placed lane, written to the same files, let the top be
+# synthesized and checked early before the lane is routed (CI).
+$(LANE_WORK)/place_views.done: $(LANE_WORK)/place.done $(LANE_WORK)/views.sum
+	rm -f $(LANE_RESULTS)/fps_lane.lef $(LANE_RESULTS)/fps_lane.v $(LANE_RESULTS)/fps_lane_*.lib
+	$(LANE_VIEW_RUN) VIEW_SOURCE=3_place CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
+	$(LANE_VIEW_RUN) VIEW_SOURCE=3_place CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
+	$(LANE_VIEW_RUN) VIEW_SOURCE=3_place CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	touch $@
 
 $(LANE_WORK)/views.done: $(LANE_WORK)/final.done $(LANE_WORK)/views.sum
 	rm -f $(LANE_RESULTS)/fps_lane.lef $(LANE_RESULTS)/fps_lane.v $(LANE_RESULTS)/fps_lane_*.lib
@@ -216,7 +243,10 @@ $(TOP_WORK)/cts.sum: FORCE
 $(TOP_WORK)/route.sum: FORCE
 	$(call write_sum,$(TOP_ROUTE_INPUTS))
 
-$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sum $(LANE_WORK)/views.done
+# The routed lane's views by default; CI gives the placed lane's.
+TOP_LANE_VIEWS ?= $(LANE_WORK)/views.done
+
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sum $(TOP_LANE_VIEWS)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	touch $@
@@ -242,7 +272,7 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/groute.done
 	touch $@
 
 $(TOP_WORK)/final.done: $(TOP_WORK)/route.done
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-finish do-gds
 	touch $@
 
 TOP_VIEW_RUN = $(TOP_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_top.view.sdc \

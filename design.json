@@ -14,6 +14,7 @@
     "rtl/top/fps_async_fifo.sv",
     "rtl/top/fps_axis_term.sv",
     "rtl/top/fps_bound_unit.sv",
+    "rtl/top/fps_check_enable.sv",
     "rtl/top/fps_dispatch.sv",
     "rtl/top/fps_join.sv",
     "rtl/top/fps_loader.sv",

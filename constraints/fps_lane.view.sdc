@@ -5,9 +5,8 @@
 
 # write_timing_model counts a port's driving cell into every arc, which
 # would make the top read the lane's hold about 23 ps better than flat
-# timing does. The views are therefore written with ideal port drive.
-set clock_period 943
-set port_budget  550
-set port_driver  ""
+# timing does. The views are therefore written with ideal port drive, in
+# functional mode.
+set port_driver ""
 
-source constraints/fps_lane.common.sdc
+source constraints/fps_lane.func.sdc

@@ -227,12 +227,17 @@ The script's uses are listed in the following table.
                                                                  the bumps of each lane and the center
    ``scripts/bump_map.py STRAPS --check``                        Fails if any bump of any phase has no
                                                                  feed point, or a point off its landing
+   ``scripts/bump_map.py STRAPS --phase X Y --first NET``        One map written to FILE, with a banner
+   ``--output FILE``
+   ``scripts/bump_map.py STRAPS --corner UM ...``                Feed points in one corner only (a bad
+                                                                 input for the sweep's own check)
    ``scripts/bump_map.py --self-test``                           Fails if the built-in cases fail
    ============================================================  =======================================
 
 A map is brought into sign-off as a second include of the top's
-configuration, named by ``[vars]`` so that ``-D`` selects the phase
-(``build/fps_top/bumps/phase_x${px}_y${py}_${first}.toml``).
+configuration, named by ``[vars]``. The sign-off phase's map is committed as
+``signoff/fps_top.bumps.toml``, and the sweep selects each other phase with
+``-D bumps=FILE``.
 
 6.1 Phase sweep
 ---------------

@@ -51,7 +51,7 @@ step lane_early       signoff_only build/signoff/ci_lane_early signoff/fps_lane.
                         --early build/fps_lane/results/asap7/fps_lane/base/3_place.odb
 
 # Top level on its synthesized netlist
-step top_synth        make top-synth NUM_CORES="$cores"
+step top_synth        make top-synth NUM_CORES="$cores" TOP_LANE_VIEWS="$PWD/build/fps_lane/place_views.done"
 step top_early        signoff_only build/signoff/ci_top_early signoff/fps_top.toml \
                         --early build/fps_top/results/asap7/fps_top/base/1_2_yosys.v
 

@@ -9,7 +9,7 @@
 # is built and joined to the register tree afterwards.
 # Hook scripts are sourced inside a procedure, so the shared list is global.
 
-set ::memory_clock_buffer BUFx4_ASAP7_75t_L
+set ::memory_clock_buffer BUFx12_ASAP7_75t_L
 
 # Clock pins by memory master
 set ::memory_clock_mterms {
@@ -108,6 +108,11 @@ proc clock_leaf_drivers { root_name } {
   return $leaves
 }
 
+# Plain name from an instance path such as gen_memory\[1\].u_memory.u_macro
+proc memory_clock_suffix { memory } {
+  return [string trim [regsub -all {_+} [regsub -all {[^A-Za-z0-9]} $memory _] _] _]
+}
+
 # Each memory gets a clock buffer of its own beside its clock pins, fed
 # from the net one level above the nearest leaf buffer. The memory's two
 # clock pins and the wire to it load a leaf too heavily (25 fF each), which
@@ -155,9 +160,9 @@ proc attach_memory_clocks { } {
       }
     }
 
-    set name   "clkbuf_memory_[string map {[ _ ] _ . _} $memory]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block "clknet_memory_[string map {[ _ ] _ . _} $memory]"]
+    set suffix [memory_clock_suffix $memory]
+    set buffer [odb::dbInst_create $block $master "clkbuf_memory_$suffix"]
+    set net    [odb::dbNet_create $block "clknet_memory_$suffix"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
@@ -171,7 +176,7 @@ proc attach_memory_clocks { } {
                        [$macro_box xMin] - [ord::microns_to_dbu 3.0] : [$macro_box xMax] + [ord::microns_to_dbu 3.0] }]
     $buffer setLocation $side_x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s on %s from %s (leaf %s %.1f um away)" $memory $name [$parent getName] [$best getName] \
+    puts [format "%s on %s from %s (leaf %s %.1f um away)" $memory [$buffer getName] [$parent getName] [$best getName] \
       [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
   }
 }

@@ -15,12 +15,22 @@ if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 860 "Write one corner per session, not $::env(CORNERS)."
 }
 
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The placed database serves the top's synthesis and early checks before
+# the level is routed; its views carry the unbuffered clock net's delay.
+set source [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final" }]
+read_db $::env(RESULTS_DIR)/$source.odb
+if { $source eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
-set_propagated_clock [all_clocks]
+if { $source eq "6_final" } {
+  set_propagated_clock [all_clocks]
+}
 
 # write_timing_model adds the source latency into the model
 set_clock_latency -source 0 [all_clocks]

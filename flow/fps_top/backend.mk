@@ -13,6 +13,9 @@
 export PRE_CTS_TCL             =  $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL            =  $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SDC_FILE            =  $(SDC_FILE)
+# Mean clock insertion of the lane's port registers at SS, from the lane's
+# own run (run L7, 301 ps)
+export LANE_PORT_INSERTION_PS  =  301
 export HOLD_SLACK_MARGIN       =  10
 export SETUP_SLACK_MARGIN      =  0
 

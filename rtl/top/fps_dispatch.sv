@@ -374,8 +374,16 @@ module fps_dispatch (
   assign join_next_valid = (join_count > 6'd1);
   assign join_empty      = (join_count == '0) & (staged_count == '0);
 
+  logic checks_on;
+
+  fps_check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       for (int lane = 0; lane < 4; lane++)
         assert (credit_left[lane] <= 5'(CREDITS));
       assert (!(marker_go & (send_first | push)));

@@ -294,8 +294,16 @@ module fps_join (
     endcase
   end
 
+  logic checks_on;
+
+  fps_check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       for (int lane = 0; lane < 4; lane++) begin
         assert (!(closed[lane] & return_close[lane]));
         assert (queue_count[lane] <= 4'(RECORD_DEPTH));

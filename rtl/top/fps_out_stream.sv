@@ -95,8 +95,16 @@ module fps_out_stream (
 
   assign end_status_sent = out_valid & out_ready & out_end;
 
+  logic checks_on;
+
+  fps_check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(sample_push & status_push));
       assert (!(push & !space));
     end

@@ -182,8 +182,16 @@ module fps_pair_queue #(
     end
   end
 
+  logic checks_on;
+
+  fps_check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (pop_count != 2'd3);
       assert (push_count != 2'd3);
       assert (COUNT_WIDTH'(pop_count) <= count);

@@ -112,8 +112,16 @@ module fps_table (
   );
 
   // Writes to one memory never meet
+  logic checks_on;
+
+  fps_check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(load_write_valid & (|join_write_valid)));
       assert (!(&join_write_valid & (join_write_bucket[0][1:0] == join_write_bucket[1][1:0])));
     end

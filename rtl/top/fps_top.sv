@@ -531,8 +531,16 @@ module fps_top (
     end
   end
 
+  logic checks_on;
+
+  fps_check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (core_rst_n & loop_open & !loop_end)
+    if (checks_on & loop_open & !loop_end)
       assert (loop_cycles < 4'(LOOP_LIMIT));
   end
 

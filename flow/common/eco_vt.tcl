@@ -1,0 +1,105 @@
+# ============================================================================
+# eco_vt.tcl
+# Threshold swaps on the routed database
+# ============================================================================
+
+# Run through ORFS's run target. The kit's threshold flavors share one
+# layout, so swapping between them changes no wire and needs no routing.
+# Setup is repaired by same-footprint swaps, and hold by swapping cells of
+# the shortest paths to the slower flavor where their setup slack allows.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+
+proc report_slack { label } {
+  puts [format "%s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
+    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+    [expr { [sta::total_negative_slack_cmd max] * 1e12 }]]
+}
+
+report_slack "Routed"
+
+# The router's database callbacks crash on a swap unless its incremental
+# mode is open. Nothing is routed again: no wire is touched.
+global_route -start_incremental
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+repair_timing -setup -match_cell_footprint -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -setup_margin 0 -verbose
+report_slack "After setup swaps"
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+set db      [ord::get_db]
+set swapped 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set paths [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max 0]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  # Paths are read out first, since a swap invalidates them
+  set path_cells {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if { $inst ne "NULL" && [lsearch -exact $cells $inst] < 0 } {
+        lappend cells $inst
+      }
+    }
+    lappend path_cells $cells
+  }
+
+  set changed 0
+  foreach cells $path_cells {
+    foreach inst $cells {
+      set cell [get_property $inst ref_name]
+      if { ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $cell -> base flavor] \
+             || [regexp {^(DFF|SDF|ICG)} $base] } {
+        continue
+      }
+      set master [$db findMaster ${base}_ASAP7_75t_[expr { $flavor eq "SL" ? "L" : "R" }]]
+      if { $master eq "NULL" } {
+        continue
+      }
+      set least 1e9
+      foreach cell_pin [get_pins -of_objects $inst] {
+        set value [get_property $cell_pin slack_max]
+        if { $value ne "" && $value ne "INF" && $value < $least } {
+          set least $value
+        }
+      }
+      if { $least < 40.0 } {
+        continue
+      }
+      [sta::sta_to_db_inst $inst] swapMaster $master
+      incr swapped
+      incr changed
+      break
+    }
+  }
+  puts "Hold round $round: $changed swaps"
+  if { $changed == 0 } {
+    break
+  }
+}
+puts "Hold swaps: $swapped"
+report_slack "After hold swaps"
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
