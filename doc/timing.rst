@@ -41,15 +41,21 @@ modes are listed in the following table.
    =========  =========================  ===================================  ======================================
    Mode       File                       Case analysis                        Use
    =========  =========================  ===================================  ======================================
-   ``func``   ``LEVEL.func.sdc``         None                                 Sign-off of the functional mode, and
-                                                                              the flow's ``SDC_FILE``
+   ``func``   ``LEVEL.func.sdc``         ``scan_en`` 0, ``test_mode`` 0       Sign-off of the functional mode
    ``shift``  ``LEVEL.shift.sdc``        ``scan_en`` 1, ``test_mode`` 1       Scan shift, every clock at 10,000 ps
    ``mbist``  ``LEVEL.mbist.sdc``        ``scan_en`` 0, ``test_mode`` 0       At-speed memory BIST on ``clk``
+   (flow)     ``LEVEL.flow.sdc``         None                                 The flow's ``SDC_FILE``
+   (views)    ``LEVEL.view.sdc``         As ``func``                          Timing views, with ideal port drive
    =========  =========================  ===================================  ======================================
 
-The func files leave ``scan_en`` and ``test_mode`` free. The flow therefore
-repairs hold on the shift paths and times the test enables of the clock
-gates, and functional sign-off times a superset of the functional paths.
+The flow file leaves ``scan_en`` and ``test_mode`` free, so the flow
+repairs hold on the shift paths and on the test enables of the clock gates.
+It does not time setup from those ports, nor from or to the top's scan
+ports, since every sign-off mode holds the test pins constant. Both ends of
+every chain are gated with ``scan_en`` at the top, so in ``func`` and
+``mbist`` no path runs through ``scan_in`` or ``scan_out``. The view files
+leave out the driving cell, because ``write_timing_model`` counts it into
+every arc of the view.
 
 2 Derates and port environment
 ==============================
@@ -149,8 +155,8 @@ bounded in every mode as section 5 describes.
 5 Exceptions
 ============
 
-Every exception carries its reason in a comment above it. None of them
-cuts a path outright, and no clock groups are used. The exceptions are
+Every exception carries its reason in a comment above it. None of the
+sign-off modes cuts a path outright, and no clock groups are used. The exceptions are
 listed in the following table.
 
 .. table:: Exceptions
@@ -162,6 +168,12 @@ listed in the following table.
                                                                          gates are open (``scan_en``, ``test_mode``).
    Case analysis 0 on the test pins            ``*.mbist.sdc``           Memory BIST runs at speed through the functional
                                                                          clock gates with the chains closed.
+   Case analysis 0 on the test pins            ``*.func.sdc``            The functional mode has the chains closed and the
+                                                                         clock gates on their enables.
+   No setup check from ``scan_en``,            ``*.flow.sdc``            Flow only. Every sign-off mode holds the test pins
+   ``test_mode`` and the top's ``scan_in``,                              constant, and the scan ports carry data only in
+   none to the top's ``scan_out``                                        shift mode, which is timed at 10,000 ps. Hold on
+                                                                         these paths is still repaired.
    Maximum delay of 943 ps between the clocks  ``fps_top.common.sdc``    The input FIFO passes Gray pointers and its held words
                                                                          between ``clk`` and ``fab_clk`` through two-flop
                                                                          synchronizers. A bound of one core period keeps the

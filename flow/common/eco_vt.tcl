@@ -28,15 +28,31 @@ proc report_slack { label } {
 report_slack "Routed"
 
 # The router's database callbacks crash on a swap unless its incremental
-# mode is open. Nothing is routed again: no wire is touched.
+# mode is open, and then they drop the wires of every net on a swapped
+# cell. The swaps are therefore found in this session and applied to a
+# separate copy of the routed database, which no router watches.
 global_route -start_incremental
 
 # ============================================================================
 # Setup
 # ============================================================================
 
-repair_timing -setup -match_cell_footprint -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -setup_margin 0 -verbose
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+
+repair_timing -setup -sequence vt_swap -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -skip_last_gasp -setup_margin 0 -verbose
+
+# The swap move can also pick a wider drive, which would need routing
+foreach inst [[ord::get_db_block] getInsts] {
+  set before [dict get $masters [$inst getName]]
+  if { [[$inst getMaster] getWidth] != [$before getWidth] } {
+    puts "[$inst getName] back to [$before getName]"
+    $inst swapMaster $before
+  }
+}
 report_slack "After setup swaps"
 
 # ============================================================================
@@ -101,5 +117,25 @@ report_slack "After hold swaps"
 report_worst_slack -max
 report_worst_slack -min
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+# ============================================================================
+# Swaps onto the routed copy
+# ============================================================================
+
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+set routed_block [[$routed getChip] getBlock]
+set applied 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set copy   [$routed_block findInst [$inst getName]]
+  if { $copy eq "NULL" } {
+    utl::error FLW 870 "[$inst getName] is missing from the routed copy."
+  }
+  if { [[$copy getMaster] getName] ne [$master getName] } {
+    $copy swapMaster [$routed findMaster [$master getName]]
+    incr applied
+  }
+}
+puts "Swaps applied to the routed copy: $applied"
+odb::write_db $routed $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
