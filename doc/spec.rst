@@ -520,3 +520,19 @@ and eight clock gates.
 The value 4 is nearest the estimate of 24,000 instances per lane and keeps
 the iteration bound with a large spare, so it is the value used. The value
 1 is not supported, since it would take 1,024 cycles per full iteration.
+
+9.1 Lane outline at the utilization target
+------------------------------------------
+
+The routed lane of the first full pass holds 4,590 um2 of cells, 3,933 um2
+of macros and its tap cells, which filled 59.4% of the 14,469 um2 core of
+the 108.486 x 137.16 um outline (sign-off run S1). The clock tree and the
+hold repair raised the share from 53.9% at placement. The 54% target needs
+a core of 0.594 x 14,469 / 0.54 = 15,920 um2.
+
+At the present row count (504 rows, 136.08 um of core height) that core is
+117.0 um wide, which makes the die 119.2 x 137.16 um (16,350 um2) and the
+block 4.35:1. Kept at the 4:1 block of the lane outline derivation, with a
+center of 13,100 um2 and two 10 um channels, the height H solves
+4H = (4 x 16,350 + 13,100) / H + 20, which gives H = 142.6 um and a lane
+of 114.6 x 142.6 um (16,350 um2). The outline has not been changed yet.

@@ -30,10 +30,19 @@ that the stage does not give the figure.
                     (4:1 block)                 placement                                              (placed)
    L5    fps_lane   clock tree on L4            Clock tree   --      --      -363    --         --     --
                                                 (stopped)                    ps
+   L6    fps_lane   L4, constraints read after  Finish       -121    --      --      0          0      59%
+                    the tree, memories on       (GDS)        ps                                        (util.)
+                    register leaves
+   L7    fps_lane   own memory clock buffers,   Finish and   +1.3    0 ps    -16.9   0          0      60%
+                    flow SDC, threshold swaps   repair       ps              ps (FF)                   (util.)
+                    after routing
    T1    fps_top    stand-in lane abstract,     Global       --      --      --      0          --     65,873 um2
                     4 lanes, 10 um channels     route                                                  (placed)
    T2    fps_top    lane views from L4          Detailed     -1,691  -687    --      --         --     65,952 um2
                     (placed, no clock tree)     placement    ps      ns                                (placed)
+   T3    fps_top    lane views from L7          Detailed     0 ps    0 ps    --      --         --     --
+                    (routed), scan chains,      placement
+                    lane clock alignment        (+16.2 ps)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 The worst setup slack was +12.5 ps (L1), +29.2 ps (L2), +12.2 ps (L3) and
@@ -44,7 +53,7 @@ congestion iterations outside the flow.
 2 Verification runs
 ===================
 
-The runs below are the sign-off tool's function checks on the top level.
+The runs below are runs of the sign-off tool, its function checks on the top level (F) and full runs (S).
 
 .. table:: Function runs
 
@@ -55,6 +64,8 @@ The runs below are the sign-off tool's function checks on the top level.
    F2    ``--only lock,design,bench``                16 of 16, full_iteration_cycles 299, mbist_cycles 2,567
    F3    ``--only mutants,coverage``                 coverage pass; mutants 27 of 30 and 18 of 20 caught
    F4    ``--only mutants`` after c4_tight_bounds    29 of 30 and 18 of 20 caught
+   S1    ``signoff/fps_lane.toml``, full run         23 checks pass; ir, slack, clocks, electrical fail, each
+                                                     listed in ``signoff/pending``
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -80,3 +91,6 @@ The runs that decided something have a short record each:
   memory.
 - ``lane_outline.rst``: L3 and L4, the lane outline for a 4:1 block.
 - ``mutants.rst``: F3 and F4, the survivors and the tests that caught them.
+- ``lane_route.rst``: L6 and L7, the lane's clock tree, routing and last
+  repairs.
+- ``lane_signoff.rst``: S1, the lane's first full sign-off run.

@@ -25,4 +25,6 @@ export MAX_ROUTING_LAYER       =  M7
 export SKIP_CTS_REPAIR_TIMING  =  1
 export SKIP_INCREMENTAL_REPAIR =  1
 export PRE_GLOBAL_ROUTE_TCL    =  $(TOP_FLOW_DIR)/global_route_repair.tcl
+# First pass: hold is left to the chain order by clock leaf (run T3)
+export TOP_REPAIR_HOLD         =  0
 export POST_GLOBAL_ROUTE_TCL   =  $(TOP_FLOW_DIR)/congestion.tcl

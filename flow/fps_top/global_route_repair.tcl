@@ -35,6 +35,13 @@ legalize $reach
 # Setup and hold
 # ============================================================================
 
+# TOP_REPAIR_HOLD = 0 repairs setup only. The first top tree left about
+# 8,000 scan inputs short of hold across the skew between neighbouring
+# chain flops, and buffering them stalled (WNS -79 ps after 6,000 passes).
 estimate_parasitics -global_routing
-repair_timing_helper
+if { $::env(TOP_REPAIR_HOLD) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 legalize $reach

@@ -8,13 +8,14 @@ buckets by a voxel-box bound, joins the lanes' maxima and sends each sample
 on a 64-bit output stream. It is built in ASAP7 at 1.06 GHz with
 OpenROAD-flow-scripts and the team's own Tcl hooks.
 
-![Placed lane partition](doc/images/fps_lane_place.png)
+![Routed lane partition](doc/images/fps_lane_final.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. The lane meets 943 ps at placement;
-the top level does not yet, because its lane timing views came from the
-placed lane without a clock tree (runs/index.rst, run T2). Clock trees,
-routing, GDS and the full sign-off runs are still open.
+The design is **not signed off**. The lane partition is routed to GDS and
+has had its first full sign-off run (runs/index.rst, run S1): 23 checks
+pass, among them LVS, DRC, routing, equivalence and the gate-level bench,
+and four fail (IR drop, hold, clock slew and signal slew), each listed in
+`signoff/pending`. The top level is placed on the routed lane's views and
+routed as a first pass; its full sign-off run is still open.
 
 ## Targets and results
 
@@ -23,19 +24,21 @@ listed in runs/index.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | WNS 0 ps, worst slack +24.5 ps after placement | L4 |
-| Core clock at SS, top level | 943 ps | WNS -1,691 ps after placement, on placed lane views | T2 |
-| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, bench |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +1.3 ps inside, -0.4 ps at the `mbist_fail` port | S1 |
+| Hold at FF, lane | 0 ps | -18.7 ps on 14 endpoints | S1 |
+| Core clock at SS, top level | 943 ps | WNS 0, worst slack +16.2 ps after placement on routed lane views | T3 |
+| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| SLVT share per level | 32% | lane 12.7% after placement; top not measured | L3 |
-| Lane utilization | 54% | 53.9% | L4 |
-| Channels between lanes | 10 um at most | 10 um | T1 |
+| SLVT share per level | 32% | lane 10.2% by count, 9.7% by area; top 16.5% and 11.4% after placement | S1, T3 |
+| Lane utilization | 54% | 59.4% after routing (53.9% at placement) | S1, L4 |
+| Channels between lanes | 10 um at most | 10 um | T3 |
 | Far-lane signals over a near lane on M6 | no overflow | 308 nets, 18.8% of free M6 tracks, overflow 0 | T1 |
-| Static IR drop at 1.25 times peak power | 3% per rail | not measured | |
-| Lane size (estimate 24,000 instances) | 48,000 cells | 27,596 cells at synthesis | L4 |
+| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.72%, VSS 0.78% | S1 |
+| Static IR drop, top share | 1.8% per rail | not measured; the bump-phase sweep is open | |
+| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S1 |
 | Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,746 cells at synthesis | T2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | F4 |
-| Coverage, lines and branches | 90% | passed | F3 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S1 |
+| Coverage, lines and branches | 90% | passed | S1 |
 
 The top level is 2.4 times its estimate of 16,000 instances. Its record
 queues, per-lane running best and dispatch queues hold about 8,400
@@ -51,7 +54,7 @@ flip-flops; nothing was padded or cut to move the count.
 | `tests/` | Model tests and the generated bench cases (`tests/cases/`) |
 | `constraints/` | SDC of both levels by mode (`func`, `shift`, `mbist`) |
 | `flow/` | ORFS configuration and hooks of each level |
-| `scripts/` | Floorplan check, bump map |
+| `scripts/` | Floorplan check, bump map and IR sweep, scan flush, four-state reset check, flat timing, physical checks, sign-off driver |
 | `signoff/` | Sign-off configurations and locked limits |
 | `doc/` | Specification, interfaces, floorplan, timing, power grid, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -66,15 +69,21 @@ and Python 3.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. It runs the model tests, the sign-off tool's `lock`, `design` and
-`bench` checks, the lane's flow through global placement with the
-floorplan check, and `signoff run --early` on both levels.
+it needs. It runs the model tests, the sign-off tool's `lock`, `design`,
+`bench`, `coverage` and `mutants` checks, the lane's flow through global
+placement with the floorplan check, and `signoff run --early` on both
+levels (the top on the placed lane's views).
 
-Other targets: `make sim` builds and runs the bench in Verilator,
-`make lane-place` and `make top-place` build each level through placement,
-`make lane-views` writes the lane's LEF and Liberty for the top (from the placed lane),
-`make top-groute` runs the top's clock tree and global route, and
-`make images` draws the placed lane.
+`make views` builds both levels from synthesis to GDS and writes their
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
+under `build/`. `make signoff` does the same and then runs both sign-off
+configurations and the project's own checks (`scripts/signoff_all.sh`):
+scan flush and four-state reset simulation, flat timing of the whole
+hierarchy, SLVT share, utilization and channels, and port-register clock
+skew. The bump-phase IR sweep is `scripts/ir_sweep.py`. Other targets:
+`make sim` runs the bench in Verilator, `make lane-place`, `make lane-final`,
+`make top-place` and `make top-final` build one level to a stage, and
+`make images` draws the pictures in `doc/images`.
 
 `build/` is where everything is built. On a development machine it is a
 link to a folder under /var/cache, so that a clean checkout starts empty.
