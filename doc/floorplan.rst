@@ -243,9 +243,8 @@ macro placement.
 ===================
 
 The flow was run from synthesis through detailed placement with four
-threads. It has not been run through the clock tree or routing, and the
-grid's drop has not been analyzed. The results are listed in the following
-table, and the slack is given in *Sampler Timing Constraints*, section 6.
+threads (run L3). The results are listed in the following table, and the
+slack is given in *Sampler Timing Constraints*, section 6.
 
 .. table:: Lane after detailed placement
 
@@ -265,3 +264,19 @@ table, and the slack is given in *Sampler Timing Constraints*, section 6.
    :width: 60%
 
    The lane after detailed placement, with the pins on the east edge.
+
+9 Routed results
+================
+
+The lane was routed on M2 to M5 with no router violation and passes the
+sign-off tool's routing, LVS and DRC checks (run S1). After the clock tree
+and hold repair it holds 36,228 placed cells, 10.2% of them SLVT, and fills
+59.4% of its core. The static drop peaks at 0.78% against the lane's
+share of 0.6%, at a memory clock buffer where the rows end against a
+register file.
+
+.. figure:: images/fps_lane_final.png
+   :width: 60%
+
+   The routed lane, with the M5 power straps and the signal wires above M2.
+

@@ -22,7 +22,10 @@ set spef         [setting SKEW_SPEF $lane_results/6_final.spef]
 set out          [setting SKEW_OUT  build/own_checks/skew]
 set development  [expr { [setting SKEW_DEV 0] eq "1" }]
 set corners      {slow fast}
-set limit        30.0
+
+# The kit's rule for port registers: within 5% of the period or 30 ps of
+# the mean, whichever is wider (47.15 ps at 943 ps)
+set limit        [expr { max(0.05 * 943.0, 30.0) }]
 
 # Ports that reach registers only through the scan and clock-gate test paths
 set test_ports {scan_en test_mode scan_in* scan_out*}
