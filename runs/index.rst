@@ -43,6 +43,8 @@ that the stage does not give the figure.
    T3    fps_top    lane views from L7          Detailed     0 ps    0 ps    --      --         --     --
                     (routed), scan chains,      placement
                     lane clock alignment        (+16.2 ps)
+                                                Global       +4.3    --      not     0          --     87%
+                                                route        ps              repaired                  (util.)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 The worst setup slack was +12.5 ps (L1), +29.2 ps (L2), +12.2 ps (L3) and
@@ -94,3 +96,5 @@ The runs that decided something have a short record each:
 - ``lane_route.rst``: L6 and L7, the lane's clock tree, routing and last
   repairs.
 - ``lane_signoff.rst``: S1, the lane's first full sign-off run.
+- ``top_route.rst``: T3, the top on the routed lane's views, its scan
+  chains and the lane clock alignment.
