@@ -14,8 +14,10 @@ The design is **not signed off**. The lane partition is routed to GDS and
 has had its first full sign-off run (runs/index.rst, run S1): 23 checks
 pass, among them LVS, DRC, routing, equivalence and the gate-level bench,
 and four fail (IR drop, hold, clock slew and signal slew), each listed in
-`signoff/pending`. The top level is placed on the routed lane's views and
-routed as a first pass; its full sign-off run is still open.
+`signoff/pending`. The top level is placed on the routed lane's views, its
+clock tree is built and aligned with the lanes', and it is globally routed
+with setup met (run T3). Its hold repair, detailed routing and full
+sign-off run are still open.
 
 ## Targets and results
 
@@ -26,7 +28,7 @@ listed in runs/index.rst.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +1.3 ps inside, -0.4 ps at the `mbist_fail` port | S1 |
 | Hold at FF, lane | 0 ps | -18.7 ps on 14 endpoints | S1 |
-| Core clock at SS, top level | 943 ps | WNS 0, worst slack +16.2 ps after placement on routed lane views | T3 |
+| Core clock at SS, top level | 943 ps | WNS 0, worst slack +16.2 ps after placement on routed lane views; +4.3 ps at global route | T3 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
 | SLVT share per level | 32% | lane 10.2% by count, 9.7% by area; top 16.5% and 11.4% after placement | S1, T3 |
