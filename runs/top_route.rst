@@ -47,7 +47,8 @@ functional inputs was not counted.
 The global route had no overflow. Over each near lane 322 nets ran on M6,
 18.1% of its 1,776 free tracks, and M7 carried 0.1% of its capacity.
 
-Detailed routing of T3 was started on eight threads and had not finished
-its second pass after 45 minutes (7,127 markers at 60% of it) when the run
-was stopped. The top has no GDS from this run.
+Detailed routing of T3 was started on seven threads. When this record was
+written, 45 minutes later, it was in its second pass with 7,127 markers at
+60% of it, and it ended with the session. The top has no GDS from this
+run.
 
