@@ -105,7 +105,9 @@ LANE_CTS_INPUTS := \
   flow/fps_lane/checks.tcl \
   flow/fps_lane/cts_pre.tcl \
   flow/fps_lane/cts_post.tcl \
-  flow/common/memory_clock.tcl
+  flow/common/memory_clock.tcl \
+  flow/common/clock_leaves.tcl \
+  flow/common/scan_order.tcl
 
 lane-cts: $(LANE_WORK)/cts.done
 lane-route: $(LANE_WORK)/route.done
@@ -205,7 +207,11 @@ TOP_CTS_INPUTS := \
   flow/fps_top/backend.mk \
   flow/fps_top/cts_pre.tcl \
   flow/fps_top/cts_post.tcl \
-  flow/common/memory_clock.tcl
+  flow/fps_top/lane_clock.tcl \
+  flow/fps_top/util.tcl \
+  flow/common/memory_clock.tcl \
+  flow/common/clock_leaves.tcl \
+  flow/common/scan_order.tcl
 
 TOP_ROUTE_INPUTS := \
   flow/fps_top/backend.mk \
@@ -213,7 +219,7 @@ TOP_ROUTE_INPUTS := \
   flow/fps_top/global_route_repair.tcl \
   flow/fps_top/congestion.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-views
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-views
 
 top-synth: $(TOP_WORK)/synth.done
 top-floorplan: $(TOP_WORK)/floorplan.done
@@ -221,6 +227,7 @@ top-place: $(TOP_WORK)/place.done
 top-cts: $(TOP_WORK)/cts.done
 top-groute: $(TOP_WORK)/groute.done
 top-route: $(TOP_WORK)/route.done
+top-eco: $(TOP_WORK)/eco.done
 top-final: $(TOP_WORK)/final.done
 top-views: $(TOP_WORK)/views.done
 
@@ -267,7 +274,18 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/groute.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/route.done
+# Threshold swaps on the routed database, as in the lane
+$(TOP_WORK)/eco.sum: FORCE
+	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_top.flow.sdc)
+
+$(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
+	$(TOP_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_5_eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/eco.done
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
 

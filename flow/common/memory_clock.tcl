@@ -113,6 +113,34 @@ proc memory_clock_suffix { memory } {
   return [string trim [regsub -all {_+} [regsub -all {[^A-Za-z0-9]} $memory _] _] _]
 }
 
+# Centre of the nearest vertical M5 supply strap at or beyond x, going
+# away from the macro (westward when west is 1), or "" if there is none
+proc nearest_strap_x { x west } {
+  set block [ord::get_db_block]
+  set best  ""
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX] } {
+          continue
+        }
+        set center [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        if { ($west && $center > $x) || (!$west && $center < $x) } {
+          continue
+        }
+        if { $best eq "" || abs($center - $x) < abs($best - $x) } {
+          set best $center
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # Each memory gets a clock buffer of its own beside its clock pins, fed
 # from the net one level above the nearest leaf buffer. The memory's two
 # clock pins and the wire to it load a leaf too heavily (25 fF each), which
@@ -170,10 +198,18 @@ proc attach_memory_clocks { } {
       [lindex $entry 0] connect $net
     }
 
-    # Beside the pins, outside the macro; legalized with the rest
+    # Beside the pins, outside the macro, on the nearest M5 supply strap
+    # at least 3 um out; legalized with the rest. Three microns out puts
+    # it at the rows' ends, which the straps feed from one side only: there
+    # the first routed lane's memory clock buffer dropped 0.78% of the
+    # supply, against a limit of 0.6%.
     set macro_box [[[lindex $entries 0 0] getInst] getBBox]
-    set side_x [expr { abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ?
-                       [$macro_box xMin] - [ord::microns_to_dbu 3.0] : [$macro_box xMax] + [ord::microns_to_dbu 3.0] }]
+    set west   [expr { abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) }]
+    set side_x [expr { $west ? [$macro_box xMin] - [ord::microns_to_dbu 3.0] : [$macro_box xMax] + [ord::microns_to_dbu 3.0] }]
+    set strap  [nearest_strap_x $side_x $west]
+    if { $strap ne "" } {
+      set side_x [expr { $strap - [$master getWidth] / 2 }]
+    }
     $buffer setLocation $side_x $y
     $buffer setPlacementStatus PLACED
     puts [format "%s on %s from %s (leaf %s %.1f um away)" $memory [$buffer getName] [$parent getName] [$best getName] \

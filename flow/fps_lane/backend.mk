@@ -13,5 +13,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(LANE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL     = $(LANE_FLOW_DIR)/cts_post.tcl
 # Hold inside the lane reads 4 to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 5
+# Registers of a clock leaf span at most this half perimeter (um)
+export CLOCK_LEAF_SPAN    = 30
+
+# Slew repair aims 20% under the limit: sign-off's extracted slew read up
+# to 15% over the flow's own on run L7 (367 ps against 320).
+export SLEW_MARGIN        = 20

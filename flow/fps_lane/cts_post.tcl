@@ -4,9 +4,24 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common memory_clock.tcl]
+source [file join [file dirname [info script]] .. common clock_leaves.tcl]
+source [file join [file dirname [info script]] .. common scan_order.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 attach_memory_clocks
+split_wide_leaves $::env(CLOCK_LEAF_SPAN)
+
+# Scan outputs get their port buffers, and the chains are put in order of
+# clock leaf now that the leaves exist. Run L7, stitched by location only,
+# met 2,143 hold misses at global route, the worst on a scan input fed
+# from a register on another leaf.
+set block [ord::get_db_block]
+set sinks {}
+for { set chain 0 } { $chain < $::env(LANE_SCAN_CHAINS) } { incr chain } {
+  lappend sinks [buffer_scan_out $block "scan_out\[$chain\]" BUFx4_ASAP7_75t_L]
+}
+restitch_by_leaf $block $sinks
+global_connect
 
 # The port budgets count from the mean clock arrival at the registers,
 # which exists only now that the tree is built. SDC_FILE is unset in this

@@ -17,6 +17,11 @@ export TOP_SDC_FILE            =  $(SDC_FILE)
 # own run (run L7, 301 ps)
 export LANE_PORT_INSERTION_PS  =  301
 export HOLD_SLACK_MARGIN       =  10
+# Slew repair aims 20% under the limit: sign-off's extracted slew read up
+# to 15% over the flow's own on the lane (run L7).
+export SLEW_MARGIN             =  20
+# Registers of a clock leaf span at most this half perimeter (um)
+export CLOCK_LEAF_SPAN         =  30
 export SETUP_SLACK_MARGIN      =  0
 
 export MIN_ROUTING_LAYER       =  M2
@@ -25,6 +30,5 @@ export MAX_ROUTING_LAYER       =  M7
 export SKIP_CTS_REPAIR_TIMING  =  1
 export SKIP_INCREMENTAL_REPAIR =  1
 export PRE_GLOBAL_ROUTE_TCL    =  $(TOP_FLOW_DIR)/global_route_repair.tcl
-# First pass: hold is left to the chain order by clock leaf (run T3)
-export TOP_REPAIR_HOLD         =  0
+export TOP_REPAIR_HOLD         =  1
 export POST_GLOBAL_ROUTE_TCL   =  $(TOP_FLOW_DIR)/congestion.tcl

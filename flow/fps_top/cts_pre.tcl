@@ -4,6 +4,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common memory_clock.tcl]
+source [file join [file dirname [info script]] lane_clock.tcl]
 
 set_wire_rc -clock -layer M5
 detach_memory_clocks
+detach_lane_clocks

@@ -1,0 +1,131 @@
+.. ============================================================================
+.. clock_tree.rst
+.. Clock trees of the lane and the top level
+.. ============================================================================
+
+========================
+Sampler Clock Trees
+========================
+
+1 Scope
+=======
+
+This document describes how the clock trees of both levels are built,
+and why. The tree builder is OpenROAD's, run by the ORFS clock tree stage.
+The project adds work before and after it in the stage's hooks
+(``flow/fps_lane/cts_pre.tcl``, ``cts_post.tcl`` and the same in
+``flow/fps_top/``). The shared procedures are in ``flow/common/``. Every
+figure below names the run that gave it (*Sampler Runs*).
+
+Sign-off times every path with derates of 5%, early and late, on cells
+and nets (*Sampler Timing Constraints*, section 2). Along the clock path
+that two registers do not share, the launch is timed early and the
+capture late. The shared part of a tree therefore decides hold margin as
+much as the skew does. It limits the clock pins' slew to 60 ps at TT.
+
+2 Common steps
+==============
+
+2.1 Clock wires
+---------------
+
+The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+and above, and M5 has 19 ohm/um. So the pre-tree hook sets
+``set_wire_rc -clock -layer M5``.
+
+2.2 Memories
+------------
+
+The tree builder puts every macro on one macro tree of its own, which
+clocks the memories well ahead of the registers that talk to them. The
+memories' clock pins are taken off the clock net before the tree is built
+(``detach_memory_clocks``). Afterwards each memory gets its own
+``BUFx12`` beside its clock pins. The buffer is fed from the net one level
+above the nearest leaf buffer that reaches a register
+(``attach_memory_clocks``). The buffer stands on the nearest M5 supply
+strap at least 3 um from the macro. On run L7 it stood at the end of the
+rows, 3 um from the macro. The straps feed those row ends from one side
+only, and its drop of 0.78% was the lane's worst (run S1).
+
+2.3 Wide leaves
+---------------
+
+The tree builder cuts the sparse registers behind a clock gate into leaves
+by count. On run L7 such a leaf spanned 43 by 21 um. The register at its
+far end saw 55 ps of wire delay and 166 ps of slew at TT, where the limit
+is 60 ps (run S1). ``split_wide_leaves`` cuts each leaf whose registers
+span more than ``CLOCK_LEAF_SPAN`` (30 um of half perimeter) in two along
+its longer side. It repeats the cut until every part fits. Each further
+part gets a copy of the leaf buffer, on the same input net and at the
+part's centre. The tree builder's dummy loads stay on the original
+buffer.
+
+2.4 Scan chains by leaf
+-----------------------
+
+The chains are stitched by location after global placement, before any
+tree exists. Two neighbours on a chain then often sit on different leaves,
+and the shift path from one to the next sees the skew between them. On
+run L7 global route found 2,143 hold misses in the lane, and on run T3
+1,985 scan inputs at the top. Once the tree is built, ``restitch_by_leaf``
+traces each chain back from its end through buffers. It groups the chain's
+flops by the net on their clock pin. It walks the groups nearest first
+from the chain's first flop, and the flops in each group the same way. It
+connects the scan inputs again in that order. Every flop stays on its
+chain, so chain lengths and ends do not change. Buffers that the placement
+repair had put on the old shift nets, and that now drive nothing, are
+removed. The scan flush simulation checks the chains on the final netlist
+(*Sampler Test*).
+
+3 Lane
+======
+
+The lane's ports face the top's registers. Its port budgets count from
+the mean clock arrival at the lane's registers (*Sampler Timing
+Constraints*, section 3). After the steps of section 2 the post-tree hook
+buffers each ``scan_out`` port. It then reads the constraints again, so
+that the budgets follow the built tree, and repairs timing at both
+corners.
+
+4 Top level
+===========
+
+4.1 Lanes off the tree
+----------------------
+
+The lanes' timing views carry their own clock insertion: 402 ps to the
+latest register and 301 ps to the port registers, at SS (run L7). On run
+T3 the lanes stayed on the clock net. The tree builder then delayed every
+other branch to match the lanes, each branch behind a delay chain of its
+own. The top's registers sat at a mean of 750 ps, and two registers that
+talk to each other often shared only the clock port. With the derates,
+2,834 data inputs missed hold at global route, the worst by 75 ps behind a
+clock gate.
+
+Since run T4 the lanes' clock pins are taken off the clock net before the
+tree is built (``detach_lane_clocks`` in ``flow/fps_top/lane_clock.tcl``).
+The tree then holds the top's registers and clock gates only. Afterwards:
+
+1. A ``BUFx24`` beside the clock port feeds a ``BUFx24`` at each edge of
+   the center. Each of these drives the near lane's clock pin and a second
+   ``BUFx24`` beside it. The second buffer's wire crosses the near lane to
+   the far lane's pin.
+2. One chain of ``BUFx24`` between the clock port and the tree delays every
+   top register alike. It grows until the registers' mean reaches the
+   latest lane's port registers (the lane pin's arrival plus
+   ``LANE_PORT_INSERTION_PS``). Every top register shares the chain.
+3. Each lane's branch gets ``BUFx2`` delay cells beside its side buffer,
+   in the center's rows, until its port registers are no more than 8 ps
+   ahead of the registers' mean.
+
+Each step is measured on legal placement. In the first tries the far
+lanes' feed buffer and delay cells stood at the far pins. Legalizing
+moved them along the crowded channels, and that added up to 60 ps of
+wire. Arrivals are read at the output of the buffer
+that drives each lane pin. The arrival read on the lane pin itself, just
+after the pin was connected again, was stale in the first try.
+
+4.2 Bucket table
+----------------
+
+The four table memories are hung on the register tree as in section 2.2.

@@ -1,0 +1,117 @@
+# ============================================================================
+# clock_leaves.tcl
+# Wide leaves of the built clock tree split between buffers of their own
+# ============================================================================
+
+# The tree builder cuts a clock gate's sparse registers into leaves by
+# count, so a leaf can span 40 um or more. On the first routed lane such
+# leaves had 55 ps of wire delay and 166 ps of slew at the far registers,
+# against a clock-pin slew limit of 60 ps at TT. A leaf whose registers
+# span more than a half perimeter of max_span is cut in two along its
+# longer side, again until every part fits; each further part gets a copy
+# of the leaf buffer on the same input net, at the part's centre.
+
+proc leaf_sinks_span { sinks } {
+  set x0 {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    if { $x0 eq "" } {
+      lassign [list $x $x $y $y] x0 x1 y0 y1
+    }
+    set x0 [expr { min($x0, $x) }]
+    set x1 [expr { max($x1, $x) }]
+    set y0 [expr { min($y0, $y) }]
+    set y1 [expr { max($y1, $y) }]
+  }
+  return [list [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
+}
+
+proc split_sinks { sinks limit } {
+  lassign [leaf_sinks_span $sinks] dx dy
+  if { $dx + $dy <= $limit || [llength $sinks] < 4 } {
+    return [list $sinks]
+  }
+  set keyed {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    lappend keyed [list $iterm [expr { $dx >= $dy ? $x : $y }]]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set half  [expr { [llength $keyed] / 2 }]
+  set low   {}
+  set high  {}
+  foreach entry [lrange $keyed 0 [expr { $half - 1 }]] { lappend low [lindex $entry 0] }
+  foreach entry [lrange $keyed $half end] { lappend high [lindex $entry 0] }
+  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+
+# Leaf: a buffer whose output feeds only the CLK pins of registers and
+# clock gates (the kit's name for both), none of them a buffer or a macro,
+# beside the tree builder's dummy loads (clkload*), which stay on the leaf
+# buffer
+proc leaf_sinks { inst } {
+  set net [[$inst findITerm Y] getNet]
+  if { $net eq "NULL" || [llength [$net getBTerms]] } {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match clkload* [[$iterm getInst] getName]] } {
+      continue
+    }
+    if { [$master isBlock] || [string match BUF* [$master getName]] \
+           || [[$iterm getMTerm] getName] ne "CLK" } {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc split_wide_leaves { max_span_um } {
+  set block  [ord::get_db_block]
+  set limit  [ord::microns_to_dbu $max_span_um]
+  set leaves 0
+  set added  0
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set sinks [leaf_sinks $inst]
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    set parts [split_sinks $sinks $limit]
+    if { [llength $parts] < 2 } {
+      continue
+    }
+    incr leaves
+    set input [[$inst findITerm A] getNet]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
+      set net  [odb::dbNet_create $block "[[[$inst findITerm Y] getNet] getName]_split$index"]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      set sx 0
+      set sy 0
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$iterm getAvgXY] - x y
+        incr sx $x
+        incr sy $y
+      }
+      $copy setLocation [expr { $sx / [llength $part] }] [expr { $sy / [llength $part] }]
+      $copy setPlacementStatus PLACED
+      incr index
+      incr added
+    }
+  }
+  utl::info FLW 860 "Clock leaves wider than $max_span_um um split: $leaves, with $added added buffers."
+}

@@ -1,0 +1,218 @@
+# ============================================================================
+# lane_clock.tcl
+# Lane clock pins fed apart from the top's register tree
+# ============================================================================
+
+# The lanes' views carry their own clock insertion (402 ps at the longest,
+# 301 ps at the port registers). Left on the tree, they made the tree
+# builder delay every other branch to match: on run T3 the top's registers
+# sat at a mean of 750 ps behind separate delay chains, so that two
+# neighbouring registers shared only the clock port, and with the 5% early
+# and late derates 2,834 data inputs missed hold, the worst by 75 ps at
+# global route.
+#
+# So the lanes' clock pins come off the clock net before the tree is built,
+# the tree holds the top's registers and clock gates only, and afterwards:
+#   1. each lane pin is fed from a buffer of its own, across the center from
+#      a feed buffer at the clock port;
+#   2. one delay chain at the root of the register tree, shared by every top
+#      register, brings the registers to the lanes' port registers;
+#   3. each lane pin gets delay buffers until its port registers, at
+#      LANE_PORT_INSERTION_PS behind the pin, meet the registers' mean.
+
+source [file join [file dirname [info script]] util.tcl]
+
+proc detach_lane_clocks { } {
+  set ::lane_clock_detached {}
+  foreach lane [lane_instances] {
+    set iterm [$lane findITerm clk]
+    set net   [$iterm getNet]
+    if { $net eq "NULL" } {
+      utl::error FLW 870 "[$lane getName]/clk has no net."
+    }
+    lappend ::lane_clock_detached [list $lane [$net getName]]
+    $iterm disconnect
+  }
+  puts "Lane clock pins taken off the tree: [llength $::lane_clock_detached]"
+}
+
+proc place_at { inst x y } {
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer { block master name input x y } {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  place_at $inst $x $y
+  return $net
+}
+
+# Step 1. The clock port's net keeps two loads beside the port: the feed
+# buffer and, after step 2, the delay chain.
+proc feed_lane_clocks { } {
+  set ::lane_clock_branch [dict create]
+  if { ![info exists ::lane_clock_detached] } {
+    utl::error FLW 871 "No lane clock pins were taken off before the tree."
+  }
+  set block [ord::get_db_block]
+  set root  [$block findNet [lindex $::lane_clock_detached 0 1]]
+  set port  [lindex [$root getBTerms] 0]
+  if { $port eq "" } {
+    utl::error FLW 872 "The lanes' clock net [$root getName] is not a port's."
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set px  [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set py  [expr { [$box yMax] + [ord::microns_to_dbu 2.0] }]
+  set feed [clock_buffer $block BUFx24_ASAP7_75t_L clkfeed_root $root $px $py]
+
+  # The lanes are sorted west to east: 0 and 1 face east, 2 and 3 west.
+  # A side buffer at each edge of the center drives the near lane's pin and
+  # a second buffer beside it, whose wire crosses the near lane to the far
+  # lane's pin. In the first try that buffer stood at the far pin, and
+  # legalizing it along the crowded channel added up to 60 ps.
+  lassign [lane_instances] lane0 lane1 lane2 lane3
+  set gap [ord::microns_to_dbu 1.0]
+  foreach {near far side} [list $lane1 $lane0 west $lane2 $lane3 east] {
+    lassign [[$near findITerm clk] getAvgXY] - nx ny
+    set nx [expr { $side eq "west" ? $nx + $gap : $nx - $gap - [ord::microns_to_dbu 5.0] }]
+    set side_net [clock_buffer $block BUFx24_ASAP7_75t_L clkfeed_$side $feed $nx $ny]
+    [$near findITerm clk] connect $side_net
+    set far_net [clock_buffer $block BUFx24_ASAP7_75t_L clkfeed_[$far getName] $side_net $nx \
+      [expr { $ny - [ord::microns_to_dbu 1.08] }]]
+    [$far findITerm clk] connect $far_net
+    # Delay buffers for either lane go on its own branch beside the side
+    # buffer, in the center's rows: the channels are full.
+    dict set ::lane_clock_branch [$near getName] [list [$near findITerm clk] clkfeed_$side]
+    dict set ::lane_clock_branch [$far getName] [list [[$block findInst clkfeed_[$far getName]] findITerm A] clkfeed_$side]
+  }
+  return $root
+}
+
+# Mean arrival at the top's own core registers (lanes and memories aside)
+proc mean_register_latency { } {
+  set sum   0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if { [string match u_lane* $name] || [string match *u_macro* $name] } {
+      continue
+    }
+    set clocks  [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" || [llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk" } {
+      continue
+    }
+    set sum [expr { $sum + $arrival }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 873 "No core register has a clock arrival."
+  }
+  return [expr { $sum / $count }]
+}
+
+# Arrival at the output of the buffer that drives a lane's clock pin. The
+# arrival read on the lane's own pin, just after it was connected again,
+# was stale in the first run (318 ps where the buffer read 190). The short
+# wire from the buffer to the pin is left out.
+proc lane_pin_arrival { lane } {
+  set net [[$lane findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      return [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+    }
+  }
+  utl::error FLW 875 "No buffer drives [$lane getName]/clk."
+}
+
+# Step 2. Delay buffers between the clock port's net and every load it had
+# from the tree, until the registers' mean reaches the latest lane's port
+# registers.
+proc delay_register_tree { root insertion } {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set loads  {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkfeed_root" } {
+      lappend loads $iterm
+    }
+  }
+  set latest 0.0
+  foreach lane [lane_instances] {
+    set latest [expr { max($latest, [lane_pin_arrival $lane]) }]
+  }
+  set target [expr { $latest + $insertion }]
+  set port   [lindex [$root getBTerms] 0]
+  set box    [[lindex [$port getBPins] 0] getBBox]
+  set x      [expr { ([$box xMin] + [$box xMax]) / 2 + [ord::microns_to_dbu 4.0] }]
+  set y      [expr { [$box yMax] + [ord::microns_to_dbu 2.0] }]
+  set stages 0
+  while { [mean_register_latency] < $target - 8.0 && $stages < 24 } {
+    # The new buffer takes the loads; the chain grows at the port side.
+    set inst [odb::dbInst_create $block $master "clkdelay_root_$stages"]
+    set net  [odb::dbNet_create $block "clkdelay_root_net_$stages"]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm A] connect $root
+    [$inst findITerm Y] connect $net
+    place_at $inst $x [expr { $y + $stages * [ord::microns_to_dbu 0.27] }]
+    set loads [list [$inst findITerm A]]
+    incr stages
+    estimate_parasitics -placement
+  }
+  puts [format "Register tree: %d delay buffers at the root, mean arrival %.1f ps, latest lane port registers at %.1f ps" \
+    $stages [mean_register_latency] $target]
+}
+
+# Step 3. Delay buffers go on each lane's branch until its pin is no more
+# than 8 ps ahead of the target. They are placed beside the side buffer,
+# and legalized with the rest by the caller.
+proc align_lane_clocks { insertion } {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set target [expr { [mean_register_latency] - $insertion }]
+  puts [format "Lane clock pins aimed at %.1f ps" $target]
+  foreach lane [lane_instances] {
+    lassign [dict get $::lane_clock_branch [$lane getName]] sink side
+    lassign [[$block findInst $side] getLocation] x y
+    set stages 0
+    while { [$block findInst "clkdelay_[$lane getName]_$stages"] ne "NULL" } {
+      incr stages
+    }
+    set added 0
+    while { [lane_pin_arrival $lane] < $target - 8.0 && $added < 16 } {
+      set net    [$sink getNet]
+      set buffer [odb::dbInst_create $block $master "clkdelay_[$lane getName]_$stages"]
+      set output [odb::dbNet_create $block "clkdelay_net_[$lane getName]_$stages"]
+      $output setSigType CLOCK
+      $sink disconnect
+      $sink connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      place_at $buffer $x [expr { $y + ($stages + 1) * [ord::microns_to_dbu 0.27] }]
+      incr stages
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "%s: %d delay buffers added, clock pin at %.1f ps" [$lane getName] $added [lane_pin_arrival $lane]]
+  }
+}
+
+proc report_lane_clocks { insertion } {
+  set mean [mean_register_latency]
+  puts [format "Core registers' mean clock arrival: %.1f ps" $mean]
+  foreach lane [lane_instances] {
+    set arrival [lane_pin_arrival $lane]
+    puts [format "%s: clock pin driven at %.1f ps (pin reads %.1f ps), port registers %+.1f ps from the mean" \
+      [$lane getName] $arrival [get_property [get_pins "[$lane getName]/clk"] arrival_max_rise] \
+      [expr { $arrival + $insertion - $mean }]]
+  }
+}
