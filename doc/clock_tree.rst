@@ -111,19 +111,22 @@ The tree then holds the top's registers and clock gates only. Afterwards:
    ``BUFx24`` beside it. The second buffer's wire crosses the near lane to
    the far lane's pin.
 2. One chain of ``BUFx24`` between the clock port and the tree delays every
-   top register alike. It grows until the registers' mean reaches the
-   latest lane's port registers (the lane pin's arrival plus
-   ``LANE_PORT_INSERTION_PS``). Every top register shares the chain.
-3. Each lane's branch gets ``BUFx2`` delay cells beside its side buffer,
-   in the center's rows, until its port registers are no more than 8 ps
-   ahead of the registers' mean.
+   top register alike, so every top register shares it. It is long
+   enough that no lane's port registers (the lane pin's arrival plus
+   ``LANE_PORT_INSERTION_PS``) come more than 8 ps after the registers'
+   mean.
+3. Each lane's branch gets ``BUFx2`` delay cells beside its side buffer, in
+   the center's rows, until its port registers are within about one cell's
+   delay ahead of the mean.
 
-Each step is measured on legal placement. In the first tries the far
-lanes' feed buffer and delay cells stood at the far pins. Legalizing
-moved them along the crowded channels, and that added up to 60 ps of
-wire. Arrivals are read at the output of the buffer
-that drives each lane pin. The arrival read on the lane pin itself, just
-after the pin was connected again, was stale in the first try.
+Steps 2 and 3 run in rounds (``align_lane_clocks``). Each round
+legalizes, measures, and adds the buffers that the shortfall calls for, at
+about 25 ps a ``BUFx24`` stage and 20 ps a ``BUFx2`` stage at SS. The next
+round measures what they gave. In the first tries the far lanes' feed
+buffer and delay cells stood at the far pins. Legalizing moved them along
+the crowded channels, and that added up to 60 ps of wire. The arrival read
+on a lane pin just after the pin was connected again was also stale.
+Measured on legal placement, it agreed with a fresh session.
 
 4.2 Bucket table
 ----------------

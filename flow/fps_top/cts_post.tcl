@@ -33,12 +33,7 @@ proc legalize_clock { reach } {
 }
 
 set root [feed_lane_clocks]
-legalize_clock $reach
-delay_register_tree $root $::env(LANE_PORT_INSERTION_PS)
-align_lane_clocks $::env(LANE_PORT_INSERTION_PS)
-legalize_clock $reach
-align_lane_clocks $::env(LANE_PORT_INSERTION_PS)
-legalize_clock $reach
+align_lane_clocks $root $::env(LANE_PORT_INSERTION_PS) [list legalize_clock $reach]
 report_lane_clocks $::env(LANE_PORT_INSERTION_PS)
 
 # Chains in order of clock leaf. Run T3, stitched by location only, left

@@ -115,45 +115,33 @@ proc mean_register_latency { } {
   return [expr { $sum / $count }]
 }
 
-# Arrival at the output of the buffer that drives a lane's clock pin. The
-# arrival read on the lane's own pin, just after it was connected again,
-# was stale in the first run (318 ps where the buffer read 190). The short
-# wire from the buffer to the pin is left out.
+# Arrival at a lane's clock pin, read on legal placement. Read just after
+# the pin was connected again, before legalizing, it was stale in the
+# first run (318 ps where a fresh session read about 150).
 proc lane_pin_arrival { lane } {
-  set net [[$lane findITerm clk] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-      return [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
-    }
-  }
-  utl::error FLW 875 "No buffer drives [$lane getName]/clk."
+  return [get_property [get_pins "[$lane getName]/clk"] arrival_max_rise]
 }
 
 # Step 2. Delay buffers between the clock port's net and every load it had
-# from the tree, until the registers' mean reaches the latest lane's port
-# registers.
-proc delay_register_tree { root insertion } {
+# from the tree. Each new buffer goes in at the port end of the chain.
+proc delay_register_tree { root count } {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  set loads  {}
-  foreach iterm [$root getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkfeed_root" } {
-      lappend loads $iterm
-    }
-  }
-  set latest 0.0
-  foreach lane [lane_instances] {
-    set latest [expr { max($latest, [lane_pin_arrival $lane]) }]
-  }
-  set target [expr { $latest + $insertion }]
   set port   [lindex [$root getBTerms] 0]
   set box    [[lindex [$port getBPins] 0] getBBox]
   set x      [expr { ([$box xMin] + [$box xMax]) / 2 + [ord::microns_to_dbu 4.0] }]
   set y      [expr { [$box yMax] + [ord::microns_to_dbu 2.0] }]
   set stages 0
-  while { [mean_register_latency] < $target - 8.0 && $stages < 24 } {
-    # The new buffer takes the loads; the chain grows at the port side.
+  while { [$block findInst "clkdelay_root_$stages"] ne "NULL" } {
+    incr stages
+  }
+  for { set added 0 } { $added < $count } { incr added } {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkfeed_root" } {
+        lappend loads $iterm
+      }
+    }
     set inst [odb::dbInst_create $block $master "clkdelay_root_$stages"]
     set net  [odb::dbNet_create $block "clkdelay_root_net_$stages"]
     $net setSigType CLOCK
@@ -164,45 +152,71 @@ proc delay_register_tree { root insertion } {
     [$inst findITerm A] connect $root
     [$inst findITerm Y] connect $net
     place_at $inst $x [expr { $y + $stages * [ord::microns_to_dbu 0.27] }]
-    set loads [list [$inst findITerm A]]
     incr stages
-    estimate_parasitics -placement
   }
-  puts [format "Register tree: %d delay buffers at the root, mean arrival %.1f ps, latest lane port registers at %.1f ps" \
-    $stages [mean_register_latency] $target]
 }
 
-# Step 3. Delay buffers go on each lane's branch until its pin is no more
-# than 8 ps ahead of the target. They are placed beside the side buffer,
-# and legalized with the rest by the caller.
-proc align_lane_clocks { insertion } {
+# Step 3. Delay cells on a lane's branch, beside its side buffer in the
+# center's rows
+proc delay_lane_branch { lane count } {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set target [expr { [mean_register_latency] - $insertion }]
-  puts [format "Lane clock pins aimed at %.1f ps" $target]
-  foreach lane [lane_instances] {
-    lassign [dict get $::lane_clock_branch [$lane getName]] sink side
-    lassign [[$block findInst $side] getLocation] x y
-    set stages 0
-    while { [$block findInst "clkdelay_[$lane getName]_$stages"] ne "NULL" } {
-      incr stages
+  lassign [dict get $::lane_clock_branch [$lane getName]] sink side
+  lassign [[$block findInst $side] getLocation] x y
+  set stages 0
+  while { [$block findInst "clkdelay_[$lane getName]_$stages"] ne "NULL" } {
+    incr stages
+  }
+  for { set added 0 } { $added < $count } { incr added } {
+    set net    [$sink getNet]
+    set buffer [odb::dbInst_create $block $master "clkdelay_[$lane getName]_$stages"]
+    set output [odb::dbNet_create $block "clkdelay_net_[$lane getName]_$stages"]
+    $output setSigType CLOCK
+    $sink disconnect
+    $sink connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    place_at $buffer $x [expr { $y + ($stages + 1) * [ord::microns_to_dbu 0.27] }]
+    incr stages
+  }
+}
+
+# Steps 2 and 3 in rounds, each measured on legal placement: the root
+# chain grows until no lane's port registers come after the registers'
+# mean, and each lane then gets delay cells until its port registers are
+# within a cell's delay ahead of the mean. The counts use a BUFx24 stage of
+# about 25 ps and a BUFx2 stage of about 20 ps at SS; the next round
+# measures what they gave.
+proc align_lane_clocks { root insertion legalize } {
+  for { set round 0 } { $round < 4 } { incr round } {
+    {*}$legalize
+    set mean   [mean_register_latency]
+    set latest 0.0
+    foreach lane [lane_instances] {
+      set latest [expr { max($latest, [lane_pin_arrival $lane] + $insertion) }]
     }
-    set added 0
-    while { [lane_pin_arrival $lane] < $target - 8.0 && $added < 16 } {
-      set net    [$sink getNet]
-      set buffer [odb::dbInst_create $block $master "clkdelay_[$lane getName]_$stages"]
-      set output [odb::dbNet_create $block "clkdelay_net_[$lane getName]_$stages"]
-      $output setSigType CLOCK
-      $sink disconnect
-      $sink connect $output
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      place_at $buffer $x [expr { $y + ($stages + 1) * [ord::microns_to_dbu 0.27] }]
-      incr stages
-      incr added
-      estimate_parasitics -placement
+    set root_count [expr { $latest - $mean > 8.0 ? int(ceil(($latest - $mean - 4.0) / 25.0)) : 0 }]
+    set lane_counts {}
+    set changed $root_count
+    foreach lane [lane_instances] {
+      set lead [expr { $mean + 25.0 * $root_count - [lane_pin_arrival $lane] - $insertion }]
+      set count [expr { $lead > 10.0 ? int(round($lead / 20.0)) : 0 }]
+      lappend lane_counts $count
+      incr changed $count
     }
-    puts [format "%s: %d delay buffers added, clock pin at %.1f ps" [$lane getName] $added [lane_pin_arrival $lane]]
+    set pins {}
+    foreach lane [lane_instances] {
+      lappend pins [format %.1f [lane_pin_arrival $lane]]
+    }
+    puts [format "Round %d: registers' mean %.1f ps, lane pins %s ps; %d root buffers, lane delay cells %s" \
+      $round $mean $pins $root_count $lane_counts]
+    if { $changed == 0 } {
+      break
+    }
+    delay_register_tree $root $root_count
+    foreach lane [lane_instances] count $lane_counts {
+      delay_lane_branch $lane $count
+    }
   }
 }
 
@@ -211,8 +225,7 @@ proc report_lane_clocks { insertion } {
   puts [format "Core registers' mean clock arrival: %.1f ps" $mean]
   foreach lane [lane_instances] {
     set arrival [lane_pin_arrival $lane]
-    puts [format "%s: clock pin driven at %.1f ps (pin reads %.1f ps), port registers %+.1f ps from the mean" \
-      [$lane getName] $arrival [get_property [get_pins "[$lane getName]/clk"] arrival_max_rise] \
+    puts [format "%s: clock pin at %.1f ps, port registers %+.1f ps from the mean" [$lane getName] $arrival \
       [expr { $arrival + $insertion - $mean }]]
   }
 }
