@@ -54,8 +54,8 @@ The tree builder cuts the sparse registers behind a clock gate into leaves
 by count. On run L7 such a leaf spanned 43 by 21 um. The register at its
 far end saw 55 ps of wire delay and 166 ps of slew at TT, where the limit
 is 60 ps (run S1). ``split_wide_leaves`` cuts each leaf whose registers
-span more than ``CLOCK_LEAF_SPAN`` (30 um of half perimeter) in two along
-its longer side. It repeats the cut until every part fits. Each further
+span more than ``CLOCK_LEAF_SPAN`` (20 um of half perimeter) in two along
+its longer side. It repeats the cut until every part fits or holds one register. Each further
 part gets a copy of the leaf buffer, on the same input net and at the
 part's centre. The tree builder's dummy loads stay on the original
 buffer.

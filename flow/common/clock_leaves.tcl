@@ -6,10 +6,13 @@
 # The tree builder cuts a clock gate's sparse registers into leaves by
 # count, so a leaf can span 40 um or more. On the first routed lane such
 # leaves had 55 ps of wire delay and 166 ps of slew at the far registers,
-# against a clock-pin slew limit of 60 ps at TT. A leaf whose registers
-# span more than a half perimeter of max_span is cut in two along its
-# longer side, again until every part fits; each further part gets a copy
-# of the leaf buffer on the same input net, at the part's centre.
+# against a clock-pin slew limit of 60 ps at TT. Split at a half perimeter
+# of 30 um, the routed lane of run L8 still had 41 pins over, on leaves of
+# 34 to 54 um that had too few registers to split or had spread out in
+# repair (63 to 108 ps). A leaf whose registers span more than a half
+# perimeter of max_span is cut in two along its longer side, again until
+# every part fits or holds one register; each further part gets a copy of
+# the leaf buffer on the same input net, at the part's centre.
 
 proc leaf_sinks_span { sinks } {
   set x0 {}
@@ -28,7 +31,7 @@ proc leaf_sinks_span { sinks } {
 
 proc split_sinks { sinks limit } {
   lassign [leaf_sinks_span $sinks] dx dy
-  if { $dx + $dy <= $limit || [llength $sinks] < 4 } {
+  if { $dx + $dy <= $limit || [llength $sinks] < 2 } {
     return [list $sinks]
   }
   set keyed {}
@@ -114,4 +117,102 @@ proc split_wide_leaves { max_span_um } {
     }
   }
   utl::info FLW 860 "Clock leaves wider than $max_span_um um split: $leaves, with $added added buffers."
+}
+
+# ============================================================================
+# Clock buffers on the supply straps
+# ============================================================================
+
+# The tree's buffers switch every cycle and draw the most current. Where
+# one stands at the end of a row beside a macro, the row's rails are fed
+# from one strap side only: on run L8 the lane's worst static drops (0.68%
+# on VDD and 0.74% on VSS, against 0.6%) were all within 2 um of the row
+# starts east of a point memory, at the tree's BUFx24 cells. Each tree
+# buffer is therefore centred on the nearest pair of M5 straps before
+# legalization.
+proc m5_strap_centers { } {
+  set block   [ord::get_db_block]
+  set centers {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX] } {
+          lappend centers [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        }
+      }
+    }
+  }
+  return [lsort -integer -unique $centers]
+}
+
+# Row spans {x_lo x_hi} that cover height y
+proc row_spans_at { y } {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] <= $y && $y < [$box yMax] } {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $spans
+}
+
+proc clock_buffers_on_straps { } {
+  set block   [ord::get_db_block]
+  set centers [m5_strap_centers]
+  if { [llength $centers] == 0 } {
+    utl::error FLW 861 "No M5 supply straps found."
+  }
+  # Straps come in VDD-VSS pairs 0.192 um apart: the pairs' middles
+  set middles {}
+  for { set i 0 } { $i < [llength $centers] } { incr i } {
+    set here [lindex $centers $i]
+    set next [lindex $centers [expr { $i + 1 }]]
+    if { $next ne "" && $next - $here < [ord::microns_to_dbu 0.5] } {
+      lappend middles [expr { ($here + $next) / 2 }]
+      incr i
+    } else {
+      lappend middles $here
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_memory_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set middle [expr { $x + $width / 2 }]
+    set spans  [row_spans_at [expr { $y + [[$inst getMaster] getHeight] / 2 }]]
+    # The nearest strap pair over a row, with the whole cell on the row
+    # and a cell width clear of the row's ends
+    set best ""
+    foreach candidate $middles {
+      set left [expr { $candidate - $width / 2 }]
+      set inside 0
+      foreach span $spans {
+        lassign $span lo hi
+        if { $left >= $lo + $width && $left + 2 * $width <= $hi } {
+          set inside 1
+        }
+      }
+      if { $inside && ($best eq "" || abs($candidate - $middle) < abs($best - $middle)) } {
+        set best $candidate
+      }
+    }
+    if { $best eq "" || abs($best - $middle) > [ord::microns_to_dbu 6.0] } {
+      continue
+    }
+    $inst setLocation [expr { $best - $width / 2 }] $y
+    incr moved
+  }
+  utl::info FLW 862 "Clock buffers centred on an M5 strap pair: $moved."
 }

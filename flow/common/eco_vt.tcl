@@ -6,7 +6,8 @@
 # Run through ORFS's run target. The kit's threshold flavors share one
 # layout, so swapping between them changes no wire and needs no routing.
 # Setup is repaired by same-footprint swaps, and hold by swapping cells of
-# the shortest paths to the slower flavor where their setup slack allows.
+# the shortest paths, the launching register included, to the slower
+# flavor where their setup slack allows.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 
@@ -69,10 +70,14 @@ for { set round 0 } { $round < 8 } { incr round } {
   # Paths are read out first, since a swap invalidates them
   set path_cells {}
   foreach path $paths {
+    # The capturing register stays as it is. The launching one may slow
+    # down: a shift path from a neighbour on the same leaf has no other
+    # cell (run L8 left 8 ps of hold that way).
+    set endpoint [[get_property $path endpoint] instance]
     set cells {}
     foreach point [get_property $path points] {
       set inst [[get_property $point pin] instance]
-      if { $inst ne "NULL" && [lsearch -exact $cells $inst] < 0 } {
+      if { $inst ne "NULL" && $inst ne $endpoint && [lsearch -exact $cells $inst] < 0 } {
         lappend cells $inst
       }
     }
@@ -84,7 +89,7 @@ for { set round 0 } { $round < 8 } { incr round } {
     foreach inst $cells {
       set cell [get_property $inst ref_name]
       if { ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $cell -> base flavor] \
-             || [regexp {^(DFF|SDF|ICG)} $base] } {
+             || [regexp {^ICG} $base] } {
         continue
       }
       set master [$db findMaster ${base}_ASAP7_75t_[expr { $flavor eq "SL" ? "L" : "R" }]]

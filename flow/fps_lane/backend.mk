@@ -16,7 +16,7 @@ export POST_CTS_TCL     = $(LANE_FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
 # Registers of a clock leaf span at most this half perimeter (um)
-export CLOCK_LEAF_SPAN    = 30
+export CLOCK_LEAF_SPAN    = 20
 
 # Slew repair aims 20% under the limit: sign-off's extracted slew read up
 # to 15% over the flow's own on run L7 (367 ps against 320).

@@ -21,7 +21,7 @@ export HOLD_SLACK_MARGIN       =  10
 # to 15% over the flow's own on the lane (run L7).
 export SLEW_MARGIN             =  20
 # Registers of a clock leaf span at most this half perimeter (um)
-export CLOCK_LEAF_SPAN         =  30
+export CLOCK_LEAF_SPAN         =  20
 export SETUP_SLACK_MARGIN      =  0
 
 export MIN_ROUTING_LAYER       =  M2
