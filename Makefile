@@ -171,7 +171,7 @@ $(LANE_WORK)/views.done: $(LANE_WORK)/final.done $(LANE_WORK)/views.sum
 # Top level
 # ============================================================================
 
-TOP_WORK    := $(CURDIR)/build/fps_top
+TOP_WORK    ?= $(CURDIR)/build/fps_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/fps_top/base
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -285,8 +285,9 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	touch $@
 
+# The lane's own layout is merged into the top's GDS.
 $(TOP_WORK)/final.done: $(TOP_WORK)/eco.done
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(LANE_RESULTS)/6_final.gds do-finish do-gds
 	touch $@
 
 TOP_VIEW_RUN = $(TOP_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_top.view.sdc \

@@ -56,6 +56,59 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+# The input FIFO (fps_async_fifo) passes Gray-coded pointers each way
+# through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.read_gray", "u_input_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, through fps_sync"
+
+# The FIFO's words are written on fab_clk and read on clk only once the
+# synchronized write pointer shows them.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.gen_entry[*].value"]
+to     = ["u_input_fifo.word_data"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+# Both reset ports are combined and synchronized into each domain
+# (fps_reset_ctrl).
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n", "rst_n"]
+to     = ["u_reset.u_core_sync.first_stage", "u_reset.u_fab_sync.first_stage"]
+reason = "asynchronous assertion, synchronized release in each domain"
+
+# The core domain's release is passed to the fabric domain, which opens the
+# input port only after it.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.core_delay_n[2]"]
+reason = "level signal, the core reset's release, through u_release_sync into fab_clk"
+
+# ============================================================================
+# Unused packet bits
+# ============================================================================
+
+# Output packets are of kind 1 (SAMPLE) or 2 (STATUS), so the kind field's
+# two upper bits are always 0 (Sampler Specification, section 3.2).
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[62]", "out_data[63]"]
+reason = "output packet kinds are 1 and 2, so bits [63:62] of the kind field are always 0"
+
+# No input packet names bits [59:48]; they must be 0 and are ignored
+# (Sampler Specification, section 3.1).
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[48]", "in_data[49]", "in_data[50]", "in_data[51]", "in_data[52]", "in_data[53]",
+          "in_data[54]", "in_data[55]", "in_data[56]", "in_data[57]", "in_data[58]", "in_data[59]"]
+reason = "no input packet names bits [59:48], which must be 0 and are ignored"
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -189,3 +189,35 @@ proc buffer_scan_out { block port_name master_name } {
   $buffer setPlacementStatus PLACED
   return [$buffer findITerm A]
 }
+
+# A buffer between a scan input port and the logic it feeds, at the port
+proc buffer_scan_in { block port_name master_name } {
+  set port [$block findBTerm $port_name]
+  if { $port eq "NULL" } {
+    utl::error FLW 854 "No port $port_name."
+  }
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set name   [regsub -all {[^A-Za-z0-9]} $port_name _]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$name"]
+  set output [odb::dbNet_create $block "scan_in_net_$name"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  return 1
+}

@@ -17,9 +17,10 @@ export TOP_SDC_FILE            =  $(SDC_FILE)
 # own run (run L7, 301 ps)
 export LANE_PORT_INSERTION_PS  =  301
 export HOLD_SLACK_MARGIN       =  10
-# Slew repair aims 20% under the limit: sign-off's extracted slew read up
-# to 15% over the flow's own on the lane (run L7).
-export SLEW_MARGIN             =  20
+# Slew repair aims 35% under the limit: sign-off's extracted slew read up
+# to 15% over the flow's own on the lane (run L7), and up to 26% over on
+# the top's long nets across the lanes (run T4, 402 ps against 320).
+export SLEW_MARGIN             =  35
 # Registers of a clock leaf span at most this half perimeter (um)
 export CLOCK_LEAF_SPAN         =  20
 export SETUP_SLACK_MARGIN      =  0

@@ -49,6 +49,13 @@ for { set chain 16 } { $chain < 20 } { incr chain } {
 }
 restitch_by_leaf $block $sinks
 
+# The chains' ports get a buffer each: the output gates and the fabric
+# chain's input gate met the ports directly on run T4.
+for { set chain 16 } { $chain < 20 } { incr chain } {
+  buffer_scan_out $block "scan_out\[$chain\]" BUFx4_ASAP7_75t_L
+  buffer_scan_in $block "scan_in\[$chain\]" BUFx4_ASAP7_75t_L
+}
+
 global_connect
 # The far lanes' feed buffers sit at clock pins beside a full channel, so
 # any cell may move across a channel as far as a lane width.
