@@ -470,7 +470,59 @@ corner (``tests/cases/power/fps_lane_one_corner.toml``) gave 816% and
 strap (``tests/cases/power/fps_top_sparse_straps.json``) was refused by
 the landing check before any run.
 
-The top has not been analyzed, because its routed database does not exist
-yet. A trial phase on the global-routed database stopped at extraction,
-since the power check needs routed nets. None of the 200 maps has been run
-through sign-off, so the worst phase is not known.
+The top was first analyzed on the routed database of run T4, in the
+sign-off tool's ``ir`` check at the phase of ``signoff/fps_top.bumps.toml``
+(20 um, 40 um, ``VSS`` on the first bump). At this level the lanes draw
+only what their Liberty views state, which is nothing, so the figures
+cover the top's own cells and the table memories. The results are given
+in the following table.
+
+.. table:: Top drop on its first routed database (run T4)
+
+   ==============================================  ===============================
+   Figure                                          Value
+   ==============================================  ===============================
+   Top power in the window                         44.2 mW
+   ``VDD`` drop                                    2.70% (18.9 mV) at table
+                                                   memory 0
+   ``VSS`` drop                                    3.25% (22.7 mV) at table
+                                                   memory 3
+   Worst standard cell, ``VDD`` and ``VSS``        1.81% and 2.04%, clock buffers
+   Instance pins above 1%, ``VDD``                 13,307 of 93,861, all in the
+                                                   center
+   ==============================================  ===============================
+
+Both rails fail the top's share of 1.8%. The four table memories are the
+four worst points of each rail, 0.5 to 1.2 points above the cells around
+them. Each memory's current enters through the few M5 straps that cross
+its M4 supply bars, one via array at each crossing. The center's cells
+peak at about 2%. The center draws 44.2 mW on about 104 by 137 um, which is
+3.1 W/mm2. The grid has not been changed for this yet.
+
+Trial grids were put on a copy of the T4 database with ``pdngen`` (its
+signal wires kept, so only the drop means anything) and analyzed by the
+same check at the same power. The results are given in the following
+table.
+
+.. table:: Trial grids on the T4 database
+
+   ==========================================================  ========  ========
+   Grid                                                        ``VDD``   ``VSS``
+   ==========================================================  ========  ========
+   As built                                                    2.70%     3.25%
+   M7 at 5.4 um                                                2.54%     3.01%
+   M5 at 1.35 um over the table memories, joined to M6         2.24%     1.98%
+   Both of the above                                           1.81%     1.83%
+   Both, and M5 at 2.7 um over the center                      1.80%     1.52%
+   Table M5 as above, M7 at 2.7 um                             1.56%     1.68%
+   Table M5 as above, M7 at 2.7 um, M5 at 2.7 um               1.55%     1.35%
+   ==========================================================  ========  ========
+
+Two further trials with M7 straps 1 um wide read 1.55% to 1.70%, but the
+kit's M7 width table ends at 0.544 um, so those grids are not buildable.
+The last row meets the share at this phase with 0.25 points to spare. It
+is the grid for the next floorplan of the top. The sweep of all phases has
+to confirm it.
+
+None of the 200 maps of the phase sweep has been run through sign-off,
+so the worst phase is not known.

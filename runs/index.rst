@@ -45,6 +45,28 @@ that the stage does not give the figure.
                     lane clock alignment        (+16.2 ps)
                                                 Global       +4.3    --      not     0          --     87%
                                                 route        ps              repaired                  (util.)
+   L8    fps_lane   leaves split at 30 um,      Finish and   +0.1    0 ps    -8.2    0          0      58.4%
+                    chains by clock leaf,       repair       ps              ps (FF)                   (util.)
+                    scan-out buffers, slew
+                    margin 20%
+   L9    fps_lane   leaves split at 20 um,      Finish and   0.0     0 ps    -1.6    0          0      --
+                    tree buffers on the M5      repair       ps              ps (FF)
+                    straps, hold swaps of the
+                    launching register
+   T4    fps_top    T3 placement, lanes off     Global       +15.5   0 ps    -8.4    0          --     --
+                    the tree, chains by leaf,   route        ps              ps
+                    hold repair                 Detailed     --      --      --      --         0      43,176
+                                                route                                                  cells
+   T5    fps_top    synthesis on L8 views,      Global       --      --      --      0          --     --
+                    alignment in rounds         route
+                                                (stopped in
+                                                routing)
+   T6    fps_top    T5 placement, scan port     Global       -3.1    --      -8.8    0          --     43,851
+                    buffers, slew margin 35%    route        ps              ps                        cells
+                                                Routed,      +13.3   0 ps    -12.2   --         --     --
+                                                before ECO   ps              ps
+                                                After ECO    -735.1  --      -3.1    --         --     GDS
+                                                (finish)     ps              ps
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 The worst setup slack was +12.5 ps (L1), +29.2 ps (L2), +12.2 ps (L3) and
@@ -68,6 +90,11 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    F4    ``--only mutants`` after c4_tight_bounds    29 of 30 and 18 of 20 caught
    S1    ``signoff/fps_lane.toml``, full run         23 checks pass; ir, slack, clocks, electrical fail, each
                                                      listed in ``signoff/pending``
+   S2    ``signoff/fps_lane.toml``, full run on L8   23 checks pass, electrical slew, port buffers and
+                                                     output setup among them; hold -6.7 ps (FF, 7
+                                                     endpoints), clock slew 108 ps (41 pins), ir 0.74% fail
+   T4S   ``--only`` on T4, no drc, function checks   14 checks pass; structure, crossings, electrical,
+         or gatesim                                  slack (hold -4.7 ps), ir (3.25%), levels fail
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -97,4 +124,5 @@ The runs that decided something have a short record each:
   repairs.
 - ``lane_signoff.rst``: S1, the lane's first full sign-off run.
 - ``top_route.rst``: T3, the top on the routed lane's views, its scan
-  chains and the lane clock alignment.
+  chains and the lane clock alignment; T4 to T6, the lanes fed apart from
+  the top's tree, the first routed top and its first sign-off run.

@@ -52,3 +52,67 @@ written, 45 minutes later, it was in its second pass with 7,127 markers at
 60% of it, and it ended with the session. The top has no GDS from this
 run.
 
+
+Run T4: lanes off the tree
+==========================
+
+Run T4 started from the placed database of T3, on the same lane views
+(L7). Its clock tree hook took the lanes' clock pins off the clock net
+before the tree and fed them afterwards from a branch of their own
+(*Sampler Clock Trees*, section 4). It also put the chains in order of
+clock leaf, split six clock leaves wider than 30 um, and repaired hold
+as well as setup at global route.
+
+The shared delay chain brought the top's registers to a mean of 619 ps,
+against 750 ps on T3. This first version of the alignment read the lane
+pins before legalizing. Legalizing then moved the far lanes' delay cells
+along the channels, and a fresh session read the four lane pins at 367,
+322, 320 and 384 ps. The far lanes' port registers therefore stood 50 to
+65 ps after the registers' mean. The rounds on legal placement that
+replaced it kept every lane within 10 ps of the mean on the later runs.
+
+Global route found 1,571 hold misses, against 7,960 on T3, and repair met
+them all with 2,025 hold buffers in 525 s. The stock route that follows
+ended with setup at +15.5 ps and hold at -8.4 ps on 8 endpoints, with no
+overflow. Detailed routing took 58.5 minutes on seven threads (21 GB),
+and ended with no violation. The first GDS merge stopped because the
+flow was not given the lane's layout; the final stage now passes it.
+
+A sign-off run on T4 (``--only`` without ``drc``, the function checks
+and ``gatesim``, against copies of the L7 views) passed 14 checks. It
+failed these:
+
+- ``structure`` and ``crossings``: the top's configuration listed no clock
+  domain crossing and no unused packet bit. Both pass with the entries
+  now in ``signoff/fps_top.toml``.
+- ``electrical``: 12 pins over the slew limit at SS and 37 at FF, the
+  worst at 402 ps on a scan output of a far lane. L7's scan outputs had
+  no buffer. There was also no buffer at five of the top's scan ports.
+- ``slack``: hold -4.7 ps at FF on 9 endpoints, into the table memories'
+  write data.
+- ``ir``: 2.70% and 3.25% against 1.8% (*Sampler Power Grid*, section
+  9.2).
+- ``levels``: no lane run had judged the copied L7 layout.
+
+Setup passed with +10.7 ps, and ``clocks`` passed in every mode.
+
+Run T5 was synthesized on the views of L8 and placed, and its clock tree
+aligned the lanes within 5.4 ps of the registers' mean. It was stopped in
+detailed routing for the fixes above. Run T6 restarts from its placement.
+
+Run T6
+======
+
+Run T6 restarted from the placement of T5 (lane views of L8), with the
+top's scan ports buffered after the tree, a slew repair margin of 35% and
+clock leaves split at 20 um. The alignment rounds left the lanes' port
+registers between -9.2 and +6.0 ps of the registers' mean. Global route
+had no overflow and placed 2,630 hold buffers; it ended with setup at
+-3.1 ps on one endpoint and hold at -8.8 ps on 21. Detailed routing took
+71 minutes on six threads. The routed database read +13.3 ps of setup and
+-12.2 ps of hold in the ECO stage. The ECO's hold swaps, which since this
+run may slow the launching register of a path, brought hold to -3.1 ps
+but setup to -735.1 ps. That result went on to the final stage, the GDS
+and the views. The cause of the setup loss has not been found, and T6 has
+not been through sign-off. The lane's ECO on run L9, with the same script,
+kept setup at 0.0 ps.

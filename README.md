@@ -11,13 +11,15 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 ![Routed lane partition](doc/images/fps_lane_final.png)
 
 The design is **not signed off**. The lane partition is routed to GDS and
-has had its first full sign-off run (runs/index.rst, run S1): 23 checks
-pass, among them LVS, DRC, routing, equivalence and the gate-level bench,
-and four fail (IR drop, hold, clock slew and signal slew), each listed in
-`signoff/pending`. The top level is placed on the routed lane's views, its
-clock tree is built and aligned with the lanes', and it is globally routed
-with setup met (run T3). Its hold repair, detailed routing and full
-sign-off run are still open.
+has had three full sign-off runs (runs/index.rst). On run S2 (lane L8) 23
+checks pass, among them LVS, DRC, routing, equivalence, signal slew and the
+gate-level bench; hold, clock slew and IR drop fail and are listed in
+`signoff/pending`. Run L9 carries the fixes for those three. The top level
+is routed to GDS (runs T4 and T6, runs/top_route.rst) with its lanes fed
+apart from its own clock tree (doc/clock_tree.rst). A first sign-off run on
+T4 passed 14 checks and failed IR drop, hold, slew and scan port buffers;
+the last three have fixes in T6, whose final ECO lost setup and which has
+not been signed off.
 
 ## Targets and results
 
@@ -27,16 +29,16 @@ listed in runs/index.rst.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +1.3 ps inside, -0.4 ps at the `mbist_fail` port | S1 |
-| Hold at FF, lane | 0 ps | -18.7 ps on 14 endpoints | S1 |
-| Core clock at SS, top level | 943 ps | WNS 0, worst slack +16.2 ps after placement on routed lane views; +4.3 ps at global route | T3 |
+| Hold at FF, lane | 0 ps | -6.7 ps on 7 endpoints | S2 |
+| Core clock at SS, top level | 943 ps | +10.7 ps at sign-off, hold -4.7 ps at FF | T4S |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
 | SLVT share per level | 32% | lane 10.2% by count, 9.7% by area; top 16.5% and 11.4% after placement | S1, T3 |
-| Lane utilization | 54% | 59.4% after routing (53.9% at placement) | S1, L4 |
+| Lane utilization | 54% | 58.4% after routing (53.9% at placement) | S2, L4 |
 | Channels between lanes | 10 um at most | 10 um | T3 |
 | Far-lane signals over a near lane on M6 | no overflow | 308 nets, 18.8% of free M6 tracks, overflow 0 | T1 |
-| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.72%, VSS 0.78% | S1 |
-| Static IR drop, top share | 1.8% per rail | not measured; the bump-phase sweep is open | |
+| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.68%, VSS 0.74% | S2 |
+| Static IR drop, top share | 1.8% per rail | VDD 2.70%, VSS 3.25% at the sign-off phase; 1.55% and 1.35% with the next grid on a trial copy | T4S |
 | Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S1 |
 | Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,746 cells at synthesis | T2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S1 |
