@@ -69,6 +69,12 @@ that the stage does not give the figure.
                                                 (finish)     ps              ps
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
+Run L9's sign-off run (S3) was cut off before its end and is not
+recorded. By then its gate-level runs on the final netlist had stopped at
+an assertion of ``fps_dispatch`` (12 of 24 failed, where S2 on L8 passed
+all 24). The inputs of split clock leaves' buffers also read up to 0.34 ns
+of slew at FF, and its IR drops passed. The gate-level failure is open.
+
 The worst setup slack was +12.5 ps (L1), +29.2 ps (L2), +12.2 ps (L3) and
 +24.5 ps (L4). Hold is repaired after the clock tree, which no run has
 reached yet. The trial global routes of L1 to L3 used M2 to M5 with 30
