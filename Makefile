@@ -285,9 +285,12 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	touch $@
 
-# The lane's own layout is merged into the top's GDS.
+# The lane's own layout is merged into the top's GDS. LANE_VIEWS and
+# LANE_GDS may point at a saved copy of a lane run's views.
+LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
+
 $(TOP_WORK)/final.done: $(TOP_WORK)/eco.done
-	$(TOP_ORFS) ADDITIONAL_GDS=$(LANE_RESULTS)/6_final.gds do-finish do-gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(LANE_GDS) do-finish do-gds
 	touch $@
 
 TOP_VIEW_RUN = $(TOP_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_top.view.sdc \

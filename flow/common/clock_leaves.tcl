@@ -120,6 +120,98 @@ proc split_wide_leaves { max_span_um } {
 }
 
 # ============================================================================
+# Crowded parents
+# ============================================================================
+
+# Every further part of a split leaf hangs a BUFx24 input on the leaf's
+# parent net. On run L9 one parent net of a clock gate's tree drove 23
+# leaf buffers over 113 um, and its far inputs reached 0.34 ns of slew at
+# FF against a limit of 0.32 (31 pins, with a neighbour net of 23 loads
+# over 109 um just under it). A tree buffer whose output feeds only other
+# buffers' inputs, more than max_loads of them, is split like a leaf: its
+# loads are halved along the longer side until each part holds at most
+# max_loads, and each further part gets a copy of the buffer on the same
+# input net at the part's centre. The tree builder's dummy loads stay on
+# the buffer. Every register keeps the same number of
+# buffers between it and the root.
+proc parent_loads { inst } {
+  set net [[$inst findITerm Y] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] } {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]] } {
+      continue
+    }
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] \
+           || [[$iterm getMTerm] getName] ne "A" } {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc split_by_count { loads limit } {
+  if { [llength $loads] <= $limit } {
+    return [list $loads]
+  }
+  lassign [leaf_sinks_span $loads] dx dy
+  set keyed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    lappend keyed [list $iterm [expr { $dx >= $dy ? $x : $y }]]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set half  [expr { [llength $keyed] / 2 }]
+  set low   {}
+  set high  {}
+  foreach entry [lrange $keyed 0 [expr { $half - 1 }]] { lappend low [lindex $entry 0] }
+  foreach entry [lrange $keyed $half end] { lappend high [lindex $entry 0] }
+  return [concat [split_by_count $low $limit] [split_by_count $high $limit]]
+}
+
+proc split_crowded_parents { max_loads } {
+  set block   [ord::get_db_block]
+  set parents {}
+  foreach inst [$block getInsts] {
+    if { [string match BUF* [[$inst getMaster] getName]] \
+           && [llength [parent_loads $inst]] > $max_loads } {
+      lappend parents $inst
+    }
+  }
+  set added 0
+  foreach inst $parents {
+    set parts [split_by_count [parent_loads $inst] $max_loads]
+    set input [[$inst findITerm A] getNet]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      set name "[$inst getName]_part$index"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set net  [odb::dbNet_create $block "[[[$inst findITerm Y] getNet] getName]_part$index"]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      set sx 0
+      set sy 0
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$iterm getAvgXY] - x y
+        incr sx $x
+        incr sy $y
+      }
+      $copy setLocation [expr { $sx / [llength $part] }] [expr { $sy / [llength $part] }]
+      $copy setPlacementStatus PLACED
+      incr index
+      incr added
+    }
+  }
+  utl::info FLW 863 "Clock tree nets with more than $max_loads buffer loads split: [llength $parents], with $added added buffers."
+}
+
+# ============================================================================
 # Clock buffers on the supply straps
 # ============================================================================
 

@@ -17,7 +17,11 @@ export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
 # Registers of a clock leaf span at most this half perimeter (um)
 export CLOCK_LEAF_SPAN    = 20
+# Tree nets feeding buffers drive at most this many of them
+export CLOCK_PARENT_LOADS = 16
 
-# Slew repair aims 20% under the limit: sign-off's extracted slew read up
-# to 15% over the flow's own on run L7 (367 ps against 320).
-export SLEW_MARGIN        = 20
+# Slew repair aims 30% under the limit: sign-off's extracted slew read up
+# to 15% over the flow's own on run L7 (367 ps against 320), and on run
+# L9, repaired 20% under, a repair buffer's 109 loads still reached
+# 334 ps at FF.
+export SLEW_MARGIN        = 30

@@ -23,6 +23,8 @@ export HOLD_SLACK_MARGIN       =  10
 export SLEW_MARGIN             =  35
 # Registers of a clock leaf span at most this half perimeter (um)
 export CLOCK_LEAF_SPAN         =  20
+# Tree nets feeding buffers drive at most this many of them
+export CLOCK_PARENT_LOADS      =  16
 export SETUP_SLACK_MARGIN      =  0
 
 export MIN_ROUTING_LAYER       =  M2

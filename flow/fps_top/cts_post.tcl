@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] lane_clock.tcl]
 
 attach_memory_clocks
 split_wide_leaves $::env(CLOCK_LEAF_SPAN)
+split_crowded_parents $::env(CLOCK_PARENT_LOADS)
 
 # Port budgets count from the mean clock arrival, which exists only now.
 # Timing is repaired at global route, on routed parasitics.
