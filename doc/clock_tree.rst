@@ -60,6 +60,17 @@ part gets a copy of the leaf buffer, on the same input net and at the
 part's centre. The tree builder's dummy loads stay on the original
 buffer.
 
+The copies load the leaves' parent nets. On run L9 one parent net behind a
+clock gate drove 23 leaf buffers over 113 um, and its far inputs reached
+0.34 ns of slew at FF against a limit of 0.32 ns. ``split_crowded_parents``
+therefore splits every tree net that feeds more than
+``CLOCK_PARENT_LOADS`` (16) buffer inputs in the same way: its loads are
+halved along the longer side until each part holds 16 at most, and each
+further part gets a copy of the driving buffer on the same input net,
+named ``*_part<k>``. Every register keeps the same number of buffers
+between it and the root. On the lane of run L10 this split 6 nets and
+added 6 buffers, after 112 leaf copies on 67 leaves.
+
 2.4 Scan chains by leaf
 -----------------------
 

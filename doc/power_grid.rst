@@ -108,9 +108,11 @@ and the channels have none, since they carry only the far lanes' buses.
    Layer     Use                          Width     Pitch     Offset    Region
    ========  ===========================  ========  ========  ========  ==================
    M1, M2    Follow-pin rails             0.018 um  0.54 um   0         Center
-   M5        Straps to the rails          0.120 um  5.40 um   0.30 um   Center, channels
+   M5        Straps to the rails          0.120 um  2.70 um   0.30 um   Center, channels
+   M5        Straps over the table        0.120 um  1.35 um   0.30 um   Table memories and
+             memories                                                   a 2 um halo
    M6        Straps to the lanes          0.288 um  5.40 um   1.35 um   Whole core
-   M7        Straps                       0.544 um  10.80 um  2.70 um   Whole core
+   M7        Straps                       0.544 um  2.70 um   1.35 um   Whole core
    M8        Mesh                         1.600 um  6.00 um   1.50 um   Whole core
    M9        Mesh, block supply pins      1.600 um  6.00 um   1.50 um   Whole core
    ========  ===========================  ========  ========  ========  ==================
@@ -127,6 +129,7 @@ do not keep, so those two connections have an explicit cut pitch.
    M1 to M2      Along every rail                              Default         Rail length
    M2 to M5      Rail and strap crossings in the center        Default         Stacked
    M4 to M5      M5 straps over the table memories' M4 bars    Default         Kit via
+   M5 to M6      Table M5 straps and core M6 straps            Default         1 x 2 bar cuts
    M5 to M6      Lane straps and center straps                 Default         1 x 2 bar cuts
    M6 to M7      Every crossing                                0.078 um        4 x 7
    M7 to M8      Every crossing                                Default         21 x 7
@@ -521,7 +524,8 @@ table.
 Two further trials with M7 straps 1 um wide read 1.55% to 1.70%, but the
 kit's M7 width table ends at 0.544 um, so those grids are not buildable.
 The last row meets the share at this phase with 0.25 points to spare. It
-is the grid for the next floorplan of the top. The sweep of all phases has
+is the grid of section 4 from run T7 on; the first grid had M5 at 5.4 um,
+M7 at 10.8 um and no straps of the table's own. The sweep of all phases has
 to confirm it.
 
 None of the 200 maps of the phase sweep has been run through sign-off,
