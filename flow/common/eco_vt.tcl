@@ -118,7 +118,11 @@ for { set round 0 } { $round < 8 } { incr round } {
   }
 }
 puts "Hold swaps: $swapped"
-report_slack "After hold swaps"
+# After a register has changed flavor in this session, the incremental
+# timing can be far off: on run T6 it read a setup slack of -735.1 ps,
+# where a new session on the same database read +13.3 ps. The stock
+# final report times the result afresh and is the figure to use.
+report_slack "After hold swaps (this session's timing)"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -20,8 +20,13 @@ export CLOCK_LEAF_SPAN    = 20
 # Tree nets feeding buffers drive at most this many of them
 export CLOCK_PARENT_LOADS = 16
 
-# Slew repair aims 30% under the limit: sign-off's extracted slew read up
-# to 15% over the flow's own on run L7 (367 ps against 320), and on run
-# L9, repaired 20% under, a repair buffer's 109 loads still reached
-# 334 ps at FF.
-export SLEW_MARGIN        = 30
+# Slew repair aims 20% under the limit: sign-off's extracted slew read up
+# to 15% over the flow's own on run L7 (367 ps against 320). A margin of
+# 30% (run L10, first attempt) left global routing with 965 overflowing
+# cells in the corridor between the memories after hold repair.
+export SLEW_MARGIN        = 20
+# Signal nets drive at most this many inputs (set in cts_post.tcl, so that
+# global routing's repair sees it). On run L9 the only signal pins over
+# the slew limit were the 109 loads of one repair buffer's net (334 ps at
+# FF against 320); 14 nets had more than 64 loads.
+export MAX_SIGNAL_FANOUT  = 64

@@ -31,6 +31,8 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FILE)
 set_propagated_clock [all_clocks]
+# Written into 4_cts.sdc, from which global routing's repair reads it
+set_max_fanout $::env(MAX_SIGNAL_FANOUT) [current_design]
 
 estimate_parasitics -placement
 report_worst_slack -max
