@@ -68,8 +68,13 @@ therefore splits every tree net that feeds more than
 halved along the longer side until each part holds 16 at most, and each
 further part gets a copy of the driving buffer on the same input net,
 named ``*_part<k>``. Every register keeps the same number of buffers
-between it and the root. On the lane of run L10 this split 6 nets and
-added 6 buffers, after 112 leaf copies on 67 leaves.
+between it and the root. The top calls it after the leaf split: on run T7
+it split 3 nets with 3 buffers, after 102 leaf copies on 64 leaves. The
+lane's trial run L10 called it too (6 nets, 6 buffers, after 112 leaf
+copies on 67 leaves); its sign-off run S4 read 25 register clock pins over
+the TT slew limit, worst 91 ps, against 41 pins and 108 ps on run S2. The
+lane flow does not call it, since run L10 was not taken on for its other
+changes (runs/index.rst), so the lane stays as run L9 built it.
 
 2.4 Scan chains by leaf
 -----------------------

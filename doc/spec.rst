@@ -536,3 +536,19 @@ block 4.35:1. Kept at the 4:1 block of the lane outline derivation, with a
 center of 13,100 um2 and two 10 um channels, the height H solves
 4H = (4 x 16,350 + 13,100) / H + 20, which gives H = 142.6 um and a lane
 of 114.6 x 142.6 um (16,350 um2). The outline has not been changed yet.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit ``644d672``. The last change before it made
+the assertion enable of the top's blocks wait for nine consecutive reset
+cycles: the lane's gate-level bench of run L9 failed 12 of its 24 runs,
+all with the random start of seed 1, at the dispatch credit check, because
+a random start of the reset delay line gave a short reset pulse that
+loaded the enable's key. With the change the same netlist passed 24 of 24.
+The change touches logic that feeds assertions only and that synthesis
+removes.
+
+After the freeze, an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit. Runs L10 and T7 on
+are built from the frozen RTL.

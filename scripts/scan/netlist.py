@@ -19,6 +19,10 @@ TOKEN = re.compile(r"""
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[A-Z]+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_[A-Z]+$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_[A-Z]+$")
+# A two-input AND whose other input is a test enable passes scan data in
+# shift mode: the top gates its chain ends with scan_en
+AND_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_[A-Z]+$")
+TEST_ENABLES = ("scan_en", "test_mode")
 SEARCH_DEPTH = 32
 
 
@@ -257,6 +261,26 @@ class Connectivity:
                     names = [pin] if len(bits) == 1 else [f"{pin}[{index}]" for index in reversed(range(len(bits)))]
                 for name, bit in zip(names, bits):
                     self.loads.setdefault(self.net(bit), []).append((instance, pin, name))
+        # Cell outputs named Y, for tracing enables back to their port
+        self.drivers = {}
+        for instance in module.instances:
+            if instance.master not in modules and len(instance.pins.get("Y", [])) == 1:
+                self.drivers[self.net(instance.pins["Y"][0])] = instance
+        self.inputs = {self.net(bit): bit for bit in module.port_bits("input")}
+
+    # True when net comes from a test enable port through buffers only
+    def is_test_enable(self, net):
+        for _ in range(SEARCH_DEPTH):
+            port = self.inputs.get(net)
+            if port is not None:
+                return port in TEST_ENABLES
+            driver = self.drivers.get(net)
+            if driver is None or not BUFFER.match(driver.master):
+                return False
+            net = self.pin_net(driver, "A")
+            if net is None:
+                return False
+        return False
 
     def net(self, bit):
         while self.parent.get(bit, bit) != bit:
@@ -329,6 +353,13 @@ class Tracer:
                             seen.add(output)
                             step = 1 if INVERTER.match(instance.master) else 0
                             following.append((output, inversions + step, buffers + 1))
+                    elif pin in ("A", "B") and AND_GATE.match(instance.master):
+                        other = wiring.pin_net(instance, "B" if pin == "A" else "A")
+                        output = wiring.pin_net(instance, "Y")
+                        if other is not None and wiring.is_test_enable(other) \
+                                and output is not None and output not in seen:
+                            seen.add(output)
+                            following.append((output, inversions, buffers + 1))
             frontier = following
             if not frontier:
                 break
