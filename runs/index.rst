@@ -67,13 +67,39 @@ that the stage does not give the figure.
                                                 before ECO   ps              ps
                                                 After ECO    -735.1  --      -3.1    --         --     GDS
                                                 (finish)     ps              ps
+                                                (ECO
+                                                session)
+   T7    fps_top    synthesis on L9 views,      Routed,      +3.9    0 ps    -3.0    0          0      41,620
+                    M5 and M7 at 2.7 um, table  before ECO   ps              ps                        cells (GRT)
+                    M5 at 1.35 um, tree nets    After ECO    +3.9    0 ps    +0.1    --         --     GDS
+                    split at 16 loads           (finish)     ps              ps
+   L10   fps_lane   L9 with tree nets split at  Global       --      --      --      965        --     --
+                    16 loads, slew margin 30%   route        (stopped)
+                    same, slew margin 20%,      Finish and   0.0     0 ps    -6.1    0          0      4,506 um2
+                    fanout limit 64             repair       ps              ps (FF)                   (cells)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
-Run L9's sign-off run (S3) was cut off before its end and is not
+Run L9's first sign-off run (S3) was cut off before its end and is not
 recorded. By then its gate-level runs on the final netlist had stopped at
-an assertion of ``fps_dispatch`` (12 of 24 failed, where S2 on L8 passed
-all 24). The inputs of split clock leaves' buffers also read up to 0.34 ns
-of slew at FF, and its IR drops passed. The gate-level failure is open.
+an assertion of ``fps_dispatch`` (12 of 24 failed, all with the random
+start of seed 1, where S2 on L8 passed all 24). The cause was in the
+assertion enable of the top's RTL, not in the netlist: a random start of
+the reset delay line gave a short reset pulse that loaded the enable's
+key while the checked registers were still random. With the enable fixed
+(spec, section 10) the same netlist passed 24 of 24 (``--only gatesim``),
+and run S5 repeated S3 in full.
+
+Run L10 was a trial on the lane that was not taken on. Its first global
+route, with a slew margin of 30%, ended with 965 overflowing cells in the
+corridor between the memories after hold repair. Its second, with the
+margin back at 20% and a fanout limit of 64, routed, but the fanout repair
+hung 64 loads on a ``BUFx2``, and its sign-off run S4 read 225 pins at
+381 ps against 320 at SS. The lane flow is therefore kept as it built L9,
+and the top T7 was built on L9's views.
+
+The ECO figures of T6 and T7 after the swaps are from a new timing
+session (the finish stage); the ECO session's own figure after a register
+swap is not reliable (runs/top_route.rst, run T6).
 
 The worst setup slack was +12.5 ps (L1), +29.2 ps (L2), +12.2 ps (L3) and
 +24.5 ps (L4). Hold is repaired after the clock tree, which no run has

@@ -3,15 +3,32 @@ fps_lane,bench_full_iteration_cycles,299
 fps_lane,bench_mbist_cycles,2567
 fps_lane,bench_scan_window_from_ns,5781.06
 fps_lane,bench_scan_window_to_ns,5842.36
-fps_lane,cell_area_um2,4448.3
+fps_lane,cell_area_um2,4528.24
 fps_lane,core_area_um2,14468.8
 fps_lane,die_area_um2,14879.9
 fps_lane,excepted_endpoints,0
 fps_lane,exceptions,6
-fps_lane,hold_slack_ns,-0.006733
+fps_lane,hold_slack_ns,-0.008844
 fps_lane,period_ns,0.943
-fps_lane,power_mw,60.6115
-fps_lane,setup_slack_ns,9.6e-05
+fps_lane,power_mw,61.7216
+fps_lane,setup_slack_ns,0.001596
 fps_lane,synth_cells,27590
 fps_lane,timed_endpoints,24903
-fps_lane,wire_length_um,219140
+fps_lane,wire_length_um,227178
+fps_top,bench_full_iteration_cycles,299
+fps_top,bench_mbist_cycles,2567
+fps_top,bench_scan_window_from_ns,5781.06
+fps_top,bench_scan_window_to_ns,5842.36
+fps_top,cell_area_um2,6752.33
+fps_top,core_area_um2,76683.5
+fps_top,die_area_um2,76984.8
+fps_top,excepted_endpoints,390
+fps_top,exceptions,12
+fps_top,hold_slack_ns,-0.002736
+fps_top,max_delays_ns,0.943
+fps_top,period_ns,0.943
+fps_top,power_mw,44.9105
+fps_top,setup_slack_ns,0.003865
+fps_top,synth_cells,37632
+fps_top,timed_endpoints,55741
+fps_top,wire_length_um,343685

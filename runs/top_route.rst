@@ -113,6 +113,13 @@ had no overflow and placed 2,630 hold buffers; it ended with setup at
 -12.2 ps of hold in the ECO stage. The ECO's hold swaps, which since this
 run may slow the launching register of a path, brought hold to -3.1 ps
 but setup to -735.1 ps. That result went on to the final stage, the GDS
-and the views. The cause of the setup loss has not been found, and T6 has
-not been through sign-off. The lane's ECO on run L9, with the same script,
-kept setup at 0.0 ps.
+and the views. T6 has not been through sign-off.
+
+The setup loss is not in the database. The ECO swapped 37 cells, 36 of
+them scan registers from the L to the R flavor and one buffer, and no
+clock buffer (a comparison of the masters in ``5_3_fillcell.odb`` and
+``5_5_eco.odb``). OpenSTA in a new session on ``5_5_eco.odb``, with the
+stage's own SDC and SPEF at the slow corner, read a worst setup slack of
++13.3 ps, as before the swaps, and a total negative slack of 0. The
+-735.1 ps was the ECO session's incremental timing after the register
+swaps. The script now labels that figure as the session's own.

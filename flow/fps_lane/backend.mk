@@ -17,16 +17,11 @@ export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
 # Registers of a clock leaf span at most this half perimeter (um)
 export CLOCK_LEAF_SPAN    = 20
-# Tree nets feeding buffers drive at most this many of them
-export CLOCK_PARENT_LOADS = 16
 
 # Slew repair aims 20% under the limit: sign-off's extracted slew read up
 # to 15% over the flow's own on run L7 (367 ps against 320). A margin of
 # 30% (run L10, first attempt) left global routing with 965 overflowing
-# cells in the corridor between the memories after hold repair.
+# cells in the corridor between the memories after hold repair. A fanout
+# limit of 64 (run L10) made the repair hang 64 loads on a BUFx2, which
+# read 381 ps at SS in sign-off (run S4): neither is used.
 export SLEW_MARGIN        = 20
-# Signal nets drive at most this many inputs (set in cts_post.tcl, so that
-# global routing's repair sees it). On run L9 the only signal pins over
-# the slew limit were the 109 loads of one repair buffer's net (334 ps at
-# FF against 320); 14 nets had more than 64 loads.
-export MAX_SIGNAL_FANOUT  = 64

@@ -10,7 +10,6 @@ source [file join [file dirname [info script]] checks.tcl]
 
 attach_memory_clocks
 split_wide_leaves $::env(CLOCK_LEAF_SPAN)
-split_crowded_parents $::env(CLOCK_PARENT_LOADS)
 clock_buffers_on_straps
 
 # Scan outputs get their port buffers, and the chains are put in order of
@@ -31,8 +30,6 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FILE)
 set_propagated_clock [all_clocks]
-# Written into 4_cts.sdc, from which global routing's repair reads it
-set_max_fanout $::env(MAX_SIGNAL_FANOUT) [current_design]
 
 estimate_parasitics -placement
 report_worst_slack -max
