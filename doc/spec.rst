@@ -524,18 +524,21 @@ the iteration bound with a large spare, so it is the value used. The value
 9.1 Lane outline at the utilization target
 ------------------------------------------
 
-The routed lane of the first full pass holds 4,590 um2 of cells, 3,933 um2
-of macros and its tap cells, which filled 59.4% of the 14,469 um2 core of
-the 108.486 x 137.16 um outline (sign-off run S1). The clock tree and the
-hold repair raised the share from 53.9% at placement. The 54% target needs
-a core of 0.594 x 14,469 / 0.54 = 15,920 um2.
+The routed lane of run L9 holds 4,528 um2 of standard cells, 3,933 um2 of
+macros and 76 um2 of tap and end cells, which fill 59.0% of the
+14,469 um2 core of the 108.486 x 137.16 um outline (physical checks on
+L9; run S1 on L7 read 59.4%). The clock tree and the hold repair raised
+the share from 53.9% at placement. The 54% target needs a core of
+8,537 / 0.54 = 15,809 um2.
 
 At the present row count (504 rows, 136.08 um of core height) that core is
-117.0 um wide, which makes the die 119.2 x 137.16 um (16,350 um2) and the
-block 4.35:1. Kept at the 4:1 block of the lane outline derivation, with a
-center of 13,100 um2 and two 10 um channels, the height H solves
-4H = (4 x 16,350 + 13,100) / H + 20, which gives H = 142.6 um and a lane
-of 114.6 x 142.6 um (16,350 um2). The outline has not been changed yet.
+116.17 um wide, rounded up to 2,152 sites or 116.208 um, which makes the
+die 118.368 x 137.16 um (16,235 um2) and the block 4.32:1. Kept at the
+4:1 block of the lane outline derivation, with a center of 13,100 um2 and
+two 10 um channels, the height H solves
+4H = (4 x 16,235 + 13,100) / H + 20, which gives H = 142.2 um and a lane
+of 114.2 x 142.2 um (16,235 um2). The outline has not been changed: the
+routed lanes of this pass keep 108.486 x 137.16 um.
 
 10 RTL freeze
 =============
@@ -551,4 +554,11 @@ removes.
 
 After the freeze, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit. Runs L10 and T7 on
-are built from the frozen RTL.
+are built from the frozen RTL; the lane RTL is unchanged since run L9.
+
+The top's gate-level bench of run T7S then stopped at the lanes' own
+assertions, which are enabled by their reset input alone. Moving them
+behind the assertion enable would change the lane's synthesized netlist
+(runs/signoff_l9_t7.rst, section 5), so the bench instead turns immediate
+assertions off until its first reset release. The RTL stays frozen at
+``644d672``.

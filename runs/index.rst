@@ -127,6 +127,14 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      endpoints), clock slew 108 ps (41 pins), ir 0.74% fail
    T4S   ``--only`` on T4, no drc, function checks   14 checks pass; structure, crossings, electrical,
          or gatesim                                  slack (hold -4.7 ps), ir (3.25%), levels fail
+   S4    ``signoff/fps_lane.toml``, full run on L10  23 checks pass; electrical slew (225 pins, 381 ps at
+                                                     SS), clocks (port skew 48.4 ps, slew 91 ps) fail
+   S5    ``signoff/fps_lane.toml``, full run on L9   OPEN: 24 checks pass, ir and gatesim among them; hold
+                                                     -8.8 ps (FF, 6), clock slew 95 ps (22 pins), signal
+                                                     slew 0.342 ns (FF, 31 pins) open under pending rows
+   T7S   ``signoff/fps_top.toml``, full run on T7    25 checks pass, drc, lvs, electrical, clocks and ir
+                                                     (1.56%, 1.32%) among them; gatesim, rtl, slack (hold
+                                                     -2.7 ps, 2 endpoints) and levels fail
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -158,3 +166,5 @@ The runs that decided something have a short record each:
 - ``top_route.rst``: T3, the top on the routed lane's views, its scan
   chains and the lane clock alignment; T4 to T6, the lanes fed apart from
   the top's tree, the first routed top and its first sign-off run.
+- ``signoff_l9_t7.rst``: S4, S5 and T7S, the sign-off runs of lanes L10 and
+  L9 and of top T7, and the project's own checks on T7 and L9.

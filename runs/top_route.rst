@@ -123,3 +123,20 @@ stage's own SDC and SPEF at the slow corner, read a worst setup slack of
 +13.3 ps, as before the swaps, and a total negative slack of 0. The
 -735.1 ps was the ECO session's incremental timing after the register
 swaps. The script now labels that figure as the session's own.
+
+Run T7
+======
+
+Run T7 was synthesized on the views of lane L9 and built from the
+floorplan with the grid of doc/power_grid.rst, section 4 (M5 and M7 at
+2.7 um, the table memories' own M5 straps at 1.35 um), on seven threads.
+The clock tree split 64 wide leaves with 102 buffers and 3 crowded tree
+nets with 3 more. Three alignment rounds (9 root buffers, then 1, then
+none) left the lanes' port registers between -9.6 and +5.7 ps of the top
+registers' mean of 590.5 ps. Global routing repaired slew and placed
+1,422 hold buffers (41,620 cells), and its final route cleared its
+overflow in the extra iterations. Detailed routing took 69 minutes and
+ended with no violation. The routed database read +3.9 ps of setup and
+-3.0 ps of hold; the ECO swapped 11 cells, and the finish stage read
++3.9 ps and +0.1 ps. The GDS merges the lane's layout. Its sign-off run
+T7S is recorded in runs/signoff_l9_t7.rst.

@@ -248,8 +248,18 @@ module fps_tb;
       fab_rst_n = 1'b0;
   endtask
 
+  // A gate-level run starts every register from any state, and the lanes'
+  // RTL checks are enabled by their reset input alone, which a random
+  // start of the top netlist's reset registers can raise before the first
+  // reset arrives (run T7, gate-level runs of the top: 24 of 24 stopped at
+  // a lane assertion, from every start). All immediate assertions are
+  // therefore off until the first reset is released, by which time the
+  // reset has been held for RESET_MIN_NS and has reached every register.
+  initial $assertoff;
+
   task automatic release_reset();
     settle_off_edge();
+    $asserton;
     rst_n                = 1'b1;
     fab_rst_n            = 1'b1;
     reset_on             = 1'b0;

@@ -10,16 +10,17 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 
 ![Routed lane partition](doc/images/fps_lane_final.png)
 
-The design is **not signed off**. The lane partition is routed to GDS and
-has had three full sign-off runs (runs/index.rst). On run S2 (lane L8) 23
-checks pass, among them LVS, DRC, routing, equivalence, signal slew and the
-gate-level bench; hold, clock slew and IR drop fail and are listed in
-`signoff/pending`. Run L9 carries the fixes for those three. The top level
-is routed to GDS (runs T4 and T6, runs/top_route.rst) with its lanes fed
-apart from its own clock tree (doc/clock_tree.rst). A first sign-off run on
-T4 passed 14 checks and failed IR drop, hold, slew and scan port buffers;
-the last three have fixes in T6, whose final ECO lost setup and which has
-not been signed off.
+The design is **not signed off**. Both levels are routed to GDS at full
+size and have had full sign-off runs in every mode (runs/index.rst,
+runs/signoff_l9_t7.rst). The lane of run L9 (sign-off run S5) passes 24
+checks, among them LVS, DRC, routing, equivalence, IR drop and the
+gate-level bench; hold (-8.8 ps at FF), clock-pin slew (95 ps at TT) and
+signal slew (0.342 ns at FF) stay open in `signoff/pending`. The top of run
+T7, built on L9's views with its lanes fed apart from its own clock tree
+(doc/clock_tree.rst), passes 25 checks, among them DRC, LVS, electrical,
+clocks and IR drop (1.56%); hold (-2.7 ps on two lane-to-top paths), the
+RTL-to-netlist comparison, the gate-level bench (fixed in the bench since)
+and the level check fail. The RTL is frozen (doc/spec.rst, section 10).
 
 ## Targets and results
 
@@ -28,21 +29,24 @@ listed in runs/index.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +1.3 ps inside, -0.4 ps at the `mbist_fail` port | S1 |
-| Hold at FF, lane | 0 ps | -6.7 ps on 7 endpoints | S2 |
-| Core clock at SS, top level | 943 ps | +10.7 ps at sign-off, hold -4.7 ps at FF | T4S |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +1.6 ps | S5 |
+| Hold at FF, lane | 0 ps | -8.8 ps on 6 scan shift endpoints | S5 |
+| Core clock at SS, top level | 943 ps | setup +3.9 ps; hold -2.7 ps at FF on 2 endpoints; flat timing of the whole hierarchy: setup +2.1 ps, hold -14.8 ps | T7S, own check on T7 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| SLVT share per level | 32% | lane 10.2% by count, 9.7% by area; top 16.5% and 11.4% after placement | S1, T3 |
-| Lane utilization | 54% | 58.4% after routing (53.9% at placement) | S2, L4 |
-| Channels between lanes | 10 um at most | 10 um | T3 |
+| SLVT share per level | 32% | lane 10.6% by count, 9.7% by area; top 10.5% and 7.2% | own check on L9, T7 |
+| Lane utilization | 54% | 59.0% of the core with macros after routing (43.7% outside the macros) | own check on L9 |
+| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T7 |
 | Far-lane signals over a near lane on M6 | no overflow | 308 nets, 18.8% of free M6 tracks, overflow 0 | T1 |
-| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.68%, VSS 0.74% | S2 |
-| Static IR drop, top share | 1.8% per rail | VDD 2.70%, VSS 3.25% at the sign-off phase; 1.55% and 1.35% with the next grid on a trial copy | T4S |
+| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.45%, VSS 0.59% | S5 |
+| Static IR drop, top share | 1.8% per rail | VDD 1.56%, VSS 1.32% at the sign-off phase; the phase sweep has not been run | T7S |
 | Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S1 |
 | Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,746 cells at synthesis | T2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S1 |
-| Coverage, lines and branches | 90% | passed | S1 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S5, T7S |
+| Coverage, lines and branches | 90% | passed | S5, T7S |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains; top 20 of 20, 23,265 flip-flops | own check on L9, T7 |
+| Port-register clock skew, lane | 47.15 ps from the mean | worst -44.0 ps at FF | own check on L9, S5 |
+| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T7 |
 
 The top level is 2.4 times its estimate of 16,000 instances. Its record
 queues, per-lane running best and dispatch queues hold about 8,400
