@@ -60,10 +60,17 @@ report_slack "After setup swaps"
 # Hold
 # ============================================================================
 
+# Hold paths are swapped up to ECO_HOLD_MARGIN ps of slack (default 0).
+# Sign-off read the top's hold 2.8 ps worse than this stage did on run T7.
+set hold_margin 0
+if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 set db      [ord::get_db]
 set swapped 0
 for { set round 0 } { $round < 8 } { incr round } {
-  set paths [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $hold_margin]
   if { [llength $paths] == 0 } {
     break
   }
