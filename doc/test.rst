@@ -61,7 +61,10 @@ The number of chains is the width of the top's ``scan_in`` port. Chain
 ``HB``, ``INV`` and ``CKINV`` cells) to the ``SI`` pin of the next scan
 flip-flop, and from its ``QN`` onwards. A chain that reaches a submodule's
 ``scan_in`` port continues inside it and comes back at the matching
-``scan_out`` port, so the top is traced through its lanes. A chain passes
+``scan_out`` port, so the top is traced through its lanes. A two-input
+``AND`` cell passes the chain when its other input comes, through buffers
+only, from the ``scan_en`` or ``test_mode`` port: the top gates the chain
+ends into its lanes with ``scan_en``. A chain passes
 the trace when it ends at ``scan_out[j]``, and the design passes when every
 ``SDFH`` and ``SDFL`` flip-flop is on exactly one chain. A net that reaches
 no scan input, or more than one, stops the chain with an error.
@@ -103,7 +106,14 @@ command including the Verilator build.
    ``3_place.odb``, Icarus         915, 916 (x3)    0           chain 0      pass    55 s
    ``4_cts.odb``, Verilator        915, 916 (x3)    520, 520,   chain 0      pass    35 s
                                                     598, 313
+   ``6_final.v`` of L9, Verilator  915, 916 (x3)    307, 388,   chain 0      pass    37 s
+                                                    384, 201
    ==============================  ===============  ==========  ===========  ======  ========
+
+The routed top of run T7 with the lane of L9 (``6_final.v`` of both)
+passed all 20 chains and all 23,265 scan flip-flops in 170 s: chains 0 to
+15 run through the lanes (915 or 916 flip-flops each), chains 16 to 18 on
+``clk`` hold 2,728 to 2,729 and chain 19 on ``fab_clk`` 427.
 
 All 3,663 scan flip-flops are on a chain. Chain 0 holds an odd number of
 flip-flops, so its data come back inverted. The buffers are those that the
@@ -175,6 +185,7 @@ The results are given in the following table.
    Generic     Top RTL, lane ``3_place.odb``                   pass    63 s
    Gate        Top ``1_2_yosys.v``, lane ``3_place.odb``       pass    40 s
    Gate        Top ``1_2_yosys.v``, lane ``4_cts.odb``         pass    34 s
+   Gate        Top T7 ``6_final.v``, lane L9 ``6_final.v``     pass    37 s
    ==========  ==============================================  ======  ======
 
 In the RTL run Icarus warns five times that the unique case of
@@ -206,6 +217,9 @@ results are given in the following table.
    ``fps_out_stream.sv``, RTL
    The same, generic                            ``unknown out_valid`` for the 200 cycles with   fail
                                                 ``out_ready`` low
+   Enable of the ``AND`` at the start of top    Chain 0 reaches no scan input, 915 flip-flops   fail
+   chain 0 moved to its data net, T7            on no chain, chains 1 to 19 pass
+   (``--fault gate_enable``)
    ===========================================  ==============================================  ======
 
 The ``out_valid`` fault escapes the RTL run. At power-up the core's
@@ -226,7 +240,6 @@ The following points are not covered by these checks:
 - capture, since only shift is simulated,
 - chain 19 on ``fab_clk`` as a separate clock, because the bench drives
   every clock port from one clock,
-- the top's own chains and the routed netlists, which do not exist yet,
 - unknown values in the scan response under Verilator, which has two
   states, although the Icarus run of the placed lane matched on every
   compared cycle,
