@@ -525,7 +525,10 @@ Two further trials with M7 straps 1 um wide read 1.55% to 1.70%, but the
 kit's M7 width table ends at 0.544 um, so those grids are not buildable.
 The last row meets the share at this phase with 0.25 points to spare. It
 is the grid of section 4 from run T7 on; the first grid had M5 at 5.4 um,
-M7 at 10.8 um and no straps of the table's own. The sweep of all phases has
+M7 at 10.8 um and no straps of the table's own. On the routed top of run T7
+(sign-off run T7S, same phase) the grid read 1.56% on ``VDD`` at table
+memory 0 and 1.32% on ``VSS`` at table memory 1, within 0.01 and 0.03
+points of the trial. The sweep of all phases has
 to confirm it.
 
 None of the 200 maps of the phase sweep has been run through sign-off,
