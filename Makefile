@@ -385,10 +385,12 @@ LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD_EXE) -no_init -e
 
 # The top's picture of the placement shows the center only, where the
 # cells are large enough to be drawn, with the upper grid hidden.
-images: $(LANE_WORK)/place.done $(LANE_WORK)/final.done $(TOP_WORK)/place.done
+images: $(LANE_WORK)/place.done $(LANE_WORK)/final.done $(TOP_WORK)/place.done $(TOP_WORK)/final.done
 	ODB=$(LANE_PLACED) PNG=$(CURDIR)/doc/images/fps_lane_place.png $(LAYOUT_IMAGE)
 	ODB=$(LANE_RESULTS)/6_final.odb PNG=$(CURDIR)/doc/images/fps_lane_final.png $(LAYOUT_IMAGE)
 	LAYOUT_HIDDEN_LAYERS="M1 M2 M6 M7 M8 M9" LAYOUT_WIDTH=960 \
 	  ODB=$(TOP_RESULTS)/2_floorplan.odb PNG=$(CURDIR)/doc/images/fps_top_floorplan.png $(LAYOUT_IMAGE)
 	LAYOUT_AREA="200 0 360 138" LAYOUT_HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9" LAYOUT_WIDTH=640 \
 	  ODB=$(TOP_RESULTS)/3_place.odb PNG=$(CURDIR)/doc/images/fps_top_placement.png $(LAYOUT_IMAGE)
+	LAYOUT_HIDDEN_LAYERS="M8 M9" LAYOUT_WIDTH=1200 \
+	  ODB=$(TOP_RESULTS)/6_final.odb PNG=$(CURDIR)/doc/images/fps_top_final.png $(LAYOUT_IMAGE)

@@ -10,6 +10,8 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 
 ![Routed lane partition](doc/images/fps_lane_final.png)
 
+![Routed top level, run T7, M8 and M9 hidden](doc/images/fps_top_final.png)
+
 The design is **not signed off**. Both levels are routed to GDS at full
 size and have had full sign-off runs in every mode (runs/index.rst,
 runs/signoff_l9_t7.rst). The lane of run L9 (sign-off run S5) passes 24
