@@ -29,13 +29,11 @@ proc leaf_sinks_span { sinks } {
   return [list [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
 }
 
-proc split_sinks { sinks limit } {
-  lassign [leaf_sinks_span $sinks] dx dy
-  if { $dx + $dy <= $limit || [llength $sinks] < 2 } {
-    return [list $sinks]
-  }
+# Pins halved at their median along the longer side of their bounding box
+proc halve_pins { pins } {
+  lassign [leaf_sinks_span $pins] dx dy
   set keyed {}
-  foreach iterm $sinks {
+  foreach iterm $pins {
     lassign [$iterm getAvgXY] - x y
     lappend keyed [list $iterm [expr { $dx >= $dy ? $x : $y }]]
   }
@@ -45,6 +43,15 @@ proc split_sinks { sinks limit } {
   set high  {}
   foreach entry [lrange $keyed 0 [expr { $half - 1 }]] { lappend low [lindex $entry 0] }
   foreach entry [lrange $keyed $half end] { lappend high [lindex $entry 0] }
+  return [list $low $high]
+}
+
+proc split_sinks { sinks limit } {
+  lassign [leaf_sinks_span $sinks] dx dy
+  if { $dx + $dy <= $limit || [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
+  lassign [halve_pins $sinks] low high
   return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
 }
 
@@ -157,18 +164,7 @@ proc split_by_count { loads limit } {
   if { [llength $loads] <= $limit } {
     return [list $loads]
   }
-  lassign [leaf_sinks_span $loads] dx dy
-  set keyed {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] - x y
-    lappend keyed [list $iterm [expr { $dx >= $dy ? $x : $y }]]
-  }
-  set keyed [lsort -integer -index 1 $keyed]
-  set half  [expr { [llength $keyed] / 2 }]
-  set low   {}
-  set high  {}
-  foreach entry [lrange $keyed 0 [expr { $half - 1 }]] { lappend low [lindex $entry 0] }
-  foreach entry [lrange $keyed $half end] { lappend high [lindex $entry 0] }
+  lassign [halve_pins $loads] low high
   return [concat [split_by_count $low $limit] [split_by_count $high $limit]]
 }
 
