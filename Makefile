@@ -276,17 +276,15 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/groute.done
 
 # Threshold swaps on the routed database, as in the lane. Hold paths are
 # taken up to 5 ps of slack: sign-off read hold 2.8 ps worse than the
-# flow's finish stage on run T7 (-2.7 against +0.1 ps). Registers keep
-# their flavor (see eco_vt.tcl).
+# flow's finish stage on run T7 (-2.7 against +0.1 ps).
 TOP_ECO_HOLD_MARGIN := 5
-TOP_ECO_SWAP_REGISTERS := 0
 
 $(TOP_WORK)/eco.sum: FORCE
-	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_top.flow.sdc,echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SWAP_REGISTERS=$(TOP_ECO_SWAP_REGISTERS);)
+	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_top.flow.sdc,echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	$(TOP_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_5_eco \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SWAP_REGISTERS=$(TOP_ECO_SWAP_REGISTERS) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc

@@ -67,16 +67,6 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
-# ECO_SWAP_REGISTERS = 0 keeps every register as it is. After a register
-# has changed flavor, this session's timing is off (run T7b read a setup
-# slack of -1,110.7 ps where the finish stage read +3.9), so the setup
-# slack that guards each later swap is off too: on T7b the buffer of the
-# one path left at -0.2 ps was not swapped.
-set cell_skip {^ICG}
-if { [info exists ::env(ECO_SWAP_REGISTERS)] && $::env(ECO_SWAP_REGISTERS) eq "0" } {
-  set cell_skip {^(ICG|DFF|SDF)}
-}
-
 set db      [ord::get_db]
 set swapped 0
 for { set round 0 } { $round < 8 } { incr round } {
@@ -106,7 +96,7 @@ for { set round 0 } { $round < 8 } { incr round } {
     foreach inst $cells {
       set cell [get_property $inst ref_name]
       if { ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $cell -> base flavor] \
-             || [regexp $cell_skip $base] } {
+             || [regexp {^ICG} $base] } {
         continue
       }
       set master [$db findMaster ${base}_ASAP7_75t_[expr { $flavor eq "SL" ? "L" : "R" }]]
