@@ -528,7 +528,12 @@ is the grid of section 4 from run T7 on; the first grid had M5 at 5.4 um,
 M7 at 10.8 um and no straps of the table's own. On the routed top of run T7
 (sign-off run T7S, same phase) the grid read 1.56% on ``VDD`` at table
 memory 0 and 1.32% on ``VSS`` at table memory 1, within 0.01 and 0.03
-points of the trial. The sweep of all phases has
+points of the trial. That run counted the lanes at nothing, since
+the lane's own run had not yet given its power. Run T7bS counted each
+lane copy at the 61.72 mW of run S5 and read 3.27% on ``VDD`` at
+``u_lane0`` and 5.82% on ``VSS`` at ``u_lane3``: the lanes draw about
+five times the center's power, and their current enters their M5 pins
+only from the top's M6 straps. The grid over the lanes is the next change. The sweep of all phases has
 to confirm it.
 
 None of the 200 maps of the phase sweep has been run through sign-off,

@@ -73,6 +73,10 @@ that the stage does not give the figure.
                     M5 and M7 at 2.7 um, table  before ECO   ps              ps                        cells (GRT)
                     M5 at 1.35 um, tree nets    After ECO    +3.9    0 ps    +0.1    --         --     GDS
                     split at 16 loads           (finish)     ps              ps
+   T7b   fps_top    T7 routed, ECO hold swaps   After ECO    +3.9    0 ps    +3.9    --         --     GDS
+                    up to 5 ps of slack (48)    (finish)     ps              ps
+   T7c   fps_top    T7b without register        ECO          +3.9    --      -3.0    --         --     --
+                    swaps (1 swap)              (stopped)    ps              ps
    L10   fps_lane   L9 with tree nets split at  Global       --      --      --      965        --     --
                     16 loads, slew margin 30%   route        (stopped)
                     same, slew margin 20%,      Finish and   0.0     0 ps    -6.1    0          0      4,506 um2
@@ -135,6 +139,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    T7S   ``signoff/fps_top.toml``, full run on T7    25 checks pass, drc, lvs, electrical, clocks and ir
                                                      (1.56%, 1.32%) among them; gatesim, rtl, slack (hold
                                                      -2.7 ps, 2 endpoints) and levels fail
+   T7bS  ``signoff/fps_top.toml``, full run on T7b   gatesim (bench change) and rtl pass; hold -0.2 ps (1
+                                                     endpoint) open; ir fails with the lanes' power
+                                                     counted (3.27%, 5.82%); levels fails
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

@@ -24,10 +24,10 @@ fps_top,core_area_um2,76683.5
 fps_top,die_area_um2,76984.8
 fps_top,excepted_endpoints,390
 fps_top,exceptions,12
-fps_top,hold_slack_ns,-0.002736
+fps_top,hold_slack_ns,-0.000231
 fps_top,max_delays_ns,0.943
 fps_top,period_ns,0.943
-fps_top,power_mw,44.9105
+fps_top,power_mw,291.795
 fps_top,setup_slack_ns,0.003865
 fps_top,synth_cells,37632
 fps_top,timed_endpoints,55741

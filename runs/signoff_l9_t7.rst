@@ -24,6 +24,8 @@ each with ``--record``, so that their figures are in
                                             open
    S5    Lane L9                    14 min  OPEN: 24 pass; slack, clocks, electrical open
    T7S   Top T7 on L9's views       29 min  FAIL: 25 pass; gatesim, rtl, slack, levels fail
+   T7bS  Top T7b (T7 after a new    26 min  FAIL: 25 pass; rtl (stale pending rows only), ir
+         ECO)                               fail; slack, levels open
    ====  =========================  ======  ====================================================
 
 Run S4's only ``ir`` failure was the pending row of run S2, which no longer
@@ -136,3 +138,40 @@ passed 24 of 24, but changed the lane's synthesized netlist: a synthesis
 of the old RTL reproduced L9's netlist byte for byte, and one of the
 changed RTL did not (27,569 cells against 27,590, another flavor mix). The
 bench change leaves the RTL and both layouts as they are.
+
+6 Top, run T7bS
+===============
+
+Run T7b repeated T7's ECO with hold paths taken up to 5 ps of slack. It
+swapped 48 cells (the session's own timing after the register swaps read
+a setup slack of -1,110.7 ps; the finish stage read +3.9 ps of setup and
++3.9 ps of hold). A trial without register swaps (T7c) made one swap and
+left hold at -3.0 ps: the ECO keeps a cell whose pins have less than 40 ps
+of setup slack, which is the case on the lane-to-top paths. T7c was
+stopped and its option withdrawn.
+
+The tool's lines for the checks that did not pass:
+
+.. code-block:: text
+
+   OPEN  slack        hold/func/FF: -0.000231 ns (at least 0), u_lane3/rt_data[1] to
+                      u_join.return_data[313]$_DFF_P_/D; 1 of 18490 endpoints miss
+   FAIL  ir           drop/VDD: 3.2717 % (at most 1.8), 22.9 mV at u_lane0 (52.872, 68.868)
+                      drop/VSS: 5.823 % (at most 1.8), 40.8 mV at u_lane3 (505.302, 68.868)
+   FAIL  rtl          pending/registers: nothing fails under the pending row fps_top:rtl:registers
+                      pending/macros: nothing fails under the pending row fps_top:rtl:macros
+   OPEN  levels
+
+``gatesim`` passed 24 of 24 with the bench of section 3, and ``rtl``
+passed on every item: the netlist differs from T7's by 48 flavor swaps
+only, so T7S's ``rtl`` failure is not explained by the layout, and its
+cause is not known. Its pending rows were removed after this run.
+
+``ir`` now counted each lane copy at the 61.72 mW of its own run S5,
+which had not finished when T7S reached its ``ir`` check; T7S counted the
+lanes at nothing. With the lanes, the top drops 3.27% on ``VDD`` and 5.82%
+on ``VSS``, at the lanes' centre lines, against 1.8%. The lanes draw four
+times the top's own 44.9 mW through their M5 pins, which the top feeds
+only from its M6 straps of 0.288 um at 5.4 um. The grid over the lanes has
+to be made denser or wider before the top can pass; the drop inside the
+lane (0.59%, run S5) comes on top.

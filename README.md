@@ -18,11 +18,12 @@ runs/signoff_l9_t7.rst). The lane of run L9 (sign-off run S5) passes 24
 checks, among them LVS, DRC, routing, equivalence, IR drop and the
 gate-level bench; hold (-8.8 ps at FF), clock-pin slew (95 ps at TT) and
 signal slew (0.342 ns at FF) stay open in `signoff/pending`. The top of run
-T7, built on L9's views with its lanes fed apart from its own clock tree
-(doc/clock_tree.rst), passes 25 checks, among them DRC, LVS, electrical,
-clocks and IR drop (1.56%); hold (-2.7 ps on two lane-to-top paths), the
-RTL-to-netlist comparison, the gate-level bench (fixed in the bench since)
-and the level check fail. The RTL is frozen (doc/spec.rst, section 10).
+T7b, built on L9's views with its lanes fed apart from its own clock tree
+(doc/clock_tree.rst), passes 25 checks (run T7bS), among them DRC, LVS,
+electrical, clocks, the gate-level bench and the RTL comparison. IR drop
+fails once the lanes' own power is counted (3.27% and 5.82% against
+1.8%), hold misses by 0.2 ps on one lane-to-top path, and the level check
+waits for the lane. The RTL is frozen (doc/spec.rst, section 10).
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ listed in runs/index.rst.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +1.6 ps | S5 |
 | Hold at FF, lane | 0 ps | -8.8 ps on 6 scan shift endpoints | S5 |
-| Core clock at SS, top level | 943 ps | setup +3.9 ps; hold -2.7 ps at FF on 2 endpoints; flat timing of the whole hierarchy: setup +2.1 ps, hold -14.8 ps | T7S, own check on T7 |
+| Core clock at SS, top level | 943 ps | setup +3.9 ps; hold -0.2 ps at FF on 1 endpoint; flat timing of the whole hierarchy on T7: setup +2.1 ps, hold -14.8 ps | T7bS, own check on T7 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
 | SLVT share per level | 32% | lane 10.6% by count, 9.7% by area; top 10.5% and 7.2% | own check on L9, T7 |
@@ -41,11 +42,11 @@ listed in runs/index.rst.
 | Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T7 |
 | Far-lane signals over a near lane on M6 | no overflow | 308 nets, 18.8% of free M6 tracks, overflow 0 | T1 |
 | Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.45%, VSS 0.59% | S5 |
-| Static IR drop, top share | 1.8% per rail | VDD 1.56%, VSS 1.32% at the sign-off phase; the phase sweep has not been run | T7S |
+| Static IR drop, top share | 1.8% per rail | with the lanes' power: VDD 3.27%, VSS 5.82% at the lanes; without it 1.56% and 1.32% at the table memories; the phase sweep has not been run | T7bS, T7S |
 | Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S1 |
 | Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,746 cells at synthesis | T2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S5, T7S |
-| Coverage, lines and branches | 90% | passed | S5, T7S |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S5, T7bS |
+| Coverage, lines and branches | 90% | passed | S5, T7bS |
 | Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains; top 20 of 20, 23,265 flip-flops | own check on L9, T7 |
 | Port-register clock skew, lane | 47.15 ps from the mean | worst -44.0 ps at FF | own check on L9, S5 |
 | No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T7 |
