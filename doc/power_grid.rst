@@ -533,7 +533,30 @@ the lane's own run had not yet given its power. Run T7bS counted each
 lane copy at the 61.72 mW of run S5 and read 3.27% on ``VDD`` at
 ``u_lane0`` and 5.82% on ``VSS`` at ``u_lane3``: the lanes draw about
 five times the center's power, and their current enters their M5 pins
-only from the top's M6 straps. The grid over the lanes is the next change. The sweep of all phases has
+only from the top's M6 straps. The grid over the lanes is the next change.
+
+Trial grids were put on copies of the T7b database with ``pdngen`` (the
+grid ripped up and rebuilt, signal wires kept) and analyzed by the
+sign-off tool's ``power`` and ``ir`` checks with the lanes' power counted.
+A copy rebuilt with the grid as it stands read the same figures as T7bS,
+so the method reproduces the run. The results are given in the following
+table.
+
+.. table:: Trial grids on the T7b database, lanes counted
+
+   ====================================================  ========  ========
+   Grid                                                  ``VDD``   ``VSS``
+   ====================================================  ========  ========
+   As built (M6 0.288 um at 5.4 um)                      3.27%     5.82%
+   M6 0.288 um at 2.7 um                                 3.70%     3.29%
+   M6 0.576 um at 2.7 um                                 3.54%     2.72%
+   ====================================================  ========  ========
+
+Denser M6 helps ``VSS`` but not ``VDD``, whose worst point moves between
+the lane copies and stays above 3.5%. Neither trial meets 1.8%, and the
+cause of the ``VDD`` figure has not been found. The tool reports a lane
+copy's drop at the copy's centre, so where the current enters the lane is
+not visible in its report. The sweep of all phases has
 to confirm it.
 
 None of the 200 maps of the phase sweep has been run through sign-off,
