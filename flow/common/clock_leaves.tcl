@@ -82,6 +82,35 @@ proc leaf_sinks { inst } {
   return $sinks
 }
 
+# Each part of a buffer's loads gets a copy of the buffer on the same input
+# net, named with suffix and a count, at the part's centre. Returns the
+# number of copies.
+proc copy_buffer_for_parts { inst parts suffix } {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach part $parts {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix$index"]
+    set net  [odb::dbNet_create $block "[[[$inst findITerm Y] getNet] getName]$suffix$index"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    set sx 0
+    set sy 0
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$iterm getAvgXY] - x y
+      incr sx $x
+      incr sy $y
+    }
+    $copy setLocation [expr { $sx / [llength $part] }] [expr { $sy / [llength $part] }]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+
 proc split_wide_leaves { max_span_um } {
   set block  [ord::get_db_block]
   set limit  [ord::microns_to_dbu $max_span_um]
@@ -100,28 +129,7 @@ proc split_wide_leaves { max_span_um } {
       continue
     }
     incr leaves
-    set input [[$inst findITerm A] getNet]
-    set index 0
-    foreach part [lrange $parts 1 end] {
-      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
-      set net  [odb::dbNet_create $block "[[[$inst findITerm Y] getNet] getName]_split$index"]
-      $net setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm Y] connect $net
-      set sx 0
-      set sy 0
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $net
-        lassign [$iterm getAvgXY] - x y
-        incr sx $x
-        incr sy $y
-      }
-      $copy setLocation [expr { $sx / [llength $part] }] [expr { $sy / [llength $part] }]
-      $copy setPlacementStatus PLACED
-      incr index
-      incr added
-    }
+    incr added [copy_buffer_for_parts $inst [lrange $parts 1 end] _split]
   }
   utl::info FLW 860 "Clock leaves wider than $max_span_um um split: $leaves, with $added added buffers."
 }
@@ -180,29 +188,7 @@ proc split_crowded_parents { max_loads } {
   set added 0
   foreach inst $parents {
     set parts [split_by_count [parent_loads $inst] $max_loads]
-    set input [[$inst findITerm A] getNet]
-    set index 0
-    foreach part [lrange $parts 1 end] {
-      set name "[$inst getName]_part$index"
-      set copy [odb::dbInst_create $block [$inst getMaster] $name]
-      set net  [odb::dbNet_create $block "[[[$inst findITerm Y] getNet] getName]_part$index"]
-      $net setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm Y] connect $net
-      set sx 0
-      set sy 0
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $net
-        lassign [$iterm getAvgXY] - x y
-        incr sx $x
-        incr sy $y
-      }
-      $copy setLocation [expr { $sx / [llength $part] }] [expr { $sy / [llength $part] }]
-      $copy setPlacementStatus PLACED
-      incr index
-      incr added
-    }
+    incr added [copy_buffer_for_parts $inst [lrange $parts 1 end] _part]
   }
   utl::info FLW 863 "Clock tree nets with more than $max_loads buffer loads split: [llength $parents], with $added added buffers."
 }
