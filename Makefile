@@ -146,10 +146,11 @@ $(LANE_WORK)/final.done: $(LANE_WORK)/eco.done
 # Each corner is written in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output delays.
 LANE_VIEW_RUN = $(LANE_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_lane.view.sdc \
-  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl
+  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+  ABSTRACT_PIN_TCL=$(CURDIR)/flow/fps_lane/abstract_pins.tcl
 
 $(LANE_WORK)/views.sum: FORCE
-	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc flow/common/views.tcl)
+	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc flow/common/views.tcl flow/fps_lane/abstract_pins.tcl)
 
 # Views of the placed lane, written to the same files, let the top be
 # synthesized and checked early before the lane is routed (CI).

@@ -93,6 +93,35 @@ bottom.
 The memories' supply pins are M4 bars across each macro, and every M5 strap
 that crosses one drops a via onto it. The lane draws nothing above M5.
 
+3.1 Supply pins of the abstract
+-------------------------------
+
+The lane's database and GDS give each M5 strap as one pin shape, 136 um
+long. The abstract that the top reads gives it in pieces, one for each top
+M6 strap of its net that crosses it, each centred on that crossing
+(``flow/fps_lane/abstract_pins.tcl``, run in the views session only). The
+metal is the same; only the pin shapes are cut.
+
+The reason is how the top's IR analysis (OpenROAD's
+``analyze_power_grid``, which the sign-off ``ir`` check runs) draws the
+current of a hardened block: at the centre of each of its pin shapes.
+With whole straps, each lane copy's current entered the top's grid at 20
+points a net on one line across the lane's middle, and reached them
+along 0.12 um of M5 from the V5 arrays nearest that line. In the lane,
+the current enters each strap at every V5 array under a top M6 strap of
+its net, every 5.4 um, so the pieces put the analysis's draw points where
+the current enters. The M5 run from an array to the rails, up to 2.7 um,
+then counts at neither level: at the lane's mean current per piece (about
+0.18 mA) it is about 0.5 mV at most.
+
+The top's M6 straps have their centres 1.35 um (``VSS``) and 4.05 um
+(``VDD``) above the top's core edge, every 5.4 um, and every lane stands on
+that core edge. A ``VDD`` piece therefore ends under a ``VSS`` strap and a
+``VSS`` piece under a ``VDD`` strap, 2.7 um from the nearest array of its own
+net, and a cut is made only where both pieces hold a whole M6 strap of
+their net. The top's grid stage stops if any piece lacks an M5 to M6
+array of its own net or if an array crosses a cut (section 8).
+
 4 Top grid
 ==========
 
@@ -392,7 +421,9 @@ The flow stops on the faults in the following table.
                            from its center-facing edge. A channel is wider than 10 um. A table
                            memory leaves the center or turns its pins away from the bound test.
    Power grid              A supply pin is on no net or on the wrong one, or a supply net of
-                           the fixed instances is not in one piece.
+                           the fixed instances is not in one piece. A piece of a lane's
+                           supply pin has no M5 to M6 array of its net, or an array crosses
+                           the cut between two pieces.
    Detailed placement      As at the power grid, with every placed cell counted.
    ======================  =====================================================================
 

@@ -47,6 +47,29 @@ def phase_name(phase_x, phase_y, first):
     return f"phase_x{int(phase_x):02d}_y{int(phase_y):02d}_{first.lower()}"
 
 
+def fewest_bump_phases(straps_path):
+    """Every phase that gives some region its fewest bumps of a net, over all phases of the strap map.
+
+    Returns [(phase_x, phase_y, first, reason)]."""
+    die, regions, _ = bump_map.load_map(straps_path)
+    counted = []
+    for phase_x, phase_y, first in bump_map.phases():
+        counts = {(region, net): 0 for region in regions for net in NETS}
+        for x, _, net in bump_map.bumps(die, phase_x, phase_y, first):
+            region = bump_map.region_of(regions, x)
+            if region in regions:
+                counts[(region, net)] += 1
+        counted.append(((phase_x, phase_y, first), counts))
+    fewest = {key: min(counts[key] for _, counts in counted) for key in counted[0][1]}
+    chosen = []
+    for phase, counts in counted:
+        reasons = [f"{region} {net} {counts[(region, net)]}" for (region, net), least in fewest.items()
+                   if counts[(region, net)] == least]
+        if reasons:
+            chosen.append((*phase, ", ".join(reasons)))
+    return chosen
+
+
 def write_maps(straps_path, chosen, folder):
     """Sources file of each chosen phase, from the strap map. Stops on a landing without feed points."""
     die, _, straps = bump_map.load_map(straps_path)
@@ -220,6 +243,8 @@ def main():
     parser.add_argument("--straps", type=Path, help="strap map written after the grid; all 200 phases unless --phase")
     parser.add_argument("--phase", nargs=3, action="append", metavar=("X", "Y", "FIRST"),
                         help="one phase of the strap map, for example 15 20 VSS (repeatable)")
+    parser.add_argument("--fewest-bumps", action="store_true",
+                        help="with --straps, only the phases that give some lane copy or the center its fewest bumps of a net")
     parser.add_argument("--sources", type=Path, nargs="+", default=[],
                         help="sources files to run as phases, named by their stems")
     parser.add_argument("--define", metavar="VAR",
@@ -247,6 +272,11 @@ def main():
     phases = []
     if args.straps:
         chosen = [(float(x), float(y), first.upper()) for x, y, first in args.phase or []]
+        if args.fewest_bumps:
+            for phase_x, phase_y, first, reason in fewest_bump_phases(args.straps):
+                print(f"chosen {phase_name(phase_x, phase_y, first)}: fewest bumps of {reason}")
+                if (phase_x, phase_y, first) not in chosen:
+                    chosen.append((phase_x, phase_y, first))
         phases += write_maps(args.straps, chosen, args.out / "maps")
     phases += [(path.stem, path) for path in args.sources]
     phases = [(name, project_path(path)) for name, path in phases] or [("pins", None)]

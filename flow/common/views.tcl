@@ -40,6 +40,10 @@ report_worst_slack -min
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 if { $corner eq "slow" } {
+  # A level may give its abstract's pins a shape of their own
+  if { [info exists ::env(ABSTRACT_PIN_TCL)] } {
+    source $::env(ABSTRACT_PIN_TCL)
+  }
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
 }
