@@ -68,15 +68,42 @@ therefore splits every tree net that feeds more than
 halved along the longer side until each part holds 16 at most, and each
 further part gets a copy of the driving buffer on the same input net,
 named ``*_part<k>``. Every register keeps the same number of buffers
-between it and the root. The top calls it after the leaf split: on run T7
-it split 3 nets with 3 buffers, after 102 leaf copies on 64 leaves. The
-lane's trial run L10 called it too (6 nets, 6 buffers, after 112 leaf
-copies on 67 leaves); its sign-off run S4 read 25 register clock pins over
-the TT slew limit, worst 91 ps, against 41 pins and 108 ps on run S2. The
-lane flow does not call it, since run L10 was not taken on for its other
-changes (runs/index.rst), so the lane stays as run L9 built it.
+between it and the root. The top calls it after the leaf split with a
+limit of 16: on run T7 it split 3 nets with 3 buffers, after 102 leaf
+copies on 64 leaves. The lane calls it with a limit of 8 since run L13
+(on L11 to L13: 21 nets split with 34 buffers, after 114 leaf copies on
+68 leaves).
 
-2.4 Scan chains by leaf
+2.4 Buffers at the centre of their loads
+----------------------------------------
+
+The tree builder places some buffers far from what they drive, and the
+splits above leave each original buffer where the whole leaf or net had
+its centre. On the rebuilt lane L9r a parent at (92.4, 56.7) um drove 16
+tree buffers, most of them 30 to 43 um to its west, and one leaf arrived
+136 ps after the parent's output at FF, which missed hold by 45 ps (run
+S6). On trial L11 a leaf buffer stood 33 um from its 13 registers, whose
+clock pins read 105 ps of slew at TT against 60 ps (run S7).
+``centre_clock_buffers`` therefore moves every leaf buffer, then every
+buffer that feeds only other tree buffers, to the centre of its loads
+when it stands more than 5 um (Manhattan) from it, with the tree
+builder's dummy loads beside it. The lane calls it after the splits and
+before the buffers go onto the supply straps; on run L13 it moved 103
+buffers. The top does not call it yet.
+
+.. table:: Lane clock trials on the placement of L9r (runs/rebuild_t8.rst)
+
+   =====  =====================================  ===========  ==============  ===========
+   Run    Tree steps after the builder           Hold at FF   Clock slew at   Sign-off
+                                                              TT (limit 60)   run
+   =====  =====================================  ===========  ==============  ===========
+   L9r    leaves split at 20 um                  -45.1 ps     103.0 ps        S6
+   L11    and parents split at 8 loads           -2.5 ps      104.6 ps        S7
+   L12    and the split originals centred        -18.6 ps     142.9 ps        S8
+   L13    and every buffer centred (5 um)        pass         pass            S9
+   =====  =====================================  ===========  ==============  ===========
+
+2.5 Scan chains by leaf
 -----------------------
 
 The chains are stitched by location after global placement, before any

@@ -584,11 +584,33 @@ table.
    ====================================================  ========  ========
 
 Denser M6 helps ``VSS`` but not ``VDD``, whose worst point moves between
-the lane copies and stays above 3.5%. Neither trial meets 1.8%, and the
-cause of the ``VDD`` figure has not been found. The tool reports a lane
-copy's drop at the copy's centre, so where the current enters the lane is
-not visible in its report. The sweep of all phases has
-to confirm it.
+the lane copies and stays above 3.5%. Neither trial met 1.8%.
+
+The cause was the way the analysis draws a hardened block's current: at
+the centre of each pin shape of its abstract. Each lane copy's 61.7 mW
+entered at the middle of its 20 whole straps a net, on one line across
+the lane, and reached it along 0.12 um of M5 from the V5 arrays nearest
+that line, so the figures depended on where the nearest M6 strap of each
+net crossed that line. Since this change the abstract cuts each strap into
+pieces, one for each M6 crossing of its net (section 3.1). The top of run
+T8, built on the rebuilt lane L9r with the same grid as T7, read with the
+lanes counted at the 61.81 mW of their own run S6 (sign-off ``--only
+power,ir``, run T8I, at the phase of ``signoff/fps_top.bumps.toml``):
+
+.. table:: Top drop with the lane pins in pieces (run T8I)
+
+   ==============================================  ===============================
+   Figure                                          Value
+   ==============================================  ===============================
+   Power in the window, lanes counted              292 mW
+   ``VDD`` drop                                    1.69% (11.8 mV) at table
+                                                   memory 0
+   ``VSS`` drop                                    1.42% (9.94 mV) at table
+                                                   memory 1
+   ==============================================  ===============================
+
+Both rails meet the top's share of 1.8%. The worst points are the table
+memories again, as on run T7S without the lanes' power.
 
 None of the 200 maps of the phase sweep has been run through sign-off,
 so the worst phase is not known.

@@ -111,6 +111,70 @@ proc copy_buffer_for_parts { inst parts suffix } {
   return $index
 }
 
+# The buffer that keeps the first part moves to that part's centre, and
+# the tree builder's dummy loads on its output (clkload*) move beside it.
+# Left where the whole leaf had its centre, such a buffer stood 33 um from
+# its 13 registers on a trial of L9 with parents split (run L11), which gave
+# them 105 ps of clock slew at TT; on the rebuilt L9 (run L9r) a parent left
+# so drove leaf buffers 43 um away and made one leaf 110 ps late at FF,
+# which missed hold by 45 ps.
+proc centre_on_part { inst part } {
+  set sx 0
+  set sy 0
+  foreach iterm $part {
+    lassign [$iterm getAvgXY] - x y
+    incr sx $x
+    incr sy $y
+  }
+  set x [expr { $sx / [llength $part] }]
+  set y [expr { $sy / [llength $part] }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if { [string match clkload* [$load getName]] } {
+      $load setLocation $x $y
+      $load setPlacementStatus PLACED
+    }
+  }
+}
+
+# Every leaf buffer, and then every buffer that feeds only other tree
+# buffers, moves to the centre of its loads when it stands more than
+# max_offset_um from it (Manhattan distance).
+proc centre_clock_buffers { max_offset_um } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_offset_um]
+  set moved 0
+  foreach kind {leaf parent} {
+    foreach inst [$block getInsts] {
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set loads [expr { $kind eq "leaf" ? [leaf_sinks $inst] : [parent_loads $inst] }]
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] - x y
+        incr sx $x
+        incr sy $y
+      }
+      set x [expr { $sx / [llength $loads] }]
+      set y [expr { $sy / [llength $loads] }]
+      lassign [[$inst findITerm Y] getAvgXY] - bx by
+      if { abs($bx - $x) + abs($by - $y) <= $limit } {
+        continue
+      }
+      centre_on_part $inst $loads
+      incr moved
+    }
+  }
+  utl::info FLW 864 "Clock buffers moved to the centre of their loads: $moved."
+}
+
 proc split_wide_leaves { max_span_um } {
   set block  [ord::get_db_block]
   set limit  [ord::microns_to_dbu $max_span_um]

@@ -17,6 +17,8 @@ export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
 # Registers of a clock leaf span at most this half perimeter (um)
 export CLOCK_LEAF_SPAN    = 20
+# Tree nets with more leaf buffers than this are split
+export CLOCK_PARENT_LOADS = 8
 
 # Slew repair aims 20% under the limit: sign-off's extracted slew read up
 # to 15% over the flow's own on run L7 (367 ps against 320). A margin of

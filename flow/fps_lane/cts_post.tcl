@@ -10,6 +10,8 @@ source [file join [file dirname [info script]] checks.tcl]
 
 attach_memory_clocks
 split_wide_leaves $::env(CLOCK_LEAF_SPAN)
+split_crowded_parents $::env(CLOCK_PARENT_LOADS)
+centre_clock_buffers 5
 clock_buffers_on_straps
 
 # Scan outputs get their port buffers, and the chains are put in order of
