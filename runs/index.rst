@@ -81,6 +81,18 @@ that the stage does not give the figure.
                     16 loads, slew margin 30%   route        (stopped)
                     same, slew margin 20%,      Finish and   0.0     0 ps    -6.1    0          0      4,506 um2
                     fanout limit 64             repair       ps              ps (FF)                   (cells)
+   L9r   fps_lane   L9's flow rebuilt from      Finish       +1.5    0 ps    -40.4   0          0      4,514 um2
+                    synthesis, seven threads                 ps              ps                        (cells, S6)
+   L11   fps_lane   L9r placement, tree nets    Finish       +4.3    0 ps    -3.0    0          0      4,425 um2
+                    split at 8 loads                         ps              ps                        (cells, S7)
+   L12   fps_lane   L11, split originals        Finish       +1.1    0 ps    -16.5   0          0      4,602 um2
+                    centred on their part                    ps              ps                        (cells, S8)
+   L13   fps_lane   L11, every tree buffer      Finish       +0.3    0 ps    met     0          0      --
+                    centred on its loads
+   T8    fps_top    synthesis on L9r views,     Global       +2.0    0 ps    --      0          --     2,259 hold
+                    lane pins in pieces         route        ps                                        buffers
+                                                After ECO    +9.4    0 ps    -3.4    --         --     GDS
+                                                (session)    ps              ps
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -142,6 +154,20 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    T7bS  ``signoff/fps_top.toml``, full run on T7b   gatesim (bench change) and rtl pass; hold -0.2 ps (1
                                                      endpoint) open; ir fails with the lanes' power
                                                      counted (3.27%, 5.82%); levels fails
+   S6    ``signoff/fps_lane.toml``, full run on L9r  24 checks pass, ir among them; hold -45.1 ps (FF, 27),
+                                                     clock slew 103 ps (26 pins) fail
+   S7    ``signoff/fps_lane.toml``, full run on L11  hold -2.5 ps (FF, 3), clock slew 104.6 ps (18 pins), ir
+                                                     VSS 1.06% fail; signal slew passes
+   S8    ``signoff/fps_lane.toml``, full run on L12  hold -18.6 ps (FF, 63), clock slew 142.9 ps, port skew
+                                                     49.1 ps, ir VSS 0.68% fail
+   S9    ``signoff/fps_lane.toml``, full run on L13  hold, clock slew and port skew pass; signal slew
+                                                     0.350 ns (FF, 4 pins) and ir VSS 0.97% fail
+   T8I   ``--only power,ir`` on T8                   292 mW with the lanes counted; VDD 1.69%, VSS 1.42%: pass
+   T8S   ``signoff/fps_top.toml``, full run on T8    28 checks pass, ir and drc among them; setup +9.4 ps, hold
+                                                     +4.6 ps; a stale pending row fails slack; levels open
+   W1    ``scripts/ir_sweep.py --fewest-bumps`` on   40 phases: top VDD 1.720%, VSS 1.562% at worst, lane
+         T8                                          pins 0.99% and 0.69%; every phase failed on the stale
+                                                     pending ir row
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -175,3 +201,6 @@ The runs that decided something have a short record each:
   the top's tree, the first routed top and its first sign-off run.
 - ``signoff_l9_t7.rst``: S4, S5 and T7S, the sign-off runs of lanes L10 and
   L9 and of top T7, and the project's own checks on T7 and L9.
+- ``rebuild_t8.rst``: L9 rebuilt (L9r, S6), the lane clock trials L11 to
+  L13 (S7 to S9), the top T8 with the lane pins in pieces, its IR run
+  (T8I), full run (T8S) and bump-phase sweep (W1).

@@ -56,7 +56,7 @@ own, to GDS and views, and run through the full sign-off (runs S7 to S9).
    L12    L11, and the buffer that keeps the      -18.6 ps,   142.9 ps,   0.68% fail    49.1 ps      +1.1 ps
           first part of a split moved to that     63 eps      13 pins                   fail
           part's centre (run S8)
-   L13    L11, and every leaf buffer, then every  see below
+   L13    L11, and every leaf buffer, then every  pass        pass        0.97% fail    pass         +0.3 ps
           tree buffer, moved to the centre of
           its loads when more than 5 um away
           (run S9)
@@ -67,3 +67,98 @@ leaf of 13 registers between x = 97 and 101 um whose buffer the tree
 builder had placed at (68.0, 51.7) um, 33 um away: that leaf was narrow
 enough not to be split, so L12 did not move it. L13 moves every leaf
 buffer and then every buffer that feeds only other tree buffers.
+
+Run S9 on L13 read, besides the passes:
+
+.. code-block:: text
+
+   OPEN  electrical   fail slew/func/FF: 4 pins over; worst clkbuf_2_1_0_gen_stage[3].u_gate.gated_clk_part2/A
+                           0.3498 ns (at most 0.32); 3 pins at TT (0.336 ns) and at SS (0.3306 ns)
+   FAIL  slack        fail pending/hold/*/FF: nothing fails under the pending row fps_lane:slack:hold/*/FF
+   FAIL  ir           fail drop/VSS: 0.97443 % (at most 0.6), 6.82 mV at
+                           clkbuf_1_0__f_gen_stage[2].u_gate.gated_clk_part2 (82.404, 23.76)
+   FAIL  clocks       fail pending/slew/*/TT: nothing fails under the pending row fps_lane:clocks:slew/*/TT
+
+Hold, the clock-pin slew and the port skew pass on L13, and the two
+failures under pending rows were those rows, now removed. The slew is at
+the inputs of the copies that the parent split hangs on the root net of
+one clock gate's tree (``clknet_0_gen_stage[3]``): that net had 4 loads
+before its children were split and 14 after, over about 70 by 120 um,
+and the split makes a single pass, so the root net itself was not split.
+The drop is at a cluster of about 20 hold buffers and three BUFx24 tree
+buffers within 8 by 3 um; trial L11 read 1.06% at the same buffer. Both
+stand in ``signoff/pending``. The lane flow takes L13's steps
+(doc/clock_tree.rst, section 2.4).
+
+3 Top T8
+========
+
+Run T8 built the top from synthesis on L9r's views, with the lane's
+supply pins in pieces (doc/power_grid.rst, section 3.1) and the flow of
+run T7 otherwise. The grid stage found an M5 to M6 array of its own in
+each of the 4,080 pin pieces. Global route placed 2,259 hold buffers with
+setup at +2.0 ps; the ECO swapped 18 cells (its own session then read
++9.4 ps and -3.4 ps). The flow took 82 minutes on seven threads, from
+synthesis to GDS.
+
+.. table:: Sign-off runs of T8
+
+   =====  ===========================================  ==========================================================
+   Run    Command                                      Result
+   =====  ===========================================  ==========================================================
+   T8I    ``--only power,ir``, bump phase of           292 mW with each lane at the 61.81 mW of run S6; VDD
+          ``signoff/fps_top.bumps.toml``                1.69% at table memory 0, VSS 1.42% at table memory 1:
+                                                       pass against 1.8%
+   T8S    ``signoff/fps_top.toml``, full run           28 checks pass, drc (22 min), lvs, ir, electrical,
+                                                       clocks and gatesim among them; setup +9.4 ps, hold
+                                                       +4.6 ps; slack failed only on the stale pending hold
+                                                       row, and levels is open (the lane's run S6 is FAIL)
+   W1     ``scripts/ir_sweep.py --fewest-bumps``,      40 phases, 4 at a time, 35 min: worst top drop VDD
+          ``--parallel 4 -j 8``                        1.720% (phase 40 um, 40 um, VSS first), VSS 1.562%; lane
+                                                       copies at most 0.99% (VDD) and 0.69% (VSS) at their pins
+   =====  ===========================================  ==========================================================
+
+Run T8S's tool lines for what did not pass:
+
+.. code-block:: text
+
+   FAIL  slack        fail pending/hold/*/FF: nothing fails under the pending row fps_top:slack:hold/*/FF: remove the row
+   OPEN  levels       fail fps_lane: build/signoff/fps_lane/report.json says FAIL
+   figures: synth_cells=37632 cell_area_um2=6681.8 wire_length_um=3.4331e+05 power_mw=291.99
+            setup_slack_ns=0.009436 hold_slack_ns=0.004629
+   SIGNOFF FAIL fps_top (not signed off): 28 passed; failed: slack; open: levels
+
+3.1 Bump-phase sweep
+--------------------
+
+The sweep ran the sign-off ``power`` and ``ir`` checks on T8 for the 40
+phases that give some lane copy or the center its fewest bumps of a net
+(``--fewest-bumps``): every x phase from 0 to 45 um with the y phase at
+40 or 45 um, where only two bump rows fall on the die, and both nets
+first. The other 160 phases of the 200 were counted by the script but not
+analyzed. Every phase's report failed on the pending row of the top's IR
+drop, which no longer failed and was removed after the sweep; the drops
+themselves were all within 1.8%, and the script's verdict, ``sweep
+failed: 0 of 40 phases within the limit``, stands for that row. From its
+``summary.txt``:
+
+.. code-block:: text
+
+   worst drop over 40 phases, % of the supply, limit 1.8 %
+     fps_top VDD    1.720  phase_x40_y40_vss
+     u_lane0 VDD    0.987  phase_x45_y45_vdd
+     u_lane1 VDD    0.992  phase_x45_y45_vdd
+     u_lane2 VDD    0.979  phase_x10_y40_vss
+     u_lane3 VDD    0.919  phase_x10_y40_vss
+     fps_top VSS    1.562  phase_x25_y40_vdd
+     u_lane0 VSS    0.582  phase_x35_y40_vdd
+     u_lane1 VSS    0.561  phase_x40_y40_vss
+     u_lane2 VSS    0.616  phase_x15_y40_vss
+     u_lane3 VSS    0.690  phase_x10_y40_vss
+   worst phase: phase_x40_y40_vss, 1.720 %
+
+A lane copy's figure is the top grid's drop at its pins. With the lane's
+own worst drop added (run S6 on L9r: 0.39% on VDD, 0.55% on VSS; run S9 on
+L13: 0.60% and 0.97%), the worst lane cell stays under the 2.4% of the two
+levels together (doc/power_grid.rst, section 7): at most 1.59% on VDD and
+1.66% on VSS with L13's figures.
