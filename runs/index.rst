@@ -162,6 +162,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      49.1 ps, ir VSS 0.68% fail
    S9    ``signoff/fps_lane.toml``, full run on L13  hold, clock slew and port skew pass; signal slew
                                                      0.350 ns (FF, 4 pins) and ir VSS 0.97% fail
+   S10   ``signoff/fps_lane.toml --record`` on L13   OPEN: 24 checks pass; setup +0.3 ps, hold +0.9 ps;
+                                                     signal slew (0.350 ns, 4 pins) and ir (VSS 0.97%) open
    T8I   ``--only power,ir`` on T8                   292 mW with the lanes counted; VDD 1.69%, VSS 1.42%: pass
    T8S   ``signoff/fps_top.toml``, full run on T8    28 checks pass, ir and drc among them; setup +9.4 ps, hold
                                                      +4.6 ps; a stale pending row fails slack; levels open

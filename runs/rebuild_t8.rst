@@ -79,6 +79,11 @@ Run S9 on L13 read, besides the passes:
                            clkbuf_1_0__f_gen_stage[2].u_gate.gated_clk_part2 (82.404, 23.76)
    FAIL  clocks       fail pending/slew/*/TT: nothing fails under the pending row fps_lane:clocks:slew/*/TT
 
+Run S10 repeated S9 on the same layout with ``--record`` and the pending
+rows of L13, and read ``SIGNOFF OPEN fps_lane (not signed off): 24
+passed; open: ir, electrical``, with setup at +0.3 ps, hold at +0.9 ps,
+61.78 mW, 4,547 um2 of cells and 221,570 um of wire.
+
 Hold, the clock-pin slew and the port skew pass on L13, and the two
 failures under pending rows were those rows, now removed. The slew is at
 the inputs of the copies that the parent split hangs on the root net of
