@@ -10,20 +10,23 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 
 ![Routed lane partition](doc/images/fps_lane_final.png)
 
-![Routed top level, run T7, M8 and M9 hidden](doc/images/fps_top_final.png)
+![Routed top level, M8 and M9 hidden](doc/images/fps_top_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full
 size and have had full sign-off runs in every mode (runs/index.rst,
-runs/signoff_l9_t7.rst). The lane of run L9 (sign-off run S5) passes 24
-checks, among them LVS, DRC, routing, equivalence, IR drop and the
-gate-level bench; hold (-8.8 ps at FF), clock-pin slew (95 ps at TT) and
-signal slew (0.342 ns at FF) stay open in `signoff/pending`. The top of run
-T7b, built on L9's views with its lanes fed apart from its own clock tree
-(doc/clock_tree.rst), passes 25 checks (run T7bS), among them DRC, LVS,
-electrical, clocks, the gate-level bench and the RTL comparison. IR drop
-fails once the lanes' own power is counted (3.27% and 5.82% against
-1.8%), hold misses by 0.2 ps on one lane-to-top path, and the level check
-waits for the lane. The RTL is frozen (doc/spec.rst, section 10).
+runs/rebuild_t8.rst). The lane of run L13 (sign-off run S10) passes 24
+checks, among them setup (+0.3 ps), hold (+0.9 ps), clock-pin slew and
+port skew, LVS, DRC, routing, equivalence and the gate-level bench; signal
+slew on four clock-buffer inputs (0.350 ns at FF) and the lane's VSS drop
+at one cluster of buffers (0.97% against 0.6%) stay open in
+`signoff/pending`. The top of run T8, built on the rebuilt lane's views
+(L9r) with the lane's supply pins in pieces (doc/power_grid.rst, section
+3.1), passes every check but the level check in its full run T8S, among
+them DRC, LVS, IR drop with the lanes' power counted (1.69% and 1.42%
+against 1.8%), setup (+9.4 ps) and hold (+4.6 ps); the level check waits
+for the lane to pass. Over the 40 bump phases with the fewest bumps per
+region (run W1) the top's worst drop was 1.72%. The RTL is frozen
+(doc/spec.rst, section 10).
 
 ## Targets and results
 
@@ -32,17 +35,17 @@ listed in runs/index.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +1.6 ps | S5 |
-| Hold at FF, lane | 0 ps | -8.8 ps on 6 scan shift endpoints | S5 |
-| Core clock at SS, top level | 943 ps | setup +3.9 ps; hold -0.2 ps at FF on 1 endpoint; flat timing of the whole hierarchy on T7: setup +2.1 ps, hold -14.8 ps | T7bS, own check on T7 |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +0.3 ps | S10 (L13) |
+| Hold at FF, lane | 0 ps | +0.9 ps | S10 (L13) |
+| Core clock at SS, top level | 943 ps | setup +9.4 ps, hold +4.6 ps at FF; flat timing of the whole hierarchy on T7: setup +2.1 ps, hold -14.8 ps | T8S, own check on T7 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
 | SLVT share per level | 32% | lane 10.6% by count, 9.7% by area; top 10.5% and 7.2% | own check on L9, T7 |
 | Lane utilization | 54% | 59.0% of the core with macros after routing (43.7% outside the macros) | own check on L9 |
 | Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T7 |
 | Far-lane signals over a near lane on M6 | no overflow | 308 nets, 18.8% of free M6 tracks, overflow 0 | T1 |
-| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.45%, VSS 0.59% | S5 |
-| Static IR drop, top share | 1.8% per rail | with the lanes' power: VDD 3.27%, VSS 5.82% at the lanes; without it 1.56% and 1.32% at the table memories; the phase sweep has not been run | T7bS, T7S |
+| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.60%, VSS 0.97% at a cluster of hold and clock buffers (open) | S10 (L13) |
+| Static IR drop, top share | 1.8% per rail | with the lanes' power, at the sign-off phase: VDD 1.69%, VSS 1.42% at the table memories; over 40 phases with the fewest bumps: VDD 1.72%, VSS 1.56%, lane pins at most 0.99% | T8S, W1 |
 | Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S1 |
 | Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,746 cells at synthesis | T2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S5, T7bS |
