@@ -111,23 +111,21 @@ proc copy_buffer_for_parts { inst parts suffix } {
   return $index
 }
 
-# The buffer that keeps the first part moves to that part's centre, and
-# the tree builder's dummy loads on its output (clkload*) move beside it.
-# Left where the whole leaf had its centre, such a buffer stood 33 um from
-# its 13 registers on a trial of L9 with parents split (run L11), which gave
-# them 105 ps of clock slew at TT; on the rebuilt L9 (run L9r) a parent left
-# so drove leaf buffers 43 um away and made one leaf 110 ps late at FF,
-# which missed hold by 45 ps.
-proc centre_on_part { inst part } {
+# Mean location of pins, {x y} in database units
+proc pins_centre { pins } {
   set sx 0
   set sy 0
-  foreach iterm $part {
+  foreach iterm $pins {
     lassign [$iterm getAvgXY] - x y
     incr sx $x
     incr sy $y
   }
-  set x [expr { $sx / [llength $part] }]
-  set y [expr { $sy / [llength $part] }]
+  return [list [expr { $sx / [llength $pins] }] [expr { $sy / [llength $pins] }]]
+}
+
+# A buffer moves to x y, and the tree builder's dummy loads on its output
+# (clkload*) move beside it
+proc move_with_dummy_loads { inst x y } {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -141,7 +139,12 @@ proc centre_on_part { inst part } {
 
 # Every leaf buffer, and then every buffer that feeds only other tree
 # buffers, moves to the centre of its loads when it stands more than
-# max_offset_um from it (Manhattan distance).
+# max_offset_um from it (Manhattan distance). The tree builder placed
+# some buffers far from their loads, and the splits leave each original
+# where the whole leaf or net had its centre: on the rebuilt L9 (run L9r)
+# a parent drove leaf buffers up to 43 um away and made one leaf 110 ps
+# late at FF, which missed hold by 45 ps; on trial L11 a leaf buffer stood
+# 33 um from its 13 registers, which read 105 ps of clock slew at TT.
 proc centre_clock_buffers { max_offset_um } {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $max_offset_um]
@@ -155,20 +158,12 @@ proc centre_clock_buffers { max_offset_um } {
       if { [llength $loads] == 0 } {
         continue
       }
-      set sx 0
-      set sy 0
-      foreach iterm $loads {
-        lassign [$iterm getAvgXY] - x y
-        incr sx $x
-        incr sy $y
-      }
-      set x [expr { $sx / [llength $loads] }]
-      set y [expr { $sy / [llength $loads] }]
+      lassign [pins_centre $loads] x y
       lassign [[$inst findITerm Y] getAvgXY] - bx by
       if { abs($bx - $x) + abs($by - $y) <= $limit } {
         continue
       }
-      centre_on_part $inst $loads
+      move_with_dummy_loads $inst $x $y
       incr moved
     }
   }
