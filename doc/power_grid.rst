@@ -401,6 +401,9 @@ fails. The commands are listed in the following table.
                                                   ``--parallel 4``
    ``scripts/ir_sweep.py signoff/fps_top.toml``   ``--straps STRAPS --define bumps``  One phase
                                                   ``--phase 15 20 VSS``
+   ``scripts/ir_sweep.py signoff/fps_top.toml``   ``--straps STRAPS --define bumps``  The phases with the fewest bumps
+                                                  ``--fewest-bumps``                  of a net in some lane copy or
+                                                                                      the center
    ``scripts/ir_sweep.py signoff/fps_lane.toml``  None                                The lane, fed over its own pins
    =============================================  ==================================  ================================
 
@@ -612,5 +615,29 @@ power,ir``, run T8I, at the phase of ``signoff/fps_top.bumps.toml``):
 Both rails meet the top's share of 1.8%. The worst points are the table
 memories again, as on run T7S without the lanes' power.
 
-None of the 200 maps of the phase sweep has been run through sign-off,
-so the worst phase is not known.
+9.3 Phase sweep
+---------------
+
+The sweep has been run on T8 for the 40 phases that give some lane copy
+or the center its fewest bumps of a net (``scripts/ir_sweep.py
+--fewest-bumps``, run W1): every x phase with the y phase at 40 or 45 um,
+where only two bump rows fall on the die, and both nets first. The other
+160 phases were not analyzed. The results are given in the following
+table.
+
+.. table:: Worst drop over the 40 phases of run W1
+
+   ======================  =========  =========  ==============================
+   Region                  ``VDD``    ``VSS``    Phase of the worse rail
+   ======================  =========  =========  ==============================
+   Top, any point          1.720%     1.562%     40 um, 40 um, ``VSS`` first
+   ``u_lane0`` pins        0.987%     0.582%     45 um, 45 um, ``VDD`` first
+   ``u_lane1`` pins        0.992%     0.561%     45 um, 45 um, ``VDD`` first
+   ``u_lane2`` pins        0.979%     0.616%     10 um, 40 um, ``VSS`` first
+   ``u_lane3`` pins        0.919%     0.690%     10 um, 40 um, ``VSS`` first
+   ======================  =========  =========  ==============================
+
+Every phase stays within the top's share of 1.8%, the worst with 0.08
+points to spare; the worst points are the table memories. The script's
+own verdict failed every phase, on a pending row of the top's drop that
+no longer failed and was removed afterwards (runs/rebuild_t8.rst).
