@@ -34,7 +34,7 @@ that the stage does not give the figure.
                     the tree, memories on       (GDS)        ps                                        (util.)
                     register leaves
    L7    fps_lane   own memory clock buffers,   Finish and   +1.3    0 ps    -16.9   0          0      60%
-                    flow SDC, threshold swaps   repair       ps              ps (FF)                   (util.)
+                    flow SDC, threshold swaps   repair       ps              ps FF                     (util.)
                     after routing
    T1    fps_top    stand-in lane abstract,     Global       --      --      --      0          --     65,873 um2
                     4 lanes, 10 um channels     route                                                  (placed)
@@ -44,13 +44,13 @@ that the stage does not give the figure.
                     (routed), scan chains,      placement
                     lane clock alignment        (+16.2 ps)
                                                 Global       +4.3    --      not     0          --     87%
-                                                route        ps              repaired                  (util.)
+                                                route        ps              fixed                     (util.)
    L8    fps_lane   leaves split at 30 um,      Finish and   +0.1    0 ps    -8.2    0          0      58.4%
-                    chains by clock leaf,       repair       ps              ps (FF)                   (util.)
+                    chains by clock leaf,       repair       ps              ps FF                     (util.)
                     scan-out buffers, slew
                     margin 20%
    L9    fps_lane   leaves split at 20 um,      Finish and   0.0     0 ps    -1.6    0          0      --
-                    tree buffers on the M5      repair       ps              ps (FF)
+                    tree buffers on the M5      repair       ps              ps FF
                     straps, hold swaps of the
                     launching register
    T4    fps_top    T3 placement, lanes off     Global       +15.5   0 ps    -8.4    0          --     --
@@ -78,9 +78,9 @@ that the stage does not give the figure.
    T7c   fps_top    T7b without register        ECO          +3.9    --      -3.0    --         --     --
                     swaps (1 swap)              (stopped)    ps              ps
    L10   fps_lane   L9 with tree nets split at  Global       --      --      --      965        --     --
-                    16 loads, slew margin 30%   route        (stopped)
+                    16 loads, slew margin 30%   route (cut)
                     same, slew margin 20%,      Finish and   0.0     0 ps    -6.1    0          0      4,506 um2
-                    fanout limit 64             repair       ps              ps (FF)                   (cells)
+                    fanout limit 64             repair       ps              ps FF                     (cells)
    L9r   fps_lane   L9's flow rebuilt from      Finish       +1.5    0 ps    -40.4   0          0      4,514 um2
                     synthesis, seven threads                 ps              ps                        (cells, S6)
    L11   fps_lane   L9r placement, tree nets    Finish       +4.3    0 ps    -3.0    0          0      4,425 um2

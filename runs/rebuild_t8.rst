@@ -112,7 +112,7 @@ synthesis to GDS.
    Run    Command                                      Result
    =====  ===========================================  ==========================================================
    T8I    ``--only power,ir``, bump phase of           292 mW with each lane at the 61.81 mW of run S6; VDD
-          ``signoff/fps_top.bumps.toml``                1.69% at table memory 0, VSS 1.42% at table memory 1:
+          ``signoff/fps_top.bumps.toml``               1.69% at table memory 0, VSS 1.42% at table memory 1:
                                                        pass against 1.8%
    T8S    ``signoff/fps_top.toml``, full run           28 checks pass, drc (22 min), lvs, ir, electrical,
                                                        clocks and gatesim among them; setup +9.4 ps, hold
