@@ -164,6 +164,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      0.350 ns (FF, 4 pins) and ir VSS 0.97% fail
    S10   ``signoff/fps_lane.toml --record`` on L13   OPEN: 24 checks pass; setup +0.3 ps, hold +0.9 ps;
                                                      signal slew (0.350 ns, 4 pins) and ir (VSS 0.97%) open
+   S11   ``signoff/fps_lane.toml``, full run on L14  hold and signal slew pass; port skew 57.9 ps (SS, 61
+         (trial, parent split repeated)              registers) and ir (VSS 1.10%, VDD 0.61%) fail
    T8I   ``--only power,ir`` on T8                   292 mW with the lanes counted; VDD 1.69%, VSS 1.42%: pass
    T8S   ``signoff/fps_top.toml``, full run on T8    28 checks pass, ir and drc among them; setup +9.4 ps, hold
                                                      +4.6 ps; a stale pending row fails slack; levels open

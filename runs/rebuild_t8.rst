@@ -95,6 +95,13 @@ buffers within 8 by 3 um; trial L11 read 1.06% at the same buffer. Both
 stand in ``signoff/pending``. The lane flow takes L13's steps
 (doc/clock_tree.rst, section 2.4).
 
+Trial L14 repeated the parent split until no tree net had more than 8
+buffer loads (22 nets in two passes, 35 buffers), on L13's flow otherwise.
+Its sign-off run S11 passed hold and the signal slew, but the port-register
+skew failed (57.9 ps at SS on 61 of 314 registers, limit 47.15 ps), and
+the drop rose to 1.10% on VSS at the same buffer as L13 and 0.61% on VDD.
+It was not taken on.
+
 3 Top T8
 ========
 
