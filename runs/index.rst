@@ -93,6 +93,10 @@ that the stage does not give the figure.
                     lane pins in pieces         route        ps                                        buffers
                                                 After ECO    +9.4    0 ps    -3.4    --         --     GDS
                                                 (session)    ps              ps
+   T9    fps_top    synthesis on L13 views      Global       -63.8   -1,642  --      0          --     1,296 hold
+                                                route        ps      ps                                buffers
+                                                After ECO    +4.9    0 ps    --      --         --     GDS
+                                                (finish)     ps
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -169,6 +173,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    T8I   ``--only power,ir`` on T8                   292 mW with the lanes counted; VDD 1.69%, VSS 1.42%: pass
    T8S   ``signoff/fps_top.toml``, full run on T8    28 checks pass, ir and drc among them; setup +9.4 ps, hold
                                                      +4.6 ps; a stale pending row fails slack; levels open
+   T9S   ``signoff/fps_top.toml``, full run on T9    26 checks pass, ir (1.69%, 1.60%) and drc among them;
+                                                     hold -4.1 ps (FF, 4 lane-to-top endpoints); levels open
    W1    ``scripts/ir_sweep.py --fewest-bumps`` on   40 phases: top VDD 1.720%, VSS 1.562% at worst, lane
          T8                                          pins 0.99% and 0.69%; every phase failed on the stale
                                                      pending ir row

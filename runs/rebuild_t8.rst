@@ -174,3 +174,56 @@ own worst drop added (run S6 on L9r: 0.39% on VDD, 0.55% on VSS; run S9 on
 L13: 0.60% and 0.97%), the worst lane cell stays under the 2.4% of the two
 levels together (doc/power_grid.rst, section 7): at most 1.59% on VDD and
 1.66% on VSS with L13's figures.
+
+4 Top T9 on lane L13
+====================
+
+Run T9 built the top from synthesis on L13's views at commit ``821c2bc``,
+in 102 minutes on seven threads while other runs shared the machine. The
+grid stage found an array of its own in each of the 4,080 lane pin
+pieces. The clock tree split 64 leaves with 98 buffers and 3 tree nets.
+Global route placed 1,296 hold buffers and read -63.8 ps of setup
+(-1,642 ps of TNS); the routed database's ECO swapped 47 cells, and the
+finish stage read +4.9 ps.
+
+Sign-off run T9S (``signoff/fps_top.toml``, full, 12 jobs) read:
+
+.. code-block:: text
+
+   FAIL  slack        fail hold/func/FF: -0.004149 ns (at least 0), u_lane0/rt_data[4] to
+                           u_join.return_data[4]$_DFF_P_/D; 4 of 18490 endpoints miss, by 0.005682 ns in all
+   OPEN  levels       fail fps_lane: build/signoff/fps_lane/report.json says OPEN
+   PASS  ir           drop/VDD 1.6857 % (at most 1.8) at u_table.gen_memory[0].u_memory.u_macro;
+                      drop/VSS 1.6013 % (at most 1.8) at delaybuf_5_clk (265.626, 36.99)
+   PASS  drc          3 of 3 items passed, 706 s
+   figures: cell_area_um2=6747.7 wire_length_um=3.4416e+05 power_mw=292.07 setup_slack_ns=0.004937
+            hold_slack_ns=-0.004149
+   SIGNOFF FAIL fps_top (not signed off): 26 passed; failed: slack; open: levels
+
+The hold miss, on four lane-to-top paths at FF, went into
+``signoff/pending``, and run T9S2 repeated the run with ``--record``.
+
+4.1 The project's own checks on T9 and L13
+------------------------------------------
+
+.. table:: Own checks on T9 and L13
+
+   ===============================================  ====================================================  ========
+   Check                                            Result                                                Time
+   ===============================================  ====================================================  ========
+   Scan flush, lane (``scan_flush.py``)             4 chains, all pass                                    51 s
+   Scan flush, top with lane                        20 chains, 23,265 flip-flops, all pass                115 s
+   Four-state reset, gate level                     400 cycles, 0 unknown values: pass                    25 s
+   Port clock skew, lane                            311 data-port registers, worst offset +45.8 ps at SS  22 s
+                                                    (limit 47.15): pass
+   Physical checks                                  SLVT lane 10.4% by count, 9.5% by area; top 10.5%     --
+                                                    and 7.2%; lane 43.9% over the core less macros,
+                                                    59.1% with them; channels 10.0 um: pass
+   Flat timing (``flat_timing.sh``), 3 modes,       setup +0.3 ps at SS; hold -2.2 ps at SS (3            184 s
+   SS and FF                                        endpoints) and -13.7 ps at FF (36), worst
+                                                    u_lane0 rt_data[4] to u_join.return_data[4]: fail
+   ===============================================  ====================================================  ========
+
+The flat hold misses are on the same lane-to-top paths as the top's own
+miss, about 10 ps worse than the top reads them through the lane's
+Liberty view, as on T7 (runs/signoff_l9_t7.rst).

@@ -19,13 +19,15 @@ checks, among them setup (+0.3 ps), hold (+0.9 ps), clock-pin slew and
 port skew, LVS, DRC, routing, equivalence and the gate-level bench; signal
 slew on four clock-buffer inputs (0.350 ns at FF) and the lane's VSS drop
 at one cluster of buffers (0.97% against 0.6%) stay open in
-`signoff/pending`. The top of run T8, built on the rebuilt lane's views
-(L9r) with the lane's supply pins in pieces (doc/power_grid.rst, section
-3.1), passes every check but the level check in its full run T8S, among
-them DRC, LVS, IR drop with the lanes' power counted (1.69% and 1.42%
-against 1.8%), setup (+9.4 ps) and hold (+4.6 ps); the level check waits
-for the lane to pass. Over the 40 bump phases with the fewest bumps per
-region (run W1) the top's worst drop was 1.72%. The RTL is frozen
+`signoff/pending`. The top of run T9, built on L13's views with the
+lane's supply pins in pieces (doc/power_grid.rst, section 3.1), passes 26
+checks in its full run T9S, among them DRC, LVS, IR drop with the lanes'
+power counted (1.69% and 1.60% against 1.8%) and setup (+4.9 ps); hold
+misses by 4.1 ps at FF on four lane-to-top paths, and the level check
+waits for the lane to pass. The top of run T8, on the rebuilt lane L9r,
+had passed hold (+4.6 ps) in its run T8S. Over the 40 bump phases with the
+fewest bumps per region (run W1, on T8) the top's worst drop was 1.72%.
+The RTL is frozen
 (doc/spec.rst, section 10).
 
 ## Targets and results
@@ -37,22 +39,22 @@ listed in runs/index.rst.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +0.3 ps | S10 (L13) |
 | Hold at FF, lane | 0 ps | +0.9 ps | S10 (L13) |
-| Core clock at SS, top level | 943 ps | setup +9.4 ps, hold +4.6 ps at FF; flat timing of the whole hierarchy on T7: setup +2.1 ps, hold -14.8 ps | T8S, own check on T7 |
+| Core clock at SS, top level | 943 ps | setup +4.9 ps; hold -4.1 ps at FF on 4 lane-to-top endpoints (open); flat timing of the whole hierarchy: setup +0.3 ps, hold -13.7 ps at FF | T9S, own check on T9 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| SLVT share per level | 32% | lane 10.6% by count, 9.7% by area; top 10.5% and 7.2% | own check on L9, T7 |
-| Lane utilization | 54% | 59.0% of the core with macros after routing (43.7% outside the macros) | own check on L9 |
-| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T7 |
+| SLVT share per level | 32% | lane 10.4% by count, 9.5% by area; top 10.5% and 7.2% | own check on L13, T9 |
+| Lane utilization | 54% | 59.1% of the core with macros after routing (43.9% outside the macros) | own check on L13 |
+| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T9 |
 | Far-lane signals over a near lane on M6 | no overflow | 308 nets, 18.8% of free M6 tracks, overflow 0 | T1 |
 | Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.60%, VSS 0.97% at a cluster of hold and clock buffers (open) | S10 (L13) |
-| Static IR drop, top share | 1.8% per rail | with the lanes' power, at the sign-off phase: VDD 1.69%, VSS 1.42% at the table memories; over 40 phases with the fewest bumps: VDD 1.72%, VSS 1.56%, lane pins at most 0.99% | T8S, W1 |
+| Static IR drop, top share | 1.8% per rail | with the lanes' power, at the sign-off phase: VDD 1.69%, VSS 1.60% (T9S); over 40 phases with the fewest bumps on T8: VDD 1.72%, VSS 1.56%, lane pins at most 0.99% (W1) | T9S, W1 |
 | Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S1 |
 | Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,746 cells at synthesis | T2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S5, T7bS |
-| Coverage, lines and branches | 90% | passed | S5, T7bS |
-| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains; top 20 of 20, 23,265 flip-flops | own check on L9, T7 |
-| Port-register clock skew, lane | 47.15 ps from the mean | worst -44.0 ps at FF | own check on L9, S5 |
-| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T7 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S10, T9S |
+| Coverage, lines and branches | 90% | passed | S10, T9S |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains; top 20 of 20, 23,265 flip-flops | own check on L13, T9 |
+| Port-register clock skew, lane | 47.15 ps from the mean | worst +45.8 ps at SS | own check on L13, S10 |
+| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T9 |
 
 The top level is 2.4 times its estimate of 16,000 instances. Its record
 queues, per-lane running best and dispatch queues hold about 8,400
