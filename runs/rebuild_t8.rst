@@ -201,7 +201,9 @@ Sign-off run T9S (``signoff/fps_top.toml``, full, 12 jobs) read:
    SIGNOFF FAIL fps_top (not signed off): 26 passed; failed: slack; open: levels
 
 The hold miss, on four lane-to-top paths at FF, went into
-``signoff/pending``, and run T9S2 repeated the run with ``--record``.
+``signoff/pending``, and run T9S2 repeated the run with ``--record``. It
+read ``SIGNOFF OPEN fps_top (not signed off): 26 passed; open: slack,
+levels``, with the same figures.
 
 4.1 The project's own checks on T9 and L13
 ------------------------------------------

@@ -21,7 +21,7 @@ slew on four clock-buffer inputs (0.350 ns at FF) and the lane's VSS drop
 at one cluster of buffers (0.97% against 0.6%) stay open in
 `signoff/pending`. The top of run T9, built on L13's views with the
 lane's supply pins in pieces (doc/power_grid.rst, section 3.1), passes 26
-checks in its full run T9S, among them DRC, LVS, IR drop with the lanes'
+checks in its full runs T9S and T9S2 (OPEN), among them DRC, LVS, IR drop with the lanes'
 power counted (1.69% and 1.60% against 1.8%) and setup (+4.9 ps); hold
 misses by 4.1 ps at FF on four lane-to-top paths, and the level check
 waits for the lane to pass. The top of run T8, on the rebuilt lane L9r,
