@@ -175,7 +175,7 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      +4.6 ps; a stale pending row fails slack; levels open
    T9S   ``signoff/fps_top.toml``, full run on T9    26 checks pass, ir (1.69%, 1.60%) and drc among them;
                                                      hold -4.1 ps (FF, 4 lane-to-top endpoints); levels open
-   T9S2  T9S again, ``--record``, hold row pending  OPEN: 26 checks pass; slack (hold) and levels open
+   T9S2  T9S again, ``--record``, hold row pending   OPEN: 26 checks pass; slack (hold) and levels open
    W1    ``scripts/ir_sweep.py --fewest-bumps`` on   40 phases: top VDD 1.720%, VSS 1.562% at worst, lane
          T8                                          pins 0.99% and 0.69%; every phase failed on the stale
                                                      pending ir row
