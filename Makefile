@@ -7,6 +7,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 4
 OPENROAD_EXE ?= openroad
 
+# Every flow stage of both levels runs on this many threads, whatever
+# NUM_CORES says. Placement, repair and routing give a different database
+# for a different thread count, so CI, make views and make signoff would
+# otherwise build different layouts.
+FLOW_THREADS := 7
+
 .PHONY: FORCE
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -28,7 +34,7 @@ LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fps_lane/config.mk WORK_HOME=$(LANE_WORK) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(LANE_DONT_USE)'
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)'
 
 LANE_SYNTH_INPUTS := \
   $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv)) \
@@ -177,7 +183,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/fps_top/base
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fps_top/config.mk WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(LANE_DONT_USE)'
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)'
 
 TOP_SYNTH_INPUTS := \
   $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \

@@ -56,10 +56,10 @@ export POST_SYNTH_TCL   = $(LANE_FLOW_DIR)/synth_checks.tcl
 # Floorplan
 # ============================================================================
 
-# Outline from the synthesized area at 54% utilization and the block height
-# (doc/floorplan.rst, section 2).
-export DIE_AREA         = 0 0 108.486 137.160
-export CORE_AREA        = 1.080 0.540 107.406 136.620
+# Outline at 54% utilization of the routed lane (doc/floorplan.rst,
+# section 2): 2,074 sites by 524 rows of core.
+export DIE_AREA         = 0 0 114.156 142.560
+export CORE_AREA        = 1.080 0.540 113.076 142.020
 
 export LANE_PIN_EDGE    = right
 export LANE_SCAN_CHAINS = 4

@@ -64,7 +64,8 @@ export TYPICAL_LIB_FILES       =  $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB) $(TAB
 # edge rows' rails and vias inside it. The lane outline is read from the
 # lane's own LEF.
 export CHANNEL_WIDTH           =  10
-export CENTER_WIDTH            =  104
+# The center width makes the block 4:1 with the lane outline.
+export CENTER_WIDTH            =  96.8
 export TABLE_GAP_X             =  20
 export TABLE_GAP_Y             =  4
 
