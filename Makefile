@@ -111,6 +111,9 @@ LANE_CTS_INPUTS := \
   flow/fps_lane/checks.tcl \
   flow/fps_lane/cts_pre.tcl \
   flow/fps_lane/cts_post.tcl \
+  flow/fps_lane/port_balance.tcl \
+  flow/fps_lane/hold_padding.tcl \
+  flow/fps_lane/groute_pre.tcl \
   flow/common/memory_clock.tcl \
   flow/common/clock_leaves.tcl \
   flow/common/scan_order.tcl

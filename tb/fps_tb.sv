@@ -42,6 +42,12 @@ module fps_tb;
   localparam int    MBIST_CYCLES     = MARCH_ACCESSES * 256 + 7;
   localparam int    MBIST_MAX_CYCLES = 2 * MARCH_ACCESSES * LANE_WORDS + 1024;
 
+  localparam int    TABLE_MEMORIES         = 4;
+  localparam int    LANE_POINT_MEMORIES    = 2;
+  localparam int    LANE_DISTANCE_MEMORIES = 4;
+  localparam int    MEMORIES               = TABLE_MEMORIES
+                                           + 4 * (LANE_POINT_MEMORIES + LANE_DISTANCE_MEMORIES);
+
   // An iteration ends at most its busiest lane's word pairs after the scan.
   // The slack covers the axis terms ahead of the scan and the queue hand-offs,
   // which the cycle budget does not list.
@@ -830,14 +836,10 @@ module fps_tb;
   // Memory BIST
   // ==========================================================================
 
-  task automatic run_mbist(input bit fault_expected);
+  // One BIST run from the rising mbist_start, checked at done
+  task automatic bist_run(input string name, input bit fault_expected);
     int  cycles;
     bit  seen_low;
-
-    assert_reset(1'b1, 1'b1);
-    #(RESET_MIN_NS);
-    release_reset();
-    repeat (20) @(negedge clk);
 
     mbist_start = 1'b1;
     cycles      = 0;
@@ -854,20 +856,48 @@ module fps_tb;
     end
 
     if (!(mbist_done && seen_low)) begin
-      report_error($sformatf("mbist_done did not rise within %0d cycles", MBIST_MAX_CYCLES));
+      report_error($sformatf("%s: mbist_done did not rise within %0d cycles", name, MBIST_MAX_CYCLES));
       return;
     end
     $display("FIGURE mbist_cycles %0d", cycles);
     if (cycles != MBIST_CYCLES)
-      report_error($sformatf("mbist_done rose after %0d cycles, not %0d", cycles, MBIST_CYCLES));
+      report_error($sformatf("%s: mbist_done rose after %0d cycles, not %0d", name, cycles, MBIST_CYCLES));
     if (mbist_fail !== fault_expected)
-      report_error($sformatf("mbist_fail is %b at done, expected %b", mbist_fail, fault_expected));
+      report_error($sformatf("%s: mbist_fail is %b at done, expected %b", name, mbist_fail, fault_expected));
 
     repeat (64) begin
       @(negedge clk);
       if (mbist_done !== 1'b1 || mbist_fail !== fault_expected)
-        report_error("mbist_done or mbist_fail did not hold after done");
+        report_error($sformatf("%s: mbist_done or mbist_fail did not hold after done", name));
     end
+  endtask
+
+  task automatic start_mbist_runs();
+    assert_reset(1'b1, 1'b1);
+    #(RESET_MIN_NS);
+    release_reset();
+    repeat (20) @(negedge clk);
+  endtask
+
+  // The memory models fault one memory in each BIST run, in the order
+  // below, and none in the run after the last (tb/models).
+  function automatic string fault_memory_name(int index);
+    if (index < TABLE_MEMORIES)
+      return $sformatf("u_table.gen_memory[%0d]", index);
+    index -= TABLE_MEMORIES;
+    if (index < 4 * LANE_POINT_MEMORIES)
+      return $sformatf("u_lane%0d.gen_point_memory[%0d]",
+                       index / LANE_POINT_MEMORIES, index % LANE_POINT_MEMORIES);
+    index -= 4 * LANE_POINT_MEMORIES;
+    return $sformatf("u_lane%0d.gen_distance_memory[%0d]",
+                     index / LANE_DISTANCE_MEMORIES, index % LANE_DISTANCE_MEMORIES);
+  endfunction
+
+  task automatic run_mbist_faults();
+    start_mbist_runs();
+    for (int index = 0; index < MEMORIES; index++)
+      bist_run($sformatf("fault in %s", fault_memory_name(index)), 1'b1);
+    bist_run("no fault after the faulty runs", 1'b0);
   endtask
 
   // ==========================================================================
@@ -884,9 +914,9 @@ module fps_tb;
     out_random ^= seed * 32'h01b8_73c1;
 
     case (test_name)
-      "workload", "throughput", "mbist", "mbist_fault": watchdog_ns = 60_000.0;
+      "workload", "throughput", "mbist":                watchdog_ns = 60_000.0;
       "sparse", "edges", "reset_core", "reset_fab":     watchdog_ns = 100_000.0;
-      "review", "reset_both":                           watchdog_ns = 250_000.0;
+      "review", "reset_both", "mbist_fault":            watchdog_ns = 250_000.0;
       default:                                          watchdog_ns = 600_000.0;
     endcase
     fork
@@ -949,8 +979,11 @@ module fps_tb;
       "reset_fab":  run_single_reset(1'b0, 1'b1);
       "reset_both": run_crossing_sweep();
 
-      "mbist":       run_mbist(1'b0);
-      "mbist_fault": run_mbist(1'b1);
+      "mbist": begin
+        start_mbist_runs();
+        bist_run("no fault", 1'b0);
+      end
+      "mbist_fault": run_mbist_faults();
 
       default: report_error($sformatf("unknown test %s", test_name));
     endcase

@@ -207,7 +207,9 @@ proc split_wide_leaves { max_span_um } {
 # max_loads, and each further part gets a copy of the buffer on the same
 # input net at the part's centre. The tree builder's dummy loads stay on
 # the buffer. Every register keeps the same number of
-# buffers between it and the root.
+# buffers between it and the root. The copies land on the parent's input
+# net, which can then be crowded itself (a gated root net of run S10 grew
+# to 14 loads and 0.35 ns of slew at FF), so the split repeats up the tree.
 proc parent_loads { inst } {
   set net [[$inst findITerm Y] getNet]
   if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] } {
@@ -236,20 +238,27 @@ proc split_by_count { loads limit } {
 }
 
 proc split_crowded_parents { max_loads } {
-  set block   [ord::get_db_block]
-  set parents {}
-  foreach inst [$block getInsts] {
-    if { [string match BUF* [[$inst getMaster] getName]] \
-           && [llength [parent_loads $inst]] > $max_loads } {
-      lappend parents $inst
-    }
-  }
+  set block [ord::get_db_block]
+  set split 0
   set added 0
-  foreach inst $parents {
-    set parts [split_by_count [parent_loads $inst] $max_loads]
-    incr added [copy_buffer_for_parts $inst [lrange $parts 1 end] _part]
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set parents {}
+    foreach inst [$block getInsts] {
+      if { [string match BUF* [[$inst getMaster] getName]] \
+             && [llength [parent_loads $inst]] > $max_loads } {
+        lappend parents $inst
+      }
+    }
+    if { [llength $parents] == 0 } {
+      break
+    }
+    foreach inst $parents {
+      set parts [split_by_count [parent_loads $inst] $max_loads]
+      incr added [copy_buffer_for_parts $inst [lrange $parts 1 end] _part$pass]
+    }
+    incr split [llength $parents]
   }
-  utl::info FLW 863 "Clock tree nets with more than $max_loads buffer loads split: [llength $parents], with $added added buffers."
+  utl::info FLW 863 "Clock tree nets with more than $max_loads buffer loads split: $split, with $added added buffers."
 }
 
 # ============================================================================
@@ -262,7 +271,9 @@ proc split_crowded_parents { max_loads } {
 # on VDD and 0.74% on VSS, against 0.6%) were all within 2 um of the row
 # starts east of a point memory, at the tree's BUFx24 cells. Each tree
 # buffer is therefore centred on the nearest pair of M5 straps before
-# legalization.
+# legalization. On run S10 three BUFx24 within 8 by 3 um read 0.97% on
+# VSS, so a pair takes no second buffer within 2.16 um (eight rows) of
+# another; the next pair serves instead.
 proc m5_strap_centers { } {
   set block   [ord::get_db_block]
   set centers {}
@@ -313,6 +324,7 @@ proc clock_buffers_on_straps { } {
     }
   }
   set moved 0
+  set taken [dict create]
   foreach inst [$block getInsts] {
     if { ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_memory_* [$inst getName]] } {
       continue
@@ -337,7 +349,15 @@ proc clock_buffers_on_straps { } {
           set inside 1
         }
       }
-      if { $inside && ($best eq "" || abs($candidate - $middle) < abs($best - $middle)) } {
+      set crowded 0
+      if { [dict exists $taken $candidate] } {
+        foreach other [dict get $taken $candidate] {
+          if { abs($other - $y) < [ord::microns_to_dbu 2.16] } {
+            set crowded 1
+          }
+        }
+      }
+      if { $inside && !$crowded && ($best eq "" || abs($candidate - $middle) < abs($best - $middle)) } {
         set best $candidate
       }
     }
@@ -345,6 +365,7 @@ proc clock_buffers_on_straps { } {
       continue
     }
     $inst setLocation [expr { $best - $width / 2 }] $y
+    dict lappend taken $best $y
     incr moved
   }
   utl::info FLW 862 "Clock buffers centred on an M5 strap pair: $moved."

@@ -12,9 +12,15 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(LANE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL     = $(LANE_FLOW_DIR)/cts_post.tcl
-# Hold inside the lane reads 4 to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 5
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/groute_pre.tcl
+# Margins (doc/timing.rst, section 6): hold inside the lane reads 4 to
+# 6 ps worse in flat timing than alone, and the routed L13 kept only
+# +0.3 ps of setup and +0.9 ps of hold at sign-off with 5 and 15.
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 12
+# Port registers are brought within this many ps of the mean arrival
+# before repair (sign-off limit 47.15 ps)
+export PORT_SKEW_TARGET   = 25
 # Registers of a clock leaf span at most this half perimeter (um)
 export CLOCK_LEAF_SPAN    = 20
 # Tree nets with more leaf buffers than this are split

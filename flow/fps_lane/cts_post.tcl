@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. common memory_clock.tcl]
 source [file join [file dirname [info script]] .. common clock_leaves.tcl]
 source [file join [file dirname [info script]] .. common scan_order.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] port_balance.tcl]
 
 attach_memory_clocks
 split_wide_leaves $::env(CLOCK_LEAF_SPAN)
@@ -34,6 +35,8 @@ read_sdc $::env(LANE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+balance_port_registers $::env(PORT_SKEW_TARGET) 65 15 4
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
@@ -42,6 +45,7 @@ repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source [file join [file dirname [info script]] hold_padding.tcl]
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,9 @@ export TOP_SDC_FILE            =  $(SDC_FILE)
 # Mean clock insertion of the lane's port registers at SS, from the lane's
 # own run (run L7, 301 ps)
 export LANE_PORT_INSERTION_PS  =  301
-export HOLD_SLACK_MARGIN       =  10
+# Margins (doc/timing.rst, section 6): run T9 kept -4.1 ps of hold at FF on
+# lane-to-top paths with 10.
+export HOLD_SLACK_MARGIN       =  20
 # Slew repair aims 35% under the limit: sign-off's extracted slew read up
 # to 15% over the flow's own on the lane (run L7), and up to 26% over on
 # the top's long nets across the lanes (run T4, 402 ps against 320).
@@ -25,7 +27,7 @@ export SLEW_MARGIN             =  35
 export CLOCK_LEAF_SPAN         =  20
 # Tree nets feeding buffers drive at most this many of them
 export CLOCK_PARENT_LOADS      =  16
-export SETUP_SLACK_MARGIN      =  0
+export SETUP_SLACK_MARGIN      =  5
 
 export MIN_ROUTING_LAYER       =  M2
 export MAX_ROUTING_LAYER       =  M7
