@@ -96,7 +96,7 @@ $(LANE_WORK)/place.done: $(LANE_WORK)/floorplan.done $(LANE_WORK)/place.sum
 LANE_PLACED ?= $(LANE_RESULTS)/3_place.odb
 
 check-floorplan: $(LANE_WORK)/place.done
-	LANE_ODB=$(LANE_PLACED) LANE_CONFIG=flow/fps_lane/config.mk \
+	LANE_ODB=$(LANE_PLACED) LANE_CONFIG=flow/fps_lane/config.mk TOP_CONFIG=flow/fps_top/config.mk \
 	  $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # ============================================================================

@@ -4,7 +4,13 @@
 # ============================================================================
 
 # Targets (doc/floorplan.rst)
-set target_utilization {0.50 0.58}
+# Placed lane: the routed goal of 54% less the 4.8 points that the tree,
+# hold and repair buffers added from placement to route on run L13
+# (doc/floorplan.rst, section 2), within one point
+set target_utilization {0.482 0.502}
+set target_die_area   {15900 16600}
+set target_aspect      4.0
+set target_channel     10.0
 set target_halo        2.0
 set target_edge        right
 set target_pin_layer   M4
@@ -60,7 +66,36 @@ set core_area [expr { double([$core dx]) * [$core dy] }]
 set utilization [expr { $used / $core_area }]
 lassign $target_utilization low high
 report utilization [expr { $utilization >= $low && $utilization <= $high }] \
-  [format "%.1f%% of the core (%.0f%% to %.0f%%)" [expr { 100 * $utilization }] [expr { 100 * $low }] [expr { 100 * $high }]]
+  [format "%.1f%% of the core (%.1f%% to %.1f%%)" [expr { 100 * $utilization }] [expr { 100 * $low }] [expr { 100 * $high }]]
+
+# ============================================================================
+# Block outline
+# ============================================================================
+
+# The top's core is four lanes, two channels and the center wide and one
+# lane high, on whole sites and rows, with one row above and below
+set top_settings [dict create]
+set config [open $::env(TOP_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if { [regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
+    dict set top_settings $name $value
+  }
+}
+close $config
+set channel     [dict get $top_settings CHANNEL_WIDTH]
+set center      [dict get $top_settings CENTER_WIDTH]
+set lane_width  [expr { double([$die dx]) / $dbu }]
+set lane_height [expr { double([$die dy]) / $dbu }]
+set top_width   [expr { int((4 * $lane_width + 2 * $channel + $center) / 0.054 + 0.999) * 0.054 }]
+set top_height  [expr { int(($lane_height + 0.048) / 0.27 + 0.999) * 0.27 + 0.54 }]
+set aspect      [expr { $top_width / $top_height }]
+set lane_area   [expr { $lane_width * $lane_height }]
+lassign $target_die_area low high
+report lane_outline [expr { $lane_area >= $low && $lane_area <= $high }] \
+  [format "%.3f x %.3f um, %.0f um2 (%.0f to %.0f)" $lane_width $lane_height $lane_area $low $high]
+report aspect [expr { abs($aspect / $target_aspect - 1.0) <= 0.02 }] \
+  [format "block %.3f x %.3f um, %.3f:1 (%.0f:1 within 2%%)" $top_width $top_height $aspect $target_aspect]
+report channels [expr { $channel <= $target_channel }] "CHANNEL_WIDTH $channel um (at most $target_channel um)"
 
 # ============================================================================
 # Macros: halos, orientation and pin edges

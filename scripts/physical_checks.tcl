@@ -20,8 +20,10 @@ set development [expr { [setting PHYSICAL_DEV 0] eq "1" }]
 
 # Limits
 set slvt_limit        0.32
+# Routed lane: cells with tree, hold and repair buffers, taps and macros
+# over the core, filler and decap left out, within one point of 54%
 set utilization_goal  0.54
-set utilization_limit 0.60
+set utilization_band  0.01
 set channel_limit     10.0
 
 set failures {}
@@ -157,17 +159,17 @@ if { $lane ne "" } {
   set plain         [expr { ($standard_area + $macro_area) / $core_area }]
 
   puts ""
-  puts "Lane utilization (goal [percent $utilization_goal], limit [percent $utilization_limit] on cells over the free core)"
+  puts "Lane utilization (goal [percent $utilization_goal] within one point, on cells, taps and macros over the core)"
   puts [format "%-44s %12s" Item Value]
   puts [string repeat - 57]
   puts [format "%-44s %12.1f" "Core area, um2" $core_area]
   puts [format "%-44s %12.1f" "Macro area, um2" $macro_area]
   puts [format "%-44s %12.1f" "Standard cells, um2" $cell_area]
   puts [format "%-44s %12.1f" "Tap and end cells, um2" $tap_area]
+  puts [format "%-44s %12s" "Cells, taps and macros over core" [percent $plain]]
   puts [format "%-44s %12s" "Cells and taps over core less macros" [percent $utilization]]
-  puts [format "%-44s %12s" "Cells, taps and macros over core (plain)" [percent $plain]]
-  if { $utilization > $utilization_limit } {
-    fail "lane utilization [percent $utilization] above [percent $utilization_limit]"
+  if { abs($plain - $utilization_goal) > $utilization_band } {
+    fail "lane utilization [percent $plain] outside [percent [expr { $utilization_goal - $utilization_band }]] to [percent [expr { $utilization_goal + $utilization_band }]]"
   }
 }
 
