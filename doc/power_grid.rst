@@ -10,13 +10,14 @@ Sampler Power Grid
 1 Design
 ========
 
-The sampler has one supply pair, ``VDD`` and ``VSS``, and a grid at each
-level. The lane partition ``fps_lane`` carries follow-pin rails on M1 and
-M2 and straps on M5, and its M5 straps are its supply pins. The top level
-``fps_top`` adds straps on M6 and M7 over the whole outline, a mesh on M8
-and M9, and rails and M5 straps for its own cells in the center. Wherever a top M6 strap crosses a lane M5 strap of the same net,
-a via array joins them. The M9 straps are the block's supply pins and lie
-under the bumps.
+The sampler has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal,
+and a grid at each level. The lane partition ``fps_lane`` carries
+follow-pin rails on M1 and M2 and straps on M5, and its M5 straps are its
+supply pins. The top level ``fps_top`` adds straps on M6 and M7 over the
+whole outline, a mesh on M8 and M9, and rails and M5 straps for its own
+cells in the center. Wherever a top M6 strap crosses a lane M5 strap of
+the same net, a via array joins them. The M9 straps are the block's supply pins and lie under
+the bumps.
 
 Signals route on M1 to M5 in the lanes and on M2 to M7 at the top, so M8
 and M9 carry power only. The far lanes' buses cross the near lanes on M6,
@@ -24,9 +25,15 @@ which sets the M6 straps (section 5.1). The bump landings set the M8 and
 M9 straps (section 5.2).
 
 The lane grid is drawn by ``flow/fps_lane/pdn.tcl`` and the top grid by
-``flow/fps_top/pdn.tcl``. Every width and pitch below is what those scripts
-draw. Pitches are given for one net, and the straps of the two nets
+``flow/fps_top/pdn.tcl``. Every width, pitch and offset below is what those
+scripts draw. Pitches are given for one net, and the straps of the two nets
 alternate at half that pitch unless a pair spacing is given.
+
+The static drop of the two levels together must stay within 2.4% of the
+supply at the workload's power (section 7). Every power and drop figure in
+this document rests on the memories' stated power and on their Liberty
+models, which exist at the typical corner only, so every such figure is an
+estimate.
 
 2 Outline
 =========
@@ -35,72 +42,95 @@ The block is a strip of four lanes, two channels and the center, one lane
 high. The lanes ``u_lane0`` to ``u_lane3`` stand from west to east with
 ``u_lane2`` and ``u_lane3`` mirrored (MY), so that every lane has its pins
 toward the center. The lane outline is read from the lane's LEF at each
-run, and the die follows from it as in the following table, which gives
-the figures for the lane outline of 108.486 um by 137.16 um.
+run, and the die follows from it by the rules of the following table.
 
 .. table:: Outline of the top
 
-   ==================================  ====================================  ============
+   ==================================  ====================================  ==============
    Item                                Rule                                  Size
-   ==================================  ====================================  ============
-   Lane                                LEF of the lane                       108.486 um
+   ==================================  ====================================  ==============
+   Lane                                LEF of the lane                       114.156 x
+                                                                             142.56 um
    Channel between two lanes           ``CHANNEL_WIDTH``                     10 um
-   Center                              ``CENTER_WIDTH``                      104 um
-   Core width                          Four lanes, two channels, center,     557.982 um
+   Center                              ``CENTER_WIDTH``                      96.8 um
+   Core width                          Four lanes, two channels, center,     573.426 um
                                        rounded up to whole sites (0.054 um)
-   Core height                         Lane height and 0.048 um, rounded up  137.43 um
+   Core height                         Lane height and 0.048 um, rounded up  142.83 um
                                        to whole rows (0.27 um)
-   Die                                 Core and one row above and below      557.982 x
-                                                                             137.97 um
-   ==================================  ====================================  ============
+   Die                                 Core and one row above and below      573.426 x
+                                                                             143.37 um
+   ==================================  ====================================  ==============
 
-The center holds the top's cells and the four bucket-table memories
-(936 um2). It is sized for about 50% utilization over the lane height once
-the clock tree is in. The latest synthesis of the top gives 37,738 cells in
-5,387 um2, which puts the center at 44%, and the clock tree with its delay
-buffers brings it to 54%. The width must be derived again when the
-synthesized area moves by more than about 5%. The strip is 4.04 times as
-long as it is high.
+The center width makes the block four times as long as it is high. Four
+times the die height is 573.48 um, which leaves 96.86 um for the center
+beside the four lanes and two channels, and the width is rounded down to
+96.8 um. The center holds the top's cells and the four bucket-table
+memories (936 um2). At the standard-cell area of run T9S2 (6,748 um2, with
+the clock tree and the hold buffers) it is 52% used over its 13,826 um2
+less the memories, an estimate until the top is placed on this outline.
 
 The core rounding adds one row so that a lane can snap up by one M4 pitch
 onto the top's tracks. The extra row at each die edge keeps the rails of
 the outermost rows inside the die, because pdngen drops vias that reach
 beyond it (PDN-0195).
 
+The lane was 108.486 um by 137.16 um in every run up to T9, with a center
+of 104 um and a die of 557.982 um by 137.97 um. The runs on the current
+outline are pending, so every run figure in this document is from the
+earlier outline, and the document says so where a figure depends on it.
+
 .. figure:: images/fps_top_floorplan.png
    :width: 100%
 
-   The top after the grid, with M3 to M7 shown. The lanes' M5 is their own
-   obstruction, and the table memories stand in the middle of the center.
+   The top after the grid on the earlier outline, with M3 to M7 shown. The
+   lanes' M5 is their own obstruction, and the table memories stand in the
+   middle of the center.
 
 3 Lane grid
 ===========
 
 The lane grid is given in the following table. The core of the lane is
 inset from its die by 1.08 um at the sides and 0.54 um at the top and
-bottom.
+bottom. Offsets count from the core's west edge.
 
 .. table:: Lane grid
 
-   ========  ===========================  ========  =========================================
-   Layer     Use                          Width     Pitch and position
-   ========  ===========================  ========  =========================================
-   M1, M2    Follow-pin rails             0.018 um  Every row boundary
-   M5        Straps, the lane's supply    0.120 um  5.4 um, ``VDD`` then ``VSS`` 0.072 um
-             pins                                   apart, 0.3 um from the core edge
-   ========  ===========================  ========  =========================================
+   ========  ===========================  ========  ========  ==================================
+   Layer     Use                          Width     Pitch     Position
+   ========  ===========================  ========  ========  ==================================
+   M1, M2    Follow-pin rails             0.018 um  0.54 um   Every row boundary
+   M5        Straps, the lane's supply    0.120 um  5.4 um    ``VDD`` from 0.300 um, ``VSS``
+             pins                                             from 0.492 um (0.072 um apart)
+   ========  ===========================  ========  ========  ==================================
 
-The memories' supply pins are M4 bars across each macro, and every M5 strap
-that crosses one drops a via onto it. The lane draws nothing above M5.
+The lane's vias are listed in the following table. The memories' supply
+pins are M4 bars across each macro, and every M5 strap that crosses one
+drops a via onto it. The rows stop 2.16 um short of every memory.
+
+.. table:: Lane vias
+
+   ============  ============================================  ===============
+   Connection    Where                                         Array
+   ============  ============================================  ===============
+   M1 to M2      Along every rail                              Rail length
+   M2 to M5      Every crossing of a rail and a strap          Stacked,
+                                                               default
+   M4 to M5      Every crossing of a strap and a memory bar    Kit via
+   ============  ============================================  ===============
+
+The straps run the height of the core and take 0.312 um of every 5.4 um,
+about 6% of the M5 tracks, which are also the only way across a memory.
+The 108.486 um lane had 20 strap pairs, 136.08 um long. The lane draws
+nothing above M5.
 
 3.1 Supply pins of the abstract
 -------------------------------
 
-The lane's database and GDS give each M5 strap as one pin shape, 136 um
-long. The abstract that the top reads gives it in pieces, one for each top
-M6 strap of its net that crosses it, each centred on that crossing
-(``flow/fps_lane/abstract_pins.tcl``, run in the views session only). The
-metal is the same; only the pin shapes are cut.
+The lane's database and GDS give each M5 strap as one pin shape, the
+length of the core. The abstract that the top reads gives it in pieces,
+one for each top M6 strap of its net that crosses it, each centred on that
+crossing (``flow/fps_lane/abstract_pins.tcl``, run in the views session
+only). The metal is the same. Only the pin shapes are cut.
 
 The reason is how the top's IR analysis (OpenROAD's
 ``analyze_power_grid``, which the sign-off ``ir`` check runs) draws the
@@ -111,7 +141,7 @@ along 0.12 um of M5 from the V5 arrays nearest that line. In the lane,
 the current enters each strap at every V5 array under a top M6 strap of
 its net, every 5.4 um, so the pieces put the analysis's draw points where
 the current enters. The M5 run from an array to the rails, up to 2.7 um,
-then counts at neither level: at the lane's mean current per piece (about
+then counts at neither level. At the lane's mean current per piece (about
 0.18 mA) it is about 0.5 mV at most.
 
 The top's M6 straps have their centres 1.35 um (``VSS``) and 4.05 um
@@ -119,56 +149,68 @@ The top's M6 straps have their centres 1.35 um (``VSS``) and 4.05 um
 that core edge. A ``VDD`` piece therefore ends under a ``VSS`` strap and a
 ``VSS`` piece under a ``VDD`` strap, 2.7 um from the nearest array of its own
 net, and a cut is made only where both pieces hold a whole M6 strap of
-their net. The top's grid stage stops if any piece lacks an M5 to M6
-array of its own net or if an array crosses a cut (section 8).
+their net. On the earlier outline the four copies had 4,080 pieces in all.
+The top's grid stage stops if any piece lacks an M5 to M6 array of its own
+net or if an array crosses a cut (section 8).
 
 4 Top grid
 ==========
 
 The top grid is given in the following table. Offsets count from the core
-edge, which lies 0.27 um inside the die at the bottom. M5 is drawn only in
-the center and the channels, because the lanes own M1 to M5 under their
-outline. The rows, and with them the rails, stop 2 um short of every macro,
-and the channels have none, since they carry only the far lanes' buses.
+edge, which lies one row (0.27 um) inside the die at the bottom. M5 is
+drawn only in the center and the channels, because the lanes own M1 to M5
+under their outline. The rows, and with them the rails, stop 2 um short of
+every macro, and the channels have none, since they carry only the far
+lanes' buses.
 
 .. table:: Top grid
 
-   ========  ===========================  ========  ========  ========  ==================
-   Layer     Use                          Width     Pitch     Offset    Region
-   ========  ===========================  ========  ========  ========  ==================
-   M1, M2    Follow-pin rails             0.018 um  0.54 um   0         Center
-   M5        Straps to the rails          0.120 um  2.70 um   0.30 um   Center, channels
-   M5        Straps over the table        0.120 um  1.35 um   0.30 um   Table memories and
-             memories                                                   a 2 um halo
-   M6        Straps to the lanes          0.288 um  5.40 um   1.35 um   Whole core
-   M7        Straps                       0.544 um  2.70 um   1.35 um   Whole core
-   M8        Mesh                         1.600 um  6.00 um   1.50 um   Whole core
-   M9        Mesh, block supply pins      1.600 um  6.00 um   1.50 um   Whole core
-   ========  ===========================  ========  ========  ========  ==================
+   ========  ===========================  ========  ========  ========  ========  ==================
+   Layer     Use                          Width     Pitch     Spacing   Offset    Region
+   ========  ===========================  ========  ========  ========  ========  ==================
+   M1, M2    Follow-pin rails             0.018 um  0.54 um   None      0         Center
+   M5        Straps to the rails          0.120 um  2.70 um   1.230 um  0.300 um  Center, channels
+   M5        Straps over the table        0.120 um  1.35 um   0.555 um  0.300 um  Table memories and
+             memories                                                             a 2 um halo
+   M6        Straps to the lanes          0.288 um  5.40 um   2.412 um  1.350 um  Whole core
+   M7        Straps                       0.544 um  2.70 um   0.806 um  1.350 um  Whole core
+   M8        Mesh                         1.600 um  6.00 um   1.400 um  1.500 um  Whole core
+   M9        Mesh, block supply pins      1.600 um  6.00 um   1.400 um  1.500 um  Whole core
+   ========  ===========================  ========  ========  ========  ========  ==================
 
 The vias are listed in the following table. The kit's deck wants 45 nm
 between V6 cuts and 57 nm between V8 cuts, which pdngen's default arrays
 do not keep, so those two connections have an explicit cut pitch.
 
-.. table:: Grid vias
+.. table:: Top vias
 
    ============  ============================================  ==============  ===============
    Connection    Where                                         Cut pitch       Array
    ============  ============================================  ==============  ===============
    M1 to M2      Along every rail                              Default         Rail length
    M2 to M5      Rail and strap crossings in the center        Default         Stacked
-   M4 to M5      M5 straps over the table memories' M4 bars    Default         Kit via
+   M4 to M5      Table M5 straps over the memories' M4 bars    Default         Kit via
    M5 to M6      Table M5 straps and core M6 straps            Default         1 x 2 bar cuts
-   M5 to M6      Lane straps and center straps                 Default         1 x 2 bar cuts
+   M5 to M6      Lane pins and core M6 straps                  Default         1 x 2 bar cuts
    M6 to M7      Every crossing                                0.078 um        4 x 7
    M7 to M8      Every crossing                                Default         21 x 7
    M8 to M9      Every crossing                                0.114 um        14 x 14
    ============  ============================================  ==============  ===============
 
-Over one lane there are about 500 via arrays from M6 to M5 on each net
-(500 on ``VDD`` and 572 on ``VSS`` in the first layout), one at every
-crossing of a top M6 strap with a lane M5 strap. The default arrays on V7
-stand 0.078 um apart and keep the deck's spacing.
+The default arrays on V7 stand 0.078 um apart and keep the deck's spacing.
+
+4.1 Connection to the lanes
+---------------------------
+
+The top treats the lane as a macro with a grid of its own (``lane`` in
+``flow/fps_top/pdn.tcl``), which has no halo and only the M5 to M6
+connection. pdngen therefore drops an array at every crossing of a core M6
+strap with a lane pin of the same net, and draws no M5 of its own over a
+lane. A lane strap meets an M6 strap of its net every 5.4 um along its
+length, and each M6 strap crosses every lane strap of its net, so a lane
+copy is fed at a regular lattice of about 5.4 um by 5.4 um on each net.
+Over one lane of the earlier outline there were about 500 arrays on each
+net (500 on ``VDD`` and 572 on ``VSS`` in the first layout).
 
 5 Strap sizes
 =============
@@ -184,12 +226,12 @@ over each lane from die edge to die edge, short of a 1 um band at the pin
 edge, because the global router otherwise threads some of these nets
 through the thin margins above and below the lane's obstruction.
 
-Over a near lane, M6 has 2,143 tracks (137.16 um at 0.064 um). A strap
-takes every track whose wire (0.032 um) would come within the wide-metal
-spacing of 0.072 um, so a strap 0.288 um wide takes 0.464 um, or 7.25
-tracks. The crossing buses take 15% of the tracks. The strap pitch is then
-set so that the straps take no more than the buses, as in the following
-table.
+Over a near lane of the current outline, M6 has 2,227 tracks (142.56 um at
+0.064 um). A strap takes every track whose wire (0.032 um) would come
+within the wide-metal spacing of 0.072 um, so a strap 0.288 um wide takes
+0.464 um, or 7.25 tracks. The crossing buses take 14% of the tracks. The
+strap pitch is then set so that the straps take no more than the buses, as
+in the following table.
 
 .. table:: M6 tracks over a near lane
 
@@ -197,15 +239,22 @@ table.
    M6 pitch per net    Straps          Tracks to straps    Straps and
                        (both nets)                         buses
    ==================  ==============  ==================  ===============
-   2.7 um              101             34%                 49%
-   5.4 um              51              17%                 32%
-   10.8 um             25              9%                  24%
+   2.7 um              106             35%                 49%
+   5.4 um              53              17%                 32%
+   10.8 um             26              8%                  23%
    ==================  ==============  ==================  ===============
 
 A pitch of 5.4 um leaves two thirds of M6 free over a near lane. It also
 matches the lane's M5 pitch, so every lane strap meets a top strap of its
 net every 5.4 um, and the drop from a lane pin to the nearest M6 via stays
-within 2.7 um of M5.
+within 2.7 um of M5. On the earlier outline (2,143 tracks) the same rule
+gave 51 straps, 17% of the tracks to straps and 32% with the buses.
+
+Denser M6 was tried on the routed top of run T7b with the lanes' power
+counted (section 9.2). At 2.7 um it lowered ``VSS`` but not ``VDD``, and
+neither trial met the top's share. The cause lay in the lane's pin shapes
+(section 3.1), and with the pins in pieces the pitch of 5.4 um met the
+share (run T8I).
 
 5.2 M8 and M9 under the bumps
 -----------------------------
@@ -226,10 +275,14 @@ apart. Each mesh covers 53% of its layer.
 5.3 M5 and M7
 -------------
 
-The top's M5 straps feed the rails of the center at the pitch of the stock
-platform grid, and cross the table memories with one or
-two straps of each net. The M7 straps, 0.544 um wide every 10.8 um, join
-the M8 mesh to the M6 straps and take 13% of the M7 tracks.
+The top's M5 straps feed the rails of the center every 2.7 um a net, and
+over each table memory every 1.35 um, joined to the memory's M4 bars
+below and to the core M6 straps above. The M7 straps, 0.544 um wide every
+2.7 um a net, join the M8 mesh to the M6 straps. By the rule of section 5.1
+each takes 11.25 M7 tracks (0.064 um), so about half of M7 is taken. The
+far lanes' buses use M7 only for their vertical jogs (1,148 um of M7 wire
+against 92,683 um of M6 in run T9S2). The kit's M7 width table ends at
+0.544 um. Section 9.2 gives the trials that set these pitches.
 
 6 Bump map
 ==========
@@ -268,8 +321,8 @@ The script's uses are listed in the following table.
 
 A map is brought into sign-off as a second include of the top's
 configuration, named by ``[vars]``. The sign-off phase's map is committed as
-``signoff/fps_top.bumps.toml``, and the sweep selects each other phase with
-``-D bumps=FILE``.
+``signoff/fps_top.bumps.toml``: 20 um, 40 um, with ``VSS`` on the first
+bump. The sweep selects each other phase with ``-D bumps=FILE``.
 
 6.1 Phase sweep
 ---------------
@@ -281,19 +334,38 @@ swaps the nets, so the sweep covers every placement of the block on the
 bump grid to within 5 um. Each map is analyzed, and the worst drop of each
 lane copy and of the top over all maps is the sign-off figure.
 
-On the outline of section 2 the sweep gives the bump counts in the
-following table.
+The bump counts over the sweep are given in the following table. The
+counts of the current outline follow from the die and the regions of
+section 2 by the script's own placement of the bumps. The feed points need
+the strap map, which does not exist yet for the current outline.
 
 .. table:: Bumps over the sweep
 
-   ==============================  ==========  ==========
-   Region                          Fewest      Most
-   ==============================  ==========  ==========
-   Whole die                       22          36
-   Each lane, per net              2           5
-   Center, per net                 2           5
-   Feed points in one map          158         247
-   ==============================  ==========  ==========
+   ==============================  ==================  ==================
+   Region                          Current outline     Run T9 (557.982 um
+                                                       die)
+   ==============================  ==================  ==================
+   Whole die                       22 to 36            22 to 36
+   Each lane, per net              2 to 5              2 to 5
+   Center, per net                 2 to 3              2 to 5
+   Feed points in one map          Pending             158 to 247
+   ==============================  ==================  ==================
+
+The center of 96.8 um holds at most two bump columns, where the 104 um
+center held three. The sign-off phase is one of the four phases with the
+fewest feed points on T9 (87 on ``VDD`` and 71 on ``VSS``).
+
+6.2 Worst phase
+---------------
+
+The sweep of run W1 on T8 analyzed the 40 phases that give some lane copy
+or the center its fewest bumps of a net (section 9.3). Its worst phase for
+the top was 40 um, 40 um, with ``VSS`` on the first bump, at 1.720% on
+``VDD``. The worst phases for the lane pins were 45 um, 45 um with ``VDD``
+first (``u_lane0`` and ``u_lane1``, 0.99% on ``VDD``) and 10 um, 40 um with
+``VSS`` first (``u_lane2`` and ``u_lane3``). W1 analyzed only the y phases of
+40 and 45 um, where two bump rows fell on the 137.97 um die. On the
+current die of 143.37 um only the y phase of 45 um leaves two rows.
 
 7 IR drop budget
 ================
@@ -309,11 +381,17 @@ shared as in the following table.
    Level                                  At the workload's    At 1.25 times
                                           power
    =====================================  ===================  ==============
-   Top, from the bumps to the lane pins   1.8%                 2.25%
+   Top, from the bumps to the lane pins   1.8% (12.6 mV)       2.25%
    and the top's cells
-   Lane, from its M5 pins to its cells    0.6%                 0.75%
-   Total                                  2.4%                 3.0%
+   Lane, from its M5 pins to its cells    0.6% (4.2 mV)        0.75%
+   Total                                  2.4% (16.8 mV)       3.0%
    =====================================  ===================  ==============
+
+The shares are the sign-off limits of the two levels (``ir_drop_pct`` in
+each level's limits file). The requirement itself is the total for every
+cell of every lane copy. ``scripts/ir_copies.py`` adds the top's drop at
+each copy's pins to the lane's own worst drop and checks the sum against
+2.4% (section 7.4).
 
 7.1 Power window
 ----------------
@@ -325,9 +403,21 @@ average over whole iterations would dilute the table and the bound test
 about five-fold. The testbench prints this window in the workload run
 (``+test=workload``) as ``scan_window_from_ns`` and ``scan_window_to_ns``.
 It opens 8 cycles after the SAMPLE word that starts the second full
-iteration and lasts 65 cycles, from 5,781.061 to 5,842.356 ns. Both levels
-name these figures in their ``[power]`` settings, so every cell's activity
-is counted in the window only.
+iteration and lasts 65 cycles (61.295 ns at 0.943 ns), from 5,781.061 to
+5,842.356 ns. Both levels name these figures in their ``[power]``
+settings, so every cell's activity is counted in the window only.
+
+In the workload the first table read comes 20 cycles after the SAMPLE
+word, once the axis terms are ready, and the lanes' first read 26 cycles
+after it. The window therefore holds 18 cycles in which the lanes do not
+yet read. After its first rows the scan runs at the lanes' pace, one row
+every four cycles, and takes about 230 cycles. Over that whole scan
+(5,792.377 to 6,010.210 ns) the busiest instances make 0.974 accesses a
+cycle (point memory), 0.961 (distance memory) and 0.506 (table), which
+leaves the macro power of section 7.2 unchanged.
+
+7.2 Macro power
+---------------
 
 The memories draw their stated power (2.8 mW for ``fakeram_256x128``,
 1.9 mW for ``fakeregfile_128x64`` and 1.2 mW for ``fakeregfile_64x64``, each
@@ -350,23 +440,33 @@ table gives the busiest instance of each master.
    ======================  ========  =======  ========  ==========  ============
 
 No memory reaches one access a cycle, so each counts with its stated power
-(for example 1.9 mW x max(1, 0.677) = 1.9 mW). Note that sign-off adds
-``macro_mw`` to what the kit's Liberty gives the macro, which is 2.69 pJ a
-cycle on every clock pin whether the memory is accessed or not. That is
-3.0 mW for ``fakeram_256x128`` and 5.8 mW for each register file at
-1.06 GHz, so every memory counts with the sum, which exceeds the stated
-power by the Liberty's part.
+(for example 1.9 mW x max(1, 0.677) = 1.9 mW). Sign-off adds ``macro_mw``
+to what the kit's Liberty gives the macro, which is 2.69 pJ a cycle on
+every clock pin whether the memory is accessed or not. Every memory
+therefore counts with more than its stated power. The power of the runs of
+section 9.4 is made up as in the following table (estimates).
 
-In the workload the first table read comes 20 cycles after the SAMPLE
-word, once the axis terms are ready, and the lanes' first read 26 cycles
-after it. The window therefore holds 18 cycles in which the lanes do not
-yet read. After its first rows the scan runs at the lanes' pace, one row
-every four cycles, and takes about 230 cycles. Over that whole scan
-(5,792.377 to 6,010.210 ns) the busiest instances make 0.974 accesses a
-cycle (point memory), 0.961 (distance memory) and 0.506 (table), which
-leaves the macro power unchanged.
+.. table:: Power in the window, runs S10 and T9S2 (estimates)
 
-7.2 Phase sweep
+   ===============================================  =============================================
+   Item                                             Power
+   ===============================================  =============================================
+   Lane memories, stated (run S10)                  2 x 2.8 + 4 x 1.9 = 13.2 mW
+   Lane memories, Liberty (run S10)                 42.88 - 13.2 = 29.68 mW
+   Lane cells (run S10)                             61.78 - 42.88 = 18.90 mW
+   Lane, total (run S10)                            61.78 mW
+   Four lane copies (run T9S2)                      4 x 61.78 = 247.12 mW
+   Table memories (run T9S2)                        275.34 - 247.12 = 28.22 mW, of which
+                                                    4 x 1.2 = 4.8 mW stated
+   Top cells (run T9S2)                             292.07 - 275.34 = 16.73 mW
+   Block, total (run T9S2)                          292.07 mW
+   ===============================================  =============================================
+
+The memories draw 68% of the block's power in the window (4 x 42.88 mW
+in the lanes and 28.22 mW in the table), so the drop figures rest mostly
+on the memory models.
+
+7.3 Phase sweep
 ---------------
 
 ``scripts/ir_sweep.py`` runs the sign-off power and ir checks once for each
@@ -387,25 +487,82 @@ before its ir check. One phase of the lane takes 4 min 50 s with four
 threads, of which the power check takes 3 min 20 s. Each lane copy counts
 with the power of the lane's own sign-off run on the same GDS, so the lane
 is signed off before the sweep, and a phase whose report does not say so
-fails. The commands are listed in the following table.
+fails.
 
-.. table:: Power and sweep commands
+7.4 Drop per lane copy
+----------------------
 
-   =============================================  ==================================  ================================
-   Command                                        Options                             Output
-   =============================================  ==================================  ================================
-   ``scripts/macro_power.py``                     None                                Accesses of every memory in the
-                                                                                      window, and ``macro_mw`` of each
-                                                                                      master
-   ``scripts/ir_sweep.py signoff/fps_top.toml``   ``--straps STRAPS --define bumps``  Every phase, four at a time
-                                                  ``--parallel 4``
-   ``scripts/ir_sweep.py signoff/fps_top.toml``   ``--straps STRAPS --define bumps``  One phase
-                                                  ``--phase 15 20 VSS``
-   ``scripts/ir_sweep.py signoff/fps_top.toml``   ``--straps STRAPS --define bumps``  The phases with the fewest bumps
-                                                  ``--fewest-bumps``                  of a net in some lane copy or
-                                                                                      the center
-   ``scripts/ir_sweep.py signoff/fps_lane.toml``  None                                The lane, fed over its own pins
-   =============================================  ==================================  ================================
+The top's voltage file holds one node for each lane copy and net, listed
+under the copy's own name (for example ``u_lane0,VDD,...``) inside the
+copy's outline. It is the only node there, since the top has no cells over
+a lane. The copy's drop at its pins is the drop of that node, which is
+what ``ir_sweep.py`` reads as the largest drop within the outline.
+
+``scripts/ir_copies.py`` takes the output folders of a top run and of the
+lane run whose power that top run counted. It reads both reports with the
+sweep script's own reader, adds the lane's own worst drop of each rail to
+the top's drop at each copy's pins, and compares the sum with 2.4%, which
+it gives also at 1.25 times the power against 3%. The script fails on a
+row over the allowance and on any of the following faults:
+
+- A missing or unparsable report, or a report without ``drop/VDD`` or
+  ``drop/VSS`` in its ir check.
+- A copy without its own node in the top's voltage file.
+- A top run that does not count the copies with the power of that lane
+  run, or a lane run of another outline than the copies.
+- A lane run of another master, or at another supply.
+
+The sum is pessimistic where the lane's worst cell does not lie under the
+copy's worst pins. It is not a bound where the pins of one copy differ,
+because the analysis gives a copy one voltage per net, and the lane's own
+run holds every pin at the ideal supply.
+
+7.5 Drop maps
+-------------
+
+``scripts/ir_map.py`` draws one picture a rail from a sign-off run's own ir
+check. It shows the drop of every pin node in ``ir/NET.voltage.csv``,
+binned into cells of 2 pixels that show the worst node in them, with the
+macros and hardened blocks in the colour of their own supply node. The scale runs
+from 0 to the larger of the worst drop and the level's limit, in mV and
+in % of the supply, and the limit is marked on it. The worst node is
+marked on the map and named with its drop and location in the title,
+together with the run name given on the command line. The die and the
+macro outlines come from the run's ``layout/final.odb``. The script fails
+on a missing or unparsable report or voltage file, on a node off the die,
+and when the voltage file's worst drop is not the report's.
+
+7.6 Commands
+------------
+
+The power and drop commands are listed in the following table. ``RUN``
+is the output folder of a sign-off run, and ``STRAPS`` the strap map of
+section 6.
+
+.. table:: Power and drop commands
+
+   ==============================================  ==================================  ================================
+   Command                                         Options                             Output
+   ==============================================  ==================================  ================================
+   ``scripts/macro_power.py``                      None                                Accesses of every memory in the
+                                                                                       window, and ``macro_mw`` of each
+                                                                                       master
+   ``scripts/ir_sweep.py signoff/fps_top.toml``    ``--straps STRAPS --define bumps``  Every phase, four at a time
+                                                   ``--parallel 4``
+   ``scripts/ir_sweep.py signoff/fps_top.toml``    ``--straps STRAPS --define bumps``  One phase
+                                                   ``--phase 15 20 VSS``
+   ``scripts/ir_sweep.py signoff/fps_top.toml``    ``--straps STRAPS --define bumps``  The phases with the fewest bumps
+                                                   ``--fewest-bumps``                  of a net in some lane copy or
+                                                                                       the center
+   ``scripts/ir_sweep.py signoff/fps_lane.toml``   None                                The lane, fed over its own pins
+   ``scripts/ir_copies.py TOP_RUN LANE_RUN``       ``--limit 3.0 --scale 1.25``        Drop of each lane copy and rail,
+                                                   (the defaults)                      both levels added, against 2.4%
+   ``scripts/ir_map.py RUN``                       ``--name NAME --out DIR``           ``DIR/ir_LEVEL_vdd.png`` and
+                                                                                       ``DIR/ir_LEVEL_vss.png``
+   ==============================================  ==================================  ================================
+
+The bad inputs of these scripts and the failures they gave are listed in
+*Bad Inputs of the IR Scripts* (``tests/cases/power/``).
 
 8 Checks
 ========
@@ -433,21 +590,27 @@ The flow stops on the faults in the following table.
 The bump script's check is run on the strap map of each floorplan. A copy
 of the map that keeps every third M9 strap, 18 um apart for each net,
 failed it with 784 landings without a feed point over the sweep, and the
-script's own cases passed.
+script's own cases passed. The strap map of run T9 passed it with no
+error.
 
 9 Status
 ========
 
+Every run in this section was made on the earlier outline (lane
+108.486 um by 137.16 um, die 557.982 um by 137.97 um). The runs on the
+current outline are pending, and the table of section 9.4 will be
+refreshed from their final sign-off runs.
+
 9.1 Grid and global route
 -------------------------
 
-The top has been run from synthesis through a global route on the current
-top RTL and on the lane's LEF and Liberty views, which the lane flow writes
-from its placed database. The grid passed the checks of section 8 there.
-The route was run without timing repair, because the lane's placed views
-carry an unbuffered clock (1.59 ns of clock latency inside the lane) that
-sets the top's timing at the lane ports until the lane has a clock tree.
-The figures in the following table rest on those views and are estimates.
+The top was first run from synthesis through a global route on the lane's
+LEF and Liberty views written from its placed database. The grid passed
+the checks of section 8 there. The route was run without timing repair,
+because the lane's placed views carried an unbuffered clock (1.59 ns of
+clock latency inside the lane) that set the top's timing at the lane
+ports until the lane had a clock tree. The figures in the following table
+rest on those views and are estimates.
 
 .. table:: First global route
 
@@ -468,15 +631,15 @@ derating take, which is most of the far-lane figure.
 .. figure:: images/fps_top_placement.png
    :width: 100%
 
-   The top after detailed placement.
+   The top after detailed placement, on the earlier outline.
 
 9.2 IR drop
 -----------
 
-The lane has been analyzed on its first routed database, fed over its own
-M5 pins, with the power window and macro power of section 7.1, in one run
-of ``scripts/ir_sweep.py`` on the lane's configuration. The results are
-given in the following table.
+The lane was first analyzed on its first routed database, fed over its own
+M5 pins, with the power window and macro power of sections 7.1 and 7.2, in
+one run of ``scripts/ir_sweep.py`` on the lane's configuration. The results
+are given in the following table (estimates).
 
 .. table:: Lane drop on its first routed database
 
@@ -495,11 +658,11 @@ given in the following table.
    Median drop of all instances                    0.03%
    ==============================================  ===============================
 
-The lane exceeds its share of 0.6% in three spots: around the two clock
+The lane exceeded its share of 0.6% in three spots: around the two clock
 buffers named in the table, at (62.5, 99.1) um and (90.5, 53.5) um, and at
 (56.5, 31.9) um. The second spot lies at the west end of rows that start
 beside the east point memory. Of the 79,260 instances, 77 on ``VDD`` and 70
-on ``VSS`` exceed 0.4%.
+on ``VSS`` exceeded 0.4%.
 
 The same run with the lane fed at one point of each net in its lower left
 corner (``tests/cases/power/fps_lane_one_corner.toml``) gave 816% and
@@ -508,11 +671,10 @@ strap (``tests/cases/power/fps_top_sparse_straps.json``) was refused by
 the landing check before any run.
 
 The top was first analyzed on the routed database of run T4, in the
-sign-off tool's ``ir`` check at the phase of ``signoff/fps_top.bumps.toml``
-(20 um, 40 um, ``VSS`` on the first bump). At this level the lanes draw
-only what their Liberty views state, which is nothing, so the figures
-cover the top's own cells and the table memories. The results are given
-in the following table.
+sign-off tool's ``ir`` check at the phase of ``signoff/fps_top.bumps.toml``.
+At this level the lanes draw only what their Liberty views state, which is
+nothing, so the figures cover the top's own cells and the table memories.
+The results are given in the following table (estimates).
 
 .. table:: Top drop on its first routed database (run T4)
 
@@ -529,17 +691,17 @@ in the following table.
                                                    center
    ==============================================  ===============================
 
-Both rails fail the top's share of 1.8%. The four table memories are the
-four worst points of each rail, 0.5 to 1.2 points above the cells around
-them. Each memory's current enters through the few M5 straps that cross
-its M4 supply bars, one via array at each crossing. The center's cells
-peak at about 2%. The center draws 44.2 mW on about 104 by 137 um, which is
-3.1 W/mm2. The grid has not been changed for this yet.
+Both rails failed the top's share of 1.8%. The four table memories were
+the four worst points of each rail, 0.5 to 1.2 points above the cells
+around them. Each memory's current entered through the few M5 straps that
+crossed its M4 supply bars, one via array at each crossing. The center's
+cells peaked at about 2%. The center drew 44.2 mW on about 104 by 137 um,
+which is 3.1 W/mm2.
 
 Trial grids were put on a copy of the T4 database with ``pdngen`` (its
 signal wires kept, so only the drop means anything) and analyzed by the
 same check at the same power. The results are given in the following
-table.
+table (estimates).
 
 .. table:: Trial grids on the T4 database
 
@@ -557,24 +719,24 @@ table.
 
 Two further trials with M7 straps 1 um wide read 1.55% to 1.70%, but the
 kit's M7 width table ends at 0.544 um, so those grids are not buildable.
-The last row meets the share at this phase with 0.25 points to spare. It
-is the grid of section 4 from run T7 on; the first grid had M5 at 5.4 um,
-M7 at 10.8 um and no straps of the table's own. On the routed top of run T7
-(sign-off run T7S, same phase) the grid read 1.56% on ``VDD`` at table
+The last row met the share at this phase with 0.25 points to spare. It
+is the grid of section 4 from run T7 on. The first grid had M5 at 5.4 um,
+M7 at 10.8 um and no straps of the table's own. On the routed top of run
+T7 (sign-off run T7S, same phase) the grid read 1.56% on ``VDD`` at table
 memory 0 and 1.32% on ``VSS`` at table memory 1, within 0.01 and 0.03
-points of the trial. That run counted the lanes at nothing, since
-the lane's own run had not yet given its power. Run T7bS counted each
-lane copy at the 61.72 mW of run S5 and read 3.27% on ``VDD`` at
-``u_lane0`` and 5.82% on ``VSS`` at ``u_lane3``: the lanes draw about
-five times the center's power, and their current enters their M5 pins
-only from the top's M6 straps. The grid over the lanes is the next change.
+points of the trial. That run counted the lanes at nothing, since the
+lane's own run had not yet given its power. Run T7bS counted each lane copy
+at the 61.72 mW of run S5 and read 3.27% on ``VDD`` at ``u_lane0`` and
+5.82% on ``VSS`` at ``u_lane3``. The lanes draw about five times the
+center's power, and their current enters their M5 pins only from the top's
+M6 straps.
 
-Trial grids were put on copies of the T7b database with ``pdngen`` (the
-grid ripped up and rebuilt, signal wires kept) and analyzed by the
+Trial grids were then put on copies of the T7b database with ``pdngen``
+(the grid ripped up and rebuilt, signal wires kept) and analyzed by the
 sign-off tool's ``power`` and ``ir`` checks with the lanes' power counted.
-A copy rebuilt with the grid as it stands read the same figures as T7bS,
+A copy rebuilt with the grid as it stood read the same figures as T7bS,
 so the method reproduces the run. The results are given in the following
-table.
+table (estimates).
 
 .. table:: Trial grids on the T7b database, lanes counted
 
@@ -586,19 +748,20 @@ table.
    M6 0.576 um at 2.7 um                                 3.54%     2.72%
    ====================================================  ========  ========
 
-Denser M6 helps ``VSS`` but not ``VDD``, whose worst point moves between
-the lane copies and stays above 3.5%. Neither trial met 1.8%.
+Denser M6 helped ``VSS`` but not ``VDD``, whose worst point moved between
+the lane copies and stayed above 3.5%. Neither trial met 1.8%.
 
-The cause was the way the analysis draws a hardened block's current: at
+The cause was the way the analysis draws a hardened block's current, at
 the centre of each pin shape of its abstract. Each lane copy's 61.7 mW
 entered at the middle of its 20 whole straps a net, on one line across
 the lane, and reached it along 0.12 um of M5 from the V5 arrays nearest
 that line, so the figures depended on where the nearest M6 strap of each
-net crossed that line. Since this change the abstract cuts each strap into
+net crossed that line. Since then the abstract cuts each strap into
 pieces, one for each M6 crossing of its net (section 3.1). The top of run
-T8, built on the rebuilt lane L9r with the same grid as T7, read with the
-lanes counted at the 61.81 mW of their own run S6 (sign-off ``--only
-power,ir``, run T8I, at the phase of ``signoff/fps_top.bumps.toml``):
+T8, built on the rebuilt lane L9r with the same grid as T7, was read with
+the lanes counted at the 61.81 mW of their own run S6 (sign-off ``--only
+power,ir``, run T8I, at the phase of ``signoff/fps_top.bumps.toml``). The
+results are given in the following table (estimates).
 
 .. table:: Top drop with the lane pins in pieces (run T8I)
 
@@ -612,8 +775,9 @@ power,ir``, run T8I, at the phase of ``signoff/fps_top.bumps.toml``):
                                                    memory 1
    ==============================================  ===============================
 
-Both rails meet the top's share of 1.8%. The worst points are the table
-memories again, as on run T7S without the lanes' power.
+Both rails met the top's share of 1.8%, and the worst points were the
+table memories again, as on run T7S without the lanes' power. The grid of
+section 4 has been kept since.
 
 9.3 Phase sweep
 ---------------
@@ -623,7 +787,7 @@ or the center its fewest bumps of a net (``scripts/ir_sweep.py
 --fewest-bumps``, run W1): every x phase with the y phase at 40 or 45 um,
 where only two bump rows fall on the die, and both nets first. The other
 160 phases were not analyzed. The results are given in the following
-table.
+table (estimates).
 
 .. table:: Worst drop over the 40 phases of run W1
 
@@ -637,7 +801,77 @@ table.
    ``u_lane3`` pins        0.919%     0.690%     10 um, 40 um, ``VSS`` first
    ======================  =========  =========  ==============================
 
-Every phase stays within the top's share of 1.8%, the worst with 0.08
-points to spare; the worst points are the table memories. The script's
-own verdict failed every phase, on a pending row of the top's drop that
-no longer failed and was removed afterwards (runs/rebuild_t8.rst).
+Every phase stayed within the top's share of 1.8%, the worst with 0.08
+points to spare, and the worst points were the table memories. The
+script's own verdict failed every phase, on a pending row of the top's
+drop that no longer failed and was removed afterwards (*Lane Rebuild,
+Clock Trials and Top T8*, section 3.1). With the lane's own worst drop of
+run S9 added (0.60% on ``VDD`` and 0.97% on ``VSS``), the lane copies stay
+within the total of 2.4% at every analyzed phase: at most 1.59% on ``VDD``
+and 1.66% on ``VSS``. The sweep has not been run on T9.
+
+9.4 Drop per lane copy
+----------------------
+
+The top run T9S2 (``signoff/fps_top.toml --record`` on T9, bump phase of
+``signoff/fps_top.bumps.toml``) counted each lane copy at the 61.78 mW of
+the lane run S10 (``signoff/fps_lane.toml --record`` on L13). Its own
+figures were 1.686% (11.8 mV) on ``VDD`` at table memory 0 and 1.601%
+(11.2 mV) on ``VSS`` at ``delaybuf_5_clk``, against the top's share of
+1.8%. The lane's own figures in S10 were 0.598% (4.19 mV) on ``VDD`` and
+0.974% (6.82 mV) on ``VSS``, against the lane's share of 0.6%. The ``VSS``
+figure fails the share and is open under a pending row of the lane's
+sign-off. Its worst point is the tree buffer
+``clkbuf_1_0__f_gen_stage[2].u_gate.gated_clk_part2`` at (82.4, 23.8) um,
+where about 20 hold buffers and three ``BUFx24`` tree buffers stand
+within 8 um by 3 um.
+
+``scripts/ir_copies.py`` on the two runs gave the figures in the following
+table (estimates). The top's drop at the pins is the drop of each copy's
+pin node at the sign-off phase only.
+
+.. table:: Drop per lane copy, runs T9S2 and S10 (estimates)
+
+   ===========  ======  ================  ================  ================  ==============  =======
+   Copy         Rail    Top at the pins   Lane's own        Sum               Sum at 1.25     Verdict
+                                          worst                               times
+   ===========  ======  ================  ================  ================  ==============  =======
+   ``u_lane0``  VDD     0.591% (4.13 mV)  0.598% (4.19 mV)  1.189% (8.32 mV)  1.486%          Pass
+   ``u_lane0``  VSS     0.524% (3.67 mV)  0.974% (6.82 mV)  1.498% (10.5 mV)  1.873%          Pass
+   ``u_lane1``  VDD     0.571% (4.00 mV)  0.598% (4.19 mV)  1.169% (8.19 mV)  1.462%          Pass
+   ``u_lane1``  VSS     0.458% (3.21 mV)  0.974% (6.82 mV)  1.433% (10.0 mV)  1.791%          Pass
+   ``u_lane2``  VDD     0.548% (3.84 mV)  0.598% (4.19 mV)  1.146% (8.02 mV)  1.433%          Pass
+   ``u_lane2``  VSS     0.609% (4.26 mV)  0.974% (6.82 mV)  1.583% (11.1 mV)  1.979%          Pass
+   ``u_lane3``  VDD     0.558% (3.90 mV)  0.598% (4.19 mV)  1.156% (8.09 mV)  1.445%          Pass
+   ``u_lane3``  VSS     0.655% (4.58 mV)  0.974% (6.82 mV)  1.629% (11.4 mV)  2.036%          Pass
+   ===========  ======  ================  ================  ================  ==============  =======
+
+Every row is within the allowance of 2.4% (3% at 1.25 times the power),
+the worst, ``u_lane3`` on ``VSS``, with 0.77 points to spare. The top's
+drop at the lane pins is 0.46% to 0.66% here, well under its share, and
+it rose to 0.99% at the worst phases of run W1 on T8.
+
+The drop maps of the two runs follow. Each was drawn by
+``scripts/ir_map.py`` from the run's own ir check.
+
+.. figure:: images/ir_fps_top_vdd.png
+   :width: 100%
+
+   ``VDD`` drop of the top in run T9S2. Each lane copy shows the drop of
+   its pin node.
+
+.. figure:: images/ir_fps_top_vss.png
+   :width: 100%
+
+   ``VSS`` drop of the top in run T9S2.
+
+.. figure:: images/ir_fps_lane_vdd.png
+   :width: 80%
+
+   ``VDD`` drop of the lane in run S10, fed at its own pins.
+
+.. figure:: images/ir_fps_lane_vss.png
+   :width: 80%
+
+   ``VSS`` drop of the lane in run S10, fed at its own pins. The worst
+   point is the tree buffer named in the text above.

@@ -22,10 +22,8 @@ def read_run(run, blocks):
     """ir_sweep's figures of one sign-off run, and its report; a missing or broken report is an error."""
     try:
         result = ir_sweep.read_phase(run, run / "signoff.log", blocks)
-    except (json.JSONDecodeError, UnicodeDecodeError) as error:
-        sys.exit(f"FAIL {run / 'report.json'} cannot be parsed: {error}")
-    except (KeyError, ValueError) as error:
-        sys.exit(f"FAIL a voltage file of {run / 'ir'} cannot be parsed: {error}")
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        sys.exit(f"FAIL the report or a voltage file of {run} cannot be parsed: {error}")
     if result["verdict"] == "missing":
         sys.exit(f"FAIL {run} holds no sign-off report: {result['problem']}")
     return result, json.loads((run / "report.json").read_text())

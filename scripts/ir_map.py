@@ -57,10 +57,10 @@ class MapError(Exception):
 # ============================================================================
 
 def report_figures(run):
-    """{net: figure} of the run's ir check, with the worst point that the report names."""
+    """{net: figure} of the run's ir check, with its limit."""
     try:
         result = ir_sweep.read_phase(run, run / "signoff.log", {})
-    except (json.JSONDecodeError, UnicodeDecodeError) as error:
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
         raise MapError(f"{run / 'report.json'} cannot be parsed: {error}") from None
     if result["verdict"] == "missing":
         raise MapError(f"{run} holds no sign-off report: {result['problem']}")
@@ -70,12 +70,10 @@ def report_figures(run):
         figure = result["nets"].get(net)
         if figure is None:
             raise MapError(f"{run / 'report.json'} has no drop/{net} item in its ir check")
-        where = re.search(r" at (\S+) \(([-+\d.eE]+), ([-+\d.eE]+)\)$", figure["text"])
+        if not figure["pct"]:
+            raise MapError(f"drop/{net} of {run / 'report.json'} gives no drop: {figure['text']}")
         limit = re.search(r"\(at most ([\d.]+)\)", figure["text"])
-        if not where or not figure["pct"]:
-            raise MapError(f"drop/{net} of {run / 'report.json'} is not understood: {figure['text']}")
-        figures[net] = {**figure, "instance": where[1], "x": float(where[2]), "y": float(where[3]),
-                        "limit": float(limit[1]) if limit else None,
+        figures[net] = {**figure, "limit": float(limit[1]) if limit else None,
                         "supply": figure["mv"] / figure["pct"] * 100.0 / 1000.0}
     return report, figures
 
