@@ -154,12 +154,14 @@ $(LANE_WORK)/final.done: $(LANE_WORK)/eco.done
 
 # Each corner is written in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output delays.
+LANE_MODE_SDC_RUN = $(LANE_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl
+
 LANE_VIEW_RUN = $(LANE_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_lane.view.sdc \
   RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
   ABSTRACT_PIN_TCL=$(CURDIR)/flow/fps_lane/abstract_pins.tcl
 
 $(LANE_WORK)/views.sum: FORCE
-	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc flow/common/views.tcl flow/fps_lane/abstract_pins.tcl)
+	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc constraints/fps_lane.shift.sdc constraints/fps_lane.mbist.sdc flow/common/views.tcl flow/common/mode_sdc.tcl flow/fps_lane/abstract_pins.tcl)
 
 # Views of the placed lane, written to the same files, let the top be
 # synthesized and checked early before the lane is routed (CI).
@@ -171,10 +173,15 @@ $(LANE_WORK)/place_views.done: $(LANE_WORK)/place.done $(LANE_WORK)/views.sum
 	touch $@
 
 $(LANE_WORK)/views.done: $(LANE_WORK)/final.done $(LANE_WORK)/views.sum
-	rm -f $(LANE_RESULTS)/fps_lane.lef $(LANE_RESULTS)/fps_lane.v $(LANE_RESULTS)/fps_lane_*.lib
+	rm -f $(LANE_RESULTS)/fps_lane.lef $(LANE_RESULTS)/fps_lane.v $(LANE_RESULTS)/fps_lane_*.lib \
+	  $(LANE_RESULTS)/fps_lane.gds $(LANE_RESULTS)/fps_lane.spef $(LANE_RESULTS)/fps_lane.*.sdc
 	$(LANE_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
 	$(LANE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
 	$(LANE_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	$(foreach mode,func shift mbist,$(LANE_MODE_SDC_RUN) MODE=$(mode) \
+	  MODE_SDC_FILE=$(CURDIR)/constraints/fps_lane.$(mode).sdc RUN_LOG_NAME_STEM=sdc_$(mode) run &&) true
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/fps_lane.gds
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/fps_lane.spef
 	touch $@
 
 # ============================================================================
@@ -312,13 +319,18 @@ TOP_VIEW_RUN = $(TOP_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_top.view.sdc 
   RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl
 
 $(TOP_WORK)/views.sum: FORCE
-	$(call write_sum,constraints/fps_top.view.sdc constraints/fps_top.common.sdc flow/common/views.tcl)
+	$(call write_sum,constraints/fps_top.view.sdc constraints/fps_top.common.sdc constraints/fps_top.func.sdc constraints/fps_top.shift.sdc constraints/fps_top.mbist.sdc flow/common/views.tcl flow/common/mode_sdc.tcl)
 
 $(TOP_WORK)/views.done: $(TOP_WORK)/final.done $(TOP_WORK)/views.sum
-	rm -f $(TOP_RESULTS)/fps_top.lef $(TOP_RESULTS)/fps_top.v $(TOP_RESULTS)/fps_top_*.lib
+	rm -f $(TOP_RESULTS)/fps_top.lef $(TOP_RESULTS)/fps_top.v $(TOP_RESULTS)/fps_top_*.lib \
+	  $(TOP_RESULTS)/fps_top.gds $(TOP_RESULTS)/fps_top.spef $(TOP_RESULTS)/fps_top.*.sdc
 	$(TOP_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
 	$(TOP_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
 	$(TOP_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	$(foreach mode,func shift mbist,$(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl MODE=$(mode) \
+	  MODE_SDC_FILE=$(CURDIR)/constraints/fps_top.$(mode).sdc RUN_LOG_NAME_STEM=sdc_$(mode) run &&) true
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/fps_top.gds
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/fps_top.spef
 	touch $@
 
 # ============================================================================
