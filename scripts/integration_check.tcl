@@ -1,6 +1,6 @@
 # ============================================================================
 # integration_check.tcl
-# Block views read back and timed against the port budgets
+# Read-back and port-budget timing of a block's views
 # ============================================================================
 
 proc setting { name } {
@@ -31,6 +31,21 @@ if { [catch {
   stop $message
 }
 file mkdir $out
+
+# Clock arrival at the port registers as the integration notes state it,
+# in CLOCK=PS items. Without it the view's clock-tree arcs stand for it.
+set stated [dict create]
+if { [info exists ::env(CHECK_REFERENCE)] } {
+  foreach item [split $::env(CHECK_REFERENCE) " ,"] {
+    if { $item eq "" } {
+      continue
+    }
+    if { ![regexp {^([A-Za-z_][A-Za-z0-9_]*)=(-?[0-9.]+)$} $item -> name value] } {
+      stop "CHECK_REFERENCE item $item is not CLOCK=PS"
+    }
+    dict set stated $name $value
+  }
+}
 
 # ============================================================================
 # Views
@@ -159,9 +174,7 @@ if { [catch { read_verilog $wrapper ; link_design ${block}_wrapper } message] } 
 
 # The mode SDC is read by a recording interpreter and replayed at the
 # wrapper. The budget helper is not sourced, because the wrapper has no
-# registers of its own. The clocks stay ideal, which makes OpenSTA take the
-# block's clock tree from the Liberty's clock-tree arcs: the earliest for a
-# capture and the latest for a launch.
+# registers of its own.
 set reader [interp create]
 $reader eval {
   set ::recorded {}
@@ -227,11 +240,83 @@ proc objects { value } {
   return [list 0 $value]
 }
 
+# Position of the delay value in the arguments of a port delay
+proc delay_index { arguments } {
+  for { set index 0 } { $index < [llength $arguments] } { incr index } {
+    set argument [lindex $arguments $index]
+    if { $argument in {-clock -reference_pin} } {
+      incr index
+    } elseif { ![string match -* $argument] } {
+      return $index
+    }
+  }
+  error "no delay value in $arguments"
+}
+
+# Clock-tree arcs of a clock pin in the block's Liberty, {min max} rise in ps
+proc clock_tree { file pin } {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if { $start < 0 } {
+    return {}
+  }
+  set group [string range $text $start [string first "pin(" $text [expr { $start + 4 }]]]
+  set found {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
+    if { ![regexp $pattern $group -> value] } {
+      return {}
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# Asynchronous ports: those that the constraints bound by a maximum delay
+set asynchronous {}
+foreach entry $recorded {
+  lassign $entry command arguments
+  set from [lsearch $arguments -from]
+  if { $command eq "set_max_delay" && $from >= 0 && [lindex $arguments $from+1 0] eq "ports" } {
+    lappend asynchronous {*}[lindex $arguments $from+1 1]
+  }
+}
+
 set skipped 0
 set clock_periods [dict create]
 set clock_uncertainty [dict create]
+set references [dict create]
 foreach entry $recorded {
   lassign $entry command arguments
+
+  # Port budgets count from the block's clock arrival at its registers.
+  # The view states it only as its clock-tree arcs, whose midpoint stands
+  # for it unless CHECK_REFERENCE gives it. The delays move by that much
+  # against the clock at the block's pin.
+  if { $command in {set_input_delay set_output_delay} } {
+    set clock [lindex $arguments [expr { [lsearch $arguments -clock] + 1 }]]
+    set targets [lindex $arguments end 1]
+    if { ![dict exists $references $clock] } {
+      stop "$sdc: $command before create_clock $clock"
+    }
+    set synchronous 1
+    foreach target $targets {
+      if { $target in $asynchronous } {
+        set synchronous 0
+      }
+    }
+    if { $synchronous } {
+      set index [delay_index $arguments]
+      set shift [dict get $references $clock]
+      if { $command eq "set_output_delay" } {
+        set shift [expr { -$shift }]
+      }
+      lset arguments $index [expr { [lindex $arguments $index] + $shift }]
+    }
+  }
+
   set replay [list $command]
   set skip 0
   foreach argument $arguments {
@@ -254,9 +339,20 @@ foreach entry $recorded {
   if { [catch { {*}$replay } message] } {
     stop "$sdc: $command: $message"
   }
+
   if { $command eq "create_clock" } {
     set name [lindex $arguments [expr { [lsearch $arguments -name] + 1 }]]
     dict set clock_periods $name [lindex $arguments [expr { [lsearch $arguments -period] + 1 }]]
+    set pin [lindex $arguments end 1]
+    set tree [clock_tree $block_lib $pin]
+    dict set trees $name $tree
+    if { [dict exists $stated $name] } {
+      dict set references $name [dict get $stated $name]
+    } elseif { [llength $tree] } {
+      dict set references $name [expr { ([lindex $tree 0] + [lindex $tree 1]) / 2.0 }]
+    } else {
+      dict set references $name 0.0
+    }
   }
   if { $command eq "set_clock_uncertainty" && [lsearch $arguments -setup] >= 0 } {
     set value [lindex $arguments [expr { [lsearch $arguments -setup] + 1 }]]
@@ -268,6 +364,14 @@ foreach entry $recorded {
 if { ![dict size $clock_periods] } {
   stop "$sdc creates no clock"
 }
+foreach name [dict keys $stated] {
+  if { ![dict exists $clock_periods $name] } {
+    stop "CHECK_REFERENCE names $name, which $sdc does not create"
+  }
+}
+
+# The block's arcs hold its clock tree, so the wrapper's clocks propagate
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Port timing
@@ -288,7 +392,7 @@ proc worst { direction port side } {
     return {}
   }
   set end [lindex $ends 0]
-  set clock [[$end target_clk] name]
+  set clock [get_name [$end target_clk]]
   return [list [picoseconds [$end slack]] $clock]
 }
 
@@ -321,9 +425,9 @@ foreach port [get_ports *] {
   }
   lassign $setup slack clock
   incr timed($group)
-  set clocks($group) $clock
   if { ![info exists setups($group)] || $slack < $setups($group) } {
     set setups($group) $slack
+    set clocks($group) $clock
   }
   if { $direction eq "input" } {
     set hold [worst $direction $port min]
@@ -372,6 +476,14 @@ foreach group [lsort $groups] {
   }
   set clock $clocks($group)
   set setup $setups($group)
+
+  # Asynchronous ports have no budget. Their bound holds only inside the
+  # block, whose reset synchronizers the view does not show.
+  if { $group in $asynchronous } {
+    lappend lines [format "%-14s %-4s %-8s %5s %7s %7s %7s %7s" $group $dir $clock \
+      "$timed($group)/$bits($group)" async -- "not judged" --]
+    continue
+  }
   set inside --
   if { [string is double -strict $budget] } {
     set inside [format %.1f [expr { [dict get $clock_periods $clock] - [dict get $clock_uncertainty $clock] - $budget - $setup }]]
@@ -407,6 +519,18 @@ foreach channel_out [list stdout $channel] {
   puts $channel_out "[llength [dict keys $lef_pins]] pins agree between the LEF and the Liberty"
   if { $skipped } {
     puts $channel_out "$skipped constraints on the block's own library cells not applied"
+  }
+  dict for { clock reference } $references {
+    set tree [dict get $trees $clock]
+    if { [dict exists $stated $clock] } {
+      set arcs [expr { [llength $tree] ? [format "clock-tree arcs %.1f and %.1f ps" {*}$tree] : "no clock-tree arcs" }]
+      puts $channel_out [format "budgets of %s count from %.1f ps as stated (%s)" $clock $reference $arcs]
+    } elseif { [llength $tree] } {
+      puts $channel_out [format "budgets of %s count from %.1f ps, midway between the clock-tree arcs (%.1f and %.1f ps)" \
+        $clock $reference {*}$tree]
+    } else {
+      puts $channel_out "budgets of $clock count from the clock pin: the view has no clock-tree arcs"
+    }
   }
   puts $channel_out [join $lines "\n"]
   puts $channel_out "worst setup slack [format %.1f $worst_setup] ps, worst input hold slack [format %.1f $worst_hold] ps"

@@ -223,9 +223,9 @@ def tabulate(statistics, generic):
 def render(rows, version):
     header = ("Unit", "Entries x bits", "Cells", "Flip-flops")
     body = []
-    for (name, _, pattern, _), row in zip(UNITS, rows):
+    for (name, prefixes, pattern, _), row in zip(UNITS, rows):
         shape = ""
-        copies = len(UNITS[rows.index(row)][1])
+        copies = len(prefixes)
         if row["entries"] and copies > 1:
             shape = f"{copies} x {row['entries'] // copies} x {row['bits'] // row['entries']}"
         elif row["entries"]:
@@ -242,9 +242,7 @@ def render(rows, version):
              ".. table:: Cells and flip-flops of the top level by unit", "", "   " + rule]
     lines.append("   " + "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
     lines.append("   " + rule)
-    for index, line in enumerate(body):
-        if index == len(body) - 1:
-            lines.append("   " + rule)
+    for line in body:
         aligned = [line[0].ljust(widths[0]), line[1].ljust(widths[1]),
                    line[2].rjust(widths[2]), line[3].rjust(widths[3])]
         lines.append("   " + "  ".join(aligned).rstrip())
