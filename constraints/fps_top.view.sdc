@@ -17,3 +17,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/fps_top.common.sdc
+
+# write_timing_model adds the parent's load to the block's own output net,
+# so the views are written without the port load as well.
+set_load 0 [all_outputs]

@@ -32,6 +32,16 @@ if { $source eq "6_final" } {
   set_propagated_clock [all_clocks]
 }
 
+# The SDC's mean clock arrival computes delays before the view SDC clears
+# the output loads, and OpenSTA keeps the loads of that first calculation
+# in each reduced net. The SPEF is read again, since write_timing_model
+# would otherwise add the stale 10 fF into every clock-to-output arc. The
+# placed views need no second estimate, which would also drop the clock
+# net's delay.
+if { $source eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
+
 # write_timing_model adds the source latency into the model
 set_clock_latency -source 0 [all_clocks]
 
