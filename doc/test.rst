@@ -1,6 +1,6 @@
 .. ============================================================================
 .. test.rst
-.. Scan flush and four-state reset checks
+.. Scan flush, four-state reset and reset test coverage
 .. ============================================================================
 
 ====================================
@@ -192,7 +192,78 @@ In the RTL run Icarus warns five times that the unique case of
 ``fps_sequencer.sv`` line 145 has an unhandled value. All five fall in the
 first five edges of ``clk``, before the reset reaches the sequencer.
 
-5 Bad inputs
+5 Reset runs of the testbench
+=============================
+
+The reset tests that the block needs are covered by runs of the functional
+testbench (``tb/fps_tb.sv``). Every case of that bench starts with both
+reset ports low for 20 ns, the minimum length of section 5.2 of the
+specification, so every run also exercises the reset of both ports
+together. The reset runs reset one or both ports in the middle of the
+workload case's traffic and then check ``r2_word_merge`` word by word, with
+the port checks of the testbench README (closing within three edges,
+reopening no earlier than the specification allows, no output before an
+accepted input). The required tests are listed in the following table with
+the runs that cover them.
+
+.. table:: Reset tests and runs
+
+   ===================================  =========================  ==================================================
+   Test                                 Run                        Coverage
+   ===================================  =========================  ==================================================
+   Core reset alone                     ``reset_core``             ``rst_n`` low for 20 ns with ``fab_rst_n`` high,
+                                                                   while loading, while sampling, when idle and at
+                                                                   31 points of an input word's crossing
+   Fabric reset alone                   ``reset_fab``              As ``reset_core`` with ``fab_rst_n``
+   Reset in mid-traffic                 ``reset_core``,            Loading: an input word accepted on the latest
+                                        ``reset_fab``,             ``fab_clk`` edge and a STATUS word held at the
+                                        ``reset_both``             output. Sampling: a SAMPLE word held with an input
+                                                                   word offered. ``reset_both`` resets once while
+                                                                   sampling.
+   Access in the first cycle after      every run; the three       The first word of the case is offered through the
+   each reset ends                      reset runs for each port   reset and in the first ``fab_clk`` cycle after the
+                                        alone and both             release, and ``out_ready`` is high. ``in_ready``
+                                                                   must stay low then, and the word must be taken
+                                                                   later.
+   Minimum length, each port alone      ``reset_core``,            Each port low for exactly 20 ns
+                                        ``reset_fab``
+   Minimum length, both together        ``reset_both`` and the     Both ports low for exactly 20 ns
+                                        start of every run
+   From a random start state            every run, in the          The sign-off's gate-level check runs each bench
+                                        sign-off's gate-level      run on the synthesized and the final netlist from
+                                        check                      three random starts and from all ones, and each
+                                                                   run begins with both ports at 20 ns.
+   Each cycle of a transfer between     ``reset_both``,            The reset falls 0.05 to 6.05 ns (31 steps of
+   the clocks                           ``reset_core``,            0.2 ns) after the first word of the case is
+                                        ``reset_fab``              accepted, with both ports, ``rst_n`` alone and
+                                                                   ``fab_rst_n`` alone
+   ===================================  =========================  ==================================================
+
+The crossing of an input word starts at the ``fab_clk`` edge that writes it
+into the FIFO. Its write pointer then passes two synchronizer stages into
+``clk`` before the word is read, and the read pointer passes two stages
+back into ``fab_clk``. With ``clk`` at 0.943 ns and ``fab_clk`` at 1.25 ns
+the word is read about 3 ns after its write and the read pointer reaches
+``fab_clk`` about 2.5 ns later. The steps of 0.2 ns place four or more
+reset falls in every cycle of either clock up to 6.05 ns, which reaches
+about the end of the read pointer's return, and the 20 ns reset places
+the release at the same 31 phases. These delays are estimated from the
+stage counts and were not measured in the runs.
+
+The following points are not covered:
+
+- the random start in the RTL runs, which start from the simulator's
+  initial values (Verilator is two-state); the random start is covered at
+  gate level only, and the four-state check of section 4 covers unknown
+  power-up values without traffic,
+- ``mbist_start`` in the first cycle after a reset, because the BIST runs
+  start 20 cycles after the release,
+- a reset shorter than 20 ns, or with a clock stopped, which the
+  specification does not allow,
+- the two ports released at different times, since each reset run releases
+  both ports together.
+
+6 Bad inputs
 ============
 
 Each check was run on inputs with a known fault. The scripts in
@@ -231,7 +302,7 @@ power-up value. The generic run sees the unknown select and catches the
 fault. A reset change in the top should therefore also be run at the
 generic or gate level.
 
-6 Limitations
+7 Limitations
 =============
 
 The following points are not covered by these checks:

@@ -31,9 +31,107 @@ to the ``sparse`` run for them (F4).
    ========  ===============================================  ===============================================
 
 Survivor 8 shows that the record's bucket field carries no information the
-top uses, and survivor 108 that the fault run cannot tell which engine
-found the fault. Both are open: a fault in one memory instance only, and a
-check of the record's bucket against the dispatch order, would catch them.
+top uses, and survivor 108 that the fault run could not tell which engine
+found the fault.
+
+Checks added for survivors 8, 104 and 108
+=========================================
+
+The bench gained three checks, and a lane monitor was written beside it. The memory models now fault one memory in each BIST run, and the
+``mbist_fault`` run makes 28 runs, each with bit 0 of address 3 stuck at 0
+in one of the 28 memories and the others good, then one run with none.
+Each run must end with ``mbist_fail`` high (low in the last) after 2,567
+cycles. A STATUS check compares every STATUS packet's answered kind, point
+count and samples sent with the two streams. The lane monitor
+(``tb/fps_lane_monitor.sv``), bound to ``fps_lane``, checks every record and
+closing record at the lane's ``rt_`` port against the descriptors and a
+model of the lane, bucket field included, and checks that a lane fails its
+BIST exactly in the runs that fault one of its own memories. A trial of the
+lane's sign-off with the monitor in its bench files failed the design check
+(``bench/inside: tb/fps_lane_monitor.sv:229 bind fps_lane``), since the lane
+is tested through ``fps_top`` there, so the monitor stays out of both
+sign-off benches and is built in by hand (testbench README, section 5).
+In that trial the lane's draw caught its survivors 8
+(``u_walker.read_bucket_a[5]`` stuck at 1, by the record check in
+``workload``) and 98 (``u_distance_bist.step`` stuck at 1, in
+``mbist_fault``), and only 26 survived, but the result does not count. The reset runs ``reset_core`` and ``reset_fab`` also
+sweep their port across an input word's crossing. The bench runs take
+7.6 s together (sum of the run logs below), against 5.6 s before.
+
+The top's mutant run was
+
+.. code-block:: sh
+
+   signoff run signoff/fps_top.toml --only lock,design,bench,coverage,mutants -j 2
+
+and reported:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 422 s
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   108,control,caught,"test=mbist_fault,mbist_fault", ... u_lane1.u_distance_bist.last_step stuck at 0 ...
+
+Mutant 108 stops the lane 1 distance engine's reads after the first March
+element, so the runs that fault a distance memory of lane 1 end with
+``mbist_fail`` low. Mutants 8 and 104 still survive, and no bench of
+``fps_top`` can catch them, because neither changes a port of ``fps_top``
+in any cycle:
+
+- Mutant 8 changes only bits [7:0] of a lane record, and ``fps_join`` takes
+  only the distance and ID of each record. The mutant runs of the top
+  flatten the design, so the lane port does not exist there, and the bench
+  reaches ``fps_top`` through its ports only. The lane monitor catches the
+  same kind of fault outside the sign-off.
+- Mutant 104 makes ``end_status_sent`` clear the point count in any loader
+  state, not only in ``WAIT_SENT``. ``end_status_sent`` is the transfer of
+  an END's STATUS at the port, which is pushed in ``REPORT`` as the loader
+  enters ``WAIT_SENT``, and the loader leaves ``WAIT_SENT`` only on that
+  transfer or a reset. The signal is therefore never high in another state,
+  and the mutant is equivalent on every reachable state. A copy of the RTL
+  outside the repository with a probe on that signal saw 157 END
+  transfers over the 12 runs, none outside ``WAIT_SENT``. The STATUS check
+  does not catch the mutant for that reason, and the END's point count,
+  already compared word by word, stays correct.
+
+The lane's own mutant run, with the same options on
+``signoff/fps_lane.toml``, reported:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 183 s
+   all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   98,control,caught,"test=mbist_fault,mbist_fault",rtl/common/fps_mbist.sv:61: u_distance_bist.step stuck at 1
+
+The lane's survivor 98 is now caught by the fault runs. Its survivors 8
+(a record's bucket bit) and 26 (the fetch point taken outside the fetch
+phase) remain, for the reasons given above for the top's mutant 8 and
+because the extra fetch read changes no port of ``fps_top``.
+
+The survivors of both draws are compared in the following table.
+
+.. table:: Survivors before and after
+
+   ==========  ================================  ================================
+   Mutant      Before                            After
+   ==========  ================================  ================================
+   Top 8       Survived                          Survived, no effect at the top's
+                                                 ports
+   Top 104     Survived                          Survived, equivalent on
+                                                 reachable states
+   Top 108     Survived                          Caught by ``mbist_fault``
+   Top bars    29 of 30 all, 18 of 20 control    29 of 30 all, 19 of 20 control
+   Lane 8      Survived                          Survived
+   Lane 26     Survived                          Survived
+   Lane 98     Survived                          Caught by ``mbist_fault``
+   Lane bars   28 of 30 all, 19 of 20 control    28 of 30 all, 20 of 20 control
+   ==========  ================================  ================================
+
+Not run for this change: the gate-level runs of the bench (the sign-off's
+gatesim check), in which the memory models must find their place from the
+netlists' instance names and count BIST runs from a random start.
 
 The iteration-time check that catches mutant 13 allows 156 cycles plus the
 busiest lane's word pairs. The 156 cycles are the specification's steps

@@ -248,6 +248,7 @@ module fps_tb;
     in_port_may_open       = 1'b0;
     core_released          = 1'b0;
     accepted_since_release = 0;
+    clear_status_check();
     if (core)
       rst_n = 1'b0;
     if (fabric)
@@ -311,6 +312,7 @@ module fps_tb;
     // Transfer
     in_transfer_seen = in_valid && in_ready === 1'b1;
     if (in_transfer_seen && !reset_on) begin
+      note_input(in_data);
       in_next++;
       accepted_since_release++;
       -> word_accepted;
@@ -405,8 +407,12 @@ module fps_tb;
     held_data    = out_data;
 
     // Transfer
-    if (out_valid === 1'b1 && out_ready)
+    if (out_valid === 1'b1 && out_ready && !reset_on) begin
+      check_status(out_data);
       take_word();
+    end else if (out_valid === 1'b1 && out_ready) begin
+      take_word();
+    end
 
     // Back-pressure
     case (out_mode)
@@ -434,6 +440,92 @@ module fps_tb;
     if (checks_armed && $realtime != clk_edge_ns)
       report_error("an output on clk changed between clk edges");
   end
+
+  // ==========================================================================
+  // Status packets
+  // ==========================================================================
+
+  // Every STATUS packet is checked against the input stream alone, also in
+  // the traffic that the reset runs do not compare: the kind it answers, the
+  // point count and the samples sent. A configuration packet gets the points
+  // loaded so far in the open cloud (0 between clouds) and 0 samples, and an
+  // END gets the cloud's points, at most 4,096, and the SAMPLE packets sent
+  // since the previous END.
+  typedef struct {
+    logic [3:0] kind;
+    int         points;
+  } answer_t;
+
+  answer_t answers [$];
+  bit      cloud_open   = 1'b0;
+  int      cloud_points = 0;
+  int      samples_seen = 0;
+
+  // +status_points_skew=N raises every expected point count by N, a bad
+  // input that the check must fail on (tests/cases/bench)
+  int      points_skew  = 0;
+
+  initial void'($value$plusargs("status_points_skew=%d", points_skew));
+
+  task automatic clear_status_check();
+    answers.delete();
+    cloud_open   = 1'b0;
+    cloud_points = 0;
+    samples_seen = 0;
+  endtask
+
+  function automatic int loaded_points();
+    return ((cloud_points > MAX_POINTS) ? MAX_POINTS : cloud_points) + points_skew;
+  endfunction
+
+  task automatic note_input(input logic [63:0] word);
+    answer_t answer;
+
+    case (word[63:60])
+      4'd1, 4'd2, 4'd3: begin
+        answer.kind   = word[63:60];
+        answer.points = cloud_open ? loaded_points() : points_skew;
+        answers.push_back(answer);
+      end
+      4'd4: cloud_open = 1'b1;
+      4'd5: begin
+        cloud_open = 1'b1;
+        cloud_points++;
+      end
+      4'd6: begin
+        answer.kind   = word[63:60];
+        answer.points = loaded_points();
+        answers.push_back(answer);
+        cloud_open   = 1'b0;
+        cloud_points = 0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic check_status(input logic [63:0] word);
+    answer_t expected;
+    int      samples;
+
+    case (word[63:60])
+      4'd1: samples_seen++;
+      4'd2: begin
+        if (answers.size() == 0) begin
+          report_error($sformatf("STATUS %016h answers no input packet", word));
+          return;
+        end
+        expected = answers.pop_front();
+        samples  = (expected.kind == 4'd6) ? samples_seen : 0;
+        if (word[51:48] != expected.kind || int'(word[28:16]) != expected.points
+            || int'(word[42:32]) != samples)
+          report_error($sformatf("STATUS %016h: expected answered kind %0d, %0d points, %0d samples sent",
+                                 word, expected.kind, expected.points, samples));
+        if (expected.kind == 4'd6)
+          samples_seen = 0;
+      end
+      default: report_error($sformatf("output word %016h of kind %0d", word, word[63:60]));
+    endcase
+  endtask
 
   // ==========================================================================
   // Full iterations
@@ -684,6 +776,9 @@ module fps_tb;
       end
     end
     repeat (QUIET_CYCLES) @(negedge clk);
+    if (answers.size() != 0)
+      report_error($sformatf("case %s: %0d input packets still wait for their STATUS",
+                             case_name, answers.size()));
 
     if (mismatches > 0) begin
       report_error($sformatf("case %s: %0d of %0d output words differ", case_name, mismatches, out_total));
@@ -804,16 +899,9 @@ module fps_tb;
     reset_traffic_and_run(core, fabric);
   endtask
 
-  task automatic run_single_reset(input bit core, input bit fabric);
-    reset_and_run(CLEAN_CASE, 1'b1, 1'b1, OUT_HIGH);
-    reset_while_loading(core, fabric);
-    reset_while_sampling(core, fabric);
-    reset_and_run(CLEAN_CASE, core, fabric, OUT_HIGH);
-  endtask
-
-  // Both resets at each position of the first word's crossing into clk
-  task automatic run_crossing_sweep();
-    reset_and_run(CLEAN_CASE, 1'b1, 1'b1, OUT_HIGH);
+  // The reset at each position of the first word's crossing into clk,
+  // each followed by the whole case
+  task automatic sweep_crossing(input bit core, input bit fabric);
     for (int step = 0; step < SWEEP_STEPS; step++) begin
       load_case(CLEAN_CASE);
       in_next   = 0;
@@ -821,7 +909,7 @@ module fps_tb;
       out_mode  = OUT_HIGH;
       @(word_accepted);
       #(0.05 + step * SWEEP_STEP_NS);
-      assert_reset(1'b1, 1'b1);
+      assert_reset(core, fabric);
       in_next   = 0;
       in_enable = 1'b1;
       #(RESET_MIN_NS);
@@ -829,6 +917,19 @@ module fps_tb;
       start_compare();
       finish_case();
     end
+  endtask
+
+  task automatic run_single_reset(input bit core, input bit fabric);
+    reset_and_run(CLEAN_CASE, 1'b1, 1'b1, OUT_HIGH);
+    reset_while_loading(core, fabric);
+    reset_while_sampling(core, fabric);
+    reset_and_run(CLEAN_CASE, core, fabric, OUT_HIGH);
+    sweep_crossing(core, fabric);
+  endtask
+
+  task automatic run_crossing_sweep();
+    reset_and_run(CLEAN_CASE, 1'b1, 1'b1, OUT_HIGH);
+    sweep_crossing(1'b1, 1'b1);
     reset_while_sampling(1'b1, 1'b1);
   endtask
 
@@ -867,8 +968,10 @@ module fps_tb;
 
     repeat (64) begin
       @(negedge clk);
-      if (mbist_done !== 1'b1 || mbist_fail !== fault_expected)
+      if (mbist_done !== 1'b1 || mbist_fail !== fault_expected) begin
         report_error($sformatf("%s: mbist_done or mbist_fail did not hold after done", name));
+        break;
+      end
     end
   endtask
 
@@ -915,8 +1018,9 @@ module fps_tb;
 
     case (test_name)
       "workload", "throughput", "mbist":                watchdog_ns = 60_000.0;
-      "sparse", "edges", "reset_core", "reset_fab":     watchdog_ns = 100_000.0;
-      "review", "reset_both", "mbist_fault":            watchdog_ns = 250_000.0;
+      "sparse", "edges":                                watchdog_ns = 100_000.0;
+      "review", "reset_core", "reset_fab", "reset_both",
+      "mbist_fault":                                    watchdog_ns = 250_000.0;
       default:                                          watchdog_ns = 600_000.0;
     endcase
     fork

@@ -683,6 +683,19 @@ def write_readme(results):
         f"iteration dispatches more than {limit} buckets, and {untouched} of the {total}",
         "iterations take their winner from a bucket that was not dispatched.",
         "",
+        "5 Bad inputs",
+        "============",
+        "",
+        "The folders below hold bad inputs of the project's own checks, each with a",
+        "README that lists them. They are written by hand, not by this script.",
+        "",
+        "- ``bench/``: broken memory models and plusargs that the testbench's lane,",
+        "  BIST and STATUS checks must fail on,",
+        "- ``checks/``: inputs of the timing and physical checks,",
+        "- ``power/``: inputs of the IR sweep,",
+        "- ``scan/``: scripts that break a scan chain or a reset for the scan and",
+        "  four-state checks.",
+        "",
     ]
 
     (CASES_DIR / "README.rst").write_text("\n".join(lines))
