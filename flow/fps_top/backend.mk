@@ -14,8 +14,8 @@ export PRE_CTS_TCL             =  $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL            =  $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SDC_FILE            =  $(SDC_FILE)
 # Mean clock insertion of the lane's port registers at SS, from the lane's
-# own run (run L7, 301 ps)
-export LANE_PORT_INSERTION_PS  =  301
+# own run (run L15, 307 ps)
+export LANE_PORT_INSERTION_PS  =  307
 # Margins (doc/timing.rst, section 6): run T9 kept -4.1 ps of hold at FF on
 # lane-to-top paths with 10.
 export HOLD_SLACK_MARGIN       =  20
