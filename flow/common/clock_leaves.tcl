@@ -273,7 +273,9 @@ proc split_crowded_parents { max_loads } {
 # buffer is therefore centred on the nearest pair of M5 straps before
 # legalization. On run S10 three BUFx24 within 8 by 3 um read 0.97% on
 # VSS, so a pair takes no second buffer within 2.16 um (eight rows) of
-# another; the next pair serves instead.
+# another; the next pair serves instead. On run L15 the worst drops (0.76%
+# on VDD) were at tree buffers that the later legalizations had moved
+# 2.4 um off their straps, so a buffer on its straps is made FIRM.
 proc m5_strap_centers { } {
   set block   [ord::get_db_block]
   set centers {}
@@ -303,6 +305,31 @@ proc row_spans_at { y } {
     }
   }
   return $spans
+}
+
+# x on the site grid of the row span that holds it
+proc site_aligned { x spans } {
+  set site [ord::microns_to_dbu 0.054]
+  foreach span $spans {
+    lassign $span lo hi
+    if { $x >= $lo && $x < $hi } {
+      return [expr { $lo + round(double($x - $lo) / $site) * $site }]
+    }
+  }
+  return $x
+}
+
+proc overlaps_fixed { block x y width height } {
+  foreach other [$block getInsts] {
+    if { ![$other isFixed] } {
+      continue
+    }
+    set box [$other getBBox]
+    if { [$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $height && [$box yMax] > $y } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc clock_buffers_on_straps { } {
@@ -364,7 +391,12 @@ proc clock_buffers_on_straps { } {
     if { $best eq "" || abs($best - $middle) > [ord::microns_to_dbu 6.0] } {
       continue
     }
-    $inst setLocation [expr { $best - $width / 2 }] $y
+    set left [site_aligned [expr { $best - $width / 2 }] $spans]
+    if { [overlaps_fixed $block $left $y $width [[$inst getMaster] getHeight]] } {
+      continue
+    }
+    $inst setLocation $left $y
+    $inst setPlacementStatus FIRM
     dict lappend taken $best $y
     incr moved
   }
