@@ -29,9 +29,14 @@ much as the skew does. It limits the clock pins' slew to 60 ps at TT.
 2.1 Clock wires
 ---------------
 
-The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-and above, and M5 has 19 ohm/um. So the pre-tree hook sets
-``set_wire_rc -clock -layer M5``.
+Clock nets are routed on M4 and M5 in the lane (the platform's lowest
+clock layer is M4) and on M4 to M7 at the top. The top's tree is built
+with ``set_wire_rc -clock -layer M5`` (19 ohm/um). The lane's tree is
+built with the platform's own clock wire of 51 ohm/um since run L17. On
+run L15, built with the M5 estimate, the extracted parent nets of one
+leaf read 2.85 and 3.30 kohm, and that leaf's stage took 90 ps at SS
+where the estimate had balanced it. Its registers, among them a port
+register, arrived 71.5 ps after the mean (run S12).
 
 2.2 Memories
 ------------
@@ -67,8 +72,12 @@ therefore splits every tree net that feeds more than
 ``CLOCK_PARENT_LOADS`` (16) buffer inputs in the same way: its loads are
 halved along the longer side until each part holds 16 at most, and each
 further part gets a copy of the driving buffer on the same input net,
-named ``*_part<k>``. Every register keeps the same number of buffers
-between it and the root. The top calls it after the leaf split with a
+named ``*_part<p><k>`` for pass p. Every register keeps the same number
+of buffers between it and the root. The copies load the parent's own
+input net, so the split is repeated up the tree, at most four passes,
+until no tree net is crowded. With one pass, the gated root net
+``clknet_0_gen_stage[3]`` of run L13 grew to 14 loads over 70 by 120 um
+and read 0.350 ns of slew at FF (run S10). The top calls it after the leaf split with a
 limit of 16: on run T7 it split 3 nets with 3 buffers, after 102 leaf
 copies on 64 leaves. The lane calls it with a limit of 8 since run L13
 (on L11 to L13: 21 nets split with 34 buffers, after 114 leaf copies on
@@ -103,7 +112,36 @@ buffers. The top does not call it yet.
    L13    and every buffer centred (5 um)        pass         pass            S9
    =====  =====================================  ===========  ==============  ===========
 
-2.5 Scan chains by leaf
+2.5 Buffers on the supply straps
+--------------------------------
+
+A tree buffer switches every cycle and draws the most current of any
+cell. ``clock_buffers_on_straps`` (lane only) moves each tree buffer
+within 6 um of an M5 VDD-VSS strap pair to be centred on it, on the site
+grid, and makes it FIRM so that the later legalizations leave it there.
+A pair takes no second buffer within 2.16 um (eight rows) of another,
+and a buffer that would overlap a fixed cell stays where it is. On run
+S10 three ``BUFx24`` within 8 by 3 um read 0.97% of VSS drop, and on run
+S12 (lane L15, where the buffers were not yet fixed) the worst VDD drop of
+0.76% was at a buffer that legalization had moved 2.4 um off its straps.
+
+2.6 Port registers
+------------------
+
+The lane's port budgets count from the mean clock arrival over all
+registers, and sign-off holds each register on a port path within
+47.15 ps of it. After the steps above, ``balance_port_registers``
+(``flow/fps_lane/port_balance.tcl``) measures every register's clock
+arrival on placement parasitics at both corners. A clock gate whose port
+registers all lie more than ``PORT_SKEW_TARGET`` (25 ps) early gets a
+buffer between its output and its tree, of the size that brings them
+nearest the mean. A port register more than 25 ps late moves to the
+earliest leaf of its own clock gate within 15 um. On L13's tree the return
+registers of ``u_reduce`` were 35.2 ps early, and a ``BUFx24`` after their
+clock gate brought them to 22.3 ps. The estimate is only as good as the
+clock wire model of section 2.1.
+
+2.7 Scan chains by leaf
 -----------------------
 
 The chains are stitched by location after global placement, before any

@@ -307,16 +307,15 @@ proc row_spans_at { y } {
   return $spans
 }
 
-# x on the site grid of the row span that holds it
-proc site_aligned { x spans } {
-  set site [ord::microns_to_dbu 0.054]
-  foreach span $spans {
-    lassign $span lo hi
-    if { $x >= $lo && $x < $hi } {
-      return [expr { $lo + round(double($x - $lo) / $site) * $site }]
+# The row that holds point x y, or NULL
+proc row_at { x y } {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x < [$box xMax] } {
+      return $row
     }
   }
-  return $x
+  return NULL
 }
 
 proc overlaps_fixed { block x y width height } {
@@ -391,11 +390,19 @@ proc clock_buffers_on_straps { } {
     if { $best eq "" || abs($best - $middle) > [ord::microns_to_dbu 6.0] } {
       continue
     }
-    set left [site_aligned [expr { $best - $width / 2 }] $spans]
-    if { [overlaps_fixed $block $left $y $width [[$inst getMaster] getHeight]] } {
+    set row [row_at [expr { $best - $width / 2 }] [expr { $y + [[$inst getMaster] getHeight] / 2 }]]
+    if { $row eq "NULL" } {
       continue
     }
-    $inst setLocation $left $y
+    set origin [[$row getBBox] xMin]
+    set site   [[$row getSite] getWidth]
+    set left   [expr { $origin + round(double($best - $width / 2 - $origin) / $site) * $site }]
+    set bottom [[$row getBBox] yMin]
+    if { [overlaps_fixed $block $left $bottom $width [[$inst getMaster] getHeight]] } {
+      continue
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $bottom
     $inst setPlacementStatus FIRM
     dict lappend taken $best $y
     incr moved

@@ -8,14 +8,16 @@
 # every corner. The splits and moves after the tree builder leave whole
 # gated branches early or late: on run S10 the return registers of
 # u_reduce were 35 ps early and a credit register 45.8 ps late, and trial
-# L14 missed by 10.8 ps. Early leaves with port registers are slowed by a
-# buffer after their clock gate, and a late port register moves to an earlier leaf
-# of its own clock gate close by. Offsets are taken on placement
+# L14 missed by 10.8 ps. A clock gate whose port registers are all early
+# gets a delay buffer after it, and a port register still outside the
+# target moves to a leaf of its own clock gate close by that lies nearer
+# the mean. Offsets are taken on placement
 # parasitics, the worse of both corners.
 
 source /opt/signoff/sdc.tcl
 
-# Sizes a leaf buffer may take
+# Sizes of the delay buffers
+set ::port_balance_count 0
 set ::port_balance_sizes {
   BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -201,6 +203,49 @@ proc delay_gate_output { gate members names max_slew_ps } {
   return 0
 }
 
+# A buffer in front of a leaf buffer's input, of the size that gives the
+# leaf's port registers the smallest offset. Returns 1 if one was kept.
+proc delay_leaf_input { leaf members names max_slew_ps } {
+  set block  [ord::get_db_block]
+  set input  [$leaf findITerm A]
+  set net    [$input getNet]
+  set before [group_spread $members $names]
+  set delayed [odb::dbNet_create $block "[[[$leaf findITerm Y] getNet] getName]_delayed[incr ::port_balance_count]"]
+  $delayed setSigType CLOCK
+  $input disconnect
+  $input connect $delayed
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::port_balance_sizes end]] \
+                "[$leaf getName]_delay[incr ::port_balance_count]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  lassign [$input getAvgXY] - x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set best ""
+  set best_spread $before
+  foreach candidate $::port_balance_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $candidate]
+    set spread [group_spread $members $names]
+    if { $spread < $best_spread && [max_sink_slew_ps $buffer] <= $max_slew_ps } {
+      set best $candidate
+      set best_spread $spread
+    }
+  }
+  if { $best ne "" } {
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    utl::info FLW 894 [format "%s: %s added, port registers %.1f ps from the mean, was %.1f." \
+      [$leaf getName] $best $best_spread $before]
+    return 1
+  }
+  $input disconnect
+  $input connect $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+  estimate_parasitics -placement
+  return 0
+}
+
 proc balance_port_registers { target_ps max_slew_ps max_move_um rounds } {
   set block [ord::get_db_block]
   set names [port_register_names]
@@ -241,19 +286,21 @@ proc balance_port_registers { target_ps max_slew_ps max_move_um rounds } {
       dict set leaves $key [list $leaf $early $late]
     }
 
-    # Leaves: the latest offset over all their registers
+    # Leaves: the earliest and latest offsets over all their registers
     set arrivals [dict create]
     dict for {name range} $all {
-      set leaf [clock_driver [lindex $range 2]]
+      lassign $range early late inst
+      set leaf [clock_driver $inst]
       if { $leaf eq "NULL" } {
         continue
       }
       set key [$leaf getName]
-      set late [lindex $range 1]
       if { [dict exists $arrivals $key] } {
-        set late [expr { max($late, [lindex [dict get $arrivals $key] 1]) }]
+        lassign [dict get $arrivals $key] - was_early was_late
+        set early [expr { min($early, $was_early) }]
+        set late  [expr { max($late, $was_late) }]
       }
-      dict set arrivals $key [list $leaf $late]
+      dict set arrivals $key [list $leaf $early $late]
     }
 
     # A clock gate whose port registers all lie early gets a buffer between
@@ -292,10 +339,33 @@ proc balance_port_registers { target_ps max_slew_ps max_move_um rounds } {
       }
     }
 
-    # Late registers move to the earliest leaf of their clock gate nearby
+    # A leaf whose port registers all lie early gets a delay buffer in
+    # front of it. The port strip beside the clock root was 25 to 55 ps
+    # early on the tree of run L17.
+    dict for {key entry} $leaves {
+      lassign $entry leaf early late
+      if { $key in $done || $early >= -$target_ps || $late > -$target_ps / 2.0 } {
+        continue
+      }
+      set members {}
+      dict for {name range} $offsets {
+        if { [clock_driver [lindex $range 2]] eq $leaf } {
+          lappend members $name
+        }
+      }
+      if { [delay_leaf_input $leaf $members $names $max_slew_ps] } {
+        incr delayed
+        incr changed
+      } else {
+        lappend done $key
+      }
+    }
+
+    # A port register outside the target moves to the leaf of its own clock
+    # gate nearby whose registers all lie nearest the mean
     dict for {name range} $offsets {
       lassign $range early late inst
-      if { $late <= $target_ps } {
+      if { $early >= -$target_ps && $late <= $target_ps } {
         continue
       }
       set leaf [clock_driver $inst]
@@ -305,10 +375,11 @@ proc balance_port_registers { target_ps max_slew_ps max_move_um rounds } {
       set root [clock_root $leaf]
       lassign [[$inst findITerm CLK] getAvgXY] - x y
       set best ""
-      set best_late $late
+      set best_offset [expr { max(-$early, $late) }]
       dict for {key entry} $arrivals {
-        lassign $entry other other_late
-        if { $other eq $leaf || $other_late >= $best_late - $target_ps / 2.0 || [clock_root $other] ne $root } {
+        lassign $entry other other_early other_late
+        set offset [expr { max(-$other_early, $other_late) }]
+        if { $other eq $leaf || $offset > $target_ps || $offset >= $best_offset || [clock_root $other] ne $root } {
           continue
         }
         lassign [[$other findITerm Y] getAvgXY] - ox oy
@@ -316,7 +387,7 @@ proc balance_port_registers { target_ps max_slew_ps max_move_um rounds } {
           continue
         }
         set best $other
-        set best_late $other_late
+        set best_offset $offset
       }
       if { $best eq "" } {
         continue
@@ -331,5 +402,5 @@ proc balance_port_registers { target_ps max_slew_ps max_move_um rounds } {
       break
     }
   }
-  utl::info FLW 892 "Port registers balanced: $delayed clock gates delayed, $moved registers moved to another leaf."
+  utl::info FLW 892 "Port registers balanced: $delayed clock gates and leaves delayed, $moved registers moved to another leaf."
 }
