@@ -8,9 +8,10 @@ NUM_CORES    ?= 4
 OPENROAD_EXE ?= openroad
 
 # Every flow stage of both levels runs on this many threads, whatever
-# NUM_CORES says. Placement, repair and routing give a different database
-# for a different thread count, so CI, make views and make signoff would
-# otherwise build different layouts.
+# NUM_CORES says, so that CI, make views and make signoff build the same
+# database. Two builds of lane L15 on seven threads were identical at
+# every stage; the placement was also identical on four. Detailed routing
+# splits its work by thread and was not compared.
 FLOW_THREADS := 7
 
 .PHONY: FORCE

@@ -212,3 +212,37 @@ The worst setup paths end at the scan enables. ``scan_en`` is free in the
 func file, so its 550 ps budget and a buffer tree to 3,663 scan flops are
 timed at the core period. The memory views are typical only, so every
 figure that passes through a memory is an estimate.
+
+7 Repair margins
+================
+
+The flow repairs setup and hold against its own parasitics, which differ
+from the sign-off extraction, and each level is later timed flat with the
+other. The margins below are added to every repair so that a clean
+rebuild stays positive at sign-off. They are set per level in the
+level's ``backend.mk``.
+
+.. table:: Repair margins
+
+   =========  ========  ========  ===================================================================
+   Level      Setup     Hold      Reason
+   =========  ========  ========  ===================================================================
+   fps_lane   12 ps     20 ps     The routed lane L13, repaired with 5 ps and 15 ps, kept only
+                                  +0.3 ps of setup and +0.9 ps of hold at sign-off (run S10).
+                                  Hold inside a lane reads 4 to 6 ps worse in flat timing than
+                                  in the lane's own run.
+   fps_top    5 ps      20 ps     The top T9, repaired with 0 ps and 10 ps, kept -4.1 ps of hold
+                                  at FF on lane-to-top paths (run T9S), which flat timing read
+                                  about 10 ps worse.
+   =========  ========  ========  ===================================================================
+
+Every flow stage runs on seven threads (``FLOW_THREADS`` in the
+Makefile), whatever ``NUM_CORES`` is, so that CI, ``make views`` and
+``make signoff`` build the same database. Two builds of lane L15 from one
+commit gave identical databases at every stage, from synthesis to GDS,
+with the same slack, cell count and wire length. Placement on four
+threads was identical too; routing on another thread count was not
+compared. The rebuilt lane L9r, which read tens of ps of hold apart from
+L9, was not built from L9's files: ``flow/common/clock_leaves.tcl`` (130
+changed lines) and the Makefile had changed between the two builds, and
+L9's thread count is not recorded.
