@@ -231,9 +231,12 @@ level's ``backend.mk``.
                                   +0.3 ps of setup and +0.9 ps of hold at sign-off (run S10).
                                   Hold inside a lane reads 4 to 6 ps worse in flat timing than
                                   in the lane's own run.
-   fps_top    5 ps      20 ps     The top T9, repaired with 0 ps and 10 ps, kept -4.1 ps of hold
+   fps_top    0 ps      15 ps     The top T9, repaired with 0 ps and 10 ps, kept -4.1 ps of hold
                                   at FF on lane-to-top paths (run T9S), which flat timing read
-                                  about 10 ps worse.
+                                  about 10 ps worse, because the lane's views counted their
+                                  output load twice (section 8). The top's setup at global route
+                                  reads about 60 ps worse than routed (T9: -63.8 ps, then
+                                  +4.9 ps), so a setup margin there only adds repair.
    =========  ========  ========  ===================================================================
 
 Every flow stage runs on seven threads (``FLOW_THREADS`` in the

@@ -16,9 +16,10 @@ export TOP_SDC_FILE            =  $(SDC_FILE)
 # Mean clock insertion of the lane's port registers at SS, from the lane's
 # own run (run L15, 307 ps)
 export LANE_PORT_INSERTION_PS  =  307
-# Margins (doc/timing.rst, section 6): run T9 kept -4.1 ps of hold at FF on
-# lane-to-top paths with 10.
-export HOLD_SLACK_MARGIN       =  20
+# Margins (doc/timing.rst, section 7): run T9 kept -4.1 ps of hold at FF on
+# lane-to-top paths with 10, where the lane views read those paths 9 ps
+# better than flat timing.
+export HOLD_SLACK_MARGIN       =  15
 # Slew repair aims 35% under the limit: sign-off's extracted slew read up
 # to 15% over the flow's own on the lane (run L7), and up to 26% over on
 # the top's long nets across the lanes (run T4, 402 ps against 320).
@@ -27,7 +28,9 @@ export SLEW_MARGIN             =  35
 export CLOCK_LEAF_SPAN         =  20
 # Tree nets feeding buffers drive at most this many of them
 export CLOCK_PARENT_LOADS      =  16
-export SETUP_SLACK_MARGIN      =  5
+# Global-route parasitics read the top's setup about 60 ps worse than the
+# routed database (run T9: -63.8 ps, then +4.9 ps), so no setup margin.
+export SETUP_SLACK_MARGIN      =  0
 
 export MIN_ROUTING_LAYER       =  M2
 export MAX_ROUTING_LAYER       =  M7
