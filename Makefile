@@ -136,14 +136,18 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done
 	$(LANE_ORFS) do-route
 	touch $@
 
-# Last repairs on the routed database: threshold swaps, which move no
-# wire. The result takes the place of 5_route.odb, from which the stock
-# finish continues.
+# Last repairs on the routed database: hold buffers off port paths short
+# of setup at SS, routed again, then threshold swaps, which move no wire.
+# The result takes the place of 5_route.odb, from which the stock finish
+# continues.
 $(LANE_WORK)/eco.sum: FORCE
-	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_lane.flow.sdc)
+	$(call write_sum,flow/common/eco_vt.tcl flow/fps_lane/eco_trim.tcl constraints/fps_lane.flow.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc)
 
 $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
-	$(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.flow.sdc ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_5_eco \
+	$(LANE_ORFS) CORNERS=slow ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc ECO_INPUT=5_3_fillcell \
+	  ECO_OUTPUT=5_4_trim ECO_TRIM_SETUP_PS=5 RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_trim.tcl \
+	  RUN_LOG_NAME_STEM=5_4_trim run
+	$(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.flow.sdc ECO_INPUT=5_4_trim ECO_OUTPUT=5_5_eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	cp $(LANE_RESULTS)/5_5_eco.odb $(LANE_RESULTS)/5_route.odb
 	cp $(LANE_RESULTS)/5_5_eco.sdc $(LANE_RESULTS)/5_route.sdc
