@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_trim.tcl
-# Hold buffers taken off setup-critical port paths
+# Faster hold buffers on setup-critical port paths
 # ============================================================================
 
 # Run through ORFS's run target at the slow corner with the func
@@ -9,100 +9,92 @@
 # registers were balanced, and on run L17 it left nine hold buffers on the
 # input path ds_end[1], which then missed setup by 12.9 ps at SS with
 # 55.8 ps of hold to spare at FF. On each input or output path with less
-# than ECO_TRIM_SETUP_PS of setup slack, the last hold buffer is removed,
-# one per path (a BUFx2 is about 33 ps at SS and 11 ps at FF). The
-# threshold swaps that follow time both corners and mend any hold that
-# this leaves short.
+# than ECO_TRIM_SETUP_PS of setup slack, hold buffers (BUFx2 RVT) take the
+# LVT flavor, the one nearest the register first, until the path meets it.
+# The flavors share one layout, so no wire changes. The threshold swaps
+# that follow time both corners and mend any hold that this leaves short.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT).odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The database is read without the flow's written SDC, whose port delays
+# carry -add_delay and a reference pin of their own.
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+
+# The SDC chooses the register that the port budgets count from by its
+# clock arrival, so the parasitics come first, as in sign-off. Read before
+# them, it chose a register 28 ps earlier than sign-off's.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-read_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-
-set setup_margin [expr { $::env(ECO_TRIM_SETUP_PS) * 1e-12 }]
+set margin [expr { $::env(ECO_TRIM_SETUP_PS) }]
 puts [format "Routed: setup %.1f ps" [expr { [sta::worst_slack_cmd max] * 1e12 }]]
 
+# The router's database callbacks crash on a swap unless its incremental
+# mode is open, so the swaps are made here and applied to a routed copy.
+global_route -start_incremental
+
 # ============================================================================
-# Hold buffers on failing port paths
+# Swaps
 # ============================================================================
 
-set block   [ord::get_db_block]
-set removed {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                -slack_max $setup_margin] {
-  set start [get_property $path startpoint]
-  set end   [get_property $path endpoint]
-  if { [get_ports -quiet [get_full_name $start]] eq "" && [get_ports -quiet [get_full_name $end]] eq "" } {
-    continue
-  }
-  set last ""
-  foreach point [get_property $path points] {
-    set inst [[get_property $point pin] instance]
-    if { $inst eq "NULL" } {
+set db      [ord::get_db]
+set faster  [$db findMaster BUFx2_ASAP7_75t_L]
+set swapped 0
+for { set round 0 } { $round < 20 } { incr round } {
+  # Paths are read out first, since a swap invalidates them
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max [expr { $margin * 1e-12 }]] {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    if { [get_ports -quiet [get_full_name $start]] eq "" && [get_ports -quiet [get_full_name $end]] eq "" } {
       continue
     }
-    set name [get_full_name $inst]
-    if { [string match hold* $name] && [get_property $inst ref_name] eq "BUFx2_ASAP7_75t_R" } {
-      set last $name
+    set last ""
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if { $inst ne "NULL" && [string match hold* [get_full_name $inst]] \
+             && [get_property $inst ref_name] eq "BUFx2_ASAP7_75t_R" } {
+        set last $inst
+      }
     }
+    if { $last eq "" } {
+      continue
+    }
+    puts [format "%s: %.1f ps, %s to LVT" [get_full_name $end] [get_property $path slack] [get_full_name $last]]
+    lappend chosen [sta::sta_to_db_inst $last]
   }
-  if { $last ne "" && [lsearch -exact $removed $last] < 0 } {
-    puts [format "%s: %.1f ps, %s removed" [get_full_name $end] [expr { [get_property $path slack] * 1e12 }] $last]
-    lappend removed $last
+  if { [llength $chosen] == 0 } {
+    break
+  }
+  foreach inst [lsort -unique $chosen] {
+    $inst swapMaster $faster
+    incr swapped
   }
 }
-
-if { [llength $removed] == 0 } {
-  puts "No hold buffer removed."
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
-  exit
-}
+puts "Hold buffers made faster: $swapped"
+puts [format "After swaps: setup %.1f ps" [expr { [sta::worst_slack_cmd max] * 1e12 }]]
 
 # ============================================================================
-# Removal and routing
+# Swaps onto the routed copy
 # ============================================================================
 
-# The router's callbacks need its incremental mode open while cells go.
-# Each removed buffer's input net keeps the loads, and its wires are drawn
-# again.
-global_route -start_incremental
-set loads {}
-foreach name $removed {
-  set output [[[$block findInst $name] findITerm Y] getNet]
-  foreach bterm [$output getBTerms] {
-    lappend loads [list port [$bterm getName]]
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+set routed_block [[$routed getChip] getBlock]
+foreach inst [[ord::get_db_block] getInsts] {
+  set copy [$routed_block findInst [$inst getName]]
+  if { $copy eq "NULL" } {
+    utl::error FLW 895 "[$inst getName] is missing from the routed copy."
   }
-  foreach iterm [$output getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
+  if { [[$copy getMaster] getName] ne [[$inst getMaster] getName] } {
+    $copy swapMaster [$routed findMaster [[$inst getMaster] getName]]
   }
 }
-remove_buffers {*}$removed
-foreach load $loads {
-  lassign $load inst_name pin_name
-  if { $inst_name eq "port" } {
-    set net [[$block findBTerm $pin_name] getNet]
-  } else {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_trim_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 20 -verbose 1
-global_connect
-
-estimate_parasitics -placement
-puts "Hold buffers removed: [llength $removed]"
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+odb::write_db $routed $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
