@@ -26,38 +26,47 @@ stage from the project root (``make lane-synth``, ``make lane-floorplan``,
 2 Outline
 =========
 
-The lane is as tall as the block. The block is a 4:1 strip of four lanes,
-two 10 um channels and the center, so its height H follows from
-``4 H = (4 A_lane + A_center) / H + 20 um``. With a lane of 14,870 um2 and a
-center of 13,100 um2 (the top's synthesized area at its own utilization,
-in the top-level floorplan) this gives H = 137.2 um, which is 508 rows of
-0.27 um (137.16 um). The core is inset by 0.54 um at the top and bottom and
-by 1.08 um at the sides, so it holds 504 rows (136.08 um). Its width
-follows from the synthesized area at 54% utilization, counted as standard
-cells, tap cells and memories over the core area. The scan flops that
-replace the synthesized flops at the floorplan are counted in. The
-derivation is given in the following table.
+The lane is as tall as the block, and the block is a 4:1 strip of four
+lanes, two 10 um channels and the center. The outline is set for 54%
+utilization of the routed lane, counted as standard cells (with the clock
+tree, hold and repair buffers), tap cells and memories over the core, with
+filler and decap left out. The routed lane L13 held 4,547 um2 of standard
+cells, 76 um2 of tap cells and 3,933 um2 of memories, 8,556 um2 in all, so
+the core must be 8,556 / 0.54 = 15,844 um2. The clock tree, hold and
+repair buffers added 767 um2 to L13 after placement.
 
-.. table:: Outline from the synthesized area
+The block height H then solves ``4 H = (4 A_lane + A_center) / H + 20 um``
+with a center of about 13,100 um2, which gives H = 142.2 um. The core is
+inset by 0.54 um at the top and bottom and by 1.08 um at the sides, and is
+rounded to whole rows and sites. The outline is derived in the following
+table.
 
-   ==================================================  ===========  ===============
-   Item                                                Instances    Area
-   ==================================================  ===========  ===============
-   Standard cells of the synthesized netlist           27,590       3,536.7 um2
-   Scan flops in place of the flops (``SDFH``)         3,663        +267.7 um2
-   Tap and end cells                                   2,537        74.0 um2
-   Memories, two 256x128 and four 128x64               6            3,932.5 um2
-   Total                                                            7,810.9 um2
-   Core at 54%                                                      14,464.6 um2
-   Core width over 136.08 um, 1,969 sites                           106.326 um
-   Die                                                              108.486 x
-                                                                    137.160 um
-   ==================================================  ===========  ===============
+.. table:: Lane outline
 
-The outline gives 54.0% at the floorplan. It holds for the netlist with
-``DIST_UNITS`` = 4 and is derived again when the synthesized area changes.
-The utilization check of section 7 fails once the placed lane leaves 50% to
-58%.
+   ==================================================  ===============
+   Item                                                Value
+   ==================================================  ===============
+   Routed cells, taps and memories of L13              8,556 um2
+   Core at 54%                                         15,844 um2
+   Core height, 524 rows of 0.27 um                    141.48 um
+   Core width, 2,074 sites of 0.054 um                 111.996 um
+   Core area                                           15,845 um2
+   Die                                                 114.156 x
+                                                       142.560 um
+   Die area (specification goal 15,900 to 16,600)      16,274 um2
+   ==================================================  ===============
+
+At placement the lane fills 49.2% of this core (run L15, 7,794 um2), and
+the 767 um2 that L13 added after placement bring it to 54.0%. The routed
+figure of each run is given in section 9.
+
+The block is 4 x 114.156 um of lanes, two channels of 10 um and a center
+of 96.8 um wide, which is 573.426 um on whole sites, and 143.37 um high
+(529 rows over the lane and one row above and below), so its aspect is
+4.00:1. The center core is 96.8 x 142.83 um (13,826 um2). The top T9 held
+6,828 um2 of standard cells and 936 um2 of table memories in its center,
+which would fill 56% of the new center. The figure for the new block is
+given with its run in section 10.
 
 3 Memories
 ==========
@@ -73,12 +82,12 @@ the rows are cut cleanly and the memories' M4 pins lie on tracks.
    ==========================  ======================  ===========  ================  ================
    Instance                    Macro                   Orientation  Lower left (um)   Pin edge faces
    ==========================  ======================  ===========  ================  ================
-   ``gen_point_memory[0]``     ``fakeram_256x128``     MY           1.080, 25.920     East, datapath
-   ``gen_point_memory[1]``     ``fakeram_256x128``     R0           70.686, 25.920    West, datapath
-   ``gen_distance_memory[0]``  ``fakeregfile_128x64``  R0           35.866, 2.160     West channel
-   ``gen_distance_memory[1]``  ``fakeregfile_128x64``  MY           44.226, 2.160     East channel
-   ``gen_distance_memory[2]``  ``fakeregfile_128x64``  R0           35.866, 101.520    West channel
-   ``gen_distance_memory[3]``  ``fakeregfile_128x64``  MY           44.226, 101.520    East channel
+   ``gen_point_memory[0]``     ``fakeram_256x128``     MY           1.080, 30.240     East, datapath
+   ``gen_point_memory[1]``     ``fakeram_256x128``     R0           76.356, 30.240    West, datapath
+   ``gen_distance_memory[0]``  ``fakeregfile_128x64``  R0           38.728, 2.160     West channel
+   ``gen_distance_memory[1]``  ``fakeregfile_128x64``  MY           47.088, 2.160     East channel
+   ``gen_distance_memory[2]``  ``fakeregfile_128x64``  R0           38.728, 108.000   West channel
+   ``gen_distance_memory[3]``  ``fakeregfile_128x64``  MY           47.088, 108.000   East channel
    ==========================  ======================  ===========  ================  ================
 
 Point memory 0 stands against the far edge and point memory 1 stands 20 um
@@ -109,21 +118,25 @@ congestion iterations, which is not part of the flow.
 
 At 25 um in the narrow lane, about 100 nets were routed over the memories,
 mostly between the east strip and the datapath across point memory 1 and
-around the distance memory pairs. The channels below were measured on the 117.666 um outline; on the final
-108.486 um outline the positions are those of the memory table, which the
-script derives from the outline.
+around the distance memory pairs. The outline of section 2 is 5.67 um
+wider than the 108.486 um lane of the trials. The setback stays at 20 um,
+so the extra width goes to the two datapath channels, which grow from
+18.1 um to 20.9 um each. The distance memory rows stay against the lower
+and upper core edges, and the taller core leaves 72.2 um between the
+pairs. The channels of the placed lane L15 are listed in the following
+table.
 
 .. table:: Channels
 
    ============================  ==============================================  ========
    Channel                       Between                                         Width
    ============================  ==============================================  ========
-   Datapath, west                Point memory 0 and distance memories 0 and 2    22.7 um
-   Datapath, east                Distance memories 1 and 3 and point memory 1    22.7 um
-   Datapath, center              The two distance memory pairs, in height        55.0 um
+   Datapath, west                Point memory 0 and distance memories 0 and 2    20.9 um
+   Datapath, east                Distance memories 1 and 3 and point memory 1    20.9 um
+   Datapath, center              The two distance memory pairs, in height        72.2 um
    East strip                    Point memory 1 and the east core edge           20.0 um
-   Corridor, north               Point memory 1 and the upper core edge          20.2 um
-   Corridor, south               Point memory 1 and the lower core edge          21.1 um
+   Corridor, north               Point memory 1 and the upper core edge          27.8 um
+   Corridor, south               Point memory 1 and the lower core edge          29.7 um
    ============================  ==============================================  ========
 
 Signals between the east strip and the datapath pass through the two
@@ -223,7 +236,13 @@ targets in the following table.
    ===============  ====================================================================
    Item             Target
    ===============  ====================================================================
-   Utilization      50% to 58%, counting cells, tap cells and memories over the core
+   Utilization      48.2% to 50.2% of the core at placement, counting cells, tap cells
+                    and memories: the routed 54% of section 2 less the 4.8 points that
+                    L13 added after placement, within one point
+   Lane outline     Die area 15,900 to 16,600 um2
+   Block aspect     4:1 within 2%, from the lane outline, ``CHANNEL_WIDTH`` and
+                    ``CENTER_WIDTH`` of the top's settings
+   Channels         ``CHANNEL_WIDTH`` at most 10 um
    Halos            ``MACRO_ROWS_HALO_X`` and ``_Y`` at least 2 um, no cell within them
    Orientation      Every memory in R0 or MY, with 10 um of core in front of its pin
                     edge and no memory there
@@ -235,7 +254,10 @@ targets in the following table.
    ===============  ====================================================================
 
 A copy of ``config.mk`` with ``LANE_PIN_EDGE`` set to left failed the pin
-setting item. The unmatched-name, unconstrained-endpoint and macro stops
+setting item. The placed lane L13 of the earlier 108.486 x 137.16 um
+outline failed the utilization item (53.8%) and the outline item
+(14,880 um2). The physical check (``scripts/physical_checks.tcl``) holds
+the routed lane to 54% within one point, on the same count. The unmatched-name, unconstrained-endpoint and macro stops
 were each triggered once on a damaged copy of the constraints or of the
 macro placement.
 

@@ -1,0 +1,123 @@
+.. ============================================================================
+.. outline_54.rst
+.. Record: lane and top at the 54% outline
+.. ============================================================================
+
+=====================================
+Lane and Top at the 54% Outline
+=====================================
+
+1 Outline and reproducibility
+=============================
+
+The lane was rebuilt from synthesis at 114.156 x 142.56 um (16,274 um2),
+the outline of *Lane Partition Floorplan*, section 2, with every flow
+stage on seven threads (``FLOW_THREADS``). Two builds of run L15 from
+commit ``322ae52`` in separate folders gave byte-identical databases at
+every stage, synthesis, placement, ``4_cts.odb``, ``5_route.odb`` and
+``6_final.odb`` included. A third build of the same commit through
+placement on four threads gave the same netlist and the same placed
+database as on seven (``3_3_place_gp.odb`` and ``3_place.odb``
+identical). Routing on another thread count was not compared.
+
+The rebuild L9r of the earlier record did not come from L9's files: the
+clock tree hook ``flow/common/clock_leaves.tcl`` (130 changed lines) and
+the Makefile changed between L9's build (``ae06499``) and the rebuild
+(``f777a16``), and L9's thread count was not recorded.
+
+.. table:: Lane at placement, run L15
+
+   ====================================  ==================
+   Figure                                Value
+   ====================================  ==================
+   Utilization (cells, taps, memories)   49.2% (7,794 um2)
+   Floorplan check                       Pass, 13 items
+   Same check on L13's placed lane       Fail: 53.8%, and
+                                         14,880 um2 of die
+   ====================================  ==================
+
+2 Lane runs
+===========
+
+Each lane run below was built from the same placement. The changes are
+those of the clock tree and the repair, in the order they were made.
+
+.. table:: Lane runs at the 54% outline
+
+   =====  ==============================================  ===============================================
+   Run    Change                                          Sign-off result
+   =====  ==============================================  ===============================================
+   L15    Parent split repeated up the tree, port         S12: 25 pass. Port skew 71.5 ps (one leaf of 22
+          registers balanced on the M5 clock estimate,    registers, limit 47.15), VDD drop 0.755% at a
+          tree buffers spread over the straps, hold       tree buffer 2.4 um off its straps, slew
+          buffers padded, margins 12 and 20 ps            0.343 ns at FF on a BUFx10 with 101 loads
+   L16    L15 with the platform's clock wire estimate     Stopped during global routing and replaced by
+          and 35% slew margin at global route             L17
+   L17    L16 with tree buffers FIRM on their straps;     First attempt stopped at DPL-0033 (143 buffers
+          early leaves delayed                            off the site grid), fixed by snapping to the
+                                                          row. S13: clocks pass (port skew 43.0 ps), slew
+                                                          passes, VDD 0.602%, setup -12.9 ps at SS on
+                                                          ds_end[1] with nine hold buffers
+   L17e   L17 with the ECO of ``eco_trim.tcl``            S14 below
+   =====  ==============================================  ===============================================
+
+On L15 the port registers of ``clkbuf_leaf_9_clk_regs`` were balanced to
+within 0.5 ps of the mean on the tree step's estimate and arrived 71.5 ps
+late after routing. The two tree nets above that leaf were extracted at
+2.85 and 3.30 kohm, where the M5 estimate had put them near 0.6 kohm, and
+the leaf's stage took 90 ps at SS. With the platform's clock wire (51
+ohm/um) the same step on L17's tree found the port strip beside the clock
+root 25 to 55 ps early, put delay buffers in front of 34 leaves and moved
+97 registers, and the routed port skew was 43.0 ps.
+
+The setup miss of S13 was on an input path of nine hold buffers, which
+had 55.8 ps of hold to spare at FF. The pre-route hold repair counted the
+port budgets from a register chosen before the leaves were delayed. The
+ECO stage ``flow/fps_lane/eco_trim.tcl`` gives such buffers the LVT
+flavor on every port path with less than 5 ps of setup at SS. On L17 it
+swapped four buffers and left the worst setup at +2.1 ps in its own
+timing:
+
+.. code-block:: text
+
+   Routed: setup -12.9 ps
+   ds_end_q[1]$_DFF_P_/D: -12.9 ps, hold3985 to LVT
+   ds_bucket_q[15]$_DFF_P_/D: -4.9 ps, hold4106 to LVT
+   ds_length_q[1]$_DFF_P_/D: -3.1 ps, hold4028 to LVT
+   ds_end_q[1]$_DFF_P_/D: -4.7 ps, hold7903 to LVT
+   Hold buffers made faster: 4
+   After swaps: setup 2.1 ps
+
+Two earlier forms of the stage did not serve. Reading the SDC before the
+parasitics chose a register 28 ps earlier than sign-off's as the budgets'
+reference, and the stage read +15.5 ps where sign-off read -12.9 ps.
+Removing the buffers and routing again stopped in detailed routing with a
+crash after 1,119 connectivity breaks.
+
+3 Timing views
+==============
+
+The lane's fast view made the top read hold on lane-to-top paths about
+10 ps better than flat timing (T9S: -4.1 ps against -13.7 ps). The SDC's
+mean-arrival step computes delays with the 10 fF port load, OpenSTA keeps
+that load in each reduced output net, and ``write_timing_model`` then
+counted it into every clock-to-output arc, 7.5 to 14.2 ps at FF (mean
+12.4 ps) and 14.3 to 28.9 ps at SS. The view SDCs now clear the output
+load and ``views.tcl`` reads the SPEF again before writing the model.
+Regenerated from L13 at FF, the view and flat timing agreed within 1.6 to
+3.2 ps on the worst 20 lane-to-top hold paths, the view being the more
+pessimistic. The comparison is ``scripts/view_vs_flat.sh``; it fails on
+the old view (+8.5 to +9.7 ps apart) and on a view with 12 ps added to
+every arc. The fixed view reads lane-to-top setup 13 ps (FF) to 26 ps
+(SS) optimistic, because the model has one arc per output, taken at an
+ideal clock slew; that remains open.
+
+4 Top
+=====
+
+Run T10 was built from synthesis on L15's views and stopped during global
+routing once L17 replaced L15. Run T11 keeps T10's synthesis, floorplan
+and placement, which do not depend on the lane's timing views (the
+synthesized netlist is byte-identical to T9's, built on L13's views), and
+was built from the clock tree on L17's views with the repair margins of
+*Sampler Timing Constraints*, section 7.
