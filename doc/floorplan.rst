@@ -146,7 +146,7 @@ corridors. Every memory pin edge faces at least 10 um of open core.
 ======
 
 Every signal pin is on the east die edge, on M4, 0.24 um long and 0.024 um
-wide. The pins are spread evenly at 0.336 um (seven M4 tracks) and the
+wide. The pins are spread evenly at 0.384 um (eight M4 tracks) and the
 groups are eight pitches apart. The groups run from north to south in the
 order of the top's blocks behind the edge, so the load pins are near the
 input stream and the return pins near the output stream. The mirrored
@@ -158,12 +158,12 @@ the following table.
    ====================  =========================================  =====  ==============
    Group                 Ports                                      Pins   Span (um)
    ====================  =========================================  =====  ==============
-   Load                  ``ld_*``                                   75     97.6 to 122.5
-   Sample                ``sm_*``                                   49     78.5 to 94.6
-   Clock, reset, test    ``clk``, ``rst_n``, ``lane_id``,           17     70.1 to 75.4
+   Load                  ``ld_*``                                   75     110.7 to 139.1
+   Sample                ``sm_*``                                   49     88.8 to 107.2
+   Clock, reset, test    ``clk``, ``rst_n``, ``lane_id``,           17     79.2 to 85.3
                          ``test_mode``, ``scan_*``, ``mbist_*``
-   Dispatch              ``ds_*``                                   73     42.9 to 67.0
-   Return                ``rt_*``                                   108    3.9 to 39.8
+   Dispatch              ``ds_*``                                   73     48.1 to 75.7
+   Return                ``rt_*``                                   108    3.5 to 44.6
    ====================  =========================================  =====  ==============
 
 Within a group the ports are in name order and bus bits ascend from north
@@ -302,3 +302,39 @@ register file.
 
    The routed lane, with the M5 power straps and the signal wires above M2.
 
+
+10 Block floorplan
+==================
+
+The block places the four lanes in one row, one lane high, with a 10 um
+channel between ``u_lane0`` and ``u_lane1`` and between ``u_lane2`` and
+``u_lane3``, and the center between ``u_lane1`` and ``u_lane2``. The
+figures that follow from the outline of section 2 are given in the
+following table, with the run that measured each.
+
+.. table:: Block at the 54% outline
+
+   ======================================  ==============================  ===========
+   Figure                                  Value                           Source
+   ======================================  ==============================  ===========
+   Die                                     573.426 x 143.37 um, 4.00:1     T11
+                                           (82,212 um2)
+   Lanes (lower left x)                    0, 124.156, 335.114 (MY),       T11
+                                           459.270 (MY) um
+   Center                                  96.8 x 142.83 um (13,826 um2)   T11
+   Cells and tables in center and          6,334 um2 and 936 um2, 52.6%    T11, placed
+   channels, over the center
+   M6 tracks over a near lane              2,227 at 0.064 um               Derived
+   Far-lane crossings on M6                about 320 nets, 14.4%           Derived
+   M6 straps over a near lane at 5.4 um    52 straps, 377 tracks, 16.9%    Derived
+   M6 left free over a near lane           68.7%                           Derived
+   Bump rows at a 50 um pitch              three for y phases of 0 to      Derived
+                                           40 um, two at 45 um
+   ======================================  ==============================  ===========
+
+Every port of a far lane crosses the near lane on M6 (review finding R9),
+and at 142.56 um the near lane offers 84 more M6 tracks than at
+137.16 um. The grid keeps its M6 pitch of 5.4 um, which matches the
+lane's M5 strap pitch, so the straps still take about as many tracks as
+the crossing buses. The grid's layers and pitches are given in *Sampler
+Power Grid*.

@@ -18,64 +18,90 @@ leave on the south long edge toward the feature engine. The block is
 placed from its LEF abstract and timed from its Liberty views. It uses
 the bumps over its own outline and needs no other supply connection.
 
-The figures in these notes are those of the views of the top of run T9,
-built on the lane of run L13, and of their sign-off runs (*Sampler Runs*).
-Where the views of a later release differ, the views govern. The design
-is not signed off: the top's hold at FF misses by 4.1 ps on four
-lane-to-top paths, which lie inside the block.
+The lane's figures in these notes are those of run L17e at the lane's
+present outline (*Lane and Top at the 54% Outline*). The block's figures
+are those of the top of run T9 and of its sign-off run T9S (*Sampler
+Runs*). T9 was built on the lane of run L13, whose outline was smaller,
+so a block built on L17e differs from T9 in outline and timing. Where the
+views of a later release differ, the views govern. The design is not
+signed off. The top's hold at FF misses by 4.1 ps on four lane-to-top
+paths inside the block (T9S), read through L13's views, which counted the
+output load twice (section 2). Flat timing of T9 reads the same paths up
+to 13.7 ps short.
 
 2 Hand-off views
 ================
 
 ``make views`` builds both levels from synthesis to GDS and writes their
 views into each level's results folder,
-``build/LEVEL/results/asap7/LEVEL/base/``. The views are listed in the
-following table. The timing views and the abstract are written by
-``flow/common/views.tcl`` through the ORFS ``run`` target, one corner per
-session, from the final database and its SPEF with the view constraints
-(``constraints/LEVEL.view.sdc``), which are the func constraints without
-a driving cell. The lane's views are read by the top's flow, and the
-lane's GDS is merged into the top's.
+``build/LEVEL/results/asap7/LEVEL/base/``. It runs the final targets
+``lane-final`` and ``top-final`` and the view targets ``lane-views`` and
+``top-views``, which the table below calls *final* and *views*. The
+lane's views are read by the top's flow, and the lane's GDS is merged
+into the top's. The views are listed in the following table.
 
 .. table:: Views of each level
 
-   ============================  ==========  ================================  =============================================
-   File                          Corner      Made by                           Content
-   ============================  ==========  ================================  =============================================
-   ``6_final.gds``               --          ``LEVEL-final`` (``do-gds``)      Layout; the top's holds the lane's
-   ``LEVEL.lef``                 --          ``LEVEL-views``, ``views.tcl``,   Abstract: outline, pins, supply pins,
-                                             slow session                      obstructions
-   ``LEVEL_slow.lib``            SS, 0.63 V  ``LEVEL-views``, ``views.tcl``    Timing view, func mode
-   ``LEVEL_typical.lib``         TT, 0.70 V  ``LEVEL-views``, ``views.tcl``    Timing view, func mode
-   ``LEVEL_fast.lib``            FF, 0.77 V  ``LEVEL-views``, ``views.tcl``    Timing view, func mode
-   ``LEVEL.v``                   --          ``LEVEL-views``, ``views.tcl``    Netlist with physical cells (fillers,
-                                             (``write_verilog``)               decaps, taps), for LVS
-   ``6_final.v``                 --          ``LEVEL-final`` (``do-finish``)   Netlist without physical cells, for
+   ================================  ==========  ============================  =============================================
+   File                              Corner      Made by                       Content
+   ================================  ==========  ============================  =============================================
+   ``LEVEL.gds``                     --          *views*, copy of              Layout; the top's holds the lane's
+                                                 ``6_final.gds`` (*final*,
+                                                 ``do-gds``)
+   ``LEVEL.lef``                     --          *views*, ``views.tcl``,       Abstract: outline, pins, supply pins,
+                                                 slow session                  obstructions
+   ``LEVEL_slow.lib``                SS, 0.63 V  *views*, ``views.tcl``        Timing view, func mode
+   ``LEVEL_typical.lib``             TT, 0.70 V  *views*, ``views.tcl``        Timing view, func mode
+   ``LEVEL_fast.lib``                FF, 0.77 V  *views*, ``views.tcl``        Timing view, func mode
+   ``LEVEL.v``                       --          *views*, ``views.tcl``        Netlist with physical cells (fillers,
+                                                 (``write_verilog``)           decaps, taps), for LVS
+   ``LEVEL.spef``                    One RC set  *views*, copy of              Parasitics of the routed level
+                                                 ``6_final.spef`` (*final*,
+                                                 ``do-finish``)
+   ``LEVEL.func.sdc``,               --          *views*, ``mode_sdc.tcl``     Constraints of each mode, written flat by
+   ``LEVEL.shift.sdc``,                                                        ``write_sdc`` from the routed database
+   ``LEVEL.mbist.sdc``
+   ``6_final.v``                     --          *final* (``do-finish``)       Netlist without physical cells, for
                                                                                simulation and flat timing
-   ``6_final.spef``              One RC set  ``LEVEL-final`` (``do-finish``)   Parasitics of the routed level
-   ``6_final.sdc``               --          ``LEVEL-final``                   The flow's constraints as written by
-                                                                               ``write_sdc`` (not a hand-off SDC)
-   ``constraints/LEVEL.*.sdc``   --          In the repository                 Constraints of the modes ``func``,
-                                                                               ``shift`` and ``mbist``, and the view file
-   ============================  ==========  ================================  =============================================
+   ``6_final.sdc``                   --          *final*                       The flow's constraints (not a hand-off SDC)
+   ``constraints/LEVEL.*.sdc``       --          In the repository             Sources of the flat mode files, and the
+                                                                               view file
+   ================================  ==========  ============================  =============================================
+
+The timing views and the abstract are written by ``flow/common/views.tcl``
+through the ORFS ``run`` target, one corner per session, from the final
+database and its SPEF with the view constraints
+(``constraints/LEVEL.view.sdc``). These are the func constraints with no
+driving cell and no output load, because ``write_timing_model`` would
+count either into every arc and the parent adds its own. ``views.tcl``
+reads the SPEF again before it writes the model, since the load of the
+mean-arrival step otherwise stays in every clock-to-output arc. The views
+of L13 and T9 were written before this fix, which removed 7.5 to 14.2 ps
+at FF from each clock-to-output arc of L13's view (*Lane and Top at the
+54% Outline*, section 3). The views of L17e were written with the fix.
 
 ASAP7 has one set of parasitic rules, so the SPEF serves every corner.
-The mode constraints source ``constraints/LEVEL.common.sdc`` by a path
-from the project root and ``/opt/signoff/sdc.tcl`` for the port budgets,
-so they are read from a checkout of the repository (*Sampler Timing
-Constraints*, section 1).
+The repository's mode files source ``constraints/LEVEL.common.sdc`` by a
+path from the project root and ``/opt/signoff/sdc.tcl`` for the port
+budgets, so they are read from a checkout of the repository (*Sampler
+Timing Constraints*, section 1). The flat mode files need neither. Each
+port delay in them names, as its reference pin, the register that was
+nearest the mean clock arrival at SS, so they serve timing of the level's
+own netlist and SPEF. The read-back check of section 9 therefore reads
+the repository's func file. The lane's func and mbist files are
+identical, because the lane's two modes have the same constraints.
 
 3 Outline and pins
 ==================
 
-The block's outline is 557.982 x 137.97 um, with its origin at the lower
-left corner. The views and the bump sweep of section 6 cover the block as
-drawn (R0), and no other orientation has been checked. The abstract
-obstructs M1 to M9 over the whole outline, so no SoC wire may cross the
-block. Every signal pin is a 0.024 x 0.084 um M5 shape on the north or
-south die edge, as listed below.
+The block's outline in run T9 is 557.982 x 137.97 um, with its origin at
+the lower left corner. The views and the bump sweep of section 6 cover
+the block as drawn (R0), and no other orientation has been checked. The
+abstract obstructs M1 to M9 over the whole outline, so no SoC wire may
+cross the block. Every signal pin is a 0.024 x 0.084 um M5 shape on the
+north or south die edge, as listed below for T9.
 
-.. table:: Pin positions of ``fps_top``
+.. table:: Pin positions of ``fps_top``, run T9
 
    ======  ===================================================  ==================
    Edge    Pins                                                 x (um)
@@ -92,10 +118,44 @@ south die edge, as listed below.
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide, one
 of each net every 6 um across the whole outline. The abstract also shows
-their ends on M8 and M6 at the east and west die edges. The lane's
-outline is 108.486 x 137.16 um, with every signal pin on M4 on its east
-edge and its M5 straps as supply pins (*Lane Partition Floorplan*,
-sections 4 and 5).
+their ends on M8 and M6 at the east and west die edges.
+
+3.1 Lane
+--------
+
+The lane of run L17e is 114.156 x 142.56 um, with its origin at the lower
+left corner (*Lane Partition Floorplan*, sections 2 to 4). Its abstract
+obstructs M1 to M5 from x = 1.08 um to the east edge and from y = 0.235
+to 142.304 um. Every signal pin is a 0.24 x 0.024 um M4 shape on the east
+die edge (x = 113.916 to 114.156 um). The pins lie at a pitch of
+0.384 um, with 3.456 um between groups. Within a group the ports are in
+name order and bus bits ascend from north to south, so bit 0 is the
+northmost. The pin centres in the LEF of L17e are given below.
+
+.. table:: Pin positions of ``fps_lane``, run L17e, north to south
+
+   ====================  ==================================================  =====  ==================
+   Group                 Ports                                               Pins   y (um)
+   ====================  ==================================================  =====  ==================
+   Load                  ``ld_data[63:0]``, ``ld_slot[9:0]``, ``ld_valid``   75     139.068 to 110.652
+   Sample                ``sm_point[47:0]``, ``sm_valid``                    49     107.196 to 88.764
+   Clock, reset, test    ``clk``, ``lane_id[1:0]``, ``mbist_done``,          17     85.308 to 79.164
+                         ``mbist_fail``, ``mbist_start``, ``rst_n``,
+                         ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``,
+                         ``test_mode``
+   Dispatch              ``ds_base[23:0]``, ``ds_bucket[15:0]``,             73     75.708 to 48.060
+                         ``ds_credit[1:0]``, ``ds_end[1:0]``,
+                         ``ds_first``, ``ds_length[25:0]``,
+                         ``ds_valid[1:0]``
+   Return                ``rt_close``, ``rt_data[103:0]``, ``rt_stall``,     108    44.604 to 3.516
+                         ``rt_valid[1:0]``
+   ====================  ==================================================  =====  ==================
+
+The supply pins are the lane's M5 straps, 21 of each net, 0.12 um wide
+and running from y = 0.531 to 142.029 um. The first ``VSS`` strap starts
+at x = 1.32 um and the first ``VDD`` strap at 1.512 um, and the pair
+repeats every 5.4 um. The top's M6 straps land on them where they cross
+the lane.
 
 4 Clocks and resets
 ===================
@@ -103,11 +163,12 @@ sections 4 and 5).
 The clocks are given below. The two clocks have no phase relation, and
 no timing path is expected between them outside the block. The port
 budgets of section 5 count from the mean clock arrival at the block's
-registers, which the table gives for each corner. The SoC clock tree
-must therefore reach the block's clock pins that much before it reaches
-the registers that talk to the block, so that both meet the same edge.
+registers, which the table gives for each corner of T9. The SoC clock
+tree must therefore reach the block's clock pins that much before it
+reaches the registers that talk to the block, so that both meet the same
+edge.
 
-.. table:: Clocks of ``fps_top``
+.. table:: Clocks of ``fps_top``, run T9
 
    ===========  ========  ===========  =========  ==========================  ===========
    Clock        Period    Uncertainty  Pin        Mean arrival at the         Clock-tree
@@ -121,15 +182,30 @@ the registers that talk to the block, so that both meet the same edge.
 
 The mean arrivals were measured on the routed database of T9 with its
 SPEF and the func constraints, by ``mean_clock_arrival`` of the sign-off
-helper, which the port budgets also use. The lane's are 350.9, 267.8 and
-221.4 ps on L13.
+helper, which the port budgets also use. The lane's were measured in the
+same way on the routed database and SPEF of L17e, one corner a session
+with the kit's libraries of that corner, and are given below with the
+clock-tree arcs of L17e's views. The lane's ``clk`` pin loads 19.3 fF at
+SS.
+
+.. table:: Clock arrival of ``fps_lane``, run L17e
+
+   ======  ===================  ==========================  ================
+   Corner  Mean arrival at the  Clock-tree arcs, min and    Midpoint of the
+           registers            max                         arcs
+   ======  ===================  ==========================  ================
+   SS      358.4 ps             242.6 and 429.9 ps          336.3 ps
+   TT      265.5 ps             186.9 and 328.9 ps          257.9 ps
+   FF      214.7 ps             155.6 and 272.0 ps          213.8 ps
+   ======  ===================  ==========================  ================
 
 Note that the Liberty's clock-tree arcs (``min_clock_tree_path`` and
-``max_clock_tree_path``) do not give this arrival. For ``clk`` at SS they
-read 446.1 ps as the earliest and 314.5 ps as the latest, against a mean
-of 615.0 ps. A clock tree balanced on those arcs alone, as OpenROAD's
-clock tree synthesis does for a macro, misses the block's registers by
-about 200 ps, which the output budgets cannot absorb (section 9).
+``max_clock_tree_path``) do not give this arrival. For the top's ``clk``
+at SS they read 446.1 ps as the earliest and 314.5 ps as the latest,
+against a mean of 615.0 ps (T9). A clock tree balanced on those arcs
+alone, as OpenROAD's clock tree synthesis does for a macro, misses the
+block's registers by about 200 ps, which the output budgets cannot absorb
+(section 9).
 
 ``rst_n`` and ``fab_rst_n`` may be driven by any asynchronous source.
 Each must stay low for at least 20 ns (specification, section 5.2), and
@@ -145,7 +221,7 @@ reset port reaches only the first stages of its synchronizers, within
 Each budget below is the share of the cycle outside the block, as an
 input delay for an input and an output delay for an output, counted from
 the clock's mean arrival of section 4. The minimum delays are 0 ps, so
-the block keeps every hold margin to itself. The budgets were met with
+the block keeps every hold margin to itself. T9 met the budgets with
 each input driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with
 10 fF, and a weaker driver or a larger load uses up budget outside the
 block.
@@ -189,6 +265,7 @@ The assumptions behind the block's IR-drop sign-off are given below
    Bump grid                                   50 um pitch, ``VDD`` and ``VSS`` alternating in
                                                both directions, 16 um square landing
    Bumps on the block                          22 to 36 over every phase of the grid
+                                               (T9's outline)
    Power in the busiest window, lanes counted  292 mW (run T9S)
    Static drop at the sign-off phase           1.69% on ``VDD``, 1.60% on ``VSS`` against 1.8% for
                                                the block (T9S)
@@ -208,10 +285,10 @@ The block has full scan with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Chains 0 to 15 run through the lanes, four for each
 lane in the order ``u_lane0`` to ``u_lane3``, with 915 or 916 flip-flops
 each. Chains 16 to 18 hold the top's flip-flops on ``clk`` and chain 19
-those on ``fab_clk``. The routed netlist holds 23,265 scan flip-flops, all
-on a chain. The kit's scan flip-flop has only an inverting output, so a
-chain returns its data inverted when it holds an odd number of
-flip-flops. The synchronizer stages (22 flip-flops) are on no chain.
+those on ``fab_clk``. The routed netlist of T9 holds 23,265 scan
+flip-flops, all on a chain. The kit's scan flip-flop has only an
+inverting output, so a chain returns its data inverted when it holds an
+odd number of flip-flops. The synchronizer stages (22 flip-flops) are on no chain.
 
 ``test_mode`` must be high during shift and capture, which holds every
 clock gate open, and low in functional operation. Both ends of every
@@ -266,37 +343,51 @@ ports are listed but not judged.
 
 .. code-block:: sh
 
+   scripts/integration_check.sh fps_lane build/fps_lane/results/asap7/fps_lane/base \
+     --reference "slow:clk=358.4 typical:clk=265.5 fast:clk=214.7"
    scripts/integration_check.sh fps_top build/fps_top/results/asap7/fps_top/base \
      --reference "slow:clk=615.0 slow:fab_clk=168.0 typical:clk=470.9 \
                   typical:fab_clk=124.4 fast:clk=389.6 fast:fab_clk=99.8"
 
 Without ``--reference`` the budgets count from the midpoint of the
-Liberty's clock-tree arcs. The results on the views of L13 and T9 are
-given below, as worst slack over the ports.
+Liberty's clock-tree arcs. The results on the views of the lane L17e and
+the top T9 are given below, as worst slack over the ports. The stated
+arrivals are each run's own, from section 4.
 
-.. table:: Read-back check on the views of L13 and T9
+.. table:: Read-back check on the views of L17e and T9
 
-   ========  ==================  ========  ==========  ==========  ======
-   Level     Reference           Corner    Setup       Input hold  Result
-   ========  ==================  ========  ==========  ==========  ======
-   Lane      Arcs' midpoint      SS        +11.3 ps    +84.9 ps    pass
-   Lane      Arcs' midpoint      TT, FF    +115.4 ps,  +71.5 ps,   pass
-                                           +174.0 ps   +51.3 ps
-   Lane      Stated arrival      SS        +63.0 ps    +136.6 ps   pass
-   Lane      Stated arrival      TT, FF    +137.0 ps,  +93.2 ps,   pass
-                                           +178.4 ps   +55.8 ps
-   Top       Arcs' midpoint      SS        -124.1 ps   -78.1 ps    fail
-   Top       Arcs' midpoint      TT, FF    +38.8 ps,   -80.6 ps,   fail
-                                           +127.2 ps   -93.1 ps
-   Top       Stated arrival      SS        +97.9 ps    +76.0 ps    pass
-   Top       Stated arrival      TT, FF    +170.3 ps,  +48.2 ps,   pass
-                                           +205.2 ps   +27.8 ps
-   ========  ==================  ========  ==========  ==========  ======
+   ==========  ==================  ========  ==========  ==========  ======
+   Run         Reference           Corner    Setup       Input hold  Result
+   ==========  ==================  ========  ==========  ==========  ======
+   Lane L17e   Arcs' midpoint      SS        +56.6 ps    +87.2 ps    pass
+   Lane L17e   Arcs' midpoint      TT, FF    +144.7 ps,  +57.0 ps,   pass
+                                             +195.0 ps   +38.4 ps
+   Lane L17e   Stated arrival      SS        +56.8 ps    +109.3 ps   pass
+   Lane L17e   Stated arrival      TT, FF    +152.3 ps,  +64.6 ps,   pass
+                                             +195.9 ps   +39.3 ps
+   Top T9      Arcs' midpoint      SS        -124.1 ps   -78.1 ps    fail
+   Top T9      Arcs' midpoint      TT, FF    +38.8 ps,   -80.6 ps,   fail
+                                             +127.2 ps   -93.1 ps
+   Top T9      Stated arrival      SS        +97.9 ps    +76.0 ps    pass
+   Top T9      Stated arrival      TT, FF    +170.3 ps,  +48.2 ps,   pass
+                                             +205.2 ps   +27.8 ps
+   ==========  ==================  ========  ==========  ==========  ======
+
+The lane passes with either reference, because its arcs' midpoint lies
+within 22.1 ps of its mean arrival. With the stated arrivals its worst
+ports are ``ds_bucket`` (setup, SS), ``scan_out`` (setup, TT and FF),
+``scan_in`` (hold, SS and TT) and ``ld_data`` (hold, FF).
 
 The top passes only with the arrivals of section 4. From its clock-tree
 arcs alone it reads ``out_data`` 124.1 ps over its budget at SS and the
 hold of ``mbist_start`` and ``out_ready`` short by up to 93.1 ps at every
-corner. The worst
-ports with the stated arrivals are ``out_ready`` (setup, SS) and
-``in_data`` (hold, FF). The check's bad inputs are listed in
+corner. The worst ports with the stated arrivals are ``out_ready``
+(setup, SS) and ``in_data`` (hold, FF).
+
+The views hold no derate (section 8), so the input arcs that the check
+times leave out the block's own derates, and the check reads more input
+slack than flat timing of the block. On L17e at SS, flat timing of the
+routed database with the func constraints reads the worst ``ds_bucket``
+path at +2.1 ps with the lane's 5% derates and at +55.3 ps without them,
+against +56.8 ps from the views. The check's bad inputs are listed in
 ``tests/cases/checks/README.rst``.

@@ -537,8 +537,10 @@ die 118.368 x 137.16 um (16,235 um2) and the block 4.32:1. Kept at the
 4:1 block of the lane outline derivation, with a center of 13,100 um2 and
 two 10 um channels, the height H solves
 4H = (4 x 16,235 + 13,100) / H + 20, which gives H = 142.2 um and a lane
-of 114.2 x 142.2 um (16,235 um2). The outline has not been changed: the
-routed lanes of this pass keep 108.486 x 137.16 um.
+of 114.2 x 142.2 um (16,235 um2). The outline was applied from run L15 on,
+rounded to whole rows and sites as 114.156 x 142.56 um (16,274 um2) with a
+block of 573.426 x 143.37 um (*Lane Partition Floorplan*, sections 2 and
+10). The routed lane L17e fills 54.0% of its core (run S14).
 
 9.2 Top level by unit
 ---------------------
