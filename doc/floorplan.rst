@@ -264,22 +264,18 @@ macro placement.
 8 Placement results
 ===================
 
-The flow was run from synthesis through detailed placement with four
-threads (run L3). The results are listed in the following table, and the
-slack is given in *Sampler Timing Constraints*, section 6.
+The lane at the outline of section 2 was built through detailed placement
+on seven threads (run L15). The results are listed in the following
+table.
 
-.. table:: Lane after detailed placement
+.. table:: Lane after detailed placement, run L15
 
    ======================================  ======================================
    Figure                                  Value
    ======================================  ======================================
-   Standard cells, without tap cells       27,066
-   LVT, RVT and SLVT cells                 5,357, 18,265 and 3,444 (12.7% SLVT)
-   Utilization                             53.8%
-   Global route overflow, trial            0 (26.9% of the tracks used)
-   Run time, synthesis                     66 s
-   Run time, floorplan                     65 s
-   Run time, placement                     310 s
+   Standard cells                          29,813 (3,861.7 um2)
+   Utilization, cells, taps and memories   49.2% (7,794.2 um2 over 15,845.2 um2)
+   Floorplan check                         Pass
    ======================================  ======================================
 
 .. figure:: images/fps_lane_place.png
@@ -290,18 +286,18 @@ slack is given in *Sampler Timing Constraints*, section 6.
 9 Routed results
 ================
 
-The lane was routed on M2 to M5 with no router violation and passes the
-sign-off tool's routing, LVS and DRC checks (run S1). After the clock tree
-and hold repair it holds 36,228 placed cells, 10.2% of them SLVT, and fills
-59.4% of its core. The static drop peaks at 0.78% against the lane's
-share of 0.6%, at a memory clock buffer where the rows end against a
-register file.
+The lane of run L17e was routed on M2 to M5 with no router violation and
+passes the sign-off tool's routing, LVS and DRC checks (run S14). After
+the clock tree, the hold repair and the ECO stages it holds 34,355 placed
+cells and fills 54.0% of its core, within one point of the 54% of section
+2. The static drop peaks at 0.602% on VDD against the lane's share of
+0.6%, at the clock root buffer of the register tree (*Sampler Power
+Grid*).
 
 .. figure:: images/fps_lane_final.png
    :width: 60%
 
    The routed lane, with the M5 power straps and the signal wires above M2.
-
 
 10 Block floorplan
 ==================

@@ -49,6 +49,9 @@ step four_state_gates python3 scripts/scan/four_state.py --netlist "$top/6_final
 step flat_timing      scripts/flat_timing.sh
 step physical         openroad -no_init -exit scripts/physical_checks.tcl
 step port_clock_skew  openroad -no_init -exit scripts/port_clock_skew.tcl
+step ir_sweep         python3 scripts/ir_sweep.py signoff/fps_top.toml \
+                        --straps "$top/2_4_floorplan_pdn.straps.json" --define bumps --block fps_lane \
+                        --parallel "$cores" -j "$cores" --out build/power/sweep
 
 echo "$passed passed, $failed failed${failed_steps:+:$failed_steps}"
 [ "$failed" -eq 0 ]
