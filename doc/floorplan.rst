@@ -61,12 +61,12 @@ the 767 um2 that L13 added after placement bring it to 54.0%. The routed
 figure of each run is given in section 9.
 
 The block is 4 x 114.156 um of lanes, two channels of 10 um and a center
-of 96.8 um wide, which is 573.426 um on whole sites, and 143.37 um high
-(529 rows over the lane and one row above and below), so its aspect is
-4.00:1. The center core is 96.8 x 142.83 um (13,826 um2). The top T9 held
-6,828 um2 of standard cells and 936 um2 of table memories in its center,
-which would fill 56% of the new center. The figure for the new block is
-given with its run in section 10.
+of 104 um, which is 580.662 um on whole sites, and 143.37 um high (529
+rows over the lane and one row above and below), so its aspect is 4.05:1,
+within 2% of 4:1. A center of 96.8 um would have made the block exactly
+4:1, but the top's first global route of that center ended with
+congestion after 87 minutes (run T11). The block's figures are given in
+section 10.
 
 3 Memories
 ==========
@@ -313,13 +313,15 @@ following table, with the run that measured each.
    ======================================  ==============================  ===========
    Figure                                  Value                           Source
    ======================================  ==============================  ===========
-   Die                                     573.426 x 143.37 um, 4.00:1     T11
-                                           (82,212 um2)
-   Lanes (lower left x)                    0, 124.156, 335.114 (MY),       T11
-                                           459.270 (MY) um
-   Center                                  96.8 x 142.83 um (13,826 um2)   T11
-   Cells and tables in center and          6,334 um2 and 936 um2, 52.6%    T11, placed
+   Die                                     580.662 x 143.37 um, 4.05:1     T12
+                                           (83,249 um2)
+   Lanes (lower left x)                    0, 124.156, 342.350 (MY),       T12
+                                           466.506 (MY) um
+   Center                                  104.0 x 142.83 um (14,860 um2)  T12
+   Cells and tables in center and          6,029 um2 and 936 um2, 46.9%    T12, placed
    channels, over the center
+   Same at 96.8 um of center               6,334 um2 and 936 um2, 52.6%;   T11, placed
+                                           global route congested
    M6 tracks over a near lane              2,227 at 0.064 um               Derived
    Far-lane crossings on M6                about 320 nets, 14.4%           Derived
    M6 straps over a near lane at 5.4 um    52 straps, 377 tracks, 16.9%    Derived

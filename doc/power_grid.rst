@@ -52,22 +52,21 @@ run, and the die follows from it by the rules of the following table.
    Lane                                LEF of the lane                       114.156 x
                                                                              142.56 um
    Channel between two lanes           ``CHANNEL_WIDTH``                     10 um
-   Center                              ``CENTER_WIDTH``                      96.8 um
-   Core width                          Four lanes, two channels, center,     573.426 um
+   Center                              ``CENTER_WIDTH``                      104 um
+   Core width                          Four lanes, two channels, center,     580.662 um
                                        rounded up to whole sites (0.054 um)
    Core height                         Lane height and 0.048 um, rounded up  142.83 um
                                        to whole rows (0.27 um)
-   Die                                 Core and one row above and below      573.426 x
+   Die                                 Core and one row above and below      580.662 x
                                                                              143.37 um
    ==================================  ====================================  ==============
 
-The center width makes the block four times as long as it is high. Four
-times the die height is 573.48 um, which leaves 96.86 um for the center
-beside the four lanes and two channels, and the width is rounded down to
-96.8 um. The center holds the top's cells and the four bucket-table
-memories (936 um2). At the standard-cell area of run T9S2 (6,748 um2, with
-the clock tree and the hold buffers) it is 52% used over its 13,826 um2
-less the memories, an estimate until the top is placed on this outline.
+The block is 4.05 times as long as it is high, within 2% of 4:1. A
+center of 96.8 um would have made it exactly 4:1, but the top's first
+global route ended with congestion there (run T11, *Lane Partition
+Floorplan*, section 10). The center holds the top's cells and the four
+bucket-table memories (936 um2), 6,029 um2 of cells at placement (run
+T12).
 
 The core rounding adds one row so that a lane can snap up by one M4 pitch
 onto the top's tracks. The extra row at each die edge keeps the rails of
@@ -351,8 +350,8 @@ the strap map, which does not exist yet for the current outline.
    Feed points in one map          Pending             158 to 247
    ==============================  ==================  ==================
 
-The center of 96.8 um holds at most two bump columns, where the 104 um
-center held three. The sign-off phase is one of the four phases with the
+The center of 104 um holds two or three bump columns, depending on the
+phase. The sign-off phase is one of the four phases with the
 fewest feed points on T9 (87 on ``VDD`` and 71 on ``VSS``).
 
 6.2 Worst phase

@@ -539,7 +539,7 @@ two 10 um channels, the height H solves
 4H = (4 x 16,235 + 13,100) / H + 20, which gives H = 142.2 um and a lane
 of 114.2 x 142.2 um (16,235 um2). The outline was applied from run L15 on,
 rounded to whole rows and sites as 114.156 x 142.56 um (16,274 um2) with a
-block of 573.426 x 143.37 um (*Lane Partition Floorplan*, sections 2 and
+block of 580.662 x 143.37 um, 4.05:1 (*Lane Partition Floorplan*, sections 2 and
 10). The routed lane L17e fills 54.0% of its core (run S14).
 
 9.2 Top level by unit

@@ -64,8 +64,10 @@ export TYPICAL_LIB_FILES       =  $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB) $(TAB
 # edge rows' rails and vias inside it. The lane outline is read from the
 # lane's own LEF.
 export CHANNEL_WIDTH           =  10
-# The center width makes the block 4:1 with the lane outline.
-export CENTER_WIDTH            =  96.8
+# The center of 104 um makes the block 4.05:1, within 2% of 4:1. At
+# 96.8 um (4.00:1, run T11) the first global route of the center ended
+# with congestion (GRT-0116) after 87 minutes.
+export CENTER_WIDTH            =  104
 export TABLE_GAP_X             =  20
 export TABLE_GAP_Y             =  4
 
