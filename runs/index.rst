@@ -97,6 +97,21 @@ that the stage does not give the figure.
                                                 route        ps      ps                                buffers
                                                 After ECO    +4.9    0 ps    --      --         --     GDS
                                                 (finish)     ps
+   L15   fps_lane   114.156 x 142.56 um,        Finish       +4.3    0 ps    +1.8    0          0      4,406 um2
+                    repeated parent split,                   ps              ps                        (cells, S12)
+                    port balance, margins
+                    12/20 ps, seven threads
+   L16   fps_lane   L15, platform clock wire    Global       --      --      --      --         --     stopped
+                    estimate                    route
+   L17   fps_lane   L16, tree buffers FIRM on   Finish       +15.5   0 ps    +1.5    0          0      4,550 um2
+                    straps, early leaves                     ps              ps                        (cells, S13)
+                    delayed
+   L17e  fps_lane   L17, ECO trim (4 hold       ECO          +2.1    --      --      --         --     same
+                    buffers to LVT)             (session)    ps
+   T10   fps_top    L15 views, center 96.8 um   Global       --      --      --      --         --     stopped
+                                                route
+   T11   fps_top    T10 placement, L17 views    Global       --      --      --      congested  --     GRT-0116
+                                                route                                (87 min)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -179,6 +194,13 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    W1    ``scripts/ir_sweep.py --fewest-bumps`` on   40 phases: top VDD 1.720%, VSS 1.562% at worst, lane
          T8                                          pins 0.99% and 0.69%; every phase failed on the stale
                                                      pending ir row
+   S12   ``signoff/fps_lane.toml``, full run on L15  25 checks pass; port skew 71.5 ps (one leaf) fails;
+                                                     VDD 0.755% and signal slew 0.343 ns (FF) open
+   S13   ``signoff/fps_lane.toml``, full run on L17  24 checks pass, clocks (port skew 43.0 ps) among them;
+                                                     setup -12.9 ps (SS, 3 input paths) fails; VDD 0.602%
+                                                     open; signal slew passes (stale pending row fails)
+   S14   ``signoff/fps_lane.toml --record`` on L17e  OPEN: 27 checks pass; setup +2.1 ps, hold +9.9 ps,
+                                                     port skew 43.0 ps; ir (VDD 0.602%) open
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -215,3 +237,6 @@ The runs that decided something have a short record each:
 - ``rebuild_t8.rst``: L9 rebuilt (L9r, S6), the lane clock trials L11 to
   L13 (S7 to S9), the top T8 with the lane pins in pieces, its IR run
   (T8I), full run (T8S) and bump-phase sweep (W1).
+- ``outline_54.rst``: the 54% outline, the reproducibility of the flow,
+  lanes L15 to L17e (S12 to S14), the views' output load, and tops T10
+  to T12 with their sign-off and IR sweep.
