@@ -32,7 +32,7 @@ module fakeregfile_64x64 (
   function automatic int digit_after(string name, string key);
     for (int i = 0; i + key.len() < name.len(); i++)
       if (name.substr(i, i + key.len() - 1) == key)
-        return name.getc(i + key.len()) - "0";
+        return name[i + key.len()] - "0";
     return -1;
   endfunction
 
