@@ -115,9 +115,25 @@ ideal clock slew; that remains open.
 4 Top
 =====
 
-Run T10 was built from synthesis on L15's views and stopped during global
-routing once L17 replaced L15. Run T11 keeps T10's synthesis, floorplan
+Run T10 was built from synthesis on L15's views with a center of 96.8 um
+(block 573.426 x 143.37 um, exactly 4:1) and stopped during global
+routing once L17 replaced L15. Run T11 kept T10's synthesis, floorplan
 and placement, which do not depend on the lane's timing views (the
 synthesized netlist is byte-identical to T9's, built on L13's views), and
-was built from the clock tree on L17's views with the repair margins of
-*Sampler Timing Constraints*, section 7.
+was built from the clock tree on L17's views. Its first global route
+ended with congestion after 87 minutes:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The center then held 6,334 um2 of cells and 936 um2 of table memories at
+placement, 52.6% of its 13,826 um2. Run T12 widened the center to 104 um,
+the width that runs T7 to T9 had routed, which makes the block
+580.662 x 143.37 um (4.05:1, within 2% of 4:1, 83,249 um2 against the
+goal of 78,500 to 85,000 um2). It was built from synthesis on L17e's
+views (the same LEF as L17). At placement the center held 6,029 um2 of
+cells. Global routing with the repair took 23 minutes and ended with no
+overflow: 1,398 hold buffers at a margin of 15 ps, 16.9% of the routing
+resources used (M6 23.3%).
