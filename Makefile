@@ -417,7 +417,7 @@ images: $(LANE_WORK)/place.done $(LANE_WORK)/final.done $(TOP_WORK)/place.done $
 	ODB=$(LANE_RESULTS)/6_final.odb PNG=$(CURDIR)/doc/images/fps_lane_final.png $(LAYOUT_IMAGE)
 	LAYOUT_HIDDEN_LAYERS="M1 M2 M6 M7 M8 M9" LAYOUT_WIDTH=960 \
 	  ODB=$(TOP_RESULTS)/2_floorplan.odb PNG=$(CURDIR)/doc/images/fps_top_floorplan.png $(LAYOUT_IMAGE)
-	LAYOUT_AREA="200 0 360 138" LAYOUT_HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9" LAYOUT_WIDTH=640 \
+	LAYOUT_AREA="230 0 350 143.4" LAYOUT_HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9" LAYOUT_WIDTH=640 \
 	  ODB=$(TOP_RESULTS)/3_place.odb PNG=$(CURDIR)/doc/images/fps_top_placement.png $(LAYOUT_IMAGE)
 	LAYOUT_HIDDEN_LAYERS="M8 M9" LAYOUT_WIDTH=1200 \
 	  ODB=$(TOP_RESULTS)/6_final.odb PNG=$(CURDIR)/doc/images/fps_top_final.png $(LAYOUT_IMAGE)
