@@ -249,3 +249,37 @@ compared. The rebuilt lane L9r, which read tens of ps of hold apart from
 L9, was not built from L9's files: ``flow/common/clock_leaves.tcl`` (130
 changed lines) and the Makefile had changed between the two builds, and
 L9's thread count is not recorded.
+
+8 Timing views of the lane
+==========================
+
+The top times each lane copy through the lane's Liberty view of the
+corner, written by ``write_timing_model`` in a session of its own per
+corner (``flow/common/views.tcl``). The view SDC clears the port drivers
+and the output loads, and the SPEF is read again after the SDC. The SDC's
+mean-arrival step computes delays with the 10 fF port load before the
+view SDC can clear it, and OpenSTA keeps that load in each reduced output
+net, so without the second SPEF read every clock-to-output arc carried
+the load twice, 7.5 to 14.2 ps at FF and 14.3 to 28.9 ps at SS on L13.
+The top then read hold on lane-to-top paths about 10 ps better than flat
+timing (run T9S: -4.1 ps against -13.7 ps).
+
+With the fix the views and flat timing agree as listed in the following
+table (``scripts/view_vs_flat.sh``, worst 20 lane-to-top paths, on L13's
+database regenerated at each corner).
+
+.. table:: Lane view against flat timing
+
+   =====  =====================================  ==========================================
+   Check  View minus flat                        Note
+   =====  =====================================  ==========================================
+   Hold   -1.6 to -3.2 ps at FF, -2.8 to -9.3    The view is the more pessimistic
+          ps at SS
+   Setup  +13 ps at FF, +26 ps at SS             The view is optimistic: one arc per output,
+                                                 taken at an ideal clock slew
+   =====  =====================================  ==========================================
+
+The setup difference stays open in the views. Flat timing of the whole
+hierarchy is therefore a sign-off step of its own (``make
+check-flat-timing``); on the top T12 with lane L17e it read setup
++10.1 ps at SS and hold +0.9 ps at FF in every mode.
