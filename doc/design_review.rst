@@ -50,9 +50,10 @@ The findings of the first review are listed in the following table.
          pins fit in 42 um of the edge                                              point memory set back from the pin edge                in CI (pin side); global route of run T12 at the
                                                                                                                                            54% outline (M6 23.3% used, no overflow)
    R10   Averaging power over whole iterations dilutes the table's        Medium    Power window is the scan phase of a full iteration;    ``workload`` prints the window; lane power and IR
-         IR load five-fold                                                          macro power never below the stated figure              in run S1; the top's run is open
-   R11   One bump phase misses the worst case of some copies              Medium    Phase sweep in 5 um steps with both VDD and VSS        ``scripts/ir_sweep.py`` (written, seen to fail;
-                                                                                    assignments; sign-off at the worst phase               not yet run on the routed top)
+         IR load five-fold                                                          macro power never below the stated figure              in run S14; the top's with the lanes counted in
+                                                                                                                                           run T12S
+   R11   One bump phase misses the worst case of some copies              Medium    Phase sweep in 5 um steps with both VDD and VSS        ``scripts/ir_sweep.py``, all 200 phases on the
+                                                                                    assignments; sign-off at the worst phase               routed top T12 (run W2)
    ====  ==============================================================  ========  =====================================================  ==================================================
 
 3 Second review
