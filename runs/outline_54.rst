@@ -137,3 +137,62 @@ views (the same LEF as L17). At placement the center held 6,029 um2 of
 cells. Global routing with the repair took 23 minutes and ended with no
 overflow: 1,398 hold buffers at a margin of 15 ps, 16.9% of the routing
 resources used (M6 23.3%).
+
+Detailed routing of T12 took 59 minutes on seven threads and ended with
+no violation. The routed ECO swapped 16 cells for hold. The flow's own
+final report read setup +10.1 ps.
+
+5 Sign-off runs and own checks
+==============================
+
+The lane L17e was recorded in run S14 and the top T12 in run T12S
+(``signoff/fps_top.toml --record``, bump phase 40 um, 40 um, ``VSS``
+first, on T12's strap map). Their verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fps_lane (not signed off): 27 passed; open: ir
+   SIGNOFF OPEN fps_top (not signed off): 28 passed; open: levels
+
+.. table:: Sign-off figures, runs S14 and T12S
+
+   ==========================  ===================  ======================
+   Figure                      Lane (S14)           Top (T12S)
+   ==========================  ===================  ======================
+   Setup slack at SS           +2.1 ps              +10.1 ps
+   Hold slack, worst corner    +9.9 ps (FF)         +1.7 ps
+   Port-register skew          43.0 ps              --
+   Power                       62.02 mW             292.61 mW
+   Static drop VDD, VSS        0.602%, 0.439%       1.486%, 1.411%
+   Cell area                   4,549.7 um2          6,653 um2
+   Wire length                 228,036 um           338,680 um
+   ==========================  ===================  ======================
+
+The project's own checks ran on L17e and T12 as listed below.
+
+.. table:: Own checks on L17e and T12
+
+   ======================================  ============================================  =======
+   Check                                   Result                                        Verdict
+   ======================================  ============================================  =======
+   Scan flush, lane                        4 chains, 1,896 shift cycles                  Pass
+   Scan flush, top with the lanes          20 chains, 5,522 shift cycles                 Pass
+   Four-state reset, RTL and gates         0 unknown values in 400 cycles                Pass
+   Flat timing, every mode, SS and FF      setup +10.1 ps (SS), hold +0.9 ps (FF)        Pass
+   Physical: SLVT, utilization, channels   SLVT 10.7% (lane), 10.7% (top) by count;      Pass
+                                           lane 54.0%; channels 10.0 um
+   Port-register clock skew, lane          +36.9 ps (SS), +41.0 ps (FF)                  Pass
+   Per-copy IR at T12S's phase             worst 1.056% of 2.4% (``u_lane3`` VDD)        Pass
+   ======================================  ============================================  =======
+
+The four-state check first stopped at elaboration: the memory models'
+fault injection read an instance digit with ``getc``, which Icarus lacks.
+The models now index the string; the bench passed 16 of 16 again under
+Verilator.
+
+The lane's run with the release bars (``--release``) failed on its open
+drop, as the bars fail every open item:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fps_lane (not signed off): 28 passed; failed: ir
