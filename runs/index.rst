@@ -112,6 +112,10 @@ that the stage does not give the figure.
                                                 route
    T11   fps_top    T10 placement, L17 views    Global       --      --      --      congested  --     GRT-0116
                                                 route                                (87 min)
+   T12   fps_top    L17e views, center 104 um   Global       --      --      --      0          --     1,398 hold
+                    (4.05:1)                    route                                                  buffers
+                                                Finish       +10.1   0 ps    --      --         0      6,653 um2
+                                                             ps                                        (cells, T12S)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -201,6 +205,10 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      open; signal slew passes (stale pending row fails)
    S14   ``signoff/fps_lane.toml --record`` on L17e  OPEN: 27 checks pass; setup +2.1 ps, hold +9.9 ps,
                                                      port skew 43.0 ps; ir (VDD 0.602%) open
+   S14R  ``signoff/fps_lane.toml --release`` on      FAIL: 28 checks pass; ir (VDD 0.602%) fails under the
+         L17e                                        release bars
+   T12S  ``signoff/fps_top.toml --record`` on T12    OPEN: 28 checks pass; setup +10.1 ps, hold +1.7 ps, ir
+                                                     1.49%/1.41%, drc and lvs among them; levels open
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
