@@ -595,10 +595,10 @@ error.
 9 Status
 ========
 
-Every run in this section was made on the earlier outline (lane
-108.486 um by 137.16 um, die 557.982 um by 137.97 um). The runs on the
-current outline are pending, and the table of section 9.4 will be
-refreshed from their final sign-off runs.
+Sections 9.1 to 9.3 give runs on the earlier outline (lane 108.486 um by
+137.16 um, die 557.982 um by 137.97 um). Section 9.4 and the phase sweep
+W2 of section 9.5 are from the current outline, runs S14 (lane L17e) and
+T12S (top T12).
 
 9.1 Grid and global route
 -------------------------
@@ -812,43 +812,38 @@ and 1.66% on ``VSS``. The sweep has not been run on T9.
 9.4 Drop per lane copy
 ----------------------
 
-The top run T9S2 (``signoff/fps_top.toml --record`` on T9, bump phase of
-``signoff/fps_top.bumps.toml``) counted each lane copy at the 61.78 mW of
-the lane run S10 (``signoff/fps_lane.toml --record`` on L13). Its own
-figures were 1.686% (11.8 mV) on ``VDD`` at table memory 0 and 1.601%
-(11.2 mV) on ``VSS`` at ``delaybuf_5_clk``, against the top's share of
-1.8%. The lane's own figures in S10 were 0.598% (4.19 mV) on ``VDD`` and
-0.974% (6.82 mV) on ``VSS``, against the lane's share of 0.6%. The ``VSS``
-figure fails the share and is open under a pending row of the lane's
-sign-off. Its worst point is the tree buffer
-``clkbuf_1_0__f_gen_stage[2].u_gate.gated_clk_part2`` at (82.4, 23.8) um,
-where about 20 hold buffers and three ``BUFx24`` tree buffers stand
-within 8 um by 3 um.
+The top run T12S (``signoff/fps_top.toml --record`` on T12, bump phase
+40 um, 40 um, ``VSS`` first) counted each lane copy at the 62.02 mW of the
+lane run S14 (``signoff/fps_lane.toml --record`` on L17e). Its own figures
+were 1.486% (10.4 mV) on ``VDD`` at table memory 2 and 1.411% (9.87 mV)
+on ``VSS`` at table memory 3, against the top's share of 1.8%. The lane's
+own figures in S14 were 0.602% (4.21 mV) on ``VDD``, at the clock root
+buffer ``clkbuf_0_clk_regs``, and 0.439% (3.07 mV) on ``VSS``, against
+the lane's share of 0.6%. The ``VDD`` figure misses the share by 0.002
+points and is open under a pending row of the lane's sign-off.
 
 ``scripts/ir_copies.py`` on the two runs gave the figures in the following
-table (estimates). The top's drop at the pins is the drop of each copy's
-pin node at the sign-off phase only.
+table (estimates). The top's drop at the pins is that of each copy's pin
+node at T12S's phase.
 
-.. table:: Drop per lane copy, runs T9S2 and S10 (estimates)
+.. table:: Drop per lane copy, runs T12S and S14 (estimates)
 
    ===========  ======  ================  ================  ================  ==============  =======
    Copy         Rail    Top at the pins   Lane's own        Sum               Sum at 1.25     Verdict
                                           worst                               times
    ===========  ======  ================  ================  ================  ==============  =======
-   ``u_lane0``  VDD     0.591% (4.13 mV)  0.598% (4.19 mV)  1.189% (8.32 mV)  1.486%          Pass
-   ``u_lane0``  VSS     0.524% (3.67 mV)  0.974% (6.82 mV)  1.498% (10.5 mV)  1.873%          Pass
-   ``u_lane1``  VDD     0.571% (4.00 mV)  0.598% (4.19 mV)  1.169% (8.19 mV)  1.462%          Pass
-   ``u_lane1``  VSS     0.458% (3.21 mV)  0.974% (6.82 mV)  1.433% (10.0 mV)  1.791%          Pass
-   ``u_lane2``  VDD     0.548% (3.84 mV)  0.598% (4.19 mV)  1.146% (8.02 mV)  1.433%          Pass
-   ``u_lane2``  VSS     0.609% (4.26 mV)  0.974% (6.82 mV)  1.583% (11.1 mV)  1.979%          Pass
-   ``u_lane3``  VDD     0.558% (3.90 mV)  0.598% (4.19 mV)  1.156% (8.09 mV)  1.445%          Pass
-   ``u_lane3``  VSS     0.655% (4.58 mV)  0.974% (6.82 mV)  1.629% (11.4 mV)  2.036%          Pass
+   ``u_lane0``  VDD     0.449% (3.14 mV)  0.602% (4.21 mV)  1.051% (7.35 mV)  1.313%          Pass
+   ``u_lane0``  VSS     0.430% (3.01 mV)  0.439% (3.07 mV)  0.869% (6.08 mV)  1.086%          Pass
+   ``u_lane1``  VDD     0.430% (3.01 mV)  0.602% (4.21 mV)  1.032% (7.22 mV)  1.289%          Pass
+   ``u_lane1``  VSS     0.380% (2.66 mV)  0.439% (3.07 mV)  0.819% (5.73 mV)  1.024%          Pass
+   ``u_lane2``  VDD     0.446% (3.12 mV)  0.602% (4.21 mV)  1.048% (7.34 mV)  1.311%          Pass
+   ``u_lane2``  VSS     0.350% (2.45 mV)  0.439% (3.07 mV)  0.789% (5.52 mV)  0.987%          Pass
+   ``u_lane3``  VDD     0.454% (3.18 mV)  0.602% (4.21 mV)  1.056% (7.39 mV)  1.320%          Pass
+   ``u_lane3``  VSS     0.410% (2.87 mV)  0.439% (3.07 mV)  0.849% (5.94 mV)  1.061%          Pass
    ===========  ======  ================  ================  ================  ==============  =======
 
-Every row is within the allowance of 2.4% (3% at 1.25 times the power),
-the worst, ``u_lane3`` on ``VSS``, with 0.77 points to spare. The top's
-drop at the lane pins is 0.46% to 0.66% here, well under its share, and
-it rose to 0.99% at the worst phases of run W1 on T8.
+Every row is within the allowance of 2.4% (3% at 1.25 times the power).
+The worst copy over all 200 phases is given in section 9.5.
 
 The drop maps of the two runs follow. Each was drawn by
 ``scripts/ir_map.py`` from the run's own ir check.
@@ -856,21 +851,21 @@ The drop maps of the two runs follow. Each was drawn by
 .. figure:: images/ir_fps_top_vdd.png
    :width: 100%
 
-   ``VDD`` drop of the top in run T9S2. Each lane copy shows the drop of
+   ``VDD`` drop of the top in run T12S. Each lane copy shows the drop of
    its pin node.
 
 .. figure:: images/ir_fps_top_vss.png
    :width: 100%
 
-   ``VSS`` drop of the top in run T9S2.
+   ``VSS`` drop of the top in run T12S.
 
 .. figure:: images/ir_fps_lane_vdd.png
    :width: 80%
 
-   ``VDD`` drop of the lane in run S10, fed at its own pins.
+   ``VDD`` drop of the lane in run S14, fed at its own pins. The worst
+   point is the clock root buffer named in the text above.
 
 .. figure:: images/ir_fps_lane_vss.png
    :width: 80%
 
-   ``VSS`` drop of the lane in run S10, fed at its own pins. The worst
-   point is the tree buffer named in the text above.
+   ``VSS`` drop of the lane in run S14, fed at its own pins.
