@@ -18,16 +18,15 @@ leave on the south long edge toward the feature engine. The block is
 placed from its LEF abstract and timed from its Liberty views. It uses
 the bumps over its own outline and needs no other supply connection.
 
-The lane's figures in these notes are those of run L17e at the lane's
-present outline (*Lane and Top at the 54% Outline*). The block's figures
-are those of the top of run T9 and of its sign-off run T9S (*Sampler
-Runs*). T9 was built on the lane of run L13, whose outline was smaller,
-so a block built on L17e differs from T9 in outline and timing. Where the
-views of a later release differ, the views govern. The design is not
-signed off. The top's hold at FF misses by 4.1 ps on four lane-to-top
-paths inside the block (T9S), read through L13's views, which counted the
-output load twice (section 2). Flat timing of T9 reads the same paths up
-to 13.7 ps short.
+The figures in these notes are those of the lane of run L17e, of the
+top of run T12 built on L17e's views, and of their sign-off runs S14 and
+T12S (*Lane and Top at the 54% Outline*, *Sampler Runs*). Where the views
+of a later release differ, the views govern.
+
+The design is not signed off. Run T12S met setup by 10.1 ps at SS and
+hold by 1.7 ps at FF, and 28 of its checks pass. It is open on the level
+check alone, because the lane's own run S14 is open on a static ``VDD``
+drop of 0.602% against the lane's share of 0.6% (section 6).
 
 2 Hand-off views
 ================
@@ -75,10 +74,10 @@ database and its SPEF with the view constraints
 driving cell and no output load, because ``write_timing_model`` would
 count either into every arc and the parent adds its own. ``views.tcl``
 reads the SPEF again before it writes the model, since the load of the
-mean-arrival step otherwise stays in every clock-to-output arc. The views
-of L13 and T9 were written before this fix, which removed 7.5 to 14.2 ps
-at FF from each clock-to-output arc of L13's view (*Lane and Top at the
-54% Outline*, section 3). The views of L17e were written with the fix.
+mean-arrival step otherwise stays in every clock-to-output arc. Views
+written without this step, as those of L13, were 7.5 to 14.2 ps late at
+FF in each clock-to-output arc (*Lane and Top at the 54% Outline*,
+section 3). The views of L17e and T12 were written with it.
 
 ASAP7 has one set of parasitic rules, so the SPEF serves every corner.
 The repository's mode files source ``constraints/LEVEL.common.sdc`` by a
@@ -94,26 +93,27 @@ identical, because the lane's two modes have the same constraints.
 3 Outline and pins
 ==================
 
-The block's outline in run T9 is 557.982 x 137.97 um, with its origin at
+The block's outline in run T12 is 580.662 x 143.37 um, with its origin at
 the lower left corner. The views and the bump sweep of section 6 cover
 the block as drawn (R0), and no other orientation has been checked. The
 abstract obstructs M1 to M9 over the whole outline, so no SoC wire may
 cross the block. Every signal pin is a 0.024 x 0.084 um M5 shape on the
-north or south die edge, as listed below for T9.
+north or south die edge. The pin centres in the LEF of T12 are given
+below.
 
-.. table:: Pin positions of ``fps_top``, run T9
+.. table:: Pin positions of ``fps_top``, run T12
 
    ======  ===================================================  ==================
    Edge    Pins                                                 x (um)
    ======  ===================================================  ==================
-   North   ``in_data[63:0]``                                    309.612 to 315.660
-   North   ``fab_rst_n``, ``in_valid``, ``in_ready``,           319.020 to 324.972
+   North   ``in_data[63:0]``                                    320.940 to 326.988
+   North   ``fab_rst_n``, ``in_valid``, ``in_ready``,           328.140 to 335.052
            ``fab_clk``
-   South   ``scan_in``, ``scan_out``, ``scan_en``,              230.028 to 327.948
+   South   ``scan_in``, ``scan_out``, ``scan_en``,              241.356 to 339.276
            ``test_mode``, ``clk``
-   South   ``mbist_start``, ``mbist_done``, ``mbist_fail``      271.404 to 274.380
-   South   ``out_data[63:0]``                                   299.916 to 305.964
-   South   ``out_valid``, ``out_ready``, ``rst_n``              307.884 to 319.116
+   South   ``mbist_start``, ``mbist_done``, ``mbist_fail``      284.364 to 290.892
+   South   ``out_data[63:0]``                                   318.156 to 324.204
+   South   ``out_valid``, ``out_ready``, ``rst_n``              325.932 to 328.236
    ======  ===================================================  ==================
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide, one
@@ -163,30 +163,30 @@ the lane.
 The clocks are given below. The two clocks have no phase relation, and
 no timing path is expected between them outside the block. The port
 budgets of section 5 count from the mean clock arrival at the block's
-registers, which the table gives for each corner of T9. The SoC clock
+registers, which the table gives for each corner of T12. The SoC clock
 tree must therefore reach the block's clock pins that much before it
 reaches the registers that talk to the block, so that both meet the same
 edge.
 
-.. table:: Clocks of ``fps_top``, run T9
+.. table:: Clocks of ``fps_top``, run T12
 
    ===========  ========  ===========  =========  ==========================  ===========
    Clock        Period    Uncertainty  Pin        Mean arrival at the         Clock-tree
                 (least)   setup, hold  cap. (SS)  registers, SS / TT / FF     arcs, SS
    ===========  ========  ===========  =========  ==========================  ===========
-   ``clk``      943 ps    28, 8 ps     5.7 fF     615.0 / 470.9 / 389.6 ps    446.1 and
-                                                                              314.5 ps
-   ``fab_clk``  1,250 ps  35, 8 ps     7.0 fF     168.0 / 124.4 / 99.8 ps     120.9 and
-                                                                              150.6 ps
+   ``clk``      943 ps    28, 8 ps     5.5 fF     615.7 / 471.2 / 389.6 ps    257.1 and
+                                                                              309.5 ps
+   ``fab_clk``  1,250 ps  35, 8 ps     7.1 fF     166.4 / 123.1 / 98.6 ps     120.6 and
+                                                                              145.4 ps
    ===========  ========  ===========  =========  ==========================  ===========
 
-The mean arrivals were measured on the routed database of T9 with its
+The mean arrivals were measured on the routed database of T12 with its
 SPEF and the func constraints, by ``mean_clock_arrival`` of the sign-off
-helper, which the port budgets also use. The lane's were measured in the
-same way on the routed database and SPEF of L17e, one corner a session
-with the kit's libraries of that corner, and are given below with the
-clock-tree arcs of L17e's views. The lane's ``clk`` pin loads 19.3 fF at
-SS.
+helper, which the port budgets also use. Each corner was read in its own
+session with the kit's libraries and the lane view of that corner. The
+lane's were measured in the same way on the routed database and SPEF of
+L17e and are given below with the clock-tree arcs of L17e's views. The
+lane's ``clk`` pin loads 19.3 fF at SS.
 
 .. table:: Clock arrival of ``fps_lane``, run L17e
 
@@ -201,11 +201,10 @@ SS.
 
 Note that the Liberty's clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) do not give this arrival. For the top's ``clk``
-at SS they read 446.1 ps as the earliest and 314.5 ps as the latest,
-against a mean of 615.0 ps (T9). A clock tree balanced on those arcs
-alone, as OpenROAD's clock tree synthesis does for a macro, misses the
-block's registers by about 200 ps, which the output budgets cannot absorb
-(section 9).
+at SS they read 257.1 ps and 309.5 ps, against a mean of 615.7 ps (T12).
+A clock tree balanced on those arcs alone, as OpenROAD's clock tree
+synthesis does for a macro, misses the block's registers by more than
+300 ps, which the output budgets cannot absorb (section 9).
 
 ``rst_n`` and ``fab_rst_n`` may be driven by any asynchronous source.
 Each must stay low for at least 20 ns (specification, section 5.2), and
@@ -221,10 +220,10 @@ reset port reaches only the first stages of its synchronizers, within
 Each budget below is the share of the cycle outside the block, as an
 input delay for an input and an output delay for an output, counted from
 the clock's mean arrival of section 4. The minimum delays are 0 ps, so
-the block keeps every hold margin to itself. T9 met the budgets with
-each input driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with
-10 fF, and a weaker driver or a larger load uses up budget outside the
-block.
+the block keeps every hold margin to itself. T12 met the budgets in run
+T12S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
+loaded with 10 fF, and a weaker driver or a larger load uses up budget
+outside the block.
 
 .. table:: Port budgets of ``fps_top``
 
@@ -265,12 +264,15 @@ The assumptions behind the block's IR-drop sign-off are given below
    Bump grid                                   50 um pitch, ``VDD`` and ``VSS`` alternating in
                                                both directions, 16 um square landing
    Bumps on the block                          22 to 36 over every phase of the grid
-                                               (T9's outline)
-   Power in the busiest window, lanes counted  292 mW (run T9S)
-   Static drop at the sign-off phase           1.69% on ``VDD``, 1.60% on ``VSS`` against 1.8% for
-                                               the block (T9S)
+                                               (T12's outline)
+   Power in the busiest window, lanes counted  292.61 mW (run T12S)
+   Static drop at the sign-off phase           1.486% on ``VDD``, 1.411% on ``VSS`` against 1.8%
+                                               for the block (T12S, phase 40 um, 40 um, ``VSS``
+                                               first)
+   Static drop of the lane, own run            0.602% on ``VDD``, 0.439% on ``VSS`` against 0.6%
+                                               (run S14 on L17e)
    Worst static drop over 40 phases            1.72%, with the fewest bumps per region (run W1,
-                                               on T8)
+                                               on T8, whose die was 137.97 um high)
    ==========================================  ==================================================
 
 The block's drop budget, 1.8% in the top and 0.6% in each lane at the
@@ -285,10 +287,10 @@ The block has full scan with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Chains 0 to 15 run through the lanes, four for each
 lane in the order ``u_lane0`` to ``u_lane3``, with 915 or 916 flip-flops
 each. Chains 16 to 18 hold the top's flip-flops on ``clk`` and chain 19
-those on ``fab_clk``. The routed netlist of T9 holds 23,265 scan
-flip-flops, all on a chain. The kit's scan flip-flop has only an
-inverting output, so a chain returns its data inverted when it holds an
-odd number of flip-flops. The synchronizer stages (22 flip-flops) are on no chain.
+those on ``fab_clk``. The routed netlists of T12 and L17e hold 23,265
+scan flip-flops (8,613 in the top and 3,663 in each lane), all on a
+chain. The kit's scan flip-flop has only an inverting output, so a chain
+returns its data inverted when it holds an odd number of flip-flops. The synchronizer stages (22 flip-flops) are on no chain.
 
 ``test_mode`` must be high during shift and capture, which holds every
 clock gate open, and low in functional operation. Both ends of every
@@ -346,15 +348,15 @@ ports are listed but not judged.
    scripts/integration_check.sh fps_lane build/fps_lane/results/asap7/fps_lane/base \
      --reference "slow:clk=358.4 typical:clk=265.5 fast:clk=214.7"
    scripts/integration_check.sh fps_top build/fps_top/results/asap7/fps_top/base \
-     --reference "slow:clk=615.0 slow:fab_clk=168.0 typical:clk=470.9 \
-                  typical:fab_clk=124.4 fast:clk=389.6 fast:fab_clk=99.8"
+     --reference "slow:clk=615.7 slow:fab_clk=166.4 typical:clk=471.2 \
+                  typical:fab_clk=123.1 fast:clk=389.6 fast:fab_clk=98.6"
 
 Without ``--reference`` the budgets count from the midpoint of the
 Liberty's clock-tree arcs. The results on the views of the lane L17e and
-the top T9 are given below, as worst slack over the ports. The stated
+the top T12 are given below, as worst slack over the ports. The stated
 arrivals are each run's own, from section 4.
 
-.. table:: Read-back check on the views of L17e and T9
+.. table:: Read-back check on the views of L17e and T12
 
    ==========  ==================  ========  ==========  ==========  ======
    Run         Reference           Corner    Setup       Input hold  Result
@@ -365,12 +367,12 @@ arrivals are each run's own, from section 4.
    Lane L17e   Stated arrival      SS        +56.8 ps    +109.3 ps   pass
    Lane L17e   Stated arrival      TT, FF    +152.3 ps,  +64.6 ps,   pass
                                              +195.9 ps   +39.3 ps
-   Top T9      Arcs' midpoint      SS        -124.1 ps   -78.1 ps    fail
-   Top T9      Arcs' midpoint      TT, FF    +38.8 ps,   -80.6 ps,   fail
-                                             +127.2 ps   -93.1 ps
-   Top T9      Stated arrival      SS        +97.9 ps    +76.0 ps    pass
-   Top T9      Stated arrival      TT, FF    +170.3 ps,  +48.2 ps,   pass
-                                             +205.2 ps   +27.8 ps
+   Top T12     Arcs' midpoint      SS        -187.4 ps   -201.5 ps   fail
+   Top T12     Arcs' midpoint      TT, FF    -7.0 ps,    -160.1 ps,  fail
+                                             +93.1 ps    -138.1 ps
+   Top T12     Stated arrival      SS        +113.0 ps   +79.8 ps    pass
+   Top T12     Stated arrival      TT, FF    +201.9 ps,  +51.1 ps,   pass
+                                             +248.0 ps   +30.6 ps
    ==========  ==================  ========  ==========  ==========  ======
 
 The lane passes with either reference, because its arcs' midpoint lies
@@ -379,10 +381,11 @@ ports are ``ds_bucket`` (setup, SS), ``scan_out`` (setup, TT and FF),
 ``scan_in`` (hold, SS and TT) and ``ld_data`` (hold, FF).
 
 The top passes only with the arrivals of section 4. From its clock-tree
-arcs alone it reads ``out_data`` 124.1 ps over its budget at SS and the
-hold of ``mbist_start`` and ``out_ready`` short by up to 93.1 ps at every
-corner. The worst ports with the stated arrivals are ``out_ready``
-(setup, SS) and ``in_data`` (hold, FF).
+arcs alone it reads ``out_data`` 187.4 ps over its budget at SS and
+7.0 ps over at TT, and the hold of ``mbist_start`` and ``out_ready``
+short by up to 201.5 ps at every corner. With the stated arrivals its
+worst ports are ``out_ready`` (setup) and ``in_data`` (hold) at every
+corner.
 
 The views hold no derate (section 8), so the input arcs that the check
 times leave out the block's own derates, and the check reads more input
