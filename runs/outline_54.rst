@@ -196,3 +196,17 @@ drop, as the bars fail every open item:
 .. code-block:: text
 
    SIGNOFF FAIL fps_lane (not signed off): 28 passed; failed: ir
+
+The top's run with the release bars was stopped when the build disk
+filled during the phase sweep of section 6, and it was not repeated.
+
+6 Bump-phase sweep W2
+=====================
+
+``scripts/ir_sweep.py signoff/fps_top.toml --straps STRAPS --define bumps
+--block fps_lane`` ran the sign-off ``power`` and ``ir`` checks on T12 for
+the 200 phases of the bump grid (10 by 10 positions at 5 um, both nets
+first), 10 to 14 at a time. Each phase kept about 430 MB of working files,
+and the build disk filled after 143 phases; four phase reports were left
+broken and those four phases were run again, with the phases' layout,
+parasitic and simulation files deleted once each report was written.

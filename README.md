@@ -12,53 +12,75 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 
 ![Routed top level, M8 and M9 hidden](doc/images/fps_top_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full
-size and have had full sign-off runs in every mode (runs/index.rst,
-runs/rebuild_t8.rst). The lane of run L13 (sign-off run S10) passes 24
-checks, among them setup (+0.3 ps), hold (+0.9 ps), clock-pin slew and
-port skew, LVS, DRC, routing, equivalence and the gate-level bench; signal
-slew on four clock-buffer inputs (0.350 ns at FF) and the lane's VSS drop
-at one cluster of buffers (0.97% against 0.6%) stay open in
-`signoff/pending`. The top of run T9, built on L13's views with the
-lane's supply pins in pieces (doc/power_grid.rst, section 3.1), passes 26
-checks in its full runs T9S and T9S2 (OPEN), among them DRC, LVS, IR drop with the lanes'
-power counted (1.69% and 1.60% against 1.8%) and setup (+4.9 ps); hold
-misses by 4.1 ps at FF on four lane-to-top paths, and the level check
-waits for the lane to pass. The top of run T8, on the rebuilt lane L9r,
-had passed hold (+4.6 ps) in its run T8S. Over the 40 bump phases with the
-fewest bumps per region (run W1, on T8) the top's worst drop was 1.72%.
-The RTL is frozen
-(doc/spec.rst, section 10).
+The design is **not signed off**. Both levels were rebuilt at the outline
+of 54% lane utilization (lane 114.156 x 142.56 um, block 580.662 x
+143.37 um, 4.05:1; doc/floorplan.rst, sections 2 and 10) and routed to GDS,
+with full sign-off runs in every mode (runs/outline_54.rst,
+runs/index.rst). The lane of run L17e (sign-off run S14) passes 27
+checks, among them setup (+2.1 ps), hold (+9.9 ps), signal and clock-pin
+slew, port-register skew (43.0 ps against 47.15), LVS, DRC, routing,
+equivalence and the gate-level bench. Its VDD drop reads 0.602% against
+the lane's share of 0.6% after three recorded attempts, and stays open in
+`signoff/pending`. The top of run T12, built on L17e's views with a
+104 um center, passes 28 checks of its full run T12S (OPEN), among them
+setup (+10.1 ps), hold (+1.7 ps), IR drop with the lanes' power counted
+(1.49% and 1.41% against 1.8%), DRC, LVS, electrical, clocks, rtl and the
+gate-level bench. Only the level check is open, because the lane's own
+run is OPEN. Flat timing of the whole
+hierarchy passes in every mode at SS and FF (setup +10.1 ps, hold
++0.9 ps).
+The RTL is frozen (doc/spec.rst, section 10).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, which are
-listed in runs/index.rst.
+listed in runs/index.rst and runs/outline_54.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +0.3 ps | S10 (L13) |
-| Hold at FF, lane | 0 ps | +0.9 ps | S10 (L13) |
-| Core clock at SS, top level | 943 ps | setup +4.9 ps; hold -4.1 ps at FF on 4 lane-to-top endpoints (open); flat timing of the whole hierarchy: setup +0.3 ps, hold -13.7 ps at FF | T9S, own check on T9 |
-| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | F2, S1 |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +2.1 ps | S14 (L17e) |
+| Hold at FF, lane | 0 ps | +9.9 ps | S14 (L17e) |
+| Core clock at SS, top level | 943 ps | +10.1 ps | T12S (T12) |
+| Hold at FF, top level | 0 ps | +1.7 ps (worst over modes and corners) | T12S (T12) |
+| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +10.1 ps, hold +0.9 ps | own check on T12 and L17e |
+| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,249 um2 | T12 |
+| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T12 |
+| SLVT share per level | 32% | lane 10.7% by count, 9.7% by area; top 10.7% and 7.3% | own check on L17e, T12 |
+| Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.49%, VSS 1.41% at the sign-off phase (T12S); sweep over the 200 phases in runs/outline_54.rst, section 6 | T12S, W2 |
+| Scan chains, top | every flip-flop on a chain, pattern flushed | 20 of 20 chains | own check on T12 |
+| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T12 |
+| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S14 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| SLVT share per level | 32% | lane 10.4% by count, 9.5% by area; top 10.5% and 7.2% | own check on L13, T9 |
-| Lane utilization | 54% | 59.1% of the core with macros after routing (43.9% outside the macros) | own check on L13 |
-| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T9 |
-| Far-lane signals over a near lane on M6 | no overflow | 308 nets, 18.8% of free M6 tracks, overflow 0 | T1 |
-| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.60%, VSS 0.97% at a cluster of hold and clock buffers (open) | S10 (L13) |
-| Static IR drop, top share | 1.8% per rail | with the lanes' power, at the sign-off phase: VDD 1.69%, VSS 1.60% (T9S); over 40 phases with the fewest bumps on T8: VDD 1.72%, VSS 1.56%, lane pins at most 0.99% (W1) | T9S, W1 |
-| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S1 |
-| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,746 cells at synthesis | T2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | passed | S10, T9S |
-| Coverage, lines and branches | 90% | passed | S10, T9S |
-| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains; top 20 of 20, 23,265 flip-flops | own check on L13, T9 |
-| Port-register clock skew, lane | 47.15 ps from the mean | worst +45.8 ps at SS | own check on L13, S10 |
-| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T9 |
+| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.0% | S14 (L17e) |
+| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S14 |
+| Port-register clock skew, lane | 47.15 ps from the mean | worst +43.0 ps at SS, +41.0 ps at FF | S14, own check on L17e |
+| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.602% (open), VSS within 0.6% | S14 (L17e) |
+| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S14 |
+| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,640 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T11 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 28 of 30 and 20 of 20 | bench record in runs/mutants.rst |
+| Coverage, lines and branches | 90% | passed | S14 |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains | own check on L17e |
 
-The top level is 2.4 times its estimate of 16,000 instances. Its record
-queues, per-lane running best and dispatch queues hold about 8,400
-flip-flops; nothing was padded or cut to move the count.
+The top level synthesizes to 2.35 times its estimate of 16,000
+instances. Its record queues, per-lane running best and dispatch queues
+hold 3,760 of its 8,632 flip-flops (doc/spec.rst, section 9.2); nothing
+was padded or cut to move the count.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Lane L17e and top
+T12 were built by `make`, stage by stage as the files changed
+(runs/outline_54.rst); their stage inputs are those of this commit. A
+`make signoff` from a clean checkout was not run. Both levels were run
+with the release bars, which fail every open item:
+
+| Level | `signoff run --release` | Open item |
+|---|---|---|
+| `fps_lane` | FAIL, 28 checks pass (run S14R) | VDD drop 0.602% against 0.6% |
+| `fps_top` | not completed: the run was stopped when the build disk filled, and was not repeated | the level check, which waits for the lane (open in run T12S) |
+
+The design is not signed off. The hand-off views of both levels are
+built by `make views` and described in doc/integration.rst.
 
 ## Layout of the repository
 
@@ -95,8 +117,10 @@ hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
 under `build/`. `make signoff` does the same and then runs both sign-off
 configurations and the project's own checks (`scripts/signoff_all.sh`):
 scan flush and four-state reset simulation, flat timing of the whole
-hierarchy, SLVT share, utilization and channels, and port-register clock
-skew. The bump-phase IR sweep is `scripts/ir_sweep.py`. Other targets:
+hierarchy, SLVT share, utilization and channels, port-register clock
+skew, and the IR sweep over all 200 bump phases (`scripts/ir_sweep.py`).
+Every flow stage runs on seven threads whatever `NUM_CORES` says, so that
+each of these targets builds the same layout. Other targets:
 `make sim` runs the bench in Verilator, `make lane-place`, `make lane-final`,
 `make top-place` and `make top-final` build one level to a stage, and
 `make images` draws the pictures in `doc/images`.
