@@ -209,6 +209,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          L17e                                        release bars
    T12S  ``signoff/fps_top.toml --record`` on T12    OPEN: 28 checks pass; setup +10.1 ps, hold +1.7 ps, ir
                                                      1.49%/1.41%, drc and lvs among them; levels open
+   W2    ``scripts/ir_sweep.py``, all 200 phases on  all pass: top VDD 1.525%, VSS 1.590% at worst; lane
+         T12                                         pins at most 0.973% (VDD) and 0.543% (VSS)
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

@@ -210,3 +210,27 @@ first), 10 to 14 at a time. Each phase kept about 430 MB of working files,
 and the build disk filled after 143 phases; four phase reports were left
 broken and those four phases were run again, with the phases' layout,
 parasitic and simulation files deleted once each report was written.
+
+Every phase passed (``sweep passed: 200 of 200 phases within the
+limit``). From its ``summary.txt``:
+
+.. code-block:: text
+
+   worst drop over 200 phases, % of the supply, limit 1.8 %
+     fps_top VDD    1.525  phase_x40_y45_vdd
+     u_lane0 VDD    0.973  phase_x25_y45_vdd
+     u_lane1 VDD    0.931  phase_x25_y45_vdd
+     u_lane2 VDD    0.949  phase_x25_y45_vdd
+     u_lane3 VDD    0.942  phase_x35_y15_vss
+     fps_top VSS    1.590  phase_x10_y45_vss
+     u_lane0 VSS    0.543  phase_x35_y45_vss
+     u_lane1 VSS    0.514  phase_x40_y45_vdd
+     u_lane2 VSS    0.499  phase_x30_y45_vss
+     u_lane3 VSS    0.535  phase_x35_y45_vdd
+   worst phase: phase_x10_y45_vss, 1.590 %
+
+With the lane's own worst drop of run S14 added (0.602% ``VDD``, 0.439%
+``VSS``), the worst copy is ``u_lane0`` on ``VDD`` at 1.575% against 2.4%.
+The sign-off bump map is now the worst phase, 10 um, 45 um, ``VSS``
+first; run T12S was made at 40 um, 40 um before the sweep, and the worst
+phase's own power and ir run is W2's ``phase_x10_y45_vss``.

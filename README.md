@@ -46,7 +46,7 @@ listed in runs/index.rst and runs/outline_54.rst.
 | Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,249 um2 | T12 |
 | Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T12 |
 | SLVT share per level | 32% | lane 10.7% by count, 9.7% by area; top 10.7% and 7.3% | own check on L17e, T12 |
-| Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.49%, VSS 1.41% at the sign-off phase (T12S); sweep over the 200 phases in runs/outline_54.rst, section 6 | T12S, W2 |
+| Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.49%, VSS 1.41% at phase 40 um, 40 um (T12S); worst over all 200 phases VDD 1.525%, VSS 1.590%; lane copies with the lane's own drop at most 1.575% of 2.4% | T12S, W2 |
 | Scan chains, top | every flip-flop on a chain, pattern flushed | 20 of 20 chains | own check on T12 |
 | No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T12 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S14 |
