@@ -351,8 +351,7 @@ the strap map, which does not exist yet for the current outline.
    ==============================  ==================  ==================
 
 The center of 104 um holds two or three bump columns, depending on the
-phase. The sign-off phase is one of the four phases with the
-fewest feed points on T9 (87 on ``VDD`` and 71 on ``VSS``).
+phase. The sign-off phase is the worst phase of run W2 (section 9.5).
 
 6.2 Worst phase
 ---------------
