@@ -136,15 +136,22 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done
 	$(LANE_ORFS) do-route
 	touch $@
 
-# Last repairs on the routed database: hold buffers off port paths short
-# of setup at SS, routed again, then threshold swaps, which move no wire.
+# Last repairs on the routed database: clock buffers named by the IR map
+# centred on their strap pairs and routed again, hold buffers off port
+# paths short of setup at SS, then threshold swaps, which move no wire.
 # The result takes the place of 5_route.odb, from which the stock finish
 # continues.
+# clkbuf_0_clk_regs read the lane's worst VDD drop on run S14 (lane L17e),
+# at the start of a row segment 2.7 um from its strap pair.
+LANE_ECO_IR_MOVES ?= clkbuf_0_clk_regs
+
 $(LANE_WORK)/eco.sum: FORCE
-	$(call write_sum,flow/common/eco_vt.tcl flow/fps_lane/eco_trim.tcl constraints/fps_lane.flow.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc)
+	$(call write_sum,flow/common/eco_vt.tcl flow/fps_lane/eco_trim.tcl flow/fps_lane/eco_ir.tcl flow/common/clock_leaves.tcl constraints/fps_lane.flow.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc,echo "moves $(LANE_ECO_IR_MOVES)";)
 
 $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
-	$(LANE_ORFS) CORNERS=slow ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc ECO_INPUT=5_3_fillcell \
+	$(LANE_ORFS) ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_ir ECO_IR_MOVES="$(LANE_ECO_IR_MOVES)" ECO_IR_MAX_MOVED=40 \
+	  RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_ir.tcl RUN_LOG_NAME_STEM=5_4_ir run
+	$(LANE_ORFS) CORNERS=slow ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc ECO_INPUT=5_4_ir \
 	  ECO_OUTPUT=5_4_trim ECO_TRIM_SETUP_PS=5 RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_trim.tcl \
 	  RUN_LOG_NAME_STEM=5_4_trim run
 	$(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.flow.sdc ECO_INPUT=5_4_trim ECO_OUTPUT=5_5_eco \
@@ -253,8 +260,15 @@ top-eco: $(TOP_WORK)/eco.done
 top-final: $(TOP_WORK)/final.done
 top-views: $(TOP_WORK)/views.done
 
-$(TOP_WORK)/synth.sum: FORCE
-	$(call write_sum,$(TOP_SYNTH_INPUTS),yosys -V; $(OPENROAD_EXE) -version;)
+# The routed lane's views by default; CI gives the placed lane's.
+TOP_LANE_VIEWS ?= $(LANE_WORK)/views.done
+
+# The top's layout rests on the lane's abstract, so the lane's LEF is an
+# input of the top's synthesis by content: a lane ECO that leaves the
+# abstract as it was reruns the top from its ECO stage (the lane's timing
+# views) and its finish (the lane's GDS), not from synthesis.
+$(TOP_WORK)/synth.sum: $(TOP_LANE_VIEWS) FORCE
+	$(call write_sum,$(TOP_SYNTH_INPUTS) $(LANE_RESULTS)/fps_lane.lef,yosys -V; $(OPENROAD_EXE) -version;)
 
 $(TOP_WORK)/floorplan.sum: FORCE
 	$(call write_sum,$(TOP_FLOORPLAN_INPUTS))
@@ -268,10 +282,7 @@ $(TOP_WORK)/cts.sum: FORCE
 $(TOP_WORK)/route.sum: FORCE
 	$(call write_sum,$(TOP_ROUTE_INPUTS))
 
-# The routed lane's views by default; CI gives the placed lane's.
-TOP_LANE_VIEWS ?= $(LANE_WORK)/views.done
-
-$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sum $(TOP_LANE_VIEWS)
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sum
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	touch $@
@@ -301,8 +312,10 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/groute.done
 # flow's finish stage on run T7 (-2.7 against +0.1 ps).
 TOP_ECO_HOLD_MARGIN := 5
 
-$(TOP_WORK)/eco.sum: FORCE
-	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_top.flow.sdc,echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
+$(TOP_WORK)/eco.sum: $(TOP_LANE_VIEWS) FORCE
+	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_top.flow.sdc \
+	  $(LANE_RESULTS)/fps_lane_slow.lib $(LANE_RESULTS)/fps_lane_fast.lib $(LANE_RESULTS)/fps_lane_typical.lib,\
+	  echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	$(TOP_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_5_eco \
@@ -316,7 +329,10 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 # LANE_GDS may point at a saved copy of a lane run's views.
 LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/eco.done
+$(TOP_WORK)/final.sum: $(TOP_LANE_VIEWS) FORCE
+	$(call write_sum,$(LANE_GDS))
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/eco.done $(TOP_WORK)/final.sum
 	$(TOP_ORFS) ADDITIONAL_GDS=$(LANE_GDS) do-finish do-gds
 	touch $@
 
