@@ -136,22 +136,15 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done
 	$(LANE_ORFS) do-route
 	touch $@
 
-# Last repairs on the routed database: clock buffers named by the IR map
-# centred on their strap pairs and routed again, hold buffers off port
-# paths short of setup at SS, then threshold swaps, which move no wire.
+# Last repairs on the routed database: hold buffers off port paths short
+# of setup at SS, routed again, then threshold swaps, which move no wire.
 # The result takes the place of 5_route.odb, from which the stock finish
 # continues.
-# clkbuf_0_clk_regs read the lane's worst VDD drop on run S14 (lane L17e),
-# at the start of a row segment 2.7 um from its strap pair.
-LANE_ECO_IR_MOVES ?= clkbuf_0_clk_regs
-
 $(LANE_WORK)/eco.sum: FORCE
-	$(call write_sum,flow/common/eco_vt.tcl flow/fps_lane/eco_trim.tcl flow/fps_lane/eco_ir.tcl flow/common/clock_leaves.tcl constraints/fps_lane.flow.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc,echo "moves $(LANE_ECO_IR_MOVES)";)
+	$(call write_sum,flow/common/eco_vt.tcl flow/fps_lane/eco_trim.tcl constraints/fps_lane.flow.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc)
 
 $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
-	$(LANE_ORFS) ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_ir ECO_IR_MOVES="$(LANE_ECO_IR_MOVES)" ECO_IR_MAX_MOVED=40 \
-	  RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_ir.tcl RUN_LOG_NAME_STEM=5_4_ir run
-	$(LANE_ORFS) CORNERS=slow ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc ECO_INPUT=5_4_ir \
+	$(LANE_ORFS) CORNERS=slow ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc ECO_INPUT=5_3_fillcell \
 	  ECO_OUTPUT=5_4_trim ECO_TRIM_SETUP_PS=5 RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_trim.tcl \
 	  RUN_LOG_NAME_STEM=5_4_trim run
 	$(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.flow.sdc ECO_INPUT=5_4_trim ECO_OUTPUT=5_5_eco \

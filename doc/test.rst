@@ -263,6 +263,35 @@ The following points are not covered:
 - the two ports released at different times, since each reset run releases
   both ports together.
 
+5.1 Memory BIST at gate level
+-----------------------------
+
+Two runs of the testbench exercise the memory BIST through the test ports.
+``mbist`` starts the BIST with every memory intact and expects
+``mbist_done`` high with ``mbist_fail`` low. ``mbist_fault`` repeats the
+BIST once for each of the 28 memories, with the memory models holding bit
+0 of address 3 of that memory only stuck at 0, and expects ``mbist_fail`` high at ``mbist_done`` in
+each of those runs and low in a last run without a fault. The lane's
+memory engines report through ``fps_lane``'s ``mbist_fail`` port and the
+top's table memories through the top's engine, so each faulted run checks
+the compare of one engine.
+
+The sign-off's gate-level check runs both tests on the synthesized and on
+the final netlists of each level, from three random start states and from
+all ones. The following table gives the results of the recorded runs.
+
+.. table:: Memory BIST runs at gate level
+
+   ========  =====================  ============================  ========
+   Level     Sign-off run           Netlist                       Result
+   ========  =====================  ============================  ========
+   Lane      S14 (lane L17e)        synthesized and final         pass
+   Top       T12S (top T12, L17e)   synthesized and final         pass
+   ========  =====================  ============================  ========
+
+Both levels ran the same two tests, ``test=mbist`` and
+``test=mbist_fault +mbist_fault``, as items of the check ``gatesim``.
+
 6 Bad inputs
 ============
 

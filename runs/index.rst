@@ -108,6 +108,9 @@ that the stage does not give the figure.
                     delayed
    L17e  fps_lane   L17, ECO trim (4 hold       ECO          +2.1    --      --      --         --     same
                     buffers to LVT)             (session)    ps
+   L17i  fps_lane   L17, root buffer moved onto ECO          --      --      --      --         274    stopped
+                    its strap pair, 42 nets     (session)
+                    routed again
    T10   fps_top    L15 views, center 96.8 um   Global       --      --      --      --         --     stopped
                                                 route
    T11   fps_top    T10 placement, L17 views    Global       --      --      --      congested  --     GRT-0116
@@ -248,5 +251,6 @@ The runs that decided something have a short record each:
   L13 (S7 to S9), the top T8 with the lane pins in pieces, its IR run
   (T8I), full run (T8S) and bump-phase sweep (W1).
 - ``outline_54.rst``: the 54% outline, the reproducibility of the flow,
-  lanes L15 to L17e (S12 to S14), the views' output load, and tops T10
-  to T12 with their sign-off and IR sweep.
+  lanes L15 to L17e (S12 to S14), the views' output load, tops T10
+  to T12 with their sign-off and IR sweep, and the lane ECO L17i for the
+  ``VDD`` drop.

@@ -234,3 +234,57 @@ With the lane's own worst drop of run S14 added (0.602% ``VDD``, 0.439%
 The sign-off bump map is now the worst phase, 10 um, 45 um, ``VSS``
 first; run T12S was made at 40 um, 40 um before the sweep, and the worst
 phase's own power and ir run is W2's ``phase_x10_y45_vss``.
+
+7 Lane ECO for the VDD drop, L17i
+=================================
+
+The lane's worst ``VDD`` drop of S14 (0.602%) sits at the register tree's
+root buffer ``clkbuf_0_clk_regs``, a BUFx24 of 28 uW at the workload. The
+buffer stood at x = 95.36 um, at the start of a row segment beside a
+memory halo (the row's first cell is an end cap at 95.31 um), 2.5 um from
+the nearest strap pair at 98.68 um. The follow-pin rails on M1 and M2
+are 18 nm wide, so the buffer's current ran 2.5 um along its rail from one
+side only, next to four other BUFx24 of the tree. 46 of the lane's clock
+buffers stand between a row end and the first strap pair of their row in
+the same way.
+
+An analysis of the S14 database with the sign-off run's instance powers
+and the pins as sources (not a sign-off run) read 4.21 mV, the same as S14.
+With the buffer centred at x = 98.87 um and the cells in its way left in
+place, it read 3.13 mV (0.447%), with the worst drop moved to another
+tree buffer at a row end (x = 58.5 um).
+
+An ECO stage on the routed database (``flow/fps_lane/eco_ir.tcl`` at
+commit f6fddf9) centred the buffer on the strap pair and held it there,
+legalized the cells in its way and routed the touched nets again. It
+moved 16 cells by at most 0.648 um and routed 42 nets again. Detailed
+routing then stopped twice with DRT-1231 on the scan-enable pins of two
+flip-flops that the ECO had not touched (``u_reduce.best_distance[31]``
+and ``gen_unit[0].u_unit.gen_axis[0].magnitude[12]``). With those two
+nets routed again too, the third route ended after 64 iterations with 274
+spacing violations on M1 and M2, between the rails and the wires of clock
+nets that the ECO had not touched (``clknet_0_gen_stage[2]``,
+``clknet_0_u_reduce.candidate_clk`` and others):
+
+.. code-block:: text
+
+   [INFO FLW-0876] Cells moved: 16, the farthest pushed aside by 0.648 um
+   [INFO FLW-0878] Nets routed again: 42
+   [INFO FLW-0884] Round 1: no access point for u_reduce.best_distance\[31\]$_DFFE_PP_/SE; net net3458 routed again.
+   [INFO FLW-0884] Round 2: no access point for gen_unit\[0\].u_unit.gen_axis\[0\].magnitude\[12\]$_DFF_P_/SE; net net3449 routed again.
+   [ERROR FLW-0880] The ECO's detailed route left 274 violations.
+
+The stage was taken out of the flow, and the lane stays at L17e. This is
+the fourth recorded attempt at the lane's drop. The move belongs in the
+tree step, where ``clock_buffers_on_straps`` places tree buffers before
+routing but skips a buffer whose nearest strap pair already holds one
+within 2.16 um. The root buffer was skipped there. Letting a buffer at a
+row end take the next strap pair inward would place it before the route,
+and needs a lane run from the tree step and a top run on its views.
+
+The top's stages now take the lane's LEF (synthesis), Liberty views (the
+top's ECO stage) and GDS (finish) by content rather than by the date of
+the lane's views, so a lane change that keeps the abstract reruns the top
+from its ECO stage only. The stamps of the T12 build folder were brought
+forward after the new sums were written, since those sums add only the
+L17e views that T12 was built from.
