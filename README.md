@@ -20,8 +20,10 @@ runs/index.rst). The lane of run L17e (sign-off run S14) passes 27
 checks, among them setup (+2.1 ps), hold (+9.9 ps), signal and clock-pin
 slew, port-register skew (43.0 ps against 47.15), LVS, DRC, routing,
 equivalence and the gate-level bench. Its VDD drop reads 0.602% against
-the lane's share of 0.6% after three recorded attempts, and stays open in
-`signoff/pending`. The top of run T12, built on L17e's views with a
+the lane's share of 0.6% after four recorded attempts, and stays open in
+`signoff/pending`. The fourth, a routed ECO that moved the clock root
+buffer onto its strap pair (L17i), left 274 spacing violations and was
+dropped (runs/outline_54.rst, section 7). The top of run T12, built on L17e's views with a
 104 um center, passes 28 checks of its full run T12S (OPEN), among them
 setup (+10.1 ps), hold (+1.7 ps), IR drop with the lanes' power counted
 (1.49% and 1.41% against 1.8%), DRC, LVS, electrical, clocks, rtl and the
