@@ -844,19 +844,41 @@ node at T12S's phase.
 Every row is within the allowance of 2.4% (3% at 1.25 times the power).
 The worst copy over all 200 phases is given in section 9.5.
 
-The drop maps of the two runs follow. Each was drawn by
-``scripts/ir_map.py`` from the run's own ir check.
+The top's release run T12R (``signoff/fps_top.toml --release`` on T12)
+ran at the worst phase of section 9.5 (10 um, 45 um, ``VSS`` first). Its
+own figures were 1.468% (10.3 mV) on ``VDD`` at table memory 3 and
+1.590% (11.1 mV) on ``VSS`` at table memory 2, and ``scripts/ir_copies.py``
+on T12R and S14 gave the figures in the following table (estimates).
+
+.. table:: Drop per lane copy at the worst phase, runs T12R and S14 (estimates)
+
+   ===========  ======  ================  ================  ================  ==============  =======
+   Copy         Rail    Top at the pins   Lane's own        Sum               Sum at 1.25     Verdict
+                                          worst                               times
+   ===========  ======  ================  ================  ================  ==============  =======
+   ``u_lane0``  VDD     0.674% (4.73 mV)  0.602% (4.22 mV)  1.276% (8.95 mV)  1.595%          Pass
+   ``u_lane0``  VSS     0.396% (2.78 mV)  0.439% (3.08 mV)  0.835% (5.86 mV)  1.044%          Pass
+   ``u_lane1``  VDD     0.723% (5.08 mV)  0.602% (4.22 mV)  1.325% (9.30 mV)  1.657%          Pass
+   ``u_lane1``  VSS     0.482% (3.38 mV)  0.439% (3.08 mV)  0.921% (6.46 mV)  1.151%          Pass
+   ``u_lane2``  VDD     0.727% (5.10 mV)  0.602% (4.22 mV)  1.329% (9.32 mV)  1.661%          Pass
+   ``u_lane2``  VSS     0.464% (3.25 mV)  0.439% (3.08 mV)  0.903% (6.33 mV)  1.128%          Pass
+   ``u_lane3``  VDD     0.747% (5.24 mV)  0.602% (4.22 mV)  1.349% (9.46 mV)  1.686%          Pass
+   ``u_lane3``  VSS     0.456% (3.20 mV)  0.439% (3.08 mV)  0.896% (6.28 mV)  1.119%          Pass
+   ===========  ======  ================  ================  ================  ==============  =======
+
+The drop maps of the top at the worst phase follow. Each was drawn by
+``scripts/ir_map.py`` from run T12R's own ir check.
 
 .. figure:: images/ir_fps_top_vdd.png
    :width: 100%
 
-   ``VDD`` drop of the top in run T12S. Each lane copy shows the drop of
-   its pin node.
+   ``VDD`` drop of the top in run T12R, at the worst phase. Each lane copy
+   shows the drop of its pin node.
 
 .. figure:: images/ir_fps_top_vss.png
    :width: 100%
 
-   ``VSS`` drop of the top in run T12S.
+   ``VSS`` drop of the top in run T12R, at the worst phase.
 
 .. figure:: images/ir_fps_lane_vdd.png
    :width: 80%

@@ -214,6 +214,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      1.49%/1.41%, drc and lvs among them; levels open
    W2    ``scripts/ir_sweep.py``, all 200 phases on  all pass: top VDD 1.525%, VSS 1.590% at worst; lane
          T12                                         pins at most 0.973% (VDD) and 0.543% (VSS)
+   T12R  ``signoff/fps_top.toml --release`` on T12,  FAIL: 29 checks pass, ir 1.468%/1.590% among them;
+         worst bump phase (10, 45, VSS first)        levels fails (the lane's release run S14R is FAIL)
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

@@ -197,8 +197,18 @@ drop, as the bars fail every open item:
 
    SIGNOFF FAIL fps_lane (not signed off): 28 passed; failed: ir
 
-The top's run with the release bars was stopped when the build disk
-filled during the phase sweep of section 6, and it was not repeated.
+The top's first run with the release bars was stopped when the build
+disk filled during the phase sweep of section 6. It was repeated as T12R
+(``signoff run signoff/fps_top.toml --release``) on T12 with the bump map
+at the sweep's worst phase (10 um, 45 um, ``VSS`` first):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 399 s
+   SIGNOFF FAIL fps_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The ir check read 1.468% on ``VDD`` and 1.590% on ``VSS`` against 1.8%,
+and the level check failed because the lane's release run S14R is FAIL.
 
 6 Bump-phase sweep W2
 =====================

@@ -79,7 +79,7 @@ with the release bars, which fail every open item:
 | Level | `signoff run --release` | Open item |
 |---|---|---|
 | `fps_lane` | FAIL, 28 checks pass (run S14R) | VDD drop 0.602% against 0.6% |
-| `fps_top` | not completed: the run was stopped when the build disk filled, and was not repeated | the level check, which waits for the lane (open in run T12S) |
+| `fps_top` | FAIL, 29 checks pass (run T12R, at the worst bump phase) | the level check, which waits for the lane |
 
 The design is not signed off. The hand-off views of both levels are
 built by `make views` and described in doc/integration.rst.
