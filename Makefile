@@ -113,6 +113,7 @@ LANE_CTS_INPUTS := \
   flow/fps_lane/cts_pre.tcl \
   flow/fps_lane/cts_post.tcl \
   flow/fps_lane/port_balance.tcl \
+  flow/fps_lane/clock_straps.tcl \
   flow/fps_lane/hold_padding.tcl \
   flow/fps_lane/groute_pre.tcl \
   flow/common/memory_clock.tcl \

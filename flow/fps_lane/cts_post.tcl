@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. common memory_clock.tcl]
 source [file join [file dirname [info script]] .. common clock_leaves.tcl]
+source [file join [file dirname [info script]] clock_straps.tcl]
 source [file join [file dirname [info script]] .. common scan_order.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] port_balance.tcl]
@@ -13,7 +14,7 @@ attach_memory_clocks
 split_wide_leaves $::env(CLOCK_LEAF_SPAN)
 split_crowded_parents $::env(CLOCK_PARENT_LOADS)
 centre_clock_buffers 5
-clock_buffers_on_straps
+clock_buffers_on_strap_rows
 
 # Scan outputs get their port buffers, and the chains are put in order of
 # clock leaf now that the leaves exist. Run L7, stitched by location only,
