@@ -108,7 +108,7 @@ def main():
     # Table
     print(f"top run {args.top}, lane run {args.lane}")
     print(f"allowance {allowance:.2f} % at the workload's power ({args.limit:g} % at {args.scale:g} times), "
-          f"supply {supply:.3f} V")
+          f"supply {supply:.2f} V (the report's rounded mV over its %)")
     print()
     scaled = f"sum at {args.scale:g} x"
     print(f"{'copy':10} {'rail':4}  {'top at pins':>16}  {'lane own worst':>16}  {'sum':>16}  {'allowance':>9}  "

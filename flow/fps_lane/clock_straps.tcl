@@ -22,9 +22,12 @@ proc row_boxes { } {
 # buffer, left at the start of a row segment 2.5 um from its strap pair:
 # the nearest pair already held a buffer one row away, and the next pair
 # along the row was more than 6 um off. A buffer may therefore also take
-# another row at a pair, up to ten rows up or down, and the buffers are
+# another row at a pair, up to 16 rows up or down, and the buffers are
 # served largest first, so that the widest drivers get the nearest pairs.
-# The cost of a place is its Manhattan distance from the buffer's own.
+# The cost of a place is its Manhattan distance from the buffer's own, at
+# most 6 um. Estimates on the tree database with S14's instance powers
+# (static analysis, not a sign-off run): 0.67% VDD with the rule of
+# clock_leaves.tcl, 0.41% with this one.
 proc clock_buffers_on_strap_rows { } {
   set block   [ord::get_db_block]
   set centers [m5_strap_centers]
@@ -45,7 +48,7 @@ proc clock_buffers_on_strap_rows { } {
   }
   set boxes     [row_boxes]
   set max_cost  [ord::microns_to_dbu 6.0]
-  set max_dy    [ord::microns_to_dbu 2.7]
+  set max_dy    [ord::microns_to_dbu 4.32]
   set min_apart [ord::microns_to_dbu 2.16]
   # Tree buffers, widest first, then by name (lsort is a stable merge sort)
   set buffers {}
@@ -63,6 +66,7 @@ proc clock_buffers_on_strap_rows { } {
   set buffers [lsort -index 0 -integer -decreasing $buffers]
   set moved   0
   set other_row 0
+  set left_out  0
   set taken   [dict create]
   foreach entry $buffers {
     set inst   [lindex $entry 2]
@@ -70,6 +74,23 @@ proc clock_buffers_on_strap_rows { } {
     set width  [lindex $entry 0]
     set height [[$inst getMaster] getHeight]
     set middle [expr { $x + $width / 2 }]
+    # A buffer that the tree left off the rows (over a macro's halo) is
+    # measured from the nearest end of a row segment at its height, where
+    # legalization would put it: on run L18 the root stood 5 um inside a
+    # point memory's halo and was legalized to the start of a row.
+    set nearest ""
+    foreach box $boxes {
+      lassign $box lo bottom hi top
+      if { $bottom <= $y && $y < $top } {
+        set inside [expr { min(max($middle, $lo + $width / 2), $hi - $width / 2) }]
+        if { $nearest eq "" || abs($inside - $middle) < abs($nearest - $middle) } {
+          set nearest $inside
+        }
+      }
+    }
+    if { $nearest ne "" } {
+      set middle $nearest
+    }
     # Every place at a strap pair on a row near the buffer's own, with the
     # whole cell on the row and a cell width clear of the row's ends
     set places {}
@@ -121,6 +142,10 @@ proc clock_buffers_on_strap_rows { } {
       }
       break
     }
+    if { ![string equal [$inst getPlacementStatus] FIRM] } {
+      incr left_out
+    }
   }
-  utl::info FLW 862 "Clock buffers centred on an M5 strap pair: $moved, of which $other_row on another row."
+  utl::info FLW 862 "Clock buffers centred on an M5 strap pair: $moved, of which $other_row on another row;\
+    $left_out with no free place within 6 um."
 }
