@@ -25,9 +25,9 @@ proc row_boxes { } {
 # another row at a pair, up to 16 rows up or down, and the buffers are
 # served largest first, so that the widest drivers get the nearest pairs.
 # The cost of a place is its Manhattan distance from the buffer's own, at
-# most 6 um. Estimates on the tree database with S14's instance powers
-# (static analysis, not a sign-off run): 0.67% VDD with the rule of
-# clock_leaves.tcl, 0.41% with this one.
+# most 6 um. Static analyses of the tree database with S14's instance
+# powers (estimates, not sign-off runs): 0.67% VDD and 0.53% VSS with the
+# root left at the row end (run L18), 0.41% and 0.36% with this step.
 proc clock_buffers_on_strap_rows { } {
   set block   [ord::get_db_block]
   set centers [m5_strap_centers]
