@@ -111,6 +111,12 @@ that the stage does not give the figure.
    L17i  fps_lane   L17, root buffer moved onto ECO          --      --      --      --         274    stopped
                     its strap pair, 42 nets     (session)
                     routed again
+   L18   fps_lane   L17, tree buffers onto      Detailed     --      --      --      0          --     stopped
+                    strap pairs on other rows   route
+                    too, widest first
+   L19   fps_lane   L18, buffers over a halo    Finish       +14.8   0 ps    +0.5    0          0      4,567 um2
+                    measured from the row end,               ps              ps                        (cells, S15)
+                    16 rows
    T10   fps_top    L15 views, center 96.8 um   Global       --      --      --      --         --     stopped
                                                 route
    T11   fps_top    T10 placement, L17 views    Global       --      --      --      congested  --     GRT-0116
@@ -216,6 +222,10 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          T12                                         pins at most 0.973% (VDD) and 0.543% (VSS)
    T12R  ``signoff/fps_top.toml --release`` on T12,  FAIL: 29 checks pass, ir 1.468%/1.590% among them;
          worst bump phase (10, 45, VSS first)        levels fails (the lane's release run S14R is FAIL)
+   S15   ``signoff/fps_lane.toml --record`` on L19   FAIL: 24 checks pass, ir (VDD 0.414%, VSS 0.36%) met
+                                                     (a stale pending row fails it); port skew 47.6 ps (FF)
+                                                     and signal slew 0.352 ns (FF, one net of 101 loads)
+                                                     fail; setup +7.9 ps, hold +6.9 ps
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -254,5 +264,6 @@ The runs that decided something have a short record each:
   (T8I), full run (T8S) and bump-phase sweep (W1).
 - ``outline_54.rst``: the 54% outline, the reproducibility of the flow,
   lanes L15 to L17e (S12 to S14), the views' output load, tops T10
-  to T12 with their sign-off and IR sweep, and the lane ECO L17i for the
-  ``VDD`` drop.
+  to T12 with their sign-off and IR sweep, the lane ECO L17i for the
+  ``VDD`` drop, and the tree step that placed the root buffer on its
+  strap pair (L18 to L20).

@@ -298,3 +298,66 @@ the lane's views, so a lane change that keeps the abstract reruns the top
 from its ECO stage only. The stamps of the T12 build folder were brought
 forward after the new sums were written, since those sums add only the
 L17e views that T12 was built from.
+
+8 Tree buffers on their strap pairs, L18 to L20
+===============================================
+
+The tree step of the lane now places its buffers with
+``clock_buffers_on_strap_rows`` (``flow/fps_lane/clock_straps.tcl``) in
+place of ``clock_buffers_on_straps``. A buffer may take a strap pair on
+its own row or on another row up to 16 rows away, at a Manhattan distance
+of at most 6 um, and the widest buffers choose first. A pair still takes
+no second buffer within 2.16 um. The old step stays in
+``flow/common/clock_leaves.tcl`` unchanged, since the top's tree stage
+reads that file.
+
+Run L18 (commit fc20871, rows up to ten away) moved 384 buffers, 283 of
+them to another row, but not the root: the tree builder had put
+``clkbuf_0_clk_regs`` at x = 90.36 um, inside the point memory's halo,
+where no row lies, so the nearest pair over a row (98.68 um) was 7.5 um
+away and the buffer was left for legalization, which put it at the row's
+start again. A static analysis of L18's tree database with S14's instance
+powers (not a sign-off run) read 0.67% on ``VDD`` and 0.53% on ``VSS``,
+worst at the root. L18 was stopped after detailed routing.
+
+Run L19 (commit 89d47a9) measures a buffer that stands off the rows from
+the nearest end of a row segment at its height, where legalization would
+put it, and allows 16 rows. The tree log of the same step on the same
+placement, run in a scratch folder with added prints, reads:
+
+.. code-block:: text
+
+   [INFO FLW-0862] Clock buffers centred on an M5 strap pair: 398, of which 299 on another row;
+       78 with no free place within 6 um.
+   clkbuf_0_clk_regs 90362 55159 -> 97848 55080 (FIRM)
+
+The same static analysis on L19's tree database read 0.41% and 0.36%.
+Its sign-off run S15 (``signoff/fps_lane.toml --record``) read the same:
+
+.. code-block:: text
+
+   ir/VDD.log: Worstcase IR drop: 2.90e-03 V   Percentage drop  : 0.41 %
+   ir/VSS.log: Worstcase IR drop: 2.51e-03 V   Percentage drop  : 0.36 %
+
+This is the fifth attempt at the lane's drop, and the first that meets
+0.6% on both rails. The worst ``VDD`` node is now at the distance
+memories' pins (0.697 V at ``gen_distance_memory[3]``), not at a tree
+buffer. The ir check of S15 still failed, on the pending row that
+excused the old drop ("nothing fails under the pending row"); the row
+was removed.
+
+S15 failed two other checks that S14 had passed:
+
+- Port skew: the 48 registers of ``clkbuf_leaf_31_clk_regs``, among them
+  ``ds_base_q[7]`` to ``ds_base_q[18]``, were 47.6 ps late at FF against
+  47.15 ps (44.0 ps at SS). The tree step had balanced them to within
+  0.1 ps of the mean on placement parasitics; the routed parent
+  ``clkbuf_2_0_0_clk_regs_part00`` was 5.6 ps slower at SS than in L17e.
+- Signal slew: 37 pins over 0.32 ns at FF, worst 0.3517 ns, all on
+  ``net3331``, a BUFx10 (``place3332``) with 101 loads over 23 um. The same
+  net read 0.309 ns in L17e and 0.343 ns in L15; its wire capacitance is
+  the same in L17e and L19 (18.33 and 18.35 fF), so the slew rests on the
+  detailed route's layers.
+
+S15's other figures: setup +7.9 ps (SS), hold +6.9 ps (FF), 54.16%
+utilization, 62.05 mW, DRC 0.
