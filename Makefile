@@ -139,21 +139,27 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done
 
 # Last repairs on the routed database: hold buffers off port paths short
 # of setup at SS, faster tree buffers for port registers that routing
-# left late, then threshold swaps. None of them moves a wire. The result
+# left late, the hold buffers again for the port paths that those swaps
+# shortened, then threshold swaps. None of them moves a wire. The result
 # takes the place of 5_route.odb, from which the stock finish continues.
-# The skew target leaves 7 ps under sign-off's 47.15 ps; a skew swap may
-# take setup down to 0 ps, which the threshold swaps then mend.
+# The skew target leaves 7 ps under sign-off's 47.15 ps, and a skew swap
+# may take setup down to 0 ps. On run L20, without the second trim,
+# sign-off read setup -1.5 ps on the input path ds_bucket[15] into the
+# leaf that the skew swap had made faster; the trim reads the port paths
+# as sign-off does (-1.5 ps) and took the path to +7.5 ps on that run.
 $(LANE_WORK)/eco.sum: FORCE
 	$(call write_sum,flow/common/eco_vt.tcl flow/fps_lane/eco_trim.tcl flow/fps_lane/eco_skew.tcl flow/fps_lane/port_balance.tcl constraints/fps_lane.flow.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc)
 
+LANE_ECO_TRIM = $(LANE_ORFS) CORNERS=slow ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc \
+  ECO_TRIM_SETUP_PS=5 RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_trim.tcl
+
 $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
-	$(LANE_ORFS) CORNERS=slow ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc ECO_INPUT=5_3_fillcell \
-	  ECO_OUTPUT=5_4_trim ECO_TRIM_SETUP_PS=5 RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_trim.tcl \
-	  RUN_LOG_NAME_STEM=5_4_trim run
+	$(LANE_ECO_TRIM) ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_trim RUN_LOG_NAME_STEM=5_4_trim run
 	$(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.func.sdc ECO_INPUT=5_4_trim \
 	  ECO_OUTPUT=5_4_skew ECO_SKEW_TARGET_PS=40 ECO_SKEW_SETUP_PS=0 RUN_SCRIPT=$(CURDIR)/flow/fps_lane/eco_skew.tcl \
 	  RUN_LOG_NAME_STEM=5_4_skew run
-	$(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.flow.sdc ECO_INPUT=5_4_skew ECO_OUTPUT=5_5_eco \
+	$(LANE_ECO_TRIM) ECO_INPUT=5_4_skew ECO_OUTPUT=5_4_trim2 RUN_LOG_NAME_STEM=5_4_trim2 run
+	$(LANE_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_lane.flow.sdc ECO_INPUT=5_4_trim2 ECO_OUTPUT=5_5_eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	cp $(LANE_RESULTS)/5_5_eco.odb $(LANE_RESULTS)/5_route.odb
 	cp $(LANE_RESULTS)/5_5_eco.sdc $(LANE_RESULTS)/5_route.sdc

@@ -9,10 +9,4 @@
 # margin of the placement stage stays at 20%.
 set ::env(SLEW_MARGIN) 35
 
-# The same BUFx10 net (place3332, 101 loads over 23 um) read 0.3395 ns on
-# run S15 (lane L19) with the 35% margin, 0.309 ns on S14: its slew rests
-# on how the detailed route runs. Nets of more than 80 loads are split by
-# the repair at global route (five nets in L19, the largest 121 loads).
-set_max_fanout 80 [current_design]
-
 source [file join [file dirname [info script]] hold_padding.tcl]
