@@ -361,3 +361,34 @@ S15 failed two other checks that S14 had passed:
 
 S15's other figures: setup +7.9 ps (SS), hold +6.9 ps (FF), 54.16%
 utilization, 62.05 mW, DRC 0.
+
+Run L20 (commit 536f3a0) added two repairs for these:
+
+- ``flow/fps_lane/eco_skew.tcl``, a stage on the routed database: the
+  leaf buffer of a port register later than 40 ps at either corner takes
+  the SLVT flavor, then its parent, each kept only if the leaf's port
+  registers come nearer the mean and setup stays at or above 0 ps (or no
+  lower than before). On L20 the leaf ``clkbuf_leaf_31_clk_regs`` took
+  its registers from 44.9 to 41.7 ps on the stage's own reading; its
+  parent would have reached 38.3 ps but took setup to -7.1 ps and was
+  left as it was.
+- ``set_max_fanout 80`` before the repair at global route, to split
+  ``net3331``.
+
+Its sign-off run S16 passed ir (``VDD`` 0.41%) and clocks (port skew)
+and failed two others:
+
+.. code-block:: text
+
+   FAIL  electrical  slew/func/SS: 162 pins over; worst _39539_/A1 0.5322 ns (at most 0.32)
+   FAIL  slack       setup/func/SS: -0.001549 ns, ds_bucket[15] to ds_bucket_q[15]$_DFF_P_/D
+
+The split at global route had put a BUFx2 (``fanout9242``) in front of
+80 of the 101 loads, and that single repair pass did not size it (0.458
+ns at its output). The setup miss is the cost of the skew swap: the
+faster leaf captures ``ds_bucket_q[15]`` earlier, and the threshold-swap
+stage, which reads the port budgets from a reference register chosen
+before the parasitics, saw +11.4 ps there. The trim stage, which reads
+them as sign-off does, reads -1.5 ps on the same database and, run after
+the skew swap, takes the path to +7.5 ps by giving one more hold buffer
+the LVT flavor (trial on L20's database, not a flow run).
