@@ -117,6 +117,9 @@ that the stage does not give the figure.
    L19   fps_lane   L18, buffers over a halo    Finish       +14.8   0 ps    +0.5    0          0      4,567 um2
                     measured from the row end,               ps              ps                        (cells, S15)
                     16 rows
+   L20   fps_lane   L19, skew ECO, nets over    Finish       +11.4   0 ps    --      0          0      4,568 um2
+                    80 loads split at global                 ps                                        (cells, S16)
+                    route
    T10   fps_top    L15 views, center 96.8 um   Global       --      --      --      --         --     stopped
                                                 route
    T11   fps_top    T10 placement, L17 views    Global       --      --      --      congested  --     GRT-0116
@@ -226,6 +229,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      (a stale pending row fails it); port skew 47.6 ps (FF)
                                                      and signal slew 0.352 ns (FF, one net of 101 loads)
                                                      fail; setup +7.9 ps, hold +6.9 ps
+   S16   ``signoff/fps_lane.toml --record`` on L20   FAIL: 25 checks pass, ir and clocks among them; signal
+                                                     slew 0.532 ns (SS, an unsized fanout buffer) and setup
+                                                     -1.5 ps (SS, ds_bucket[15]) fail; hold +6.8 ps
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
