@@ -125,6 +125,20 @@ S10 three ``BUFx24`` within 8 by 3 um read 0.97% of VSS drop, and on run
 S12 (lane L15, where the buffers were not yet fixed) the worst VDD drop of
 0.76% was at a buffer that legalization had moved 2.4 um off its straps.
 
+From run L19 on, the lane uses ``clock_buffers_on_strap_rows``
+(``flow/fps_lane/clock_straps.tcl``) instead. A buffer may also take a
+strap pair on another row, up to 16 rows up or down, at a Manhattan
+distance of at most 6 um; the widest buffers choose first; and a buffer
+that the tree builder left over a macro halo, off the rows, is measured
+from the nearest row end at its height, where legalization would put it.
+On runs S13 and S14 the register tree's root buffer stood at a row start
+beside a point memory, 2.5 um from its strap pair, and read 0.602% of
+VDD drop; the old step had skipped it because the nearest pair held a
+buffer one row away and the next lay 7.5 um off. On L19 the step moved
+398 buffers, 299 of them to another row, with the root on its pair, and
+sign-off run S15 read 0.414% on VDD and 0.36% on VSS
+(runs/outline_54.rst, section 8).
+
 2.6 Port registers
 ------------------
 
