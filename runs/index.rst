@@ -120,6 +120,10 @@ that the stage does not give the figure.
    L20   fps_lane   L19, skew ECO, nets over    Finish       +11.4   0 ps    --      0          0      4,568 um2
                     80 loads split at global                 ps                                        (cells, S16)
                     route
+   L21   fps_lane   L19, nets over 80 loads     Finish       +12.6   0 ps    --      0          0      4,560 um2
+                    split and sized in the                   ps                                        (cells, S17)
+                    tree stage; ECO trim, skew,
+                    trim, swaps
    T10   fps_top    L15 views, center 96.8 um   Global       --      --      --      --         --     stopped
                                                 route
    T11   fps_top    T10 placement, L17 views    Global       --      --      --      congested  --     GRT-0116
@@ -232,6 +236,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    S16   ``signoff/fps_lane.toml --record`` on L20   FAIL: 25 checks pass, ir and clocks among them; signal
                                                      slew 0.532 ns (SS, an unsized fanout buffer) and setup
                                                      -1.5 ps (SS, ds_bucket[15]) fail; hold +6.8 ps
+   S17   ``signoff/fps_lane.toml --record`` on L21   FAIL: 26 checks pass, slack (setup +2.0 ps, hold +4.8
+                                                     ps), electrical and ir (0.414%, 0.36%) among them; port
+                                                     skew 55.2 ps (FF, one leaf) fails
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -272,4 +279,4 @@ The runs that decided something have a short record each:
   lanes L15 to L17e (S12 to S14), the views' output load, tops T10
   to T12 with their sign-off and IR sweep, the lane ECO L17i for the
   ``VDD`` drop, and the tree step that placed the root buffer on its
-  strap pair (L18 to L20).
+  strap pair (L18 to L21).

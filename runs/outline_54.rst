@@ -299,7 +299,7 @@ from its ECO stage only. The stamps of the T12 build folder were brought
 forward after the new sums were written, since those sums add only the
 L17e views that T12 was built from.
 
-8 Tree buffers on their strap pairs, L18 to L20
+8 Tree buffers on their strap pairs, L18 to L21
 ===============================================
 
 The tree step of the lane now places its buffers with
@@ -392,3 +392,46 @@ before the parasitics, saw +11.4 ps there. The trim stage, which reads
 them as sign-off does, reads -1.5 ps on the same database and, run after
 the skew swap, takes the path to +7.5 ps by giving one more hold buffer
 the LVT flavor (trial on L20's database, not a flow run).
+
+Run L21 (commit 182ab94) moved both fixes:
+
+- The nets of more than 80 loads are split in the tree stage
+  (``flow/fps_lane/cts_post.tcl``), on placement parasitics, and each new
+  buffer takes the smallest size that keeps its loads under 120 ps there.
+  The tree log reads ``fanout3540: BUFx6f_ASAP7_75t_L, loads at 110.9 ps``
+  for the buffer that L20 had left a BUFx2.
+- The lane's ECO stages run trim, skew, trim again, threshold swaps. On
+  L20's database (a trial, not a flow run) the second trim read the
+  ds_bucket[15] path at -1.5 ps, as S16 did, and took it to +7.5 ps.
+
+Its sign-off run S17 (``signoff/fps_lane.toml --record``) passed 26
+checks, among them slack (setup +2.0 ps at SS, hold +4.8 ps at FF),
+electrical (signal slew), ir (``VDD`` 0.414%, ``VSS`` 0.36%), DRC,
+routing and the gate-level bench, and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks  port_skew/func/FF/clk: 0.055178 ns (at most 0.04715),
+                 ds_base_q[11]$_DFF_P_/CLK at 0.2696, mean 0.2144; 28 of 315 port registers over
+
+The late registers are again those of ``clkbuf_leaf_31_clk_regs``, 53.0
+ps late on the skew stage's own reading. The stage left the leaf buffer
+as it was, since the swap would have taken setup from -1.9 to -3.6 ps on
+its reading (its floor is 0 ps or the slack before). A trial on L21's
+database with a floor of -10 ps swapped the leaf (49.3 ps) and still
+refused the parent, which would have reached 45.7 ps at -12.2 ps of
+setup; sign-off has read the port skew about 2 ps above the stage's
+figure (S16: 44.0 against 41.7; S17: 55.2 against 53.0), so that would
+not have been enough either.
+
+In three runs from the same tree step (L19, L20, L21) the registers of
+this one leaf were 44 to 55 ps late after routing, where the tree step,
+on placement parasitics, had put them within 0.1 ps of the mean. The
+cause lies between the placement estimate of the leaf's branch and its
+route; the port balance would have to run again on global-route
+parasitics, with the moved registers and delay buffers routed
+incrementally, to see it. That was not tried in this session.
+
+S17's other figures: 34,515 placed cells, 54.11% utilization, 62.05 mW,
+DRC 0, wire 229,216 um. Mutant survivors 8 and 26 of the lane's draw, as
+recorded in *Mutant Survivors*.
