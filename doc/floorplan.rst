@@ -292,7 +292,10 @@ the clock tree, the hold repair and the ECO stages it holds 34,355 placed
 cells and fills 54.0% of its core, within one point of the 54% of section
 2. The static drop peaks at 0.602% on VDD against the lane's share of
 0.6%, at the clock root buffer of the register tree (*Sampler Power
-Grid*).
+Grid*). Lane L21, whose tree step places that buffer on its strap pair,
+holds 34,515 placed cells, fills 54.1% of its core and reads 0.414% on
+VDD and 0.36% on VSS (run S17, *Lane and Top at the 54% Outline*,
+section 8).
 
 .. figure:: images/fps_lane_final.png
    :width: 60%

@@ -26,7 +26,12 @@ of a later release differ, the views govern.
 The design is not signed off. Run T12S met setup by 10.1 ps at SS and
 hold by 1.7 ps at FF, and 28 of its checks pass. It is open on the level
 check alone, because the lane's own run S14 is open on a static ``VDD``
-drop of 0.602% against the lane's share of 0.6% (section 6).
+drop of 0.602% against the lane's share of 0.6% (section 6). The flow of
+the current commit builds a later lane, L21, whose own run S17 meets the
+drop (0.414% on ``VDD``, 0.36% on ``VSS``) but misses the port-register
+skew (55.2 ps against 47.15 ps at FF); no top has been built on L21, so
+the views that ``make views`` writes today were not signed off at either
+level.
 
 2 Hand-off views
 ================
@@ -270,7 +275,8 @@ The assumptions behind the block's IR-drop sign-off are given below
                                                for the block (T12S, phase 40 um, 40 um, ``VSS``
                                                first)
    Static drop of the lane, own run            0.602% on ``VDD``, 0.439% on ``VSS`` against 0.6%
-                                               (run S14 on L17e)
+                                               (run S14 on L17e); 0.414% and 0.36% (run S17 on
+                                               L21)
    Worst static drop over 40 phases            1.72%, with the fewest bumps per region (run W1,
                                                on T8, whose die was 137.97 um high)
    ==========================================  ==================================================

@@ -16,21 +16,26 @@ The design is **not signed off**. Both levels were rebuilt at the outline
 of 54% lane utilization (lane 114.156 x 142.56 um, block 580.662 x
 143.37 um, 4.05:1; doc/floorplan.rst, sections 2 and 10) and routed to GDS,
 with full sign-off runs in every mode (runs/outline_54.rst,
-runs/index.rst). The lane of run L17e (sign-off run S14) passes 27
-checks, among them setup (+2.1 ps), hold (+9.9 ps), signal and clock-pin
-slew, port-register skew (43.0 ps against 47.15), LVS, DRC, routing,
-equivalence and the gate-level bench. Its VDD drop reads 0.602% against
-the lane's share of 0.6% after four recorded attempts, and stays open in
-`signoff/pending`. The fourth, a routed ECO that moved the clock root
-buffer onto its strap pair (L17i), left 274 spacing violations and was
-dropped (runs/outline_54.rst, section 7). The top of run T12, built on L17e's views with a
-104 um center, passes 28 checks of its full run T12S (OPEN), among them
-setup (+10.1 ps), hold (+1.7 ps), IR drop with the lanes' power counted
-(1.49% and 1.41% against 1.8%), DRC, LVS, electrical, clocks, rtl and the
-gate-level bench. Only the level check is open, because the lane's own
-run is OPEN. Flat timing of the whole
-hierarchy passes in every mode at SS and FF (setup +10.1 ps, hold
-+0.9 ps).
+runs/index.rst).
+
+The flow of this commit builds lane L21. Its sign-off run S17 passes 26
+checks, among them setup (+2.0 ps), hold (+4.8 ps), signal and clock-pin
+slew, the static drop (VDD 0.414%, VSS 0.36% against the lane's share of
+0.6%), LVS, DRC, routing, equivalence and the gate-level bench. It fails
+one: the port registers of one clock leaf are 55.2 ps from the mean
+clock arrival at FF against 47.15 ps (runs/outline_54.rst, section 8).
+The drop that kept the earlier lane L17e (run S14) open, 0.602% on VDD
+at the clock root buffer, was closed in the tree step, which now places
+that buffer on its strap pair (L19 to L21).
+
+The top has not been rebuilt on L21. Its latest run, T12, was built on
+L17e's views by the flow of commit 8aae3e6 and passes 28 checks of its
+full run T12S (OPEN), among them setup (+10.1 ps), hold (+1.7 ps), IR
+drop with the lanes' power counted (1.49% and 1.41% against 1.8%), DRC,
+LVS, electrical, clocks, rtl and the gate-level bench. Only the level
+check is open, because the lane's own run is not PASS. Flat timing of
+the whole hierarchy on T12 and L17e passes in every mode at SS and FF
+(setup +10.1 ps, hold +0.9 ps).
 The RTL is frozen (doc/spec.rst, section 10).
 
 ## Targets and results
@@ -40,8 +45,8 @@ listed in runs/index.rst and runs/outline_54.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +2.1 ps | S14 (L17e) |
-| Hold at FF, lane | 0 ps | +9.9 ps | S14 (L17e) |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +2.0 ps (L21); +2.1 ps (L17e) | S17, S14 |
+| Hold at FF, lane | 0 ps | +4.8 ps (L21); +9.9 ps (L17e) | S17, S14 |
 | Core clock at SS, top level | 943 ps | +10.1 ps | T12S (T12) |
 | Hold at FF, top level | 0 ps | +1.7 ps (worst over modes and corners) | T12S (T12) |
 | Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +10.1 ps, hold +0.9 ps | own check on T12 and L17e |
@@ -53,10 +58,10 @@ listed in runs/index.rst and runs/outline_54.rst.
 | No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T12 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S14 |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.0% | S14 (L17e) |
+| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% (L21); 54.0% (L17e) | S17, S14 |
 | Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S14 |
-| Port-register clock skew, lane | 47.15 ps from the mean | worst +43.0 ps at SS, +41.0 ps at FF | S14, own check on L17e |
-| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.602% (open), VSS within 0.6% | S14 (L17e) |
+| Port-register clock skew, lane | 47.15 ps from the mean | L21: 55.2 ps at FF, fails (one leaf); L17e: worst +43.0 ps at SS, +41.0 ps at FF | S17; S14, own check on L17e |
+| Static IR drop, lane share at the workload's power | 0.6% per rail | L21: VDD 0.414%, VSS 0.36%; L17e: VDD 0.602% (open), VSS 0.439% | S17, S14 |
 | Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S14 |
 | Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,640 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T11 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 28 of 30 and 20 of 20 | bench record in runs/mutants.rst |
@@ -70,9 +75,11 @@ was padded or cut to move the count.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Lane L17e and top
-T12 were built by `make`, stage by stage as the files changed
-(runs/outline_54.rst); their stage inputs are those of this commit. A
+Release 1.0 was recorded at commit 8aae3e6. Lane L17e and top T12 were
+built by `make` from that commit's files, stage by stage as the files
+changed (runs/outline_54.rst). The lane's tree and ECO stages have
+changed since (lane L21 above), so this commit's `make` builds another
+lane, and a top on it that has not been run. A
 `make signoff` from a clean checkout was not run. Both levels were run
 with the release bars, which fail every open item:
 
