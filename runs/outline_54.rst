@@ -427,10 +427,27 @@ not have been enough either.
 In three runs from the same tree step (L19, L20, L21) the registers of
 this one leaf were 44 to 55 ps late after routing, where the tree step,
 on placement parasitics, had put them within 0.1 ps of the mean. The
-cause lies between the placement estimate of the leaf's branch and its
-route; the port balance would have to run again on global-route
-parasitics, with the moved registers and delay buffers routed
-incrementally, to see it. That was not tried in this session.
+clock path to ``ds_base_q[11]`` on L21 at SS, timed on L21's tree
+database with placement parasitics and on its final database with the
+extracted SPEF (a script run outside the flow), shows where the time
+goes:
+
+.. code-block:: text
+
+   stage (output pin)                         placement estimate     routed
+   clkbuf_0_clk_regs/Y                        1176.2 ps              1171.9 ps
+   clkbuf_2_0_0_clk_regs_part00/Y  load       27.8 fF, +46.0 ps      38.7 fF, +67.4 ps
+   clkbuf_leaf_31_clk_regs/Y       load       30.1 fF, +47.7 ps      30.0 fF, +72.1 ps
+   ds_base_q[11]/CLK               wire       +3.2 ps                +10.9 ps
+   arrival                                    1273.2 ps              1322.4 ps
+
+The parent net routes with 11 fF more than its estimate, and the leaf
+net, with the same capacitance, is slower by 24 ps in its driver and 8
+ps in its wire, so its routed resistance is far above the estimate's.
+The port balance would have to see these parasitics: either run again
+after global route, with the moved registers and delay buffers routed
+incrementally, or with the estimate's clock wire resistance set from the
+routed leaf nets. Neither was tried in this session.
 
 S17's other figures: 34,515 placed cells, 54.11% utilization, 62.05 mW,
 DRC 0, wire 229,216 um. Mutant survivors 8 and 26 of the lane's draw, as
