@@ -239,6 +239,18 @@ level's ``backend.mk``.
                                   +4.9 ps), so a setup margin there only adds repair.
    =========  ========  ========  ===================================================================
 
+The lane's last repairs run on the routed database and move no wire
+(Makefile, lane ECO stage): hold buffers on port paths short of 5 ps of
+setup at SS take the LVT flavor (``flow/fps_lane/eco_trim.tcl``, which
+reads the port budgets as sign-off does); tree buffers of port registers
+more than 40 ps late take the SLVT flavor if setup stays at or above 0
+ps (``flow/fps_lane/eco_skew.tcl``); the trim runs again for the port
+paths that those swaps shortened; then the threshold swaps of
+``flow/common/eco_vt.tcl``. On run L20 the skew swap took its leaf's
+port registers from 44.9 to 41.7 ps and sign-off read 44.0 ps; on L21
+the stage refused the swap, since setup would have fallen from -1.9 to
+-3.6 ps, and sign-off read 55.2 ps (run S17, open).
+
 Every flow stage runs on seven threads (``FLOW_THREADS`` in the
 Makefile), whatever ``NUM_CORES`` is, so that CI, ``make views`` and
 ``make signoff`` build the same database. Two builds of lane L15 from one
