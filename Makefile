@@ -116,6 +116,7 @@ LANE_CTS_INPUTS := \
   flow/fps_lane/clock_straps.tcl \
   flow/fps_lane/hold_padding.tcl \
   flow/fps_lane/groute_pre.tcl \
+  flow/fps_lane/groute_post.tcl \
   flow/common/memory_clock.tcl \
   flow/common/clock_leaves.tcl \
   flow/common/scan_order.tcl

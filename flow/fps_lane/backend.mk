@@ -13,6 +13,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(LANE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL     = $(LANE_FLOW_DIR)/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/groute_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/groute_post.tcl
 # Margins (doc/timing.rst, section 6): hold inside the lane reads 4 to
 # 6 ps worse in flat timing than alone, and the routed L13 kept only
 # +0.3 ps of setup and +0.9 ps of hold at sign-off with 5 and 15.

@@ -11,10 +11,17 @@
 # L14 missed by 10.8 ps. A clock gate whose port registers are all early
 # gets a delay buffer after it, and a port register still outside the
 # target moves to a leaf of its own clock gate close by that lies nearer
-# the mean. Offsets are taken on placement
-# parasitics, the worse of both corners.
+# the mean. Offsets are taken on the parasitics that
+# ::port_balance_parasitics names (placement at the tree stage, global
+# routing after global route), the worse of both corners.
 
 source /opt/signoff/sdc.tcl
+
+set ::port_balance_parasitics placement
+
+proc port_balance_estimate { } {
+  estimate_parasitics -$::port_balance_parasitics
+}
 
 # Sizes of the delay buffers
 set ::port_balance_count 0
@@ -174,7 +181,7 @@ proc delay_gate_output { gate members names max_slew_ps } {
   lassign [$output getAvgXY] - x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
+  port_balance_estimate
   set best ""
   set best_spread $before
   foreach candidate $::port_balance_sizes {
@@ -199,7 +206,7 @@ proc delay_gate_output { gate members names max_slew_ps } {
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $delayed
-  estimate_parasitics -placement
+  port_balance_estimate
   return 0
 }
 
@@ -221,7 +228,7 @@ proc delay_leaf_input { leaf members names max_slew_ps } {
   lassign [$input getAvgXY] - x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
+  port_balance_estimate
   set best ""
   set best_spread $before
   foreach candidate $::port_balance_sizes {
@@ -242,7 +249,7 @@ proc delay_leaf_input { leaf members names max_slew_ps } {
   $input connect $net
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $delayed
-  estimate_parasitics -placement
+  port_balance_estimate
   return 0
 }
 
@@ -253,7 +260,7 @@ proc balance_port_registers { target_ps max_slew_ps max_move_um rounds } {
   set delayed 0
   set done {}
   for { set round 0 } { $round < $rounds } { incr round } {
-    estimate_parasitics -placement
+    port_balance_estimate
     set all [port_offsets *]
     set offsets [dict filter $all script {name range} { expr { [lsearch -sorted -exact $names $name] >= 0 } }]
     set low 0
