@@ -22,6 +22,9 @@ export SETUP_SLACK_MARGIN = 12
 # Port registers are brought within this many ps of the mean arrival
 # before repair (sign-off limit 47.15 ps)
 export PORT_SKEW_TARGET   = 25
+# and within this many after global route, on its estimate: sign-off read
+# the late leaf of lane L21 at 55.2 ps where the global route read 50.3
+export PORT_SKEW_TARGET_GRT = 35
 # Registers of a clock leaf span at most this half perimeter (um)
 export CLOCK_LEAF_SPAN    = 20
 # Tree nets with more leaf buffers than this are split

@@ -14,13 +14,18 @@
 # registers and new delay buffers are routed incrementally, and timing is
 # repaired once more on the new tree, since a register brought to the mean
 # changes the setup and hold of the paths through it.
+#
+# On L21's global route, a trial of this balance with a target of 25 ps
+# added 17 delay buffers and moved 224 registers; with 35 ps it added 4
+# and moved 44, and left the port registers -34.0 to +0.6 ps from the
+# mean on the global route's estimate.
 
 source [file join [file dirname [info script]] port_balance.tcl]
 
 set ::port_balance_parasitics global_routing
 global_route -start_incremental
 estimate_parasitics -global_routing
-balance_port_registers $::env(PORT_SKEW_TARGET) 65 15 4
+balance_port_registers $::env(PORT_SKEW_TARGET_GRT) 65 15 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_balance.rpt
 

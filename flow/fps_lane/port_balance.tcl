@@ -156,6 +156,20 @@ proc group_spread { members names } {
   return $worst
 }
 
+# A name not yet taken by a net (or an instance), from a base and a count
+# that goes on from the count of the names already given: the balance runs
+# at the tree stage and again after global route, in two sessions.
+proc unused_name { base kind } {
+  set block [ord::get_db_block]
+  while { 1 } {
+    set name "${base}[incr ::port_balance_count]"
+    if { ($kind eq "net" && [$block findNet $name] eq "NULL") ||
+         ($kind eq "inst" && [$block findInst $name] eq "NULL") } {
+      return $name
+    }
+  }
+}
+
 # A buffer between a clock gate's output and its loads, of the size that
 # gives its port registers the smallest offset. Returns 1 if one was kept.
 proc delay_gate_output { gate members names max_slew_ps } {
@@ -166,7 +180,11 @@ proc delay_gate_output { gate members names max_slew_ps } {
   }
   set net     [$output getNet]
   set before  [group_spread $members $names]
-  set delayed [odb::dbNet_create $block "[$net getName]_delayed"]
+  set delayed_name "[$net getName]_delayed"
+  if { [$block findNet $delayed_name] ne "NULL" } {
+    set delayed_name [unused_name "[$net getName]_delayed" net]
+  }
+  set delayed [odb::dbNet_create $block $delayed_name]
   $delayed setSigType CLOCK
   foreach iterm [$net getITerms] {
     if { ![$iterm isOutputSignal] } {
@@ -174,8 +192,11 @@ proc delay_gate_output { gate members names max_slew_ps } {
       $iterm connect $delayed
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::port_balance_sizes 0]] \
-                "[$gate getName]_delay"]
+  set buffer_name "[$gate getName]_delay"
+  if { [$block findInst $buffer_name] ne "NULL" } {
+    set buffer_name [unused_name "[$gate getName]_delay" inst]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::port_balance_sizes 0]] $buffer_name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $delayed
   lassign [$output getAvgXY] - x y
@@ -217,12 +238,12 @@ proc delay_leaf_input { leaf members names max_slew_ps } {
   set input  [$leaf findITerm A]
   set net    [$input getNet]
   set before [group_spread $members $names]
-  set delayed [odb::dbNet_create $block "[[[$leaf findITerm Y] getNet] getName]_delayed[incr ::port_balance_count]"]
+  set delayed [odb::dbNet_create $block [unused_name "[[[$leaf findITerm Y] getNet] getName]_delayed" net]]
   $delayed setSigType CLOCK
   $input disconnect
   $input connect $delayed
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::port_balance_sizes end]] \
-                "[$leaf getName]_delay[incr ::port_balance_count]"]
+                [unused_name "[$leaf getName]_delay" inst]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $delayed
   lassign [$input getAvgXY] - x y
