@@ -115,8 +115,6 @@ LANE_CTS_INPUTS := \
   flow/fps_lane/port_balance.tcl \
   flow/fps_lane/clock_straps.tcl \
   flow/fps_lane/hold_padding.tcl \
-  flow/fps_lane/groute_pre.tcl \
-  flow/fps_lane/groute_post.tcl \
   flow/common/memory_clock.tcl \
   flow/common/clock_leaves.tcl \
   flow/common/scan_order.tcl
@@ -134,7 +132,18 @@ $(LANE_WORK)/cts.done: $(LANE_WORK)/place.done $(LANE_WORK)/cts.sum
 	$(LANE_ORFS) do-cts
 	touch $@
 
-$(LANE_WORK)/route.done: $(LANE_WORK)/cts.done
+# The global route's hooks have a stamp of their own, so that a change
+# to them reruns the lane from global route and not from the tree.
+LANE_ROUTE_INPUTS := \
+  flow/fps_lane/groute_pre.tcl \
+  flow/fps_lane/groute_post.tcl \
+  flow/fps_lane/hold_padding.tcl \
+  flow/fps_lane/port_balance.tcl
+
+$(LANE_WORK)/route.sum: FORCE
+	$(call write_sum,$(LANE_ROUTE_INPUTS))
+
+$(LANE_WORK)/route.done: $(LANE_WORK)/cts.done $(LANE_WORK)/route.sum
 	$(LANE_ORFS) do-route
 	touch $@
 

@@ -29,9 +29,14 @@ balance_port_registers $::env(PORT_SKEW_TARGET_GRT) 65 15 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_balance.rpt
 
-# As in the flow's own global route stage, the repair runs outside the
-# router's incremental mode (inside it, repair_timing stops with EST-0104,
-# as on the first run of L22), and the cells it moved are routed after.
+# Every estimate leaves the estimator watching the database, so the
+# balance's edits mark their nets as changed, and only a placement
+# estimate clears those marks; a global-route estimate keeps them. The
+# repair refuses such a state (EST-0104, on the first two runs of L22),
+# so a placement estimate goes first. As in the flow's own global route
+# stage, the repair runs outside the router's incremental mode, and the
+# cells it moved are routed after.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
