@@ -10,6 +10,7 @@ import csv
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -21,6 +22,9 @@ import bump_map  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 NETS = bump_map.NETS
+
+# Folders of a phase's run that stay after it (see run_phase)
+KEPT_FOLDERS = {"ir", "power", "grid", "placement"}
 
 OUTLINE_TCL = """read_db {odb}
 set block [ord::get_db_block]
@@ -118,6 +122,13 @@ def run_phase(args, name, sources, threads):
     log.parent.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as stream:
         subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
+    # A phase's run keeps about 430 MB of layout, parasitic and simulation files (run W2), which the
+    # sweep does not read again: the 200 phases would not fit the build disk. The report and the
+    # power, drop, grid and placement folders stay.
+    if not args.keep_files and out.is_dir():
+        for entry in out.iterdir():
+            if entry.is_dir() and entry.name not in KEPT_FOLDERS:
+                shutil.rmtree(entry)
     return name, time.time() - start
 
 
@@ -261,6 +272,8 @@ def main():
     parser.add_argument("--parallel", type=int, default=1, help="phases run at once")
     parser.add_argument("-j", "--threads", type=int, default=4, help="threads over all runs")
     parser.add_argument("--resume", action="store_true", help="keep the phases that already have a report")
+    parser.add_argument("--keep-files", action="store_true",
+                        help="keep each phase's layout, parasitic and simulation files")
     args = parser.parse_args()
 
     args.out = ROOT / project_path(args.out)
