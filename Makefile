@@ -279,17 +279,23 @@ top-views: $(TOP_WORK)/views.done
 TOP_LANE_VIEWS ?= $(LANE_WORK)/views.done
 
 # The top's layout rests on the lane's abstract, so the lane's LEF is an
-# input of the top's synthesis by content: a lane ECO that leaves the
-# abstract as it was reruns the top from its ECO stage (the lane's timing
-# views) and its finish (the lane's GDS), not from synthesis.
+# input of the top's synthesis by content. A lane run that leaves the
+# abstract as it was reruns the top from placement (the lane's timing
+# views, below) and its finish (the lane's GDS), not from synthesis.
 $(TOP_WORK)/synth.sum: $(TOP_LANE_VIEWS) FORCE
 	$(call write_sum,$(TOP_SYNTH_INPUTS) $(LANE_RESULTS)/fps_lane.lef,yosys -V; $(OPENROAD_EXE) -version;)
 
 $(TOP_WORK)/floorplan.sum: FORCE
 	$(call write_sum,$(TOP_FLOORPLAN_INPUTS))
 
-$(TOP_WORK)/place.sum: FORCE
-	$(call write_sum,$(TOP_PLACE_INPUTS))
+# Placement is the first stage that times through the lane's views, and
+# every stage after it repairs against them, so new lane views rerun the
+# top from placement. Lane L22 changed no abstract but moved the lane's
+# clock-to-output: run T16, placed and routed on L21's views with only its
+# ECO stage on L22's, read -5.7 ps of hold at FF on lane-to-top paths in
+# flat timing, and a clean build would not have made that database.
+$(TOP_WORK)/place.sum: $(TOP_LANE_VIEWS) FORCE
+	$(call write_sum,$(TOP_PLACE_INPUTS) $(LANE_RESULTS)/fps_lane_slow.lib $(LANE_RESULTS)/fps_lane_fast.lib $(LANE_RESULTS)/fps_lane_typical.lib)
 
 $(TOP_WORK)/cts.sum: FORCE
 	$(call write_sum,$(TOP_CTS_INPUTS))

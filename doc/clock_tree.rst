@@ -155,6 +155,20 @@ registers of ``u_reduce`` were 35.2 ps early, and a ``BUFx24`` after their
 clock gate brought them to 22.3 ps. The estimate is only as good as the
 clock wire model of section 2.1.
 
+Routing then moves whole leaves. On lane L21 the port registers of one
+leaf (``clkbuf_leaf_31_clk_regs``, with ``ds_base_q[*]``) were 1.2 ps
+early on placement parasitics, 50.3 ps late on the global route's
+estimate and 55.2 ps late at FF in sign-off (run S17): the leaf net routes
+on M2 and M3, and its parent net runs 31 um to it. The same balance
+therefore runs again after global route, on the global route's estimate
+(``flow/fps_lane/groute_post.tcl``), with a target of
+``PORT_SKEW_TARGET_GRT`` (35 ps). Moved registers and delay buffers are
+routed incrementally, and timing is repaired once more on the new tree.
+On lane L22 it added 4 delay buffers, moved 44 registers to a nearby leaf
+and left the port registers -34.0 to +0.5 ps from the mean on that
+estimate (global route log of L22). A target of 25 ps, tried on L21's
+global route, would have added 17 buffers and moved 224 registers.
+
 2.7 Scan chains by leaf
 -----------------------
 
