@@ -124,6 +124,9 @@ that the stage does not give the figure.
                     split and sized in the                   ps                                        (cells, S17)
                     tree stage; ECO trim, skew,
                     trim, swaps
+   L22   fps_lane   L21, port registers         Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
+                    balanced again on the                    ps              ps                        (cells, S18)
+                    global route's estimate
    T10   fps_top    L15 views, center 96.8 um   Global       --      --      --      --         --     stopped
                                                 route
    T11   fps_top    T10 placement, L17 views    Global       --      --      --      congested  --     GRT-0116
@@ -132,6 +135,12 @@ that the stage does not give the figure.
                     (4.05:1)                    route                                                  buffers
                                                 Finish       +10.1   0 ps    --      --         0      6,653 um2
                                                              ps                                        (cells, T12S)
+   T15   fps_top    L21 views, from synthesis   Detailed     --      --      --      0          --     cut off by
+                                                route                                                  the stop
+   T16   fps_top    L21 views (abstract with    Global       -7.7    --      -3.9    0          --     2,730 hold
+                    full-height obstructions);  route        ps              ps                        buffers
+                    ECO and finish again on     Finish       +14.3   0 ps    +2.1    --         0      6,638 um2
+                    L22's views                              ps              ps                        (cells, T16S)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -239,6 +248,12 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    S17   ``signoff/fps_lane.toml --record`` on L21   FAIL: 26 checks pass, slack (setup +2.0 ps, hold +4.8
                                                      ps), electrical and ir (0.414%, 0.36%) among them; port
                                                      skew 55.2 ps (FF, one leaf) fails
+   S18   ``signoff/fps_lane.toml --record`` on L22   PASS: 27 checks pass; setup +21.9 ps, hold +4.1 ps,
+                                                     port skew 38.9 ps (SS), ir 0.414%/0.363%
+   T16S  ``signoff/fps_top.toml`` on T16 (placed     FAIL: 27 checks pass; hold -1.3 ps (FF, scan path
+         and routed on L21's views, ECO and finish   u_dispatch.buffer[276] to buffer[113]/SI) fails; levels
+         on L22's)                                   open (stale pending row); lane power from Liberty only
+                                                     (the lane run in that build folder was S17 on L21)
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

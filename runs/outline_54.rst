@@ -452,3 +452,60 @@ routed leaf nets. Neither was tried in this session.
 S17's other figures: 34,515 placed cells, 54.11% utilization, 62.05 mW,
 DRC 0, wire 229,216 um. Mutant survivors 8 and 26 of the lane's draw, as
 recorded in *Mutant Survivors*.
+
+9 Port registers balanced on the global route, L22
+==================================================
+
+Run L22 (commit f96dbe7, built by ``make lane-views`` from the tree stage)
+balances the lane's port registers a second time after global route, on
+the global route's estimate (``flow/fps_lane/groute_post.tcl``, *Sampler
+Clock Trees*, section 2.6). On L21's global-route database the estimate
+read the registers of ``clkbuf_leaf_31_clk_regs`` 32.4 to 50.3 ps late,
+close to sign-off's 55.2 ps (S17), where the tree stage's placement
+estimate had put them 1.2 ps early; the nearest leaves east of them
+(``clkbuf_leaf_36_clk_regs``, 1.4 um away) were 23.5 to 35.7 ps early.
+
+Two first attempts of L22 stopped in the new step with ``EST-0104
+inconsistent parasitics state`` at the timing repair after the balance.
+Each estimate leaves the estimator watching the database, and only a
+placement estimate clears the marks that the balance's edits leave; the
+step now makes one before the global-route estimate and the repair. The
+global route log of L22 then reads:
+
+.. code-block:: text
+
+   [INFO FLW-0891] Port registers, round 0: 311 registers, -35.4 to +50.3 ps from the mean.
+   [INFO FLW-0894] clkbuf_leaf_15_clk_regs: BUFx24_ASAP7_75t_L added, port registers 12.3 ps from the mean, was 35.3.
+   [INFO FLW-0894] clkbuf_leaf_20_clk_regs: BUFx24_ASAP7_75t_L added, port registers 12.6 ps from the mean, was 35.5.
+   [INFO FLW-0891] Port registers, round 1: 311 registers, -35.4 to +35.3 ps from the mean.
+   [INFO FLW-0894] clkbuf_leaf_35_clk_regs: BUFx24_ASAP7_75t_L added, port registers 12.4 ps from the mean, was 35.4.
+   [INFO FLW-0891] Port registers, round 2: 311 registers, -35.6 to +0.6 ps from the mean.
+   [INFO FLW-0894] clkbuf_leaf_38_clk_regs: BUFx24_ASAP7_75t_L added, port registers 12.4 ps from the mean, was 35.6.
+   [INFO FLW-0891] Port registers, round 3: 311 registers, -34.0 to +0.6 ps from the mean.
+   [INFO FLW-0892] Port registers balanced: 4 clock gates and leaves delayed, 44 registers moved to another leaf.
+   [INFO FLW-0913] Port registers on the global route: 311 registers, -34.0 to +0.5 ps from the mean.
+   worst slack max 12.14
+   worst slack min 20.02
+
+After detailed routing the skew stage read the port registers -17.8 to
++14.2 ps from the mean on the extracted database and made no swap. The
+finish stage read setup +21.9 ps and hold +0.3 ps.
+
+Its sign-off run S18 (``signoff/fps_lane.toml -j 8 --record``) ended in
+``SIGNOFF PASS fps_lane: 27 passed``. From its report:
+
+.. code-block:: text
+
+   clocks port_skew/func/SS/clk 0.038877 ns (at most 0.04715), gen_unit[3].u_unit.total[30]$_DFF_P_/CLK at 0.3174, mean 0.3563; 0 of 315 port registers over
+   clocks port_skew/func/FF/clk 0.021208 ns (at most 0.04715), gen_unit[3].u_unit.total[30]$_DFF_P_/CLK at 0.1927, mean 0.2139; 0 of 315 port registers over
+   slack setup/func/SS 0.021886 ns (at least 0), gen_unit[2].u_unit.new_distance[5]$_DFF_P_/QN to u_reduce.candidate_distance[55]$_DFF_P_/D
+   slack hold/func/FF 0.004143 ns (at least 0), gen_stage[4].control[35]$_DFF_P_/QN to minimum_group[5]$_DFF_P_/SI
+   ir drop/VDD 0.414 % (at most 0.6), 2.9 mV at gen_distance_memory[3].u_memory.u_macro (51.268, 124.944)
+   ir drop/VSS 0.36271 % (at most 0.6), 2.54 mV at clkbuf_leaf_34_gen_stage[3].u_gate.gated_clk (96.822, 71.82)
+   electrical slew/func/SS 0 pins over; worst _33608_/A1 0.2403 ns (at most 0.32)
+
+The port skew is now set by an early register (38.9 ps at SS), where S17
+had one late leaf at 55.2 ps (FF). Other figures of S18: 34,482 placed
+cells, 54.11% utilization, 62.10 mW, DRC 0 (258 rules), wire 229,764 um,
+LVS and the gate-level bench pass, mutants 28 of 30 (survivors 8 and 26,
+as in *Mutant Survivors*).

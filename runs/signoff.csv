@@ -3,18 +3,18 @@ fps_lane,bench_full_iteration_cycles,299
 fps_lane,bench_mbist_cycles,2567
 fps_lane,bench_scan_window_from_ns,5781.06
 fps_lane,bench_scan_window_to_ns,5842.36
-fps_lane,cell_area_um2,4560.11
+fps_lane,cell_area_um2,4559.17
 fps_lane,core_area_um2,15845.2
 fps_lane,die_area_um2,16274.1
 fps_lane,excepted_endpoints,0
 fps_lane,exceptions,6
-fps_lane,hold_slack_ns,0.004846
+fps_lane,hold_slack_ns,0.004143
 fps_lane,period_ns,0.943
-fps_lane,power_mw,62.0525
-fps_lane,setup_slack_ns,0.001991
+fps_lane,power_mw,62.1009
+fps_lane,setup_slack_ns,0.021886
 fps_lane,synth_cells,27590
 fps_lane,timed_endpoints,24903
-fps_lane,wire_length_um,229216
+fps_lane,wire_length_um,229764
 fps_top,bench_full_iteration_cycles,299
 fps_top,bench_mbist_cycles,2567
 fps_top,bench_scan_window_from_ns,5781.06
