@@ -868,11 +868,11 @@ on T12R and S14 gave the figures in the following table (estimates).
 
 The drop maps of the top at the worst phase follow. Each was drawn by
 ``scripts/ir_map.py`` from run T12R's own ir check. The lane's maps after
-them were drawn the same way from the lane run S17 (lane L21), whose tree
-step places the register tree's root buffer on its strap pair: 0.414%
-(2.90 mV) on ``VDD`` at the distance memories' pins and 0.36% (2.54 mV)
-on ``VSS``, both within the lane's share of 0.6% (*Lane and Top at the
-54% Outline*, section 8). The per-copy tables above keep S14's lane
+them were drawn the same way from the lane run S18 (lane L22, which
+passes sign-off), whose tree step places the register tree's root buffer
+on its strap pair: 0.414% (2.90 mV) on ``VDD`` at the distance memories'
+pins and 0.363% (2.54 mV) on ``VSS``, both within the lane's share of
+0.6% (*Lane and Top at the 54% Outline*, sections 8 and 9). The per-copy tables above keep S14's lane
 figures, since they belong with the top runs T12S and T12R, which were
 built on L17e; no top has been built on L21.
 
@@ -890,12 +890,12 @@ built on L17e; no top has been built on L21.
 .. figure:: images/ir_fps_lane_vdd.png
    :width: 80%
 
-   ``VDD`` drop of the lane in run S17 (lane L21), fed at its own pins.
+   ``VDD`` drop of the lane in run S18 (lane L22), fed at its own pins.
 
 .. figure:: images/ir_fps_lane_vss.png
    :width: 80%
 
-   ``VSS`` drop of the lane in run S17 (lane L21), fed at its own pins.
+   ``VSS`` drop of the lane in run S18 (lane L22), fed at its own pins.
 
 9.5 Phase sweep on T12
 ----------------------
