@@ -45,3 +45,17 @@ if { $::env(TOP_REPAIR_HOLD) } {
   repair_timing_helper -setup
 }
 legalize $reach
+
+# A second round on the legalized placement. On run T17 the repair ended
+# at hold +15.0 ps and setup +9.6 ps on the global route's estimate, and
+# legalizing its 2,746 hold buffers (moves of up to 65.6 um) left hold at
+# -7.5 ps (u_join.write_data[61] into a table memory) and setup at -1.6
+# ps. On T16 the same step left -3.9 ps of hold, and sign-off read -1.3
+# ps after the threshold swaps, which cannot slow a path of RVT cells.
+estimate_parasitics -global_routing
+if { $::env(TOP_REPAIR_HOLD) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
+legalize $reach
