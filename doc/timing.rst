@@ -249,7 +249,11 @@ paths that those swaps shortened; then the threshold swaps of
 ``flow/common/eco_vt.tcl``. On run L20 the skew swap took its leaf's
 port registers from 44.9 to 41.7 ps and sign-off read 44.0 ps; on L21
 the stage refused the swap, since setup would have fallen from -1.9 to
--3.6 ps, and sign-off read 55.2 ps (run S17, open).
+-3.6 ps, and sign-off read 55.2 ps (run S17, open). Since L22 the port
+registers are balanced a second time after global route, on its estimate
+(*Sampler Clock Trees*, section 2.6): on L22 the skew stage found them
+-17.8 to +14.2 ps from the mean after routing and made no swap, and
+sign-off read 38.9 ps at SS (run S18, SIGNOFF PASS).
 
 Every flow stage runs on seven threads (``FLOW_THREADS`` in the
 Makefile), whatever ``NUM_CORES`` is, so that CI, ``make views`` and
