@@ -21,3 +21,25 @@ source constraints/fps_top.common.sdc
 # ports is therefore not repaired here.
 set_false_path -setup -from [get_ports {scan_en test_mode scan_in[*]}]
 set_false_path -setup -to   [get_ports {scan_out[*]}]
+
+# Hold of the lane-to-top paths reads about 9 ps worse in flat timing than
+# through the lane's timing views. On top T16 (lanes L22) the path from
+# u_lane1's ds_credit[0] to u_dispatch.credit_return[2] read +3.3 ps at FF
+# through the view and -5.7 ps flat: 4 ps at the lane's clock pin, where
+# the view lumps the pin's 19.5 fF on the driving buffer, and 5 ps in the
+# lane's clock-to-output arc. The flow's repairs therefore hold the
+# registers that the lanes' outputs reach to 10 ps more than the 8 ps of
+# the mode files; sign-off's mode files do not carry this margin.
+set lane_output_pins [get_pins -of_objects [get_cells u_lane*] -filter "direction==output"]
+set lane_capture_clock_pins {}
+foreach endpoint [get_fanout -from $lane_output_pins -endpoints_only -flat] {
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if { $cell eq "" } {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if { $clock_pin ne "" } {
+    lappend lane_capture_clock_pins $clock_pin
+  }
+}
+set_clock_uncertainty -hold 18 [lsort -unique $lane_capture_clock_pins]
