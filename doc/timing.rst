@@ -239,6 +239,20 @@ level's ``backend.mk``.
                                   +4.9 ps), so a setup margin there only adds repair.
    =========  ========  ========  ===================================================================
 
+On the top, the registers that the lanes' outputs reach (439 clock
+pins) get 18 ps of hold uncertainty in the flow's constraints
+(``constraints/fps_top.flow.sdc``) against 8 ps in the mode files, so
+that the repairs leave those paths 10 ps more hold. On top T16 (lanes
+L22) flat timing read the path from ``u_lane1``'s ``ds_credit[0]`` to
+``u_dispatch.credit_return[2]`` at -5.7 ps at FF where the view read
++3.3 ps: the view puts the lane clock pin's 19.5 fF directly on the
+driving buffer (4 ps later at the pin than the extracted net), and the
+view's clock-to-output arc is 5 ps longer than the flat path through the
+lane. The top's global route stage also repairs a second time after
+legalizing the first round's buffers: on T17 the first round reached
++15.0 ps of hold and legalization, which moved buffers up to 65.6 um,
+left -7.5 ps.
+
 The lane's last repairs run on the routed database and move no wire
 (Makefile, lane ECO stage): hold buffers on port paths short of 5 ps of
 setup at SS take the LVT flavor (``flow/fps_lane/eco_trim.tcl``, which
