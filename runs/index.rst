@@ -141,6 +141,10 @@ that the stage does not give the figure.
                     full-height obstructions);  route        ps              ps                        buffers
                     ECO and finish again on     Finish       +14.3   0 ps    +2.1    --         0      6,638 um2
                     L22's views                              ps              ps                        (cells, T16S)
+   T17   fps_top    L22 views, from synthesis   Global       -1.6    --      -7.5    0          --     2,746 hold
+                    (commit a8f744f)            route        ps              ps                        buffers
+                                                Finish       +7.9    0 ps    -0.1    --         0      --
+                                                             ps              ps
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -254,6 +258,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          and routed on L21's views, ECO and finish   u_dispatch.buffer[276] to buffer[113]/SI) fails; levels
          on L22's)                                   open (stale pending row); lane power from Liberty only
                                                      (the lane run in that build folder was S17 on L21)
+   T17S  ``signoff/fps_top.toml --record`` on T17    FAIL: slack fails on hold -0.6 ps (FF, u_join.write_data[64]
+                                                     to a table memory's wdata_in[20], one endpoint)
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
