@@ -19,16 +19,16 @@ fps_top,bench_full_iteration_cycles,299
 fps_top,bench_mbist_cycles,2567
 fps_top,bench_scan_window_from_ns,5781.06
 fps_top,bench_scan_window_to_ns,5842.36
-fps_top,cell_area_um2,6652.96
+fps_top,cell_area_um2,6694.7
 fps_top,core_area_um2,82936
 fps_top,die_area_um2,83249.5
 fps_top,excepted_endpoints,390
 fps_top,exceptions,12
-fps_top,hold_slack_ns,0.001749
+fps_top,hold_slack_ns,0.006185
 fps_top,max_delays_ns,0.943
 fps_top,period_ns,0.943
-fps_top,power_mw,292.606
-fps_top,setup_slack_ns,0.010103
+fps_top,power_mw,292.94
+fps_top,setup_slack_ns,0.019006
 fps_top,synth_cells,37632
 fps_top,timed_endpoints,55741
-fps_top,wire_length_um,338685
+fps_top,wire_length_um,340055
