@@ -20,18 +20,20 @@ the bumps over its own outline and needs no other supply connection.
 
 The figures in these notes are those of the lane of run L17e, of the
 top of run T12 built on L17e's views, and of their sign-off runs S14 and
-T12S (*Lane and Top at the 54% Outline*, *Sampler Runs*). Where the views
-of a later release differ, the views govern.
+T12S (*Lane and Top at the 54% Outline*, *Sampler Runs*), except where a
+section names the later runs L22 and T18. Where the views of a later
+release differ, the views govern.
 
-The design is not signed off. Run T12S met setup by 10.1 ps at SS and
-hold by 1.7 ps at FF, and 28 of its checks pass. It is open on the level
-check alone, because the lane's own run S14 is open on a static ``VDD``
-drop of 0.602% against the lane's share of 0.6% (section 6). The flow of
-the current commit builds a later lane, L21, whose own run S17 meets the
-drop (0.414% on ``VDD``, 0.36% on ``VSS``) but misses the port-register
-skew (55.2 ps against 47.15 ps at FF); no top has been built on L21, so
-the views that ``make views`` writes today were not signed off at either
-level.
+The flow of the current commit builds lane L22 and top T18 on L22's
+views. Both levels pass sign-off: the lane's run S18 and the top's run
+T18S end in ``SIGNOFF PASS``, the top's level check included (*Lane and
+Top at the 54% Outline*, sections 9 and 10). T18S met setup by 19.0 ps at
+SS and hold by 6.2 ps at FF. The pin positions of sections 3.1 and 3.2
+come from the same pin scripts and are unchanged; the clock arrivals of
+section 4 are L17e's and T12's and were not measured again on L22 and
+T18, apart from the mean arrivals given with the read-back check of
+section 9. A clean ``make signoff`` from an empty build folder has not
+been run.
 
 2 Hand-off views
 ================
@@ -270,13 +272,13 @@ The assumptions behind the block's IR-drop sign-off are given below
                                                both directions, 16 um square landing
    Bumps on the block                          22 to 36 over every phase of the grid
                                                (T12's outline)
-   Power in the busiest window, lanes counted  292.61 mW (run T12S)
-   Static drop at the sign-off phase           1.486% on ``VDD``, 1.411% on ``VSS`` against 1.8%
-                                               for the block (T12S, phase 40 um, 40 um, ``VSS``
-                                               first)
-   Static drop of the lane, own run            0.602% on ``VDD``, 0.439% on ``VSS`` against 0.6%
-                                               (run S14 on L17e); 0.414% and 0.36% (run S17 on
-                                               L21)
+   Power in the busiest window, lanes counted  292.94 mW (run T18S); 292.61 mW (run T12S)
+   Static drop at the sign-off phase           1.540% on ``VDD``, 1.589% on ``VSS`` against 1.8%
+                                               for the block (T18S, phase 10 um, 45 um, ``VSS``
+                                               first); 1.675% on ``VDD`` at the worst phase of
+                                               sweep W3 (40 um, 45 um, ``VDD`` first)
+   Static drop of the lane, own run            0.414% on ``VDD``, 0.363% on ``VSS`` against 0.6%
+                                               (run S18 on L22)
    Worst static drop over 40 phases            1.72%, with the fewest bumps per region (run W1,
                                                on T8, whose die was 137.97 um high)
    ==========================================  ==================================================
@@ -379,6 +381,31 @@ arrivals are each run's own, from section 4.
    Top T12     Stated arrival      SS        +113.0 ps   +79.8 ps    pass
    Top T12     Stated arrival      TT, FF    +201.9 ps,  +51.1 ps,   pass
                                              +248.0 ps   +30.6 ps
+   ==========  ==================  ========  ==========  ==========  ======
+
+The same check on the views of lane L22 and top T18 (the worst figure
+of a failing corner is the worst miss that the check lists), with the mean
+arrivals of their sign-off runs S18 (clk 356.3, 264.5 and 213.9 ps at SS,
+TT and FF) and T18S (clk 612.4, 468.9 and 387.7 ps; fab_clk 168.4, 124.5
+and 99.7 ps), gave the following results.
+
+.. table:: Read-back check on the views of L22 and T18
+
+   ==========  ==================  ========  ==========  ==========  ======
+   Run         Reference           Corner    Setup       Input hold  Result
+   ==========  ==================  ========  ==========  ==========  ======
+   Lane L22    Arcs' midpoint      SS        +13.3 ps    +95.7 ps    pass
+   Lane L22    Arcs' midpoint      TT, FF    +111.5 ps,  +57.7 ps,   pass
+                                             +172.1 ps   +42.7 ps
+   Lane L22    Stated arrival      SS        +37.0 ps    +119.4 ps   pass
+   Lane L22    Stated arrival      TT, FF    +121.4 ps,  +67.6 ps,   pass
+                                             +171.4 ps   +42.0 ps
+   Top T18     Arcs' midpoint      SS        -198.9 ps   -173.5 ps   fail
+   Top T18     Arcs' midpoint      TT, FF    -12.8 ps,   -140.5 ps,  fail
+                                             passes      -123.5 ps
+   Top T18     Stated arrival      SS        +102.9 ps   +84.7 ps    pass
+   Top T18     Stated arrival      TT, FF    +194.0 ps,  +54.6 ps,   pass
+                                             +245.4 ps   +33.0 ps
    ==========  ==================  ========  ==========  ==========  ======
 
 The lane passes with either reference, because its arcs' midpoint lies

@@ -108,9 +108,9 @@ that the stage does not give the figure.
                     delayed
    L17e  fps_lane   L17, ECO trim (4 hold       ECO          +2.1    --      --      --         --     same
                     buffers to LVT)             (session)    ps
-   L17i  fps_lane   L17, root buffer moved onto ECO          --      --      --      --         274    stopped
-                    its strap pair, 42 nets     (session)
-                    routed again
+   L17i  fps_lane   L17, root buffer moved      ECO          --      --      --      --         274    stopped
+                    onto its strap pair, 42     (session)
+                    nets routed again
    L18   fps_lane   L17, tree buffers onto      Detailed     --      --      --      0          --     stopped
                     strap pairs on other rows   route
                     too, widest first
@@ -122,8 +122,8 @@ that the stage does not give the figure.
                     route
    L21   fps_lane   L19, nets over 80 loads     Finish       +12.6   0 ps    --      0          0      4,560 um2
                     split and sized in the                   ps                                        (cells, S17)
-                    tree stage; ECO trim, skew,
-                    trim, swaps
+                    tree stage; ECO trim,
+                    skew, trim, swaps
    L22   fps_lane   L21, port registers         Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
                     balanced again on the                    ps              ps                        (cells, S18)
                     global route's estimate
@@ -145,6 +145,10 @@ that the stage does not give the figure.
                     (commit a8f744f)            route        ps              ps                        buffers
                                                 Finish       +7.9    0 ps    -0.1    --         0      --
                                                              ps              ps
+   T18   fps_top    T17, second repair round    Global       +1.2    --      +3.6    0          --     2,621 hold
+                    after legalizing, 18 ps     route        ps              ps                        buffers
+                    hold uncertainty on lane    Finish       +20.8   0 ps    +5.8    --         0      6,695 um2
+                    captures (commit dc04c9f)                ps              ps                        (cells, T18S)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -260,6 +264,10 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      (the lane run in that build folder was S17 on L21)
    T17S  ``signoff/fps_top.toml --record`` on T17    FAIL: slack fails on hold -0.6 ps (FF, u_join.write_data[64]
                                                      to a table memory's wdata_in[20], one endpoint)
+   T18S  ``signoff/fps_top.toml -j 8 --record`` on   PASS: 29 checks pass, levels included; setup +19.0 ps,
+         T18, phase 10 um, 45 um, VSS first          hold +6.2 ps, ir 1.540%/1.589%, 292.94 mW
+   W3    ``scripts/ir_sweep.py``, 20 phases on T18   all pass: top VDD 1.675% (40 um, 45 um, VDD first), VSS
+         (fewest bumps, and W2's two worst)          1.589%; lane pins at most 0.992% (VDD) and 0.544% (VSS)
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

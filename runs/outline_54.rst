@@ -447,7 +447,7 @@ ps in its wire, so its routed resistance is far above the estimate's.
 The port balance would have to see these parasitics: either run again
 after global route, with the moved registers and delay buffers routed
 incrementally, or with the estimate's clock wire resistance set from the
-routed leaf nets. Neither was tried in this session.
+routed leaf nets. Neither was tried on L21 (section 9 does the first).
 
 S17's other figures: 34,515 placed cells, 54.11% utilization, 62.05 mW,
 DRC 0, wire 229,216 um. Mutant survivors 8 and 26 of the lane's draw, as
@@ -509,3 +509,138 @@ had one late leaf at 55.2 ps (FF). Other figures of S18: 34,482 placed
 cells, 54.11% utilization, 62.10 mW, DRC 0 (258 rules), wire 229,764 um,
 LVS and the gate-level bench pass, mutants 28 of 30 (survivors 8 and 26,
 as in *Mutant Survivors*).
+
+10 Tops T15 to T18 on lane L22
+==============================
+
+The lane abstract now draws each obstruction over the lane's full height
+(``flow/common/views.tcl``), so that routing near the lane's edges no
+longer changes it; the abstracts of L17e and L21 are equal after that
+step. Top T15 (L21's views, from synthesis) was stopped in detailed
+routing and not run again.
+
+Top T16 (commit 01a8472) was built from synthesis on L21's views and
+routed; its ECO, finish and views were then run again on L22's views,
+since the lane's abstract had not changed. Its run T16S failed one
+check, hold at FF on a top scan path between two gated row clocks:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.001304 ns (at least 0), u_dispatch.buffer[276]$_DFF_P_/QN to u_dispatch.buffer[113]$_DFF_P_/SI
+
+Flat timing of T16 with L22 read hold -5.7 ps at FF on lane-to-top paths,
+worst ``u_lane1``'s ``ds_credit[0]`` to ``u_dispatch.credit_return[2]``,
+which the lane's view read at +3.3 ps: the view puts the lane clock
+pin's 19.5 fF directly on the driving buffer (4 ps later at the pin than
+the extracted net), and its clock-to-output arc is 5 ps longer than the
+flat path through the lane. A database placed and routed on L21's views
+is also not what a clean build makes, so new lane timing views now rerun
+the top from placement (Makefile, ``place.sum``).
+
+Top T17 (commit a8f744f) was built from synthesis on L22's views. Its
+global route stage reached hold +15.0 ps in the repair, and legalizing
+its 2,746 hold buffers (moves of up to 65.6 um) left hold at -7.5 ps and
+setup at -1.6 ps. Run T17S failed one check:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000622 ns (at least 0), u_join.write_data[64]$_DFF_P_/QN to u_table.gen_memory[1].u_memory.u_macro/wdata_in[20]
+
+Flat timing of T17 with L22 passed setup (+21.2 ps) and read the same
+hold path at -0.6 ps; its lane-to-top paths, repaired on L22's views from
+placement on, passed.
+
+A hold-buffer ECO on the routed top was tried on T16's database
+(a script outside the flow: one RVT buffer for each endpoint under 8 ps,
+legalized with all other cells locked, the changed nets' wires removed,
+incremental global route, then detailed routing). With every net's
+guides kept, the detailed router began to route all nets again and
+counted 517,000 violations at 20% of its first pass; with the guides of
+the 24 changed nets only, it counted the same, and the run was stopped
+at 828,000 violations and 45 GB of memory. It is not part of the flow.
+
+Top T18 (commit dc04c9f) adds two changes to T17's flow:
+
+- The top's global route stage repairs a second time after legalizing
+  the first round (``flow/fps_top/global_route_repair.tcl``). On T18 the
+  first round inserted 2,607 hold buffers, legalizing them left 14
+  endpoints short, and the second round inserted 14 more.
+- The flow's constraints give the 439 registers that the lanes' outputs
+  reach 18 ps of hold uncertainty, against 8 ps in the mode files
+  (``constraints/fps_top.flow.sdc``), for the 9 ps by which flat timing
+  reads those paths worse than the views.
+
+The global route stage ended at setup +1.2 ps and hold +3.6 ps (flow
+constraints), the threshold-swap stage read the routed database at setup
++20.8 ps and hold +2.6 ps and made one swap, and the finish stage read
++20.8 ps and +5.8 ps. Its run T18S (``signoff/fps_top.toml -j 8
+--record``, at the bump phase of sweep W2's worst, 10 um, 45 um, ``VSS``
+first) ended in ``SIGNOFF PASS fps_top: 29 passed``. From its report:
+
+.. code-block:: text
+
+   slack setup/func/SS 0.019006 ns (at least 0), out_ready to u_output.out_data[47]$_SDFFE_PN0P_/D
+   slack hold/func/FF 0.006185 ns (at least 0), u_scan.u_term_yz.square_sum[7]$_DFF_P_/QN to u_loader.gen_load[0].data[8]$_DFF_P_/SI
+   ir drop/VDD 1.5396 % (at most 1.8), 10.8 mV at clkbuf_leaf_150_clk_regs (283.284, 43.74)
+   ir drop/VSS 1.5886 % (at most 1.8), 11.1 mV at u_table.gen_memory[2].u_memory.u_macro (304.511, 87.648)
+   clocks port_skew/func/SS/clk 0.019355 ns (at most 0.04715), u_mbist_ctrl.lane_start$_SDFF_PN0_/CLK at 0.6318, mean 0.6124; 0 of 112 port registers over
+   levels fps_lane build/signoff/fps_lane/report.json says PASS
+
+Other figures of T18S: 41,652 placed cells, 37,632 at synthesis, 292.94
+mW with each lane copy at S18's 62.10 mW, DRC 0, LVS, equivalence and
+the gate-level bench pass, mutants 29 of 30 (control 19 of 20), coverage
+99.8% of lines and 98.9% of branches.
+
+The project's own checks on T18 and L22 (``scripts/flat_timing.sh``,
+``scripts/physical_checks.tcl``, ``scripts/port_clock_skew.tcl``,
+``scripts/scan/four_state.py`` on the RTL and on both final netlists)
+passed:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS    Setup TNS   Viol   Hold WNS     Hold TNS   Viol
+   func   slow          5.3          0.0      0       27.4          0.0      0
+   func   fast        187.0          0.0      0        2.1          0.0      0
+   shift  slow        635.2          0.0      0       27.4          0.0      0
+   shift  fast        793.8          0.0      0        2.1          0.0      0
+   mbist  slow          5.3          0.0      0       27.4          0.0      0
+   mbist  fast        187.0          0.0      0        2.1          0.0      0
+   FLAT TIMING PASS
+
+   Level          LVT      RVT     SLVT  Other   Area um2   SLVT um2  By count   By area
+   fps_lane      6016    24828     3638      0     4559.2      438.3     10.6%      9.6%
+   fps_top      12186    25091     4375      0     6694.7      486.0     10.5%      7.3%
+   Cells, taps and macros over core                    54.1%
+   PHYSICAL CHECKS PASS
+
+   Corner  Group  Registers        Min        Max     Spread Worst offset
+   slow    data         311      338.5      370.5       32.0        -17.8
+   fast    data         311      202.1      223.5       21.5        -11.9
+   PORT CLOCK SKEW PASS
+
+Flat setup (+5.3 ps) reads 13.7 ps less than the top's own run through
+the views (+19.0 ps).
+
+Sweep W3 (``scripts/ir_sweep.py signoff/fps_top.toml --straps STRAPS
+--define bumps --block fps_lane --fewest-bumps --phase 10 45 VSS --phase
+40 45 VDD --parallel 6 -j 6``) ran the sign-off ``power`` and ``ir``
+checks on T18 for 20 phases: the 18 that give some lane copy or the
+center its fewest bumps of a net, and the two worst phases of W2. Each
+phase took about 5.5 minutes; all 200 phases, about 80 minutes at 14 at
+a time, were not run on T18. All 20 passed
+(``sweep passed: 20 of 20 phases within the limit``); from its
+``summary.txt`` (excerpt):
+
+.. code-block:: text
+
+   worst drop over 20 phases, % of the supply, limit 1.8 %
+     fps_top VDD    1.675  phase_x40_y45_vdd
+     u_lane3 VDD    0.992  phase_x35_y45_vdd
+     fps_top VSS    1.589  phase_x10_y45_vss
+     u_lane0 VSS    0.544  phase_x35_y45_vss
+   worst phase: phase_x40_y45_vdd, 1.675 %
+
+The sign-off bump map (``signoff/fps_top.bumps.toml``) was moved to that
+phase, 40 um, 45 um, ``VDD`` first, for the release runs below.
+``scripts/ir_copies.py`` on T18S and S18 put every lane copy within its
+2.4%, the worst ``u_lane3`` on ``VDD`` at 1.133%.

@@ -12,31 +12,26 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 
 ![Routed top level, M8 and M9 hidden](doc/images/fps_top_final.png)
 
-The design is **not signed off**. Both levels were rebuilt at the outline
-of 54% lane utilization (lane 114.156 x 142.56 um, block 580.662 x
-143.37 um, 4.05:1; doc/floorplan.rst, sections 2 and 10) and routed to GDS,
-with full sign-off runs in every mode (runs/outline_54.rst,
-runs/index.rst).
+Both levels pass sign-off at the outline of 54% lane utilization (lane
+114.156 x 142.56 um, block 580.662 x 143.37 um, 4.05:1; doc/floorplan.rst,
+sections 2 and 10). The flow of this commit builds lane L22 and top T18
+on L22's views. The lane's run S18 and the top's run T18S, full runs of
+`signoff/fps_lane.toml` and `signoff/fps_top.toml` on those databases,
+both end in **SIGNOFF PASS**, the top's level check on the lane's GDS
+included (runs/outline_54.rst, sections 9 and 10; runs/index.rst). The
+project's own checks pass on L22 and T18: flat timing of the whole
+hierarchy in every mode at SS and FF, scan flush, four-state reset,
+SLVT share, utilization and channels, port-register skew, and the IR
+drop per lane copy.
 
-The flow of this commit builds lane L21. Its sign-off run S17 passes 26
-checks, among them setup (+2.0 ps), hold (+4.8 ps), signal and clock-pin
-slew, the static drop (VDD 0.414%, VSS 0.36% against the lane's share of
-0.6%), LVS, DRC, routing, equivalence and the gate-level bench. It fails
-one: the port registers of one clock leaf are 55.2 ps from the mean
-clock arrival at FF against 47.15 ps (runs/outline_54.rst, section 8).
-The drop that kept the earlier lane L17e (run S14) open, 0.602% on VDD
-at the clock root buffer, was closed in the tree step, which now places
-that buffer on its strap pair (L19 to L21).
-
-The top has not been rebuilt on L21. Its latest run, T12, was built on
-L17e's views by the flow of commit 8aae3e6 and passes 28 checks of its
-full run T12S (OPEN), among them setup (+10.1 ps), hold (+1.7 ps), IR
-drop with the lanes' power counted (1.49% and 1.41% against 1.8%), DRC,
-LVS, electrical, clocks, rtl and the gate-level bench. Only the level
-check is open, because the lane's own run is not PASS. Flat timing of
-the whole hierarchy on T12 and L17e passes in every mode at SS and FF
-(setup +10.1 ps, hold +0.9 ps).
-The RTL is frozen (doc/spec.rst, section 10).
+What is not done: a clean `make signoff` from an empty build folder has
+not been run (the lane was built stage by stage as its files changed,
+and the top from synthesis on L22's views); the bump-phase sweep on T18
+(W3) covered 20 of the 200 phases (those with the fewest bumps in some
+region, and the two worst phases of the full sweep W2 on T12); the
+integration notes keep some figures of the earlier L17e and T12
+(doc/integration.rst, section 1). The RTL is frozen (doc/spec.rst,
+section 10).
 
 ## Targets and results
 
@@ -45,28 +40,32 @@ listed in runs/index.rst and runs/outline_54.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +2.0 ps (L21); +2.1 ps (L17e) | S17, S14 |
-| Hold at FF, lane | 0 ps | +4.8 ps (L21); +9.9 ps (L17e) | S17, S14 |
-| Core clock at SS, top level | 943 ps | +10.1 ps | T12S (T12) |
-| Hold at FF, top level | 0 ps | +1.7 ps (worst over modes and corners) | T12S (T12) |
-| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +10.1 ps, hold +0.9 ps | own check on T12 and L17e |
-| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,249 um2 | T12 |
-| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T12 |
-| SLVT share per level | 32% | lane 10.7% by count, 9.7% by area; top 10.7% and 7.3% | own check on L17e, T12 |
-| Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.49%, VSS 1.41% at phase 40 um, 40 um (T12S); worst over all 200 phases VDD 1.525%, VSS 1.590%; lane copies with the lane's own drop at most 1.575% of 2.4% | T12S, W2 |
-| Scan chains, top | every flip-flop on a chain, pattern flushed | 20 of 20 chains | own check on T12 |
-| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T12 |
-| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S14 |
+| Sign-off, lane | SIGNOFF PASS | PASS, 27 checks (L22) | S18 |
+| Sign-off, top level | SIGNOFF PASS | PASS, 29 checks, level check included (T18 on L22) | T18S |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +21.9 ps | S18 |
+| Hold at FF, lane | 0 ps | +4.1 ps | S18 |
+| Core clock at SS, top level | 943 ps | setup +19.0 ps | T18S |
+| Hold at FF, top level | 0 ps | +6.2 ps (worst over modes and corners) | T18S |
+| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +5.3 ps, hold +2.1 ps | own check on T18 and L22 |
+| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,250 um2 | T18S |
+| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T18 |
+| SLVT share per level | 32% | lane 10.6% by count, 9.6% by area; top 10.5% and 7.3% | own check on L22, T18 |
+| Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S18 |
+| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 19.4 ps and 15.7 ps at SS | T18S |
+| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.414%, VSS 0.363% | S18 |
+| Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.540%, VSS 1.589% at phase 10 um, 45 um (T18S); worst of 20 phases VDD 1.675% (40 um, 45 um) | T18S, W3 |
+| Drop per lane copy, top and lane added | 2.4% per rail | at most 1.133% (u_lane3, VDD) at T18S's phase | T18S with S18 |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains | own check on L22 |
+| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T18 and L22 |
+| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S18, T18S |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% (L21); 54.0% (L17e) | S17, S14 |
-| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S14 |
-| Port-register clock skew, lane | 47.15 ps from the mean | L21: 55.2 ps at FF, fails (one leaf); L17e: worst +43.0 ps at SS, +41.0 ps at FF | S17; S14, own check on L17e |
-| Static IR drop, lane share at the workload's power | 0.6% per rail | L21: VDD 0.414%, VSS 0.36%; L17e: VDD 0.602% (open), VSS 0.439% | S17, S14 |
-| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S14 |
-| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,640 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T11 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 28 of 30 and 20 of 20 | bench record in runs/mutants.rst |
-| Coverage, lines and branches | 90% | passed | S14 |
-| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains | own check on L17e |
+| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% | S18, own check |
+| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S18 |
+| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S18 |
+| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,632 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T18S |
+| Power, block, busiest window | a figure, not a limit | 292.94 mW (each lane copy 62.10 mW) | T18S, S18 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 28 of 30 and 20 of 20 | T18S, S18 |
+| Coverage, lines and branches | 90% | top 99.8% and 98.9%; lane 100% and 100% | T18S, S18 |
 
 The top level synthesizes to 2.35 times its estimate of 16,000
 instances. Its record queues, per-lane running best and dispatch queues
