@@ -866,26 +866,55 @@ on T12R and S14 gave the figures in the following table (estimates).
    ``u_lane3``  VSS     0.456% (3.20 mV)  0.439% (3.08 mV)  0.896% (6.28 mV)  1.119%          Pass
    ===========  ======  ================  ================  ================  ==============  =======
 
-The drop maps of the top at the worst phase follow. Each was drawn by
-``scripts/ir_map.py`` from run T12R's own ir check. The lane's maps after
-them were drawn the same way from the lane run S18 (lane L22, which
-passes sign-off), whose tree step places the register tree's root buffer
-on its strap pair: 0.414% (2.90 mV) on ``VDD`` at the distance memories'
-pins and 0.363% (2.54 mV) on ``VSS``, both within the lane's share of
-0.6% (*Lane and Top at the 54% Outline*, sections 8 and 9). The per-copy tables above keep S14's lane
-figures, since they belong with the top runs T12S and T12R, which were
-built on L17e; no top has been built on L21.
+The final top T18 was signed off in run T18S (``signoff/fps_top.toml
+--record`` on T18, at W2's worst phase, 10 um, 45 um, ``VSS`` first),
+with each lane copy at the 62.10 mW of the lane run S18 (lane L22). Its
+own figures were 1.540% (10.8 mV) on ``VDD`` at the tree buffer
+``clkbuf_leaf_150_clk_regs`` and 1.589% (11.1 mV) on ``VSS`` at table
+memory 2, against 1.8%; the lane's own in S18 were 0.414% (2.90 mV) on
+``VDD`` and 0.363% (2.54 mV) on ``VSS``, against 0.6%.
+``scripts/ir_copies.py`` on T18S and S18 gave the figures in the
+following table (estimates).
+
+.. table:: Drop per lane copy, runs T18S and S18 (estimates)
+
+   ===========  ======  ================  ================  ================  ==============  =======
+   Copy         Rail    Top at the pins   Lane's own        Sum               Sum at 1.25     Verdict
+                                          worst                               times
+   ===========  ======  ================  ================  ================  ==============  =======
+   ``u_lane0``  VDD     0.646% (4.53 mV)  0.414% (2.90 mV)  1.060% (7.44 mV)  1.325%          Pass
+   ``u_lane0``  VSS     0.397% (2.78 mV)  0.363% (2.54 mV)  0.759% (5.33 mV)  0.949%          Pass
+   ``u_lane1``  VDD     0.696% (4.88 mV)  0.414% (2.90 mV)  1.110% (7.78 mV)  1.387%          Pass
+   ``u_lane1``  VSS     0.482% (3.38 mV)  0.363% (2.54 mV)  0.845% (5.93 mV)  1.056%          Pass
+   ``u_lane2``  VDD     0.699% (4.90 mV)  0.414% (2.90 mV)  1.113% (7.81 mV)  1.391%          Pass
+   ``u_lane2``  VSS     0.464% (3.25 mV)  0.363% (2.54 mV)  0.826% (5.80 mV)  1.033%          Pass
+   ``u_lane3``  VDD     0.719% (5.04 mV)  0.414% (2.90 mV)  1.133% (7.95 mV)  1.416%          Pass
+   ``u_lane3``  VSS     0.457% (3.20 mV)  0.363% (2.54 mV)  0.819% (5.75 mV)  1.024%          Pass
+   ===========  ======  ================  ================  ================  ==============  =======
+
+Sweep W3 ran 20 phases on T18 (the phases with the fewest bumps in some
+region, and W2's two worst), all within 1.8%; its worst was 1.675% on
+``VDD`` at 40 um, 45 um, ``VDD`` first, where the lane pins read at most
+0.992% on ``VDD`` (*Lane and Top at the 54% Outline*, section 10). The
+sign-off bump map is now that phase. All 200 phases were swept on T12
+only (section 9.5).
+
+The drop maps of the top follow. Each was drawn by ``scripts/ir_map.py``
+from run T18S's own ir check. The lane's maps after them were drawn the
+same way from the lane run S18, whose tree step places the register
+tree's root buffer on its strap pair (*Lane and Top at the 54% Outline*,
+sections 8 and 9).
 
 .. figure:: images/ir_fps_top_vdd.png
    :width: 100%
 
-   ``VDD`` drop of the top in run T12R, at the worst phase. Each lane copy
-   shows the drop of its pin node.
+   ``VDD`` drop of the top in run T18S, at 10 um, 45 um, ``VSS`` first. Each
+   lane copy shows the drop of its pin node.
 
 .. figure:: images/ir_fps_top_vss.png
    :width: 100%
 
-   ``VSS`` drop of the top in run T12R, at the worst phase.
+   ``VSS`` drop of the top in run T18S, at 10 um, 45 um, ``VSS`` first.
 
 .. figure:: images/ir_fps_lane_vdd.png
    :width: 80%

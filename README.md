@@ -55,7 +55,7 @@ listed in runs/index.rst and runs/outline_54.rst.
 | Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.414%, VSS 0.363% | S18 |
 | Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.540%, VSS 1.589% at phase 10 um, 45 um (T18S); worst of 20 phases VDD 1.675% (40 um, 45 um) | T18S, W3 |
 | Drop per lane copy, top and lane added | 2.4% per rail | at most 1.133% (u_lane3, VDD) at T18S's phase | T18S with S18 |
-| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains | own check on L22 |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L22 and T18 |
 | No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T18 and L22 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S18, T18S |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
