@@ -320,8 +320,10 @@ The script's uses are listed in the following table.
 
 A map is brought into sign-off as a second include of the top's
 configuration, named by ``[vars]``. The sign-off phase's map is committed as
-``signoff/fps_top.bumps.toml``: 10 um, 45 um, with ``VSS`` on the first
-bump. The sweep selects each other phase with ``-D bumps=FILE``.
+``signoff/fps_top.bumps.toml``: 40 um, 45 um, with ``VDD`` on the first
+bump, the worst phase of sweep W3 on top T18 (section 9.4); before it,
+10 um, 45 um with ``VSS`` first, the worst of W2 on T12. The sweep selects
+each other phase with ``-D bumps=FILE``.
 
 6.1 Phase sweep
 ---------------
@@ -945,6 +947,6 @@ in the following table (estimates).
    ``u_lane3`` pins        0.942%     0.535%     35 um, 15 um, ``VSS`` first
    ======================  =========  =========  ==============================
 
-The worst phase, 10 um, 45 um with ``VSS`` first, is the sign-off phase of
-section 6. With the lane's own worst drop of S14 added, the worst copy is
+The worst phase, 10 um, 45 um with ``VSS`` first, was the sign-off phase of
+section 6 until the final top T18 (section 9.4). With the lane's own worst drop of S14 added, the worst copy is
 ``u_lane0`` on ``VDD`` at 1.575%, against 2.4%.
