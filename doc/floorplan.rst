@@ -292,10 +292,14 @@ the clock tree, the hold repair and the ECO stages it holds 34,355 placed
 cells and fills 54.0% of its core, within one point of the 54% of section
 2. The static drop peaks at 0.602% on VDD against the lane's share of
 0.6%, at the clock root buffer of the register tree (*Sampler Power
-Grid*). Lane L21, whose tree step places that buffer on its strap pair,
-holds 34,515 placed cells, fills 54.1% of its core and reads 0.414% on
-VDD and 0.36% on VSS (run S17, *Lane and Top at the 54% Outline*,
-section 8).
+Grid*). Lane L22, the lane that this commit builds and that passes
+sign-off, places that buffer on its strap pair and balances its port
+registers again after global route: it holds 34,482 placed cells, fills
+54.1% of its core and reads 0.414% on VDD and 0.363% on VSS (run S18,
+*Lane and Top at the 54% Outline*, section 9). The top T18 on L22's
+views holds 41,652 placed cells in the same outline and passes sign-off
+in run T18S (section 10 of that record). The pictures below are of L22
+and T18.
 
 .. figure:: images/fps_lane_final.png
    :width: 60%
