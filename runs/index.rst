@@ -268,6 +268,11 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          T18, phase 10 um, 45 um, VSS first          hold +6.2 ps, ir 1.540%/1.589%, 292.94 mW
    W3    ``scripts/ir_sweep.py``, 20 phases on T18   all pass: top VDD 1.675% (40 um, 45 um, VDD first), VSS
          (fewest bumps, and W2's two worst)          1.589%; lane pins at most 0.992% (VDD) and 0.544% (VSS)
+   S18R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
+         L22, commit 123cae7
+   T18R  ``signoff/fps_top.toml --release`` on T18,  PASS: 30 checks pass, levels on S18R; ir 1.675%/1.564%;
+         commit 123cae7, phase 40 um, 45 um, VDD     lane copies at most 1.126% with the lane's own drop
+         first
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

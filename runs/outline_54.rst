@@ -644,3 +644,16 @@ The sign-off bump map (``signoff/fps_top.bumps.toml``) was moved to that
 phase, 40 um, 45 um, ``VDD`` first, for the release runs below.
 ``scripts/ir_copies.py`` on T18S and S18 put every lane copy within its
 2.4%, the worst ``u_lane3`` on ``VDD`` at 1.133%.
+
+The release runs were made at commit 123cae7, whose bump map is W3's
+worst phase: ``signoff run signoff/fps_lane.toml --release -j 4`` (S18R)
+ended in ``SIGNOFF PASS fps_lane: 29 passed``, and ``signoff run
+signoff/fps_top.toml --release -j 8`` (T18R) in ``SIGNOFF PASS fps_top:
+30 passed``, with its level check on S18R and its drop at 1.6754% on
+``VDD`` (``clkbuf_leaf_150_clk_regs``) and 1.5639% on ``VSS`` (table
+memory 2). ``scripts/ir_copies.py`` on T18R and S18 put every lane copy
+within 2.4%, the worst ``u_lane3`` on ``VSS`` at 1.126%. An earlier
+release run of the lane, made from a checkout whose record still held
+S17's figures, failed only its record check (setup 21.9 ps against the
+recorded 2.0 ps) and is not counted.
+

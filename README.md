@@ -54,7 +54,7 @@ listed in runs/index.rst and runs/outline_54.rst.
 | Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 19.4 ps and 15.7 ps at SS | T18S |
 | Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.414%, VSS 0.363% | S18 |
 | Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.540%, VSS 1.589% at phase 10 um, 45 um (T18S); worst of 20 phases VDD 1.675% (40 um, 45 um) | T18S, W3 |
-| Drop per lane copy, top and lane added | 2.4% per rail | at most 1.133% (u_lane3, VDD) at T18S's phase | T18S with S18 |
+| Drop per lane copy, top and lane added | 2.4% per rail | at most 1.133% (u_lane3, VDD) at T18S's phase; 1.126% (u_lane3, VSS) at W3's worst phase | T18S and T18R with S18 |
 | Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L22 and T18 |
 | No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T18 and L22 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S18, T18S |
@@ -72,23 +72,29 @@ instances. Its record queues, per-lane running best and dispatch queues
 hold 3,760 of its 8,632 flip-flops (doc/spec.rst, section 9.2); nothing
 was padded or cut to move the count.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 was recorded at commit 8aae3e6. Lane L17e and top T12 were
-built by `make` from that commit's files, stage by stage as the files
-changed (runs/outline_54.rst). The lane's tree and ECO stages have
-changed since (lane L21 above), so this commit's `make` builds another
-lane, and a top on it that has not been run. A
-`make signoff` from a clean checkout was not run. Both levels were run
-with the release bars, which fail every open item:
+Release 1.1 is recorded at commit 123cae7. Lane L22 was built by `make`
+from the flow of commit f96dbe7 and top T18 from that of commit dc04c9f.
+No later commit up to 123cae7 changes an input of the lane's flow after
+f96dbe7 or of the top's after dc04c9f: they change records, documents,
+the IR sweep script, the pending list and the sign-off bump map. Both levels
+were run with the release bars at 123cae7, the top at the worst phase of
+sweep W3 (40 um, 45 um, `VDD` first):
 
-| Level | `signoff run --release` | Open item |
+| Level | `signoff run --release` | Figures |
 |---|---|---|
-| `fps_lane` | FAIL, 28 checks pass (run S14R) | VDD drop 0.602% against 0.6% |
-| `fps_top` | FAIL, 29 checks pass (run T12R, at the worst bump phase) | the level check, which waits for the lane |
+| `fps_lane` | SIGNOFF PASS, 29 checks pass (run S18R) | as S18 |
+| `fps_top` | SIGNOFF PASS, 30 checks pass (run T18R), level check on S18R | IR 1.675% `VDD`, 1.564% `VSS`; lane copies at most 1.126% with the lane's own drop added |
 
-The design is not signed off. The hand-off views of both levels are
-built by `make views` and described in doc/integration.rst.
+A `make signoff` from a clean checkout (empty build folder) was not run,
+so the release rests on builds made stage by stage. The hand-off views
+of both levels are built by `make views` and described in
+doc/integration.rst.
+
+Release 1.0, at commit 8aae3e6 (lane L17e, top T12), failed the release
+bars at both levels: the lane on a `VDD` drop of 0.602% against 0.6%
+(S14R), the top on the level check (T12R).
 
 ## Layout of the repository
 
