@@ -312,5 +312,7 @@ The runs that decided something have a short record each:
 - ``outline_54.rst``: the 54% outline, the reproducibility of the flow,
   lanes L15 to L17e (S12 to S14), the views' output load, tops T10
   to T12 with their sign-off and IR sweep, the lane ECO L17i for the
-  ``VDD`` drop, and the tree step that placed the root buffer on its
-  strap pair (L18 to L21).
+  ``VDD`` drop, the tree step that placed the root buffer on its
+  strap pair (L18 to L21), the port balance after global route (L22,
+  S18) and the tops T15 to T18 with the signed-off T18 (T18S, W3, S18R,
+  T18R).
