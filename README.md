@@ -30,7 +30,8 @@ and the top from synthesis on L22's views); the bump-phase sweep on T18
 (W3) covered 20 of the 200 phases (those with the fewest bumps in some
 region, and the two worst phases of the full sweep W2 on T12); the
 integration notes keep some figures of the earlier L17e and T12
-(doc/integration.rst, section 1). The RTL is frozen (doc/spec.rst,
+(doc/integration.rst, section 1); two mutants of each level's draw still
+survive, lane 8 and 26 and top 8 and 104 (runs/mutants.rst). The RTL is frozen (doc/spec.rst,
 section 10).
 
 ## Targets and results
