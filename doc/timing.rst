@@ -313,3 +313,13 @@ The setup difference stays open in the views. Flat timing of the whole
 hierarchy is therefore a sign-off step of its own (``make
 check-flat-timing``); on the top T12 with lane L17e it read setup
 +10.1 ps at SS and hold +0.9 ps at FF in every mode.
+
+On top T18 with lane L22, flat timing read setup +5.3 ps and hold
++2.1 ps, against +19.0 ps and +6.2 ps in the top's run T18S through the
+views. The setup figures belong to the same path, from ``out_ready`` into
+``u_output.out_data[47]``, and differ by the input delay's reference pin
+alone. The mean clock arrival that places a port budget counts the top's
+registers in T18S, and every register of ``clk`` in the flat session,
+the lanes' included. The flat reference is therefore a lane register
+13.7 ps later than the top's. The published budgets count from the top's
+mean arrival (*Integration Notes*, section 4).

@@ -619,7 +619,19 @@ passed:
    PORT CLOCK SKEW PASS
 
 Flat setup (+5.3 ps) reads 13.7 ps less than the top's own run through
-the views (+19.0 ps).
+the views (+19.0 ps). Both worst paths are the same one, ``out_ready``
+into ``u_output.out_data[47]``, and differ only in the reference pin of
+the input delay. The SDC places the port budget at the mean clock
+arrival of the block's registers. In T18S those are the top's own
+registers, and the reference is ``u_loader.seed_id[11]``. In the flat
+session the lanes' registers count too, so the reference becomes
+``u_lane3/gen_unit[3].u_unit.old_difference[7]`` at 666.9 ps, and the
+input's data starts 13.7 ps later against the same capture edge
+(``own_checks/flat/func_slow/setup_paths.rpt`` against
+``signoff/fps_top/timing/func/SS/sta.tsv``). The paths themselves time
+alike. The published budgets count from the top's figure (612.4 ps at
+SS, doc/integration.rst, section 4), so the flat figure is the more
+pessimistic of the two.
 
 Sweep W3 (``scripts/ir_sweep.py signoff/fps_top.toml --straps STRAPS
 --define bumps --block fps_lane --fewest-bumps --phase 10 45 VSS --phase
