@@ -114,20 +114,21 @@ The survivors of both draws are compared in the following table.
 
 .. table:: Survivors before and after
 
-   ==========  ================================  ================================
-   Mutant      Before                            After
-   ==========  ================================  ================================
-   Top 8       Survived                          Survived, no effect at the top's
-                                                 ports
-   Top 104     Survived                          Survived, equivalent on
+   ==========  ================================  ================================  ================================
+   Mutant      Before                            After                             With the lane bench
+   ==========  ================================  ================================  ================================
+   Top 8       Survived                          Survived, no effect at the top's  Not rerun, and the lane bench is
+                                                 ports                             not part of the top's sign-off
+   Top 104     Survived                          Survived, equivalent on           Not rerun
                                                  reachable states
-   Top 108     Survived                          Caught by ``mbist_fault``
-   Top bars    29 of 30 all, 18 of 20 control    29 of 30 all, 19 of 20 control
-   Lane 8      Survived                          Survived
-   Lane 26     Survived                          Survived
-   Lane 98     Survived                          Caught by ``mbist_fault``
-   Lane bars   28 of 30 all, 19 of 20 control    28 of 30 all, 20 of 20 control
-   ==========  ================================  ================================
+   Top 108     Survived                          Caught by ``mbist_fault``         Not rerun
+   Top bars    29 of 30 all, 18 of 20 control    29 of 30 all, 19 of 20 control    Not rerun
+   Lane 8      Survived                          Survived                          Caught by the lane bench
+   Lane 26     Survived                          Survived                          Survived, no effect at the
+                                                                                   lane's ports
+   Lane 98     Survived                          Caught by ``mbist_fault``         Caught by ``mbist_fault``
+   Lane bars   28 of 30 all, 19 of 20 control    28 of 30 all, 20 of 20 control    29 of 30 all, 20 of 20 control
+   ==========  ================================  ================================  ================================
 
 Not run for this change: the gate-level runs of the bench (the sign-off's
 gatesim check), in which the memory models must find their place from the
@@ -137,3 +138,67 @@ The iteration-time check that catches mutant 13 allows 156 cycles plus the
 busiest lane's word pairs. The 156 cycles are the specification's steps
 (8 + 65 + 11 + 8) plus a 64-cycle margin chosen for the bench, so this
 bound rests on a margin and not on a stated number.
+
+Lane bench in the lane's mutant run
+===================================
+
+The lane's sign-off gained a bench of its own, ``fps_lane_tb``, which drives
+the lane's ports directly and checks them with the lane monitor (testbench
+README, section 6). It is the ``[[extra_bench]]`` of
+``signoff/fps_lane.toml``, so it counts for the coverage and mutant checks
+but not at a release, where the top-level bench alone still gives 28 of 30.
+Its four runs take 0.05 s together. The lane's mutant run was repeated with
+
+.. code-block:: sh
+
+   signoff run signoff/fps_lane.toml --only lock,design,bench,coverage,mutants -j 2
+
+and reported:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  coverage     3 of 3 items passed, 89 s
+   PASS  bench        15 of 15 items passed, 94 s
+   PASS  mutants      2 of 2 items passed, 190 s
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   8,all,caught,fps_lane_tb.test=mbist,"rtl/lane/fps_lane_walker.sv:245: u_walker.read_bucket_a[5] stuck at 1 (Yosys's $dff, pin Q, bit 5 of 8)"
+   26,all,survived,,"rtl/lane/fps_lane_walker.sv:307: 'phase == PHASE_FETCH' stuck at 1, in the logic of u_walker.close_fetch_point"
+
+Mutant 8 is caught by the lane monitor's record check in the ``mbist`` run of
+the lane bench, at the first record of the cloud after the BIST run:
+
+.. code-block:: text
+
+   lane 3: record 0 is bucket 182, distance 2904354, ID 47 for the descriptor of
+   bucket 150 (base 0, length 64), expected bucket 150, distance 2904354, ID 47
+
+Coverage stays at 100% of lines and branches, as with the top-level bench
+alone.
+
+Mutant 26 lets ``close_fetch_point`` load in every cycle without ``hold``
+instead of only in ``PHASE_FETCH``. It survives because no input at the
+lane's ports can show it. The register is read only by ``close_load`` in
+``PHASE_CLOSE`` (``fps_lane_reduce.sv``, line 260), and it then holds what was
+loaded on the edge that entered ``PHASE_CLOSE``, since the phase moves and
+the register loads only on edges without ``hold`` (``fps_lane_walker.sv``,
+lines 295 to 313). From ``PHASE_FETCH`` that edge is the one on which the
+original also loads. From ``PHASE_DRAIN`` the mutant loads from the point
+memory's read data, which still holds the fetched word. The end marker
+heads the queue and stops the word walk, so the only point read in that
+phase is ``best_read`` (lines 282 and 356), which needs ``!busy`` and is
+therefore issued on the edge that leaves ``PHASE_DRAIN``. Outside BIST a
+memory's read data changes only on a read (``fakeram_256x128.sv``, lines 78
+to 83). The loads after entering ``PHASE_CLOSE`` and in ``PHASE_IDLE`` are
+overwritten in ``PHASE_FETCH`` before the next closing record. A copy of the
+RTL outside the repository with this change passed all four runs of the lane
+bench and seeds 1 to 500 of its random run. The mutant is therefore
+equivalent on every reachable state. The check's proof cuts instances out,
+the point memories among them, so it cannot use the held read data, and the
+mutant stays a survivor.
+
+Not run for this change: the gate-level runs (the extra bench is not part
+of the sign-off's gatesim check) and a BIST run of the lane bench that
+finds a fault.

@@ -62,6 +62,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Lane bench on the lane's own ports, for the coverage and mutant draws
+[[extra_bench]]
+top      = "fps_lane_tb"
+files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_128x64.sv",
+            "tb/fps_lane_monitor.sv", "tb/fps_lane_tb.sv"]
+defines  = ["FPS_LANE_MONITOR_UNBOUND"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=mbist"]
+
 # ============================================================================
 # Scan
 # ============================================================================

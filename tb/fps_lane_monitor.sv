@@ -224,6 +224,10 @@ module fps_lane_monitor (
 
 endmodule
 
-// Bound to every lane. The sign-off benches do not take this file, since
-// their bench must reach the design through its own ports only.
+// Bound to every lane of a top-level bench built by hand. The lane bench
+// instantiates the monitor on its own wires instead and defines
+// FPS_LANE_MONITOR_UNBOUND, because a sign-off bench must reach the design
+// through its ports only.
+`ifndef FPS_LANE_MONITOR_UNBOUND
 bind fps_lane fps_lane_monitor u_lane_monitor (.*);
+`endif
