@@ -18,22 +18,16 @@ leave on the south long edge toward the feature engine. The block is
 placed from its LEF abstract and timed from its Liberty views. It uses
 the bumps over its own outline and needs no other supply connection.
 
-The figures in these notes are those of the lane of run L17e, of the
-top of run T12 built on L17e's views, and of their sign-off runs S14 and
-T12S (*Lane and Top at the 54% Outline*, *Sampler Runs*), except where a
-section names the later runs L22 and T18. Where the views of a later
-release differ, the views govern.
+The figures in these notes are those of lane L22, of top T18 built on
+L22's views, and of their sign-off runs S18 and T18S (*Lane and Top at
+the 54% Outline*, sections 9 and 10; *Sampler Runs*), except where a
+section names an earlier run. Where the views of a later release differ,
+the views govern.
 
-The flow of the current commit builds lane L22 and top T18 on L22's
-views. Both levels pass sign-off: the lane's run S18 and the top's run
-T18S end in ``SIGNOFF PASS``, the top's level check included (*Lane and
-Top at the 54% Outline*, sections 9 and 10). T18S met setup by 19.0 ps at
-SS and hold by 6.2 ps at FF. The pin positions of sections 3.1 and 3.2
-come from the same pin scripts and are unchanged; the clock arrivals of
-section 4 are L17e's and T12's and were not measured again on L22 and
-T18, apart from the mean arrivals given with the read-back check of
-section 9. A clean ``make signoff`` from an empty build folder has not
-been run.
+Both levels pass sign-off: S18 and T18S end in ``SIGNOFF PASS``, the
+top's level check included. T18S met setup by 19.0 ps at SS and hold by
+6.2 ps at FF. The pin positions of section 3 are unchanged since L17e
+and T12.
 
 2 Hand-off views
 ================
@@ -100,15 +94,15 @@ identical, because the lane's two modes have the same constraints.
 3 Outline and pins
 ==================
 
-The block's outline in run T12 is 580.662 x 143.37 um, with its origin at
+The block's outline in run T18 is 580.662 x 143.37 um, with its origin at
 the lower left corner. The views and the bump sweep of section 6 cover
 the block as drawn (R0), and no other orientation has been checked. The
 abstract obstructs M1 to M9 over the whole outline, so no SoC wire may
 cross the block. Every signal pin is a 0.024 x 0.084 um M5 shape on the
-north or south die edge. The pin centres in the LEF of T12 are given
-below.
+north or south die edge. The pin centres in the LEF of T18 are given
+below. They are unchanged since T12.
 
-.. table:: Pin positions of ``fps_top``, run T12
+.. table:: Pin positions of ``fps_top``, run T18
 
    ======  ===================================================  ==================
    Edge    Pins                                                 x (um)
@@ -130,16 +124,17 @@ their ends on M8 and M6 at the east and west die edges.
 3.1 Lane
 --------
 
-The lane of run L17e is 114.156 x 142.56 um, with its origin at the lower
+The lane of run L22 is 114.156 x 142.56 um, with its origin at the lower
 left corner (*Lane Partition Floorplan*, sections 2 to 4). Its abstract
-obstructs M1 to M5 from x = 1.08 um to the east edge and from y = 0.235
-to 142.304 um. Every signal pin is a 0.24 x 0.024 um M4 shape on the east
+obstructs M1 to M5 from x = 1.08 um to the east edge over the lane's full
+height. Every signal pin is a 0.24 x 0.024 um M4 shape on the east
 die edge (x = 113.916 to 114.156 um). The pins lie at a pitch of
 0.384 um, with 3.456 um between groups. Within a group the ports are in
 name order and bus bits ascend from north to south, so bit 0 is the
-northmost. The pin centres in the LEF of L17e are given below.
+northmost. The pin centres in the LEF of L22 are given below. They are
+unchanged since L17e.
 
-.. table:: Pin positions of ``fps_lane``, run L17e, north to south
+.. table:: Pin positions of ``fps_lane``, run L22, north to south
 
    ====================  ==================================================  =====  ==================
    Group                 Ports                                               Pins   y (um)
@@ -170,45 +165,44 @@ the lane.
 The clocks are given below. The two clocks have no phase relation, and
 no timing path is expected between them outside the block. The port
 budgets of section 5 count from the mean clock arrival at the block's
-registers, which the table gives for each corner of T12. The SoC clock
+registers, which the table gives for each corner of T18. The SoC clock
 tree must therefore reach the block's clock pins that much before it
 reaches the registers that talk to the block, so that both meet the same
 edge.
 
-.. table:: Clocks of ``fps_top``, run T12
+.. table:: Clocks of ``fps_top``, run T18
 
    ===========  ========  ===========  =========  ==========================  ===========
    Clock        Period    Uncertainty  Pin        Mean arrival at the         Clock-tree
                 (least)   setup, hold  cap. (SS)  registers, SS / TT / FF     arcs, SS
    ===========  ========  ===========  =========  ==========================  ===========
-   ``clk``      943 ps    28, 8 ps     5.5 fF     615.7 / 471.2 / 389.6 ps    257.1 and
-                                                                              309.5 ps
-   ``fab_clk``  1,250 ps  35, 8 ps     7.1 fF     166.4 / 123.1 / 98.6 ps     120.6 and
-                                                                              145.4 ps
+   ``clk``      943 ps    28, 8 ps     5.5 fF     612.4 / 468.9 / 387.7 ps    261.4 and
+                                                                              310.1 ps
+   ``fab_clk``  1,250 ps  35, 8 ps     7.4 fF     168.4 / 124.5 / 99.7 ps     120.9 and
+                                                                              148.0 ps
    ===========  ========  ===========  =========  ==========================  ===========
 
-The mean arrivals were measured on the routed database of T12 with its
-SPEF and the func constraints, by ``mean_clock_arrival`` of the sign-off
-helper, which the port budgets also use. Each corner was read in its own
-session with the kit's libraries and the lane view of that corner. The
-lane's were measured in the same way on the routed database and SPEF of
-L17e and are given below with the clock-tree arcs of L17e's views. The
-lane's ``clk`` pin loads 19.3 fF at SS.
+The mean arrivals are those that the sign-off run T18S computed for the
+port budgets on the routed database of T18, one corner a session, with
+the func constraints. The pin capacitances and clock-tree arcs are read
+from T18's Liberty views. The lane's figures come in the same way from
+run S18 and the views of L22 and are given below. The lane's ``clk`` pin
+loads 18.1 fF at SS.
 
-.. table:: Clock arrival of ``fps_lane``, run L17e
+.. table:: Clock arrival of ``fps_lane``, run L22
 
    ======  ===================  ==========================  ================
    Corner  Mean arrival at the  Clock-tree arcs, min and    Midpoint of the
            registers            max                         arcs
    ======  ===================  ==========================  ================
-   SS      358.4 ps             242.6 and 429.9 ps          336.3 ps
-   TT      265.5 ps             186.9 and 328.9 ps          257.9 ps
-   FF      214.7 ps             155.6 and 272.0 ps          213.8 ps
+   SS      356.3 ps             244.6 and 420.6 ps          332.6 ps
+   TT      264.5 ps             189.0 and 320.2 ps          254.6 ps
+   FF      213.9 ps             157.6 and 271.6 ps          214.6 ps
    ======  ===================  ==========================  ================
 
 Note that the Liberty's clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) do not give this arrival. For the top's ``clk``
-at SS they read 257.1 ps and 309.5 ps, against a mean of 615.7 ps (T12).
+at SS they read 261.4 ps and 310.1 ps, against a mean of 612.4 ps (T18).
 A clock tree balanced on those arcs alone, as OpenROAD's clock tree
 synthesis does for a macro, misses the block's registers by more than
 300 ps, which the output budgets cannot absorb (section 9).
@@ -227,8 +221,8 @@ reset port reaches only the first stages of its synchronizers, within
 Each budget below is the share of the cycle outside the block, as an
 input delay for an input and an output delay for an output, counted from
 the clock's mean arrival of section 4. The minimum delays are 0 ps, so
-the block keeps every hold margin to itself. T12 met the budgets in run
-T12S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
+the block keeps every hold margin to itself. T18 met the budgets in run
+T18S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
 loaded with 10 fF, and a weaker driver or a larger load uses up budget
 outside the block.
 
@@ -295,7 +289,7 @@ The block has full scan with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Chains 0 to 15 run through the lanes, four for each
 lane in the order ``u_lane0`` to ``u_lane3``, with 915 or 916 flip-flops
 each. Chains 16 to 18 hold the top's flip-flops on ``clk`` and chain 19
-those on ``fab_clk``. The routed netlists of T12 and L17e hold 23,265
+those on ``fab_clk``. The routed netlists of T18 and L22 hold 23,265
 scan flip-flops (8,613 in the top and 3,663 in each lane), all on a
 chain. The kit's scan flip-flop has only an inverting output, so a chain
 returns its data inverted when it holds an odd number of flip-flops. The synchronizer stages (22 flip-flops) are on no chain.
@@ -354,10 +348,10 @@ ports are listed but not judged.
 .. code-block:: sh
 
    scripts/integration_check.sh fps_lane build/fps_lane/results/asap7/fps_lane/base \
-     --reference "slow:clk=358.4 typical:clk=265.5 fast:clk=214.7"
+     --reference "slow:clk=356.3 typical:clk=264.5 fast:clk=213.9"
    scripts/integration_check.sh fps_top build/fps_top/results/asap7/fps_top/base \
-     --reference "slow:clk=615.7 slow:fab_clk=166.4 typical:clk=471.2 \
-                  typical:fab_clk=123.1 fast:clk=389.6 fast:fab_clk=98.6"
+     --reference "slow:clk=612.4 slow:fab_clk=168.4 typical:clk=468.9 \
+                  typical:fab_clk=124.5 fast:clk=387.7 fast:fab_clk=99.7"
 
 Without ``--reference`` the budgets count from the midpoint of the
 Liberty's clock-tree arcs. The results on the views of the lane L17e and
