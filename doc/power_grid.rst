@@ -353,7 +353,7 @@ the strap map, which does not exist yet for the current outline.
    ==============================  ==================  ==================
 
 The center of 104 um holds two or three bump columns, depending on the
-phase. The sign-off phase is the worst phase of run W2 (section 9.5).
+phase. The sign-off phase is the worst phase of run W4 (section 9.6).
 
 6.2 Worst phase
 ---------------
@@ -898,8 +898,8 @@ Sweep W3 ran 20 phases on T18 (the phases with the fewest bumps in some
 region, and W2's two worst), all within 1.8%; its worst was 1.675% on
 ``VDD`` at 40 um, 45 um, ``VDD`` first, where the lane pins read at most
 0.992% on ``VDD`` (*Lane and Top at the 54% Outline*, section 10). The
-sign-off bump map is now that phase. All 200 phases were swept on T12
-only (section 9.5).
+sign-off bump map is now that phase. Sweep W4 then ran the other 180
+phases on T18 (section 9.6).
 
 The drop maps of the top follow. Each was drawn by ``scripts/ir_map.py``
 from run T18S's own ir check. The lane's maps after them were drawn the
@@ -950,3 +950,32 @@ in the following table (estimates).
 The worst phase, 10 um, 45 um with ``VSS`` first, was the sign-off phase of
 section 6 until the final top T18 (section 9.4). With the lane's own worst drop of S14 added, the worst copy is
 ``u_lane0`` on ``VDD`` at 1.575%, against 2.4%.
+
+9.6 Phase sweep on T18
+----------------------
+
+Run W4 analyzed all 200 phases on the top T18 with each lane copy at the
+62.10 mW of run S18: the 20 phases of W3 and the other 180, by
+``scripts/ir_sweep.py signoff/fps_top.toml --straps STRAPS --define bumps
+--block fps_lane --parallel 9 -j 9 --resume``. Every phase passed. The
+worst figures are given in the following table (estimates).
+
+.. table:: Worst drop over the 200 phases of run W4
+
+   ======================  =========  =========  ==============================
+   Region                  ``VDD``    ``VSS``    Phase of the worse rail
+   ======================  =========  =========  ==============================
+   Top, any point          1.675%     1.589%     40 um, 45 um, ``VDD`` first
+   ``u_lane0`` pins        0.948%     0.544%     35 um, 45 um, ``VDD`` first
+   ``u_lane1`` pins        0.899%     0.519%     20 um, 45 um, ``VDD`` first
+   ``u_lane2`` pins        0.937%     0.499%     35 um, 45 um, ``VDD`` first
+   ``u_lane3`` pins        0.992%     0.538%     35 um, 45 um, ``VDD`` first
+   ======================  =========  =========  ==============================
+
+The worst phase is the one that W3 found, so the sign-off bump map
+stands. Every phase of the 45 um row was already in W3, and the other
+rows hold more bumps over each region. With the lane's own worst drop of
+S18 added to the worst pins of any phase, the worst copy is ``u_lane3``
+on ``VDD`` at 1.406% (0.992% and 0.414%) against 2.4%, or 1.758% at
+1.25 times the power against 3%.
+
