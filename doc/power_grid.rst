@@ -337,8 +337,8 @@ lane copy and of the top over all maps is the sign-off figure.
 
 The bump counts over the sweep are given in the following table. The
 counts of the current outline follow from the die and the regions of
-section 2 by the script's own placement of the bumps. The feed points need
-the strap map, which does not exist yet for the current outline.
+section 2 by the script's own placement of the bumps. The feed points
+were counted in the 200 maps of run W4 on T18.
 
 .. table:: Bumps over the sweep
 
@@ -349,7 +349,7 @@ the strap map, which does not exist yet for the current outline.
    Whole die                       22 to 36            22 to 36
    Each lane, per net              2 to 5              2 to 5
    Center, per net                 2 to 3              2 to 5
-   Feed points in one map          Pending             158 to 247
+   Feed points in one map          158 to 256          158 to 247
    ==============================  ==================  ==================
 
 The center of 104 um holds two or three bump columns, depending on the
@@ -366,6 +366,10 @@ first (``u_lane0`` and ``u_lane1``, 0.99% on ``VDD``) and 10 um, 40 um with
 ``VSS`` first (``u_lane2`` and ``u_lane3``). W1 analyzed only the y phases of
 40 and 45 um, where two bump rows fell on the 137.97 um die. On the
 current die of 143.37 um only the y phase of 45 um leaves two rows.
+
+On top T18 at the current outline, all 200 phases (run W4) put the worst
+drop at 40 um, 45 um with ``VDD`` first, 1.675% on ``VDD``, which is the
+sign-off phase (section 9.6).
 
 7 IR drop budget
 ================
