@@ -29,6 +29,13 @@ top's level check included. T18S met setup by 19.0 ps at SS and hold by
 6.2 ps at FF. The pin positions of section 3 are unchanged since L17e
 and T12.
 
+Release 1.2 comes from a ``make signoff`` in an empty build folder (lane
+L23, top T19; *Lane and Top at the 54% Outline*, section 11). Its
+databases and views are byte-identical to those of L22 and T18, apart
+from the date stamps of the GDS and SPEF files, so every figure of these
+notes holds for them. Its sign-off runs S19 and T19S and its release runs
+S19R and T19R end in ``SIGNOFF PASS``.
+
 2 Hand-off views
 ================
 

@@ -149,6 +149,11 @@ that the stage does not give the figure.
                     after legalizing, 18 ps     route        ps              ps                        buffers
                     hold uncertainty on lane    Finish       +20.8   0 ps    +5.8    --         0      6,695 um2
                     captures (commit dc04c9f)                ps              ps                        (cells, T18S)
+   L23   fps_lane   clean build of 58dda32      Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
+                    (make signoff, empty                     ps              ps                        (cells, S19)
+                    folder); identical to L22
+   T19   fps_top    clean build on L23's        Finish       +20.8   0 ps    +5.8    --         0      6,695 um2
+                    views; identical to T18                  ps              ps                        (cells, T19S)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -271,8 +276,23 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    S18R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
          L22, commit 123cae7
    T18R  ``signoff/fps_top.toml --release`` on T18,  PASS: 30 checks pass, levels on S18R; ir 1.675%/1.564%;
-         commit 123cae7, phase 40 um, 45 um, VDD     lane copies at most 1.126% with the lane's own drop
+         commit 123cae7, phase 40 um, 45 um, VDD     lane copies at most 0.901% with the lane's own drop
          first
+   W4    ``scripts/ir_sweep.py --resume``, all 200   all pass: top VDD 1.675% (40 um, 45 um, VDD first), VSS
+         phases on T18 (W3's 20 and 180 more)        1.589%; lane pins at most 0.992% (VDD) and 0.544% (VSS)
+   F5    lane, ``--only lock,design,bench,coverage,  all pass; lane mutants 29 of 30 (8 caught by the lane
+         mutants`` with the lane bench               bench), control 20 of 20; coverage 100%
+         ``fps_lane_tb``
+   S19   ``signoff/fps_lane.toml`` on L23, closing   PASS: 29 checks pass; setup +21.9 ps, hold +4.1 ps,
+         run (commit 68b1af0)                        port skew 38.9 ps, ir 0.414%/0.363%, mutants 29 of 30
+   T19S  ``signoff/fps_top.toml`` on T19, closing    PASS: 30 checks pass, levels on S19; setup +19.0 ps,
+         run, phase 40 um, 45 um, VDD first          hold +6.2 ps, ir 1.675%/1.564%, 292.94 mW
+   W5    ``scripts/ir_sweep.py``, all 200 phases on  RESULT_W5
+         T19, closing run
+   S19R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
+         L23, commit 68b1af0
+   T19R  ``signoff/fps_top.toml --release`` on T19,  PASS: 30 checks pass, levels on S19R; ir 1.675%/1.564%;
+         commit 68b1af0                              lane copies at most 0.901% with the lane's own drop
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -297,7 +317,7 @@ The runs that decided something have a short record each:
 - ``lane_setback.rst``: L1 and L2, the setback of the center-side point
   memory.
 - ``lane_outline.rst``: L3 and L4, the lane outline for a 4:1 block.
-- ``mutants.rst``: F3 and F4, the survivors and the tests that caught them.
+- ``mutants.rst``: F3 to F5, the survivors and the tests that caught them.
 - ``lane_route.rst``: L6 and L7, the lane's clock tree, routing and last
   repairs.
 - ``lane_signoff.rst``: S1, the lane's first full sign-off run.
@@ -314,5 +334,6 @@ The runs that decided something have a short record each:
   to T12 with their sign-off and IR sweep, the lane ECO L17i for the
   ``VDD`` drop, the tree step that placed the root buffer on its
   strap pair (L18 to L21), the port balance after global route (L22,
-  S18) and the tops T15 to T18 with the signed-off T18 (T18S, W3, S18R,
-  T18R).
+  S18), the tops T15 to T18 with the signed-off T18 (T18S, W3, S18R,
+  T18R), and the closing run from an empty build folder (L23, T19, S19,
+  T19S, W4, W5, S19R, T19R).

@@ -147,7 +147,8 @@ the lane's ports directly and checks them with the lane monitor (testbench
 README, section 6). It is the ``[[extra_bench]]`` of
 ``signoff/fps_lane.toml``, so it counts for the coverage and mutant checks
 but not at a release, where the top-level bench alone still gives 28 of 30.
-Its four runs take 0.05 s together. The lane's mutant run was repeated with
+Its four runs take 0.05 s together. The lane's mutant run was repeated
+(run F5) with
 
 .. code-block:: sh
 
@@ -202,3 +203,8 @@ mutant stays a survivor.
 Not run for this change: the gate-level runs (the extra bench is not part
 of the sign-off's gatesim check) and a BIST run of the lane bench that
 finds a fault.
+
+The closing run's lane sign-off S19 drew the same mutants with the lane
+bench and caught 29 of 30 (control 20 of 20), mutant 26 the survivor.
+The lane's release run S19R, which leaves the extra bench out, caught 28
+of 30 (control 20 of 20), with survivors 8 and 26.

@@ -664,8 +664,91 @@ signoff/fps_top.toml --release -j 8`` (T18R) in ``SIGNOFF PASS fps_top:
 30 passed``, with its level check on S18R and its drop at 1.6754% on
 ``VDD`` (``clkbuf_leaf_150_clk_regs``) and 1.5639% on ``VSS`` (table
 memory 2). ``scripts/ir_copies.py`` on T18R and S18 put every lane copy
-within 2.4%, the worst ``u_lane3`` on ``VSS`` at 1.126%. An earlier
+within 2.4%, the worst ``u_lane3`` on ``VSS`` at 0.901% (1.126% at 1.25
+times the power, against 3%). An earlier
 release run of the lane, made from a checkout whose record still held
 S17's figures, failed only its record check (setup 21.9 ps against the
 recorded 2.0 ps) and is not counted.
+
+
+11 Closing run from an empty build folder
+=========================================
+
+``make signoff NUM_CORES=14`` ran in a fresh clone of commit ``58dda32``
+whose ``build`` link pointed at an empty folder. It built lane L23 from
+synthesis to its views in 40 minutes and top T19 on L23's views in 95
+minutes, then started ``scripts/signoff_all.sh``. Before that step began,
+the clone was moved forward to commit ``68b1af0``, which adds the lane's
+own bench (``tb/fps_lane_tb.sv`` and the ``[[extra_bench]]`` of
+``signoff/fps_lane.toml``) and changes records and documents. No input of
+either level's flow changed between the two commits, so the databases are
+those that a clean build of ``68b1af0`` makes, and the sign-off runs and
+own checks below ran on ``68b1af0``.
+
+L23 and T19 are identical to L22 and T18. ``6_final.odb``, ``6_final.def``,
+``6_final.v``, the LEF abstracts and the Liberty views of every corner are
+byte for byte the same at both levels, as are the metrics of every stage
+from synthesis to the final report. The GDS files differ only in their
+library and structure dates (``BGNLIB`` and ``BGNSTR`` records) and the
+SPEF files only in their ``*DATE`` line.
+
+.. table:: Closing run, commit ``68b1af0``
+
+   ==================  ==========================  =============================================
+   Step                Run                         Result
+   ==================  ==========================  =============================================
+   Lane sign-off       S19 on L23                  ``SIGNOFF PASS fps_lane: 29 passed``, 377 s
+   Top sign-off        T19S on T19, phase 40 um,   ``SIGNOFF PASS fps_top: 30 passed``, 1,229 s
+                       45 um, ``VDD`` first
+   Scan flush          lane, top with the lanes    pass: 4 of 4 and 20 of 20 chains, 23,265
+                                                   flops
+   Four-state reset    RTL and final netlists      pass: 0 unknown values in 400 cycles
+   Flat timing         T19 with four L23 copies    pass: setup +5.3 ps (SS), hold +2.1 ps (FF),
+                                                   every mode
+   Physical            L23 and T19                 pass: SLVT 10.6% and 10.5% by count,
+                                                   54.1% utilization, channels 10.0 um
+   Port clock skew     L23                         pass: 32.0 ps spread at SS, worst -17.8 ps
+   IR sweep            W5, all 200 phases on T19   see below
+   ==================  ==========================  =============================================
+
+The lane's run S19 reads setup +21.9 ps at SS, hold +4.1 ps at FF, port
+skew 38.9 ps, drop 0.414% on ``VDD`` and 0.363% on ``VSS``, 62.10 mW,
+54.11% utilization, mutants 29 of 30 (control 20 of 20) with the lane's
+own bench, coverage 100% of lines and branches. The top's run T19S reads
+setup +19.0 ps at SS, hold +6.2 ps at FF, drop 1.6754% on ``VDD``
+(``clkbuf_leaf_150_clk_regs``) and 1.5639% on ``VSS`` (table memory 2),
+292.94 mW with each lane at S19's 62.10 mW, 41,652 placed cells, and its
+level check on S19. ``scripts/ir_copies.py`` on T19S and S19 puts every
+lane copy within 2.4%, the worst ``u_lane3`` on ``VSS`` at 0.901% (top at
+the pins 0.538% and the lane's own 0.363%), or 1.126% at 1.25 times the
+power against 3%.
+
+Before the closing run, sweep W4 ran all 200 phases on T18 (the 20 of W3
+with ``--resume``, and the other 180 at nine at a time). Every phase
+passed, and the worst stayed at 40 um, 45 um with ``VDD`` first:
+
+.. code-block:: text
+
+   worst drop over 200 phases, % of the supply, limit 1.8 %
+     fps_top VDD    1.675  phase_x40_y45_vdd
+     u_lane0 VDD    0.948  phase_x35_y45_vdd
+     u_lane1 VDD    0.899  phase_x20_y45_vdd
+     u_lane2 VDD    0.937  phase_x35_y45_vdd
+     u_lane3 VDD    0.992  phase_x35_y45_vdd
+     fps_top VSS    1.589  phase_x10_y45_vss
+     u_lane0 VSS    0.544  phase_x35_y45_vss
+     u_lane1 VSS    0.519  phase_x40_y45_vdd
+     u_lane2 VSS    0.499  phase_x25_y45_vss
+     u_lane3 VSS    0.538  phase_x40_y45_vdd
+   worst phase: phase_x40_y45_vdd, 1.675 %
+   sweep passed: 200 of 200 phases within the limit
+
+Release 1.2 was made in the same clone at commit ``68b1af0`` on the
+closing run's databases: ``signoff run signoff/fps_lane.toml --release -j
+4`` (S19R) ended in ``SIGNOFF PASS fps_lane: 29 passed``, with mutants 28
+of 30 since the lane bench does not count at a release, and ``signoff run
+signoff/fps_top.toml --release -j 4`` (T19R) in ``SIGNOFF PASS fps_top:
+30 passed``, with its level check on S19R and the drop of T19S (1.6754%
+on ``VDD``, 1.5639% on ``VSS``). ``scripts/ir_copies.py`` on T19R and S19R
+gave the same copy table as on T19S and S19.
 
