@@ -977,7 +977,9 @@ worst figures are given in the following table (estimates).
    ======================  =========  =========  ==============================
 
 The worst phase is the one that W3 found, so the sign-off bump map
-stands. Every phase of the 45 um row was already in W3, and the other
+stands. The closing run's sweep W5 on T19, whose database equals T18's,
+gave the same worst figures (*Lane and Top at the 54% Outline*, section
+11). Every phase of the 45 um row was already in W3, and the other
 rows hold more bumps over each region. With the lane's own worst drop of
 S18 added to the worst pins of any phase, the worst copy is ``u_lane3``
 on ``VDD`` at 1.406% (0.992% and 0.414%) against 2.4%, or 1.758% at

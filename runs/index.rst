@@ -287,8 +287,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          run (commit 68b1af0)                        port skew 38.9 ps, ir 0.414%/0.363%, mutants 29 of 30
    T19S  ``signoff/fps_top.toml`` on T19, closing    PASS: 30 checks pass, levels on S19; setup +19.0 ps,
          run, phase 40 um, 45 um, VDD first          hold +6.2 ps, ir 1.675%/1.564%, 292.94 mW
-   W5    ``scripts/ir_sweep.py``, all 200 phases on  RESULT_W5
-         T19, closing run
+   W5    ``scripts/ir_sweep.py``, all 200 phases on  all pass, as W4: top VDD 1.675% (40 um, 45 um, VDD first),
+         T19, closing run                            VSS 1.589%; lane pins at most 0.992% (VDD), 0.544% (VSS)
    S19R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
          L23, commit 68b1af0
    T19R  ``signoff/fps_top.toml --release`` on T19,  PASS: 30 checks pass, levels on S19R; ir 1.675%/1.564%;

@@ -708,7 +708,8 @@ SPEF files only in their ``*DATE`` line.
    Physical            L23 and T19                 pass: SLVT 10.6% and 10.5% by count,
                                                    54.1% utilization, channels 10.0 um
    Port clock skew     L23                         pass: 32.0 ps spread at SS, worst -17.8 ps
-   IR sweep            W5, all 200 phases on T19   see below
+   IR sweep            W5, all 200 phases on T19   pass: 200 of 200 phases, worst 1.675% on
+                                                   ``VDD`` at 40 um, 45 um, ``VDD`` first
    ==================  ==========================  =============================================
 
 The lane's run S19 reads setup +21.9 ps at SS, hold +4.1 ps at FF, port
@@ -722,6 +723,12 @@ level check on S19. ``scripts/ir_copies.py`` on T19S and S19 puts every
 lane copy within 2.4%, the worst ``u_lane3`` on ``VSS`` at 0.901% (top at
 the pins 0.538% and the lane's own 0.363%), or 1.126% at 1.25 times the
 power against 3%.
+
+The driver ended with ``10 passed, 0 failed`` and exit status 0 after
+4 hours 4 minutes of wall-clock time for the whole ``make signoff``, of
+which the sweep W5 (14 phases at a time, beside the release run T19R for
+its first half hour) took 76 minutes. W5's summary equals W4's below, phase
+for phase in its worst figures.
 
 Before the closing run, sweep W4 ran all 200 phases on T18 (the 20 of W3
 with ``--resume``, and the other 180 at nine at a time). Every phase
