@@ -184,11 +184,12 @@ $(LANE_WORK)/final.done: $(LANE_WORK)/eco.done
 LANE_MODE_SDC_RUN = $(LANE_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl
 
 LANE_VIEW_RUN = $(LANE_ORFS) VIEW_SDC_FILE=$(CURDIR)/constraints/fps_lane.view.sdc \
+  VIEW_CHECK_SDC_FILE=$(CURDIR)/constraints/fps_lane.view_checks.sdc \
   RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
   ABSTRACT_PIN_TCL=$(CURDIR)/flow/fps_lane/abstract_pins.tcl
 
 $(LANE_WORK)/views.sum: FORCE
-	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc constraints/fps_lane.shift.sdc constraints/fps_lane.mbist.sdc flow/common/views.tcl flow/common/mode_sdc.tcl flow/fps_lane/abstract_pins.tcl)
+	$(call write_sum,constraints/fps_lane.view.sdc constraints/fps_lane.view_ports.sdc constraints/fps_lane.view_checks.sdc constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc constraints/fps_lane.shift.sdc constraints/fps_lane.mbist.sdc flow/common/views.tcl flow/common/view_checks.tcl flow/common/mode_sdc.tcl flow/fps_lane/abstract_pins.tcl)
 
 # Views of the placed lane, written to the same files, let the top be
 # synthesized and checked early before the lane is routed (CI).
@@ -199,12 +200,15 @@ $(LANE_WORK)/place_views.done: $(LANE_WORK)/place.done $(LANE_WORK)/views.sum
 	$(LANE_VIEW_RUN) VIEW_SOURCE=3_place CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
 	touch $@
 
+# The routed views retime the lane at 15 pairs of port slews each, so the
+# three corners run side by side, each in its own session.
 $(LANE_WORK)/views.done: $(LANE_WORK)/final.done $(LANE_WORK)/views.sum
 	rm -f $(LANE_RESULTS)/fps_lane.lef $(LANE_RESULTS)/fps_lane.v $(LANE_RESULTS)/fps_lane_*.lib \
 	  $(LANE_RESULTS)/fps_lane.gds $(LANE_RESULTS)/fps_lane.spef $(LANE_RESULTS)/fps_lane.*.sdc
-	$(LANE_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
-	$(LANE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
-	$(LANE_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run
+	$(LANE_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run & slow=$$!; \
+	$(LANE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run & fast=$$!; \
+	$(LANE_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical run & typical=$$!; \
+	status=0; for job in $$slow $$fast $$typical; do wait $$job || status=1; done; exit $$status
 	$(foreach mode,func shift mbist,$(LANE_MODE_SDC_RUN) MODE=$(mode) \
 	  MODE_SDC_FILE=$(CURDIR)/constraints/fps_lane.$(mode).sdc RUN_LOG_NAME_STEM=sdc_$(mode) run &&) true
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/fps_lane.gds

@@ -14,3 +14,6 @@ source constraints/fps_lane.func.sdc
 # write_timing_model adds the parent's load to the lane's own output net, so
 # the views are written without the 10 fF port load as well.
 set_load 0 [all_outputs]
+
+# Port slews in place of the driving cell
+source constraints/fps_lane.view_ports.sdc

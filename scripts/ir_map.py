@@ -46,6 +46,8 @@ SCALE = [(0.00, (48, 18, 59)), (0.20, (65, 105, 225)), (0.40, (30, 200, 200)),
          (0.60, (160, 230, 60)), (0.80, (250, 170, 40)), (1.00, (170, 20, 10))]
 NO_NODE = 0xd8d8d8
 INK = 0x000000
+LIMIT_INK = 0x000000
+SHARE_INK = 0xd020d0
 
 
 class MapError(Exception):
@@ -192,7 +194,9 @@ class Canvas:
         view.show_layout(self.layout, False)
         view.max_hier()
 
-        # Later layers are drawn on top
+        # Later layers are drawn on top. The view's default entries are cleared first, since their
+        # hatch would show through the hollow frames.
+        view.clear_layers()
         for index, rgb, filled, line in self.layers:
             node = klay.LayerPropertiesNode()
             node.source = f"{self.layout.get_info(index).layer}/0@1"
@@ -214,25 +218,29 @@ def drops_of(nodes, net, supply):
     return names, xs, ys, drops
 
 
-def draw(path, level, net, run_name, nodes, die, blocks, limit, supply):
+def draw(path, level, net, run_name, nodes, die, blocks, supply, scale, share, limit):
+    """Drops are in mV at the drawn power; share and limit are in % of the supply at that power."""
     names, xs, ys, drops = nodes
     worst = int(numpy.argmax(drops))
     worst_mv = float(drops[worst])
-    top_mv = max(worst_mv, (limit or 0.0) * supply * 10.0)
+    percent_mv = supply * 10.0
+    top_mv = max(worst_mv, share * percent_mv)
+    axis_mv = max(top_mv, limit * percent_mv)
 
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    scale = min(MAP_WIDTH / die_width, MAP_HEIGHT / die_height)
-    map_width, map_height = die_width * scale, die_height * scale
-    cell = CELL_PIXELS / scale
+    zoom = min(MAP_WIDTH / die_width, MAP_HEIGHT / die_height)
+    map_width, map_height = die_width * zoom, die_height * zoom
+    cell = CELL_PIXELS / zoom
     margin, line = 16, 15
-    bar_width, bar_height = 400, 12
+    bar_width, bar_height = 560, 12
+    legend_height = 10 + line + 4 + bar_height + 4 + line + 6 + line + 6 + 3 * line
     width = int(math.ceil(max(map_width, 780) + 2 * margin))
-    height = int(math.ceil(2 * margin + 3 * line + 10 + map_height + 10 + 2 * line + bar_height + 3 * line))
+    height = int(math.ceil(2 * margin + 3 * line + 10 + map_height + legend_height))
     canvas = Canvas(width, height)
     map_x, map_y = margin, height - margin - 3 * line - 10 - map_height
 
     def at(x, y):
-        return map_x + (x - die[0]) * scale, map_y + (y - die[1]) * scale
+        return map_x + (x - die[0]) * zoom, map_y + (y - die[1]) * zoom
 
     def pixel_box(box):
         x_lo, y_lo = at(box[0], box[1])
@@ -304,23 +312,29 @@ def draw(path, level, net, run_name, nodes, die, blocks, limit, supply):
         shapes.insert(arm + ring)
 
     # Title
-    pct = worst_mv / (supply * 10.0)
+    pct = worst_mv / percent_mv
     title_y = height - margin
-    canvas.text(labels, f"{level}  {net}  static IR drop  run {run_name}", margin, title_y,
-                valign=kdb.VAlign.VAlignTop)
+    canvas.text(labels, f"{level}  {net}  static IR drop at {scale:g} x the workload's power  run {run_name}",
+                margin, title_y, valign=kdb.VAlign.VAlignTop)
     canvas.text(labels, f"worst {worst_mv:.2f} mV = {pct:.3f} % of {supply:.2f} V"
                         f"  at ({xs[worst]:.2f}, {ys[worst]:.2f}) um", margin, title_y - line,
                 valign=kdb.VAlign.VAlignTop)
     canvas.text(labels, f"on {names[worst]}", margin, title_y - 2 * line, valign=kdb.VAlign.VAlignTop)
 
-    # Colour bar, mV above and % of the supply below
-    bar_x, bar_y = margin + 16, map_y - 10 - line - bar_height
+    # Colour bar up to the larger of the worst drop and the share, axis on to the limit
+    bar_x, bar_y = margin + 16, map_y - 10 - line - 4 - bar_height
+    colour_width = bar_width * top_mv / axis_mv
     for index, shapes in enumerate(levels):
-        canvas.box(shapes, bar_x + bar_width * index / LEVELS, bar_y,
-                   bar_x + bar_width * (index + 1) / LEVELS, bar_y + bar_height)
+        canvas.box(shapes, bar_x + colour_width * index / LEVELS, bar_y,
+                   bar_x + colour_width * (index + 1) / LEVELS, bar_y + bar_height)
     canvas.box(frames, bar_x, bar_y, bar_x + bar_width, bar_y + bar_height)
-    percent_top = top_mv / (supply * 10.0)
-    for step, span, above in ((nice_step(top_mv), top_mv, True), (nice_step(percent_top), percent_top, False)):
+
+    # Ticks, mV above and % of the supply below
+    for span, top, above in ((axis_mv, top_mv, True), (axis_mv / percent_mv, top_mv / percent_mv, False)):
+        step = min(nice_step(span, 6), nice_step(top, 3))
+        while bar_width * step / span < 9 * max(len(f"{index * step:g}")
+                                                for index in range(int(span / step + 1e-6) + 1)) + 8:
+            step = nice_step(step * 1.01, 1)
         for index in range(int(span / step + 1e-6) + 1):
             value = index * step
             x = bar_x + bar_width * value / span
@@ -330,19 +344,29 @@ def draw(path, level, net, run_name, nodes, die, blocks, limit, supply):
             else:
                 canvas.box(ink, x - 0.5, bar_y - 3, x + 0.5, bar_y)
                 canvas.text(labels, f"{value:g}", x, bar_y - 4, kdb.HAlign.HAlignCenter, kdb.VAlign.VAlignTop)
-    canvas.text(labels, "mV", bar_x + bar_width + 12, bar_y + bar_height + 4)
-    canvas.text(labels, f"% of {supply:.2f} V", bar_x + bar_width + 12, bar_y - 4, valign=kdb.VAlign.VAlignTop)
-    if limit is not None:
-        x = bar_x + bar_width * limit * supply * 10.0 / top_mv
-        canvas.box(ink, x - 1, bar_y - 2, x + 1, bar_y + bar_height + 2)
-        canvas.text(labels, f"limit {limit:g} %", bar_x + bar_width + 80, bar_y + bar_height + 4)
+    canvas.text(labels, "mV", bar_x + bar_width + 22, bar_y + bar_height + 4)
+    canvas.text(labels, f"% of {supply:.2f} V", bar_x + bar_width + 22, bar_y - 4, valign=kdb.VAlign.VAlignTop)
+
+    # Marks of the limit and the share, keyed below the bar
+    key_y = bar_y - 4 - line - 6
+    key_x = bar_x
+    for value, rgb, label in ((limit, LIMIT_INK, f"limit {limit:g} % (specification, at {scale:g} x)"),
+                              (share, SHARE_INK, f"{level} share {share:g} % ({share / scale:g} % at 1 x)")):
+        shapes = canvas.layer(rgb)
+        x = bar_x + bar_width * value * percent_mv / axis_mv
+        canvas.box(shapes, x - 1.5, bar_y - 4, x + 1.5, bar_y + bar_height + 4)
+        canvas.box(shapes, key_x, key_y - 11, key_x + 3, key_y)
+        canvas.text(labels, label, key_x + 8, key_y, valign=kdb.VAlign.VAlignTop)
+        key_x += 8 + 9 * len(label) + 30
 
     # Notes
-    note_y = bar_y - 4 - line - 4
+    note_y = key_y - line - 6
+    canvas.text(labels, f"Drops of the run's own solve times {scale:g}, as a static drop scales with the power.",
+                margin, note_y, valign=kdb.VAlign.VAlignTop)
     canvas.text(labels, f"Each {cell:.2f} um cell shows its worst pin node, and each macro or block its own "
-                        "supply node.", margin, note_y, valign=kdb.VAlign.VAlignTop)
+                        "supply node.", margin, note_y - line, valign=kdb.VAlign.VAlignTop)
     canvas.text(labels, "Grey: no node. Drawn by scripts/ir_map.py from the run's ir check.", margin,
-                note_y - line, valign=kdb.VAlign.VAlignTop)
+                note_y - 2 * line, valign=kdb.VAlign.VAlignTop)
     canvas.save(path)
 
 
@@ -357,7 +381,13 @@ def main():
     parser.add_argument("run", type=Path, help="output folder of a sign-off run (report.json, ir/, layout/)")
     parser.add_argument("--name", required=True, help="run name printed on the picture, for example S10")
     parser.add_argument("--out", type=Path, required=True, help="folder for ir_LEVEL_NET.png")
+    parser.add_argument("--scale", type=float, default=1.25,
+                        help="power of the map over the workload's power, applied to the solved drops")
+    parser.add_argument("--limit", type=float, default=3.0,
+                        help="specification's limit on the static drop at the scaled power, %% of the supply")
     args = parser.parse_args()
+    if args.scale <= 0.0 or args.limit <= 0.0:
+        parser.error("--scale and --limit must be positive")
 
     try:
         report, figures = report_figures(args.run)
@@ -374,18 +404,23 @@ def main():
                 raise MapError(f"{len(outside)} nodes of {net} lie off the die of {args.run}, "
                                f"for example {outside[0][0]} at ({outside[0][1]}, {outside[0][2]})")
 
-            # The voltage file must hold the report's own worst point
+            # The voltage file must hold the report's own worst point, at the workload's power
             names, xs, ys, drops = drops_of(nodes, net, supply)
             worst = int(numpy.argmax(drops))
             pct = drops[worst] / (supply * 10.0)
             if abs(pct - figure["pct"]) > 0.002:
                 raise MapError(f"{net}: the worst drop of {args.run / 'ir' / (net + '.voltage.csv')}, "
                                f"{pct:.4f} %, is not the report's {figure['pct']} %")
+            if figure["limit"] is None:
+                raise MapError(f"drop/{net} of {args.run / 'report.json'} states no limit: {figure['text']}")
 
+            share = figure["limit"] * args.scale
             path = args.out / f"ir_{level}_{net.lower()}.png"
-            draw(path, level, net, args.name, (names, xs, ys, drops), die, blocks, figure["limit"], supply)
-            print(f"{path}: worst {drops[worst]:.2f} mV ({pct:.3f} %) at ({xs[worst]:.2f}, {ys[worst]:.2f}) um "
-                  f"on {names[worst]}; report: {figure['text']}")
+            draw(path, level, net, args.name, (names, xs, ys, drops * args.scale), die, blocks, supply,
+                 args.scale, share, args.limit)
+            print(f"{path}: at {args.scale:g} x worst {drops[worst] * args.scale:.2f} mV ({pct * args.scale:.3f} %) "
+                  f"at ({xs[worst]:.2f}, {ys[worst]:.2f}) um on {names[worst]}, share {share:g} %, "
+                  f"limit {args.limit:g} %; report at 1 x: {figure['text']}")
     except MapError as error:
         print(f"FAIL {error}")
         return 1

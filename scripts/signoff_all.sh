@@ -49,9 +49,29 @@ step four_state_gates python3 scripts/scan/four_state.py --netlist "$top/6_final
 step flat_timing      scripts/flat_timing.sh
 step physical         openroad -no_init -exit scripts/physical_checks.tcl
 step port_clock_skew  openroad -no_init -exit scripts/port_clock_skew.tcl
+
+# Lane views against flat timing on lane boundary paths, with the
+# corrections that the integration notes state for each corner
+view_flat() {
+    env VIEW_FLAT_CORNER="$1" VIEW_FLAT_DIRECTION="$2" VIEW_FLAT_OUT="build/own_checks/view_vs_flat_$2" \
+        VIEW_FLAT_TOLERANCE_SETUP="$3" VIEW_FLAT_TOLERANCE_HOLD="$4" scripts/view_vs_flat.sh
+}
+step view_flat_ss_out view_flat slow out 15 2
+step view_flat_ss_in  view_flat slow in 15 2
+step view_flat_ff_out view_flat fast out 12 8
+step view_flat_ff_in  view_flat fast in 12 8
+
+# IR at 1.25 times the power: maps of both levels, the scaled map against
+# a solve at that power, and each lane copy at the sign-off phase
+step ir_maps          bash -c "python3 scripts/ir_map.py build/signoff/fps_lane --name fps_lane --out build/power/maps \
+                        && python3 scripts/ir_map.py build/signoff/fps_top --name fps_top --out build/power/maps"
+step ir_scale_check   python3 scripts/ir_scale_check.py build/signoff/fps_top --net VDD --out build/power/scale_check
+step ir_copies        python3 scripts/ir_copies.py build/signoff/fps_top build/signoff/fps_lane --limit 3.0 --scale 1.25
 step ir_sweep         python3 scripts/ir_sweep.py signoff/fps_top.toml \
                         --straps "$top/2_4_floorplan_pdn.straps.json" --define bumps --block fps_lane \
                         --parallel "$cores" -j "$cores" --out build/power/sweep
+step ir_copies_sweep  python3 scripts/ir_copies.py build/signoff/fps_top build/signoff/fps_lane --limit 3.0 --scale 1.25 \
+                        --sweep build/power/sweep
 
 echo "$passed passed, $failed failed${failed_steps:+:$failed_steps}"
 [ "$failed" -eq 0 ]

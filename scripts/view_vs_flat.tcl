@@ -28,11 +28,18 @@ set checks       [setting VIEW_FLAT_CHECKS    "hold setup"]
 set count        [setting VIEW_FLAT_COUNT     20]
 set out          [setting VIEW_FLAT_OUT       build/own_checks/view_vs_flat]
 
-# The views time a lane's port wire without the parent's load, and the
-# parent lumps the lane's clock pin capacitance. On run T9 this left up to
-# 3.2 ps between the two analyses of hold at FF once the fast view carried
-# no stale port load.
-set tolerance    [setting VIEW_FLAT_TOLERANCE 4.0]
+# Boundary paths compared: out of the lanes (lane-to-top), into them
+# (top-to-lane), or both, the worst $count of each check over the set
+set direction    [setting VIEW_FLAT_DIRECTION both]
+
+# A view may read worse than flat timing, not better: a path fails where
+# the view's slack exceeds the flat one by more than the check's
+# tolerance. The default covers the interpolation between the views'
+# table points. Where the views are known to read better, the caller
+# gives the stated correction (Integration Notes, section 2).
+set tolerances [dict create \
+  setup [setting VIEW_FLAT_TOLERANCE_SETUP 0.5] \
+  hold  [setting VIEW_FLAT_TOLERANCE_HOLD  0.5]]
 
 # ============================================================================
 # Session helpers
@@ -135,7 +142,8 @@ proc lane_pin { name lanes } {
 # ============================================================================
 
 proc view_session { folder } {
-  global count checks
+  global count checks direction
+  set sides [dict get {both {-from -to} out {-from} in {-to}} $direction]
   set lanes [read_inputs view]
   set cells [get_cells $lanes]
   set paths {}
@@ -144,8 +152,8 @@ proc view_session { folder } {
       continue
     }
     set found {}
-    foreach direction {-from -to} {
-      foreach end [find_timing_paths $direction $cells -path_delay $side \
+    foreach side_flag $sides {
+      foreach end [find_timing_paths $side_flag $cells -path_delay $side \
                      -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
         set start  [get_full_name [get_property $end startpoint]]
         set finish [get_full_name [get_property $end endpoint]]
@@ -227,6 +235,11 @@ proc flat_session { folder paths } {
 
 # Each analysis runs in an sta session of its own, one corner loaded, which
 # the code below starts by running this script again with VIEW_FLAT_SESSION.
+if { $direction ni {both out in} } {
+  puts "VIEW_FLAT_DIRECTION must be both, out or in, not $direction"
+  puts "VIEW VS FLAT FAIL"
+  exit 1
+}
 if { [info exists ::env(VIEW_FLAT_SESSION)] } {
   set kind $::env(VIEW_FLAT_SESSION)
   set folder [file join $out $corner]
@@ -293,7 +306,8 @@ if { ![llength $failures] } {
   puts ""
   puts [format "%-5s %-22s %-48s %7s %7s %6s" Check "Lane pin" "Top start or end" View Flat Diff]
   puts [string repeat - 100]
-  set worst 0.0
+  set worst -1e9
+  set pessimism 1e9
   foreach path $paths flat $slacks {
     lassign $path check side start finish through view
     set pin [lindex $through 0]
@@ -304,20 +318,27 @@ if { ![llength $failures] } {
       continue
     }
     set difference [expr { $view - $flat }]
-    set mark [expr { abs($difference) > $tolerance ? "  over" : "" }]
+    set tolerance [dict get $tolerances $check]
+    set mark [expr { $difference > $tolerance ? "  optimistic" : "" }]
     puts [format "%-5s %-22s %-48s %7.1f %7.1f %6.1f%s" $check $pin $outside $view $flat $difference $mark]
-    if { abs($difference) > abs($worst) } {
+    if { $difference > $worst } {
       set worst $difference
     }
-    if { abs($difference) > $tolerance } {
+    if { $difference < $pessimism } {
+      set pessimism $difference
+    }
+    if { $difference > $tolerance } {
       lappend failures [format "%s %s -> %s: view %.1f ps, flat %.1f ps" $check $start $finish $view $flat]
     }
   }
   puts ""
   puts "Slack in ps; Diff is view minus flat, positive where the view is optimistic."
-  puts [format "Largest difference %.1f ps over %d paths, tolerance %.1f ps" $worst [llength $paths] $tolerance]
+  if { [llength $paths] } {
+    puts [format "View minus flat from %.1f to %.1f ps over %d paths; at most %.1f ps allowed on setup, %.1f on hold" \
+            $pessimism $worst [llength $paths] [dict get $tolerances setup] [dict get $tolerances hold]]
+  }
 }
-puts "Corner $corner, mode $mode, worst $count paths through the lanes for each of: $checks"
+puts "Corner $corner, mode $mode, worst $count paths through the lanes ([dict get {both {in and out} out {lane-to-top} in {top-to-lane}} $direction]) for each of: $checks"
 puts "View: $lane_view"
 puts "Top: $top_netlist, $top_spef"
 puts "Lane: $lane_netlist, $lane_spef"
