@@ -30,10 +30,12 @@ The lane is as tall as the block, and the block is a 4:1 strip of four
 lanes, two 10 um channels and the center. The outline is set for 54%
 utilization of the routed lane, counted as standard cells (with the clock
 tree, hold and repair buffers), tap cells and memories over the core, with
-filler and decap left out. The routed lane L13 held 4,547 um2 of standard
-cells, 76 um2 of tap cells and 3,933 um2 of memories, 8,556 um2 in all, so
-the core must be 8,556 / 0.54 = 15,844 um2. The clock tree, hold and
-repair buffers added 767 um2 to L13 after placement.
+filler and decap left out. The outline was derived from the routed lane
+L13 of the earlier 108.486 x 137.16 um outline, whose figures it keeps.
+L13 held 4,547 um2 of standard cells, 76 um2 of tap cells and 3,933 um2
+of memories, 8,556 um2 in all, so the core must be 8,556 / 0.54 =
+15,844 um2. The clock tree, hold and repair buffers added 767 um2 to L13
+after placement.
 
 The block height H then solves ``4 H = (4 A_lane + A_center) / H + 20 um``
 with a center of about 13,100 um2, which gives H = 142.2 um. The core is
@@ -56,9 +58,9 @@ table.
    Die area (specification goal 15,900 to 16,600)      16,274 um2
    ==================================================  ===============
 
-At placement the lane fills 49.2% of this core (run L15, 7,794 um2), and
-the 767 um2 that L13 added after placement bring it to 54.0%. The routed
-figure of each run is given in section 9.
+At placement the lane fills 49.2% of this core (lane L23, 7,794 um2), and
+the 767 um2 that L13 added after placement would bring it to 54.0%. The
+routed lane L23 fills 54.1% (section 9).
 
 The block is 4 x 114.156 um of lanes, two channels of 10 um and a center
 of 104 um, which is 580.662 um on whole sites, and 143.37 um high (529
@@ -123,8 +125,8 @@ wider than the 108.486 um lane of the trials. The setback stays at 20 um,
 so the extra width goes to the two datapath channels, which grow from
 18.1 um to 20.9 um each. The distance memory rows stay against the lower
 and upper core edges, and the taller core leaves 72.2 um between the
-pairs. The channels of the placed lane L15 are listed in the following
-table.
+pairs. The channels that follow from the memory placement are listed in
+the following table.
 
 .. table:: Channels
 
@@ -264,11 +266,11 @@ macro placement.
 8 Placement results
 ===================
 
-The lane at the outline of section 2 was built through detailed placement
-on seven threads (run L15). The results are listed in the following
-table.
+The lane L23 was built through detailed placement on seven threads. Its
+placement figures equal those of run L15, the first at the outline of
+section 2. The results are listed in the following table.
 
-.. table:: Lane after detailed placement, run L15
+.. table:: Lane after detailed placement, lane L23
 
    ======================================  ======================================
    Figure                                  Value
@@ -281,30 +283,27 @@ table.
 .. figure:: images/fps_lane_place.png
    :width: 60%
 
-   The lane after detailed placement, with the pins on the east edge.
+   Lane L23 after detailed placement, with the pins on the east edge.
 
 9 Routed results
 ================
 
-The lane of run L17e was routed on M2 to M5 with no router violation and
-passes the sign-off tool's routing, LVS and DRC checks (run S14). After
-the clock tree, the hold repair and the ECO stages it holds 34,355 placed
-cells and fills 54.0% of its core, within one point of the 54% of section
-2. The static drop peaks at 0.602% on VDD against the lane's share of
-0.6%, at the clock root buffer of the register tree (*Sampler Power
-Grid*). Lane L22, the lane that this commit builds and that passes
-sign-off, places that buffer on its strap pair and balances its port
-registers again after global route: it holds 34,482 placed cells, fills
-54.1% of its core and reads 0.414% on VDD and 0.363% on VSS (run S18,
-*Lane and Top at the 54% Outline*, section 9). The top T18 on L22's
-views holds 41,652 placed cells in the same outline and passes sign-off
-in run T18S (section 10 of that record). The pictures below are of L22
-and T18.
+Lane L23 is routed on M2 to M5 with no router violation and passes
+sign-off in run S19, its routing, LVS and DRC checks included. After the
+clock tree, the hold repair and the ECO stages it holds 34,482 placed
+cells and fills 54.1% of its core, within one point of the 54% of section
+2. The tree step places the tree buffers on the M5 strap pairs where
+room allows, and the port registers are balanced again after global route (*Lane and
+Top at the 54% Outline*, sections 8 and 9). The static drop peaks at
+0.414% on VDD and 0.363% on VSS against the lane's share of 0.6% (*Sampler
+Power Grid*, section 9.1). The top T19 on L23's views holds 41,652 placed
+cells in the outline of section 10 and passes sign-off in run T19S. The
+picture below is of L23.
 
 .. figure:: images/fps_lane_final.png
    :width: 60%
 
-   The routed lane, with the M5 power straps and the signal wires above M2.
+   The routed lane L23, with M3 to M5 shown.
 
 10 Block floorplan
 ==================
@@ -320,19 +319,19 @@ following table, with the run that measured each.
    ======================================  ==============================  ===========
    Figure                                  Value                           Source
    ======================================  ==============================  ===========
-   Die                                     580.662 x 143.37 um, 4.05:1     T12
+   Die                                     580.662 x 143.37 um, 4.05:1     T19
                                            (83,249 um2)
-   Lanes (lower left x)                    0, 124.156, 342.350 (MY),       T12
+   Lanes (lower left x)                    0, 124.156, 342.350 (MY),       T19
                                            466.506 (MY) um
-   Center                                  104.0 x 142.83 um (14,860 um2)  T12
-   Cells and tables in center and          6,029 um2 and 936 um2, 46.9%    T12, placed
+   Center                                  104.0 x 142.83 um (14,860 um2)  T19
+   Cells and tables in center and          6,027 um2 and 936 um2, 46.9%    T19, placed
    channels, over the center
    Same at 96.8 um of center               6,334 um2 and 936 um2, 52.6%;   T11, placed
                                            global route congested
    M6 tracks over a near lane              2,227 at 0.064 um               Derived
    Far-lane crossings on M6                about 320 nets, 14.4%           Derived
-   M6 straps over a near lane at 5.4 um    52 straps, 377 tracks, 16.9%    Derived
-   M6 left free over a near lane           68.7%                           Derived
+   M6 straps over a near lane at 5.4 um    53 straps, 384 tracks, 17.3%    Derived
+   M6 left free over a near lane           68.4%                           Derived
    Bump rows at a 50 um pitch              three for y phases of 0 to      Derived
                                            40 um, two at 45 um
    ======================================  ==============================  ===========

@@ -18,23 +18,20 @@ leave on the south long edge toward the feature engine. The block is
 placed from its LEF abstract and timed from its Liberty views. It uses
 the bumps over its own outline and needs no other supply connection.
 
-The figures in these notes are those of lane L22, of top T18 built on
-L22's views, and of their sign-off runs S18 and T18S (*Lane and Top at
-the 54% Outline*, sections 9 and 10; *Sampler Runs*), except where a
-section names an earlier run. Where the views of a later release differ,
-the views govern.
+The figures in these notes are those of release 1.2, which comes from a
+``make signoff`` in an empty build folder: lane L23, top T19 built on
+L23's views, their sign-off runs S19 and T19S and their release runs S19R
+and T19R (*Lane and Top at the 54% Outline*, section 11; *Sampler Runs*).
+The databases and views of L23 and T19 are byte-identical to those of
+L22 and T18, apart from the date stamps of the GDS and SPEF files, so
+figures measured on L22 and T18, in their runs S18 and T18S or on their
+views, are given here under the release's names. Where the views of a
+later release differ, the views govern.
 
-Both levels pass sign-off: S18 and T18S end in ``SIGNOFF PASS``, the
-top's level check included. T18S met setup by 19.0 ps at SS and hold by
-6.2 ps at FF. The pin positions of section 3 are unchanged since L17e
-and T12.
-
-Release 1.2 comes from a ``make signoff`` in an empty build folder (lane
-L23, top T19; *Lane and Top at the 54% Outline*, section 11). Its
-databases and views are byte-identical to those of L22 and T18, apart
-from the date stamps of the GDS and SPEF files, so every figure of these
-notes holds for them. Its sign-off runs S19 and T19S and its release runs
-S19R and T19R end in ``SIGNOFF PASS``.
+Both levels pass sign-off. S19 and T19S end in ``SIGNOFF PASS``, the
+top's level check included, and so do the release runs S19R and T19R.
+T19S met setup by 19.0 ps at SS and hold by 6.2 ps at FF. The pin
+positions of section 3 are unchanged since L17e and T12.
 
 2 Hand-off views
 ================
@@ -101,15 +98,15 @@ identical, because the lane's two modes have the same constraints.
 3 Outline and pins
 ==================
 
-The block's outline in run T18 is 580.662 x 143.37 um, with its origin at
+The block's outline in run T19 is 580.662 x 143.37 um, with its origin at
 the lower left corner. The views and the bump sweep of section 6 cover
 the block as drawn (R0), and no other orientation has been checked. The
 abstract obstructs M1 to M9 over the whole outline, so no SoC wire may
 cross the block. Every signal pin is a 0.024 x 0.084 um M5 shape on the
-north or south die edge. The pin centres in the LEF of T18 are given
+north or south die edge. The pin centres in the LEF of T19 are given
 below. They are unchanged since T12.
 
-.. table:: Pin positions of ``fps_top``, run T18
+.. table:: Pin positions of ``fps_top``, run T19
 
    ======  ===================================================  ==================
    Edge    Pins                                                 x (um)
@@ -131,17 +128,17 @@ their ends on M8 and M6 at the east and west die edges.
 3.1 Lane
 --------
 
-The lane of run L22 is 114.156 x 142.56 um, with its origin at the lower
+The lane of run L23 is 114.156 x 142.56 um, with its origin at the lower
 left corner (*Lane Partition Floorplan*, sections 2 to 4). Its abstract
 obstructs M1 to M5 from x = 1.08 um to the east edge over the lane's full
 height. Every signal pin is a 0.24 x 0.024 um M4 shape on the east
 die edge (x = 113.916 to 114.156 um). The pins lie at a pitch of
 0.384 um, with 3.456 um between groups. Within a group the ports are in
 name order and bus bits ascend from north to south, so bit 0 is the
-northmost. The pin centres in the LEF of L22 are given below. They are
+northmost. The pin centres in the LEF of L23 are given below. They are
 unchanged since L17e.
 
-.. table:: Pin positions of ``fps_lane``, run L22, north to south
+.. table:: Pin positions of ``fps_lane``, run L23, north to south
 
    ====================  ==================================================  =====  ==================
    Group                 Ports                                               Pins   y (um)
@@ -172,12 +169,12 @@ the lane.
 The clocks are given below. The two clocks have no phase relation, and
 no timing path is expected between them outside the block. The port
 budgets of section 5 count from the mean clock arrival at the block's
-registers, which the table gives for each corner of T18. The SoC clock
+registers, which the table gives for each corner of T19. The SoC clock
 tree must therefore reach the block's clock pins that much before it
 reaches the registers that talk to the block, so that both meet the same
 edge.
 
-.. table:: Clocks of ``fps_top``, run T18
+.. table:: Clocks of ``fps_top``, run T19
 
    ===========  ========  ===========  =========  ==========================  ===========
    Clock        Period    Uncertainty  Pin        Mean arrival at the         Clock-tree
@@ -189,14 +186,14 @@ edge.
                                                                               148.0 ps
    ===========  ========  ===========  =========  ==========================  ===========
 
-The mean arrivals are those that the sign-off run T18S computed for the
-port budgets on the routed database of T18, one corner a session, with
+The mean arrivals are those that the sign-off run T19S computed for the
+port budgets on the routed database of T19, one corner a session, with
 the func constraints. The pin capacitances and clock-tree arcs are read
-from T18's Liberty views. The lane's figures come in the same way from
-run S18 and the views of L22 and are given below. The lane's ``clk`` pin
+from T19's Liberty views. The lane's figures come in the same way from
+run S19 and the views of L23 and are given below. The lane's ``clk`` pin
 loads 18.1 fF at SS.
 
-.. table:: Clock arrival of ``fps_lane``, run L22
+.. table:: Clock arrival of ``fps_lane``, run L23
 
    ======  ===================  ==========================  ================
    Corner  Mean arrival at the  Clock-tree arcs, min and    Midpoint of the
@@ -209,7 +206,7 @@ loads 18.1 fF at SS.
 
 Note that the Liberty's clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) do not give this arrival. For the top's ``clk``
-at SS they read 261.4 ps and 310.1 ps, against a mean of 612.4 ps (T18).
+at SS they read 261.4 ps and 310.1 ps, against a mean of 612.4 ps (T19).
 A clock tree balanced on those arcs alone, as OpenROAD's clock tree
 synthesis does for a macro, misses the block's registers by more than
 300 ps, which the output budgets cannot absorb (section 9).
@@ -228,8 +225,8 @@ reset port reaches only the first stages of its synchronizers, within
 Each budget below is the share of the cycle outside the block, as an
 input delay for an input and an output delay for an output, counted from
 the clock's mean arrival of section 4. The minimum delays are 0 ps, so
-the block keeps every hold margin to itself. T18 met the budgets in run
-T18S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
+the block keeps every hold margin to itself. T19 met the budgets in run
+T19S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
 loaded with 10 fF, and a weaker driver or a larger load uses up budget
 outside the block.
 
@@ -262,7 +259,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal
 over its outline, through its own M8 and M9 mesh, so the SoC grid above
 M9 must leave those bumps to the block and connect nothing else to it.
 The assumptions behind the block's IR-drop sign-off are given below
-(*Sampler Power Grid*, sections 6 and 7).
+(*Sampler Power Grid*, sections 6, 7 and 9).
 
 .. table:: Supply assumptions
 
@@ -271,17 +268,19 @@ The assumptions behind the block's IR-drop sign-off are given below
    ==========================================  ==================================================
    Bump grid                                   50 um pitch, ``VDD`` and ``VSS`` alternating in
                                                both directions, 16 um square landing
-   Bumps on the block                          22 to 36 over every phase of the grid
-                                               (T12's outline)
-   Power in the busiest window, lanes counted  292.94 mW (run T18S); 292.61 mW (run T12S)
-   Static drop at the sign-off phase           1.540% on ``VDD``, 1.589% on ``VSS`` against 1.8%
-                                               for the block (T18S, phase 10 um, 45 um, ``VSS``
-                                               first); 1.675% on ``VDD`` at the worst phase of
-                                               sweep W3 (40 um, 45 um, ``VDD`` first)
+   Bumps on the block                          22 to 36 over every phase of the grid (T19), 22
+                                               at the sign-off phase
+   Power in the busiest window, lanes counted  292.94 mW (run T19S)
+   Static drop at the sign-off phase           1.675% on ``VDD``, 1.564% on ``VSS`` against 1.8%
+                                               for the block (run T19S, phase 40 um, 45 um,
+                                               ``VDD`` first)
    Static drop of the lane, own run            0.414% on ``VDD``, 0.363% on ``VSS`` against 0.6%
-                                               (run S18 on L22)
-   Worst static drop over 40 phases            1.72%, with the fewest bumps per region (run W1,
-                                               on T8, whose die was 137.97 um high)
+                                               (run S19 on L23)
+   Worst static drop over all 200 phases       1.675% on ``VDD``, 1.589% on ``VSS`` (sweep W5
+                                               on T19)
+   Drop of a lane copy, both levels            0.901% at the sign-off phase and 1.406% with the
+                                               worst pins of any phase, against 2.4% (runs
+                                               T19S, W5 and S19)
    ==========================================  ==================================================
 
 The block's drop budget, 1.8% in the top and 0.6% in each lane at the
@@ -296,7 +295,7 @@ The block has full scan with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Chains 0 to 15 run through the lanes, four for each
 lane in the order ``u_lane0`` to ``u_lane3``, with 915 or 916 flip-flops
 each. Chains 16 to 18 hold the top's flip-flops on ``clk`` and chain 19
-those on ``fab_clk``. The routed netlists of T18 and L22 hold 23,265
+those on ``fab_clk``. The routed netlists of T19 and L23 hold 23,265
 scan flip-flops (8,613 in the top and 3,663 in each lane), all on a
 chain. The kit's scan flip-flop has only an inverting output, so a chain
 returns its data inverted when it holds an odd number of flip-flops. The synchronizer stages (22 flip-flops) are on no chain.
@@ -361,63 +360,38 @@ ports are listed but not judged.
                   typical:fab_clk=124.5 fast:clk=387.7 fast:fab_clk=99.7"
 
 Without ``--reference`` the budgets count from the midpoint of the
-Liberty's clock-tree arcs. The results on the views of the lane L17e and
-the top T12 are given below, as worst slack over the ports. The stated
-arrivals are each run's own, from section 4.
+Liberty's clock-tree arcs. The check on the views of lane L23 and top
+T19, with the mean arrivals of section 4, gave the results in the
+following table, as worst slack over the ports. The worst figure of a
+failing corner is the worst miss that the check lists.
 
-.. table:: Read-back check on the views of L17e and T12
-
-   ==========  ==================  ========  ==========  ==========  ======
-   Run         Reference           Corner    Setup       Input hold  Result
-   ==========  ==================  ========  ==========  ==========  ======
-   Lane L17e   Arcs' midpoint      SS        +56.6 ps    +87.2 ps    pass
-   Lane L17e   Arcs' midpoint      TT, FF    +144.7 ps,  +57.0 ps,   pass
-                                             +195.0 ps   +38.4 ps
-   Lane L17e   Stated arrival      SS        +56.8 ps    +109.3 ps   pass
-   Lane L17e   Stated arrival      TT, FF    +152.3 ps,  +64.6 ps,   pass
-                                             +195.9 ps   +39.3 ps
-   Top T12     Arcs' midpoint      SS        -187.4 ps   -201.5 ps   fail
-   Top T12     Arcs' midpoint      TT, FF    -7.0 ps,    -160.1 ps,  fail
-                                             +93.1 ps    -138.1 ps
-   Top T12     Stated arrival      SS        +113.0 ps   +79.8 ps    pass
-   Top T12     Stated arrival      TT, FF    +201.9 ps,  +51.1 ps,   pass
-                                             +248.0 ps   +30.6 ps
-   ==========  ==================  ========  ==========  ==========  ======
-
-The same check on the views of lane L22 and top T18 (the worst figure
-of a failing corner is the worst miss that the check lists), with the mean
-arrivals of their sign-off runs S18 (clk 356.3, 264.5 and 213.9 ps at SS,
-TT and FF) and T18S (clk 612.4, 468.9 and 387.7 ps; fab_clk 168.4, 124.5
-and 99.7 ps), gave the following results.
-
-.. table:: Read-back check on the views of L22 and T18
+.. table:: Read-back check on the views of L23 and T19
 
    ==========  ==================  ========  ==========  ==========  ======
    Run         Reference           Corner    Setup       Input hold  Result
    ==========  ==================  ========  ==========  ==========  ======
-   Lane L22    Arcs' midpoint      SS        +13.3 ps    +95.7 ps    pass
-   Lane L22    Arcs' midpoint      TT, FF    +111.5 ps,  +57.7 ps,   pass
+   Lane L23    Arcs' midpoint      SS        +13.3 ps    +95.7 ps    pass
+   Lane L23    Arcs' midpoint      TT, FF    +111.5 ps,  +57.7 ps,   pass
                                              +172.1 ps   +42.7 ps
-   Lane L22    Stated arrival      SS        +37.0 ps    +119.4 ps   pass
-   Lane L22    Stated arrival      TT, FF    +121.4 ps,  +67.6 ps,   pass
+   Lane L23    Stated arrival      SS        +37.0 ps    +119.4 ps   pass
+   Lane L23    Stated arrival      TT, FF    +121.4 ps,  +67.6 ps,   pass
                                              +171.4 ps   +42.0 ps
-   Top T18     Arcs' midpoint      SS        -198.9 ps   -173.5 ps   fail
-   Top T18     Arcs' midpoint      TT, FF    -12.8 ps,   -140.5 ps,  fail
+   Top T19     Arcs' midpoint      SS        -198.9 ps   -173.5 ps   fail
+   Top T19     Arcs' midpoint      TT, FF    -12.8 ps,   -140.5 ps,  fail
                                              passes      -123.5 ps
-   Top T18     Stated arrival      SS        +102.9 ps   +84.7 ps    pass
-   Top T18     Stated arrival      TT, FF    +194.0 ps,  +54.6 ps,   pass
+   Top T19     Stated arrival      SS        +102.9 ps   +84.7 ps    pass
+   Top T19     Stated arrival      TT, FF    +194.0 ps,  +54.6 ps,   pass
                                              +245.4 ps   +33.0 ps
    ==========  ==================  ========  ==========  ==========  ======
 
 The lane passes with either reference, because its arcs' midpoint lies
-within 22.1 ps of its mean arrival. With the stated arrivals its worst
-ports are ``ds_bucket`` (setup, SS), ``scan_out`` (setup, TT and FF),
-``scan_in`` (hold, SS and TT) and ``ld_data`` (hold, FF).
+within 23.7 ps of its mean arrival. With the stated arrivals its worst
+ports are ``scan_out`` (setup) and ``scan_in`` (hold) at every corner.
 
 The top passes only with the arrivals of section 4. From its clock-tree
-arcs alone it reads ``out_data`` 187.4 ps over its budget at SS and
-7.0 ps over at TT, and the hold of ``mbist_start`` and ``out_ready``
-short by up to 201.5 ps at every corner. With the stated arrivals its
+arcs alone it reads ``out_data`` 198.9 ps over its budget at SS and
+12.8 ps over at TT, and the hold of ``mbist_start`` and ``out_ready``
+short by up to 173.5 ps at every corner. With the stated arrivals its
 worst ports are ``out_ready`` (setup) and ``in_data`` (hold) at every
 corner.
 

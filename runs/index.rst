@@ -337,3 +337,6 @@ The runs that decided something have a short record each:
   S18), the tops T15 to T18 with the signed-off T18 (T18S, W3, S18R,
   T18R), and the closing run from an empty build folder (L23, T19, S19,
   T19S, W4, W5, S19R, T19R).
+- ``grid_history.rst``: the top grid trials on T4 and T7b, the lane pins
+  in pieces (T8I), the bump-phase sweeps W1 to W5, the per-copy drop of
+  the runs before the release, and the grid on the earlier outline.

@@ -77,7 +77,7 @@ T4S failed slew and port buffers), ``clocks`` (24 of 24), ``crossings``,
 the bump phase of ``signoff/fps_top.bumps.toml``: 1.56% on ``VDD`` at
 table memory 0 and 1.32% on ``VSS`` at table memory 1, against 1.8%, on
 the grid with M5 and M7 at 2.7 um and the table memories' own M5 straps
-(doc/power_grid.rst, section 9.2). Figures: 37,632 synthesized cells,
+(*Power Grid History*, section 1). Figures: 37,632 synthesized cells,
 6,752 um2 of top cells, 343,690 um of wire, 44.9 mW for the top's own
 cells and memories, setup +3.9 ps.
 

@@ -90,8 +90,8 @@ failed these:
   no buffer. There was also no buffer at five of the top's scan ports.
 - ``slack``: hold -4.7 ps at FF on 9 endpoints, into the table memories'
   write data.
-- ``ir``: 2.70% and 3.25% against 1.8% (*Sampler Power Grid*, section
-  9.2).
+- ``ir``: 2.70% and 3.25% against 1.8% (*Power Grid History*, section
+  1).
 - ``levels``: no lane run had judged the copied L7 layout.
 
 Setup passed with +10.7 ps, and ``clocks`` passed in every mode.
