@@ -52,6 +52,31 @@ while the loader writes table entries for absent buckets (one cycle of
 behind an END, and the loader takes none of them until the END's STATUS has
 been sent.
 
+1.2 Input packet kinds
+----------------------
+
+The input stream carries the packet kinds in the following table. Their
+fields are given in the specification, sections 3.1 and 11.1. A word of
+any other kind is dropped and reported with ``unknown_kind``.
+
+.. table:: Input packet kinds
+
+   ====  ========  =============  ================================================
+   Kind  Name      Class          Note
+   ====  ========  =============  ================================================
+   1     ORIGIN    Configuration
+   2     PITCH     Configuration
+   3     RUN       Configuration
+   4     HEADER    Cloud
+   5     POINT     Cloud
+   6     END       Cloud
+   8     STOP      Configuration  Added by ECO 1 (release 1.4). Release 1.3 drops
+                                  it as an unknown kind.
+   ====  ========  =============  ================================================
+
+Each configuration packet is answered by one STATUS packet, so a STOP adds
+one word to the output stream of release 1.4.
+
 2 Lane ports
 ============
 

@@ -129,7 +129,9 @@ ignored.
    ====  ========  =========================================================
 
 ORIGIN, PITCH and RUN are configuration packets. A word of any other kind
-is dropped, and the next status packet reports it.
+is dropped, and the next status packet reports it (release 1.3). ECO 1
+(release 1.4) adds the configuration packet STOP of kind 8 (section 11),
+and a word of kind 0, 7 or 9 to 15 is dropped and reported as before.
 
 The configuration after reset is origin (-32,768, -32,768, -32,768), pitch
 (4,096, 8,192, 32,768), sample count 1,024 and seed 0. This grid covers the
@@ -171,6 +173,8 @@ before its first sample.
                                  the point count
    8    unknown_kind      no     a word of an unknown kind was dropped
    9    early_stop        no     sampling ended on a largest distance of 0
+                                 (release 1.3), or of at most the stop
+                                 distance (ECO 1, release 1.4, section 11.3)
    ===  ================  =====  ==============================================
 
 A STATUS packet that answers a configuration packet carries only
@@ -524,23 +528,23 @@ the iteration bound with a large spare, so it is the value used. The value
 9.1 Lane outline at the utilization target
 ------------------------------------------
 
-The routed lane of run L9 holds 4,528 um2 of standard cells, 3,933 um2 of
-macros and 76 um2 of tap and end cells, which fill 59.0% of the
-14,469 um2 core of the 108.486 x 137.16 um outline (physical checks on
-L9; run S1 on L7 read 59.4%). The clock tree and the hold repair raised
-the share from 53.9% at placement. The 54% target needs a core of
-8,537 / 0.54 = 15,809 um2.
+The lane is 114.156 x 142.56 um (16,274 um2), and the released lane L23
+fills 54.1% of its core with cells, taps and memories (run S19). The
+outline was derived on the earlier 108.486 x 137.16 um outline, and the
+derivation below keeps the figures of that outline's routed lane L9.
 
-At the present row count (504 rows, 136.08 um of core height) that core is
+L9 holds 4,528 um2 of standard cells, 3,933 um2 of macros and 76 um2 of
+tap and end cells, which fill 59.0% of its 14,469 um2 core (physical
+checks on L9). The 54% target needs a core of 8,537 / 0.54 = 15,809 um2.
+At L9's row count (504 rows, 136.08 um of core height) that core is
 116.17 um wide, rounded up to 2,152 sites or 116.208 um, which makes the
 die 118.368 x 137.16 um (16,235 um2) and the block 4.32:1. Kept at the
 4:1 block of the lane outline derivation, with a center of 13,100 um2 and
 two 10 um channels, the height H solves
 4H = (4 x 16,235 + 13,100) / H + 20, which gives H = 142.2 um and a lane
-of 114.2 x 142.2 um (16,235 um2). The outline was applied from run L15 on,
-rounded to whole rows and sites as 114.156 x 142.56 um (16,274 um2) with a
-block of 580.662 x 143.37 um, 4.05:1 (*Lane Partition Floorplan*, sections 2 and
-10). The routed lane L17e fills 54.0% of its core (run S14).
+of 114.2 x 142.2 um. Rounded to whole rows and sites this is the outline
+above, in a block of 580.662 x 143.37 um, 4.05:1 (*Lane Partition
+Floorplan*, sections 2 and 10).
 
 9.2 Top level by unit
 ---------------------
@@ -649,3 +653,188 @@ behind the assertion enable would change the lane's synthesized netlist
 (runs/signoff_l9_t7.rst, section 5), so the bench instead turns immediate
 assertions off until its first reset release. The RTL stays frozen at
 ``644d672``.
+
+11 Stop distance (ECO 1, release 1.4)
+=====================================
+
+ECO 1 lets sampling end once the farthest remaining point lies within a
+set squared distance of the samples, so that a sparse sector does not pad
+its sample set with near-duplicates. The stop distance is set by a new
+configuration packet, STOP. Its reset value of 0 gives the stop rule of
+release 1.3, so the output stream of release 1.3 is unchanged for every
+input stream that carries no word of kind 8 (section 11.4). In the RTL the
+change is confined to the loader and the sequencer of the top level, and
+the lane partition is not touched. The reference model takes the STOP
+packet and the stop rule in the same way, because the expected streams of
+the test cases are written by it.
+
+11.1 STOP packet
+----------------
+
+STOP has kind 8 and carries the fields in the following table.
+
+.. table:: STOP packet
+
+   ========  ====================================================
+   Bits      Field
+   ========  ====================================================
+   [63:60]   Kind, 8
+   [59:48]   0 (dropped at the input FIFO)
+   [47:32]   0
+   [31:0]    Stop distance, unsigned
+   ========  ====================================================
+
+Bits [59:32] must be 0 and are ignored, as in every other input packet.
+The input FIFO carries bits [63:60] and [47:0] of a word only.
+
+STOP is a packet of its own rather than a field of RUN for three reasons.
+Bits [59:48] never reach the loader. The free bits of RUN that do cross
+the FIFO ([15:11] and [47:28], 25 bits) cannot hold a 32-bit distance.
+The released test of reserved bits sets those bits on a RUN word and
+expects them to be ignored.
+
+11.2 Configuration
+------------------
+
+STOP is a configuration packet, and section 3.3 applies to it as to
+ORIGIN, PITCH and RUN. Each STOP is answered by one STATUS packet with
+answered kind 8. The stop distance is 0 after reset and holds its value
+until the next applied STOP or the next reset. A cloud is therefore
+sampled with the last STOP applied before the cloud opened, and the value
+cannot change until the cloud's END has been answered.
+
+The following table gives the outcome of a STOP by its place in the input
+stream.
+
+.. table:: Outcome of a STOP
+
+   ==================================  ======================================================
+   Place                               Outcome
+   ==================================  ======================================================
+   Outside a cloud (between clouds,    Applied. Its STATUS carries no flag other than a
+   between RUN and the first HEADER,   pending ``unknown_kind``, and point count 0.
+   or ahead of the first cloud after
+   a reset)
+   Inside a cloud (from its first      Not applied, and the cloud and the clouds after it keep
+   HEADER or POINT up to its END)      the previous value. Its STATUS carries
+                                       ``config_rejected``, a pending ``unknown_kind`` and
+                                       the points loaded so far.
+   Right behind an END                 Not taken from the input FIFO until the END's STATUS
+                                       has been sent, then applied outside a cloud. Its
+                                       STATUS follows the END's STATUS, and the value applies
+                                       to the next cloud, never to the cloud that the END
+                                       closed.
+   Accepted in the cycle in which a    Discarded with the cloud (*Sampler Interfaces*,
+   reset port falls, or later but      section 3). The reset takes priority over a STOP
+   before ``in_ready`` falls           applied in the same cycle, so the stop distance is 0
+                                       after the release and a STATUS for the STOP is not
+                                       guaranteed.
+   Offered while ``in_ready`` is low   Not accepted until ``in_ready`` rises. A STOP that is
+   for a reset, including the reset's  still offered then is the first word taken after the
+   last cycle and the first cycles     reset. It is applied outside a cloud and answered by
+   after the release                   its STATUS, and the next cloud is sampled with its
+                                       value.
+   ==================================  ======================================================
+
+A STOP accepted before a reset does not survive it, so the upstream must
+send STOP again after every reset in which it wants a stop distance other
+than 0. A reset that falls while a cloud is sampled discards the cloud as
+in section 5.1, also in the iteration whose winner would end sampling. No
+packet of that cloud follows the release, and the stop distance and
+``early_stop`` are 0 after it.
+
+11.3 Stop rule
+--------------
+
+The first sample is the seed, and each iteration then chooses a winner as
+in section 3.6. The winner's distance is its stored distance, the smallest
+squared distance to the samples chosen so far. A winner whose distance is
+at or below the stop distance ends sampling. That winner is not sent,
+``early_stop`` is set, and the END's STATUS packet follows the last sample
+with the number of samples sent. The rule applies in every iteration,
+including the one that would give the last sample of the clamped count.
+With a stop distance of 0 it is the rule of section 3.6 (a winner at
+distance 0).
+
+The stop distance and the winner's distance are compared as unsigned
+32-bit integers. The sampler computes no distance wider than 32 bits,
+because every sum is saturated to ``0xFFFF_FFFF`` (``sat32``, section 2.1)
+before it is stored or compared. A winner whose exact squared distance is
+2^32 or more therefore reads ``0xFFFF_FFFF`` and ends sampling only at a
+stop distance of ``0xFFFF_FFFF``. No bit of either value is dropped or
+extended.
+
+The stop distance takes no part in the start of sampling:
+
+- The seed is sent whenever sampling starts, that is, with a clamped
+  sample count of at least 1 and no fatal flag. It is never compared with
+  the stop distance.
+- With a clamped count of 1 only the seed is sent. No iteration runs, and
+  ``early_stop`` stays clear.
+- A count of 0 or a fatal cloud sends no sample and leaves ``early_stop``
+  clear, as in section 3.5.
+
+A stop distance of ``0xFFFF_FFFF`` ends every cloud on its first
+iteration, so a cloud with a clamped count of 2 or more sends the seed
+alone and sets ``early_stop``.
+
+11.4 Unknown kinds
+------------------
+
+In release 1.3 a word of kind 8 is dropped, does not open a cloud and sets
+``unknown_kind`` on the next STATUS packet. From ECO 1 (release 1.4) such a
+word is a STOP. It is applied or rejected as in section 11.2, is answered
+by a STATUS packet of its own, does not set ``unknown_kind``, and its bits
+[31:0] become the stop distance. An upstream must not send kind 8 for any
+other purpose to release 1.4, because each such word adds a STATUS packet
+to the output stream and a nonzero value shortens the sampling of the
+clouds that follow. Kinds 0, 7 and 9 to 15 remain unknown. The released
+test inputs send kinds 0 to 7 and 15 only, so their outputs are unchanged.
+
+11.5 Status flag
+----------------
+
+The ``early_stop`` row of the status flags in section 3.2 reads as below.
+
+.. table:: Status flag changed by ECO 1
+
+   ===  ================  =====  ==============================================
+   Bit  Name              Fatal  Set when
+   ===  ================  =====  ==============================================
+   9    early_stop        no     sampling ended on a largest distance of 0
+                                 (release 1.3), or of at most the stop
+                                 distance (ECO 1, release 1.4)
+   ===  ================  =====  ==============================================
+
+11.6 Timing of the compare
+--------------------------
+
+The stop compare sits in the fixed loop of section 4.3, and no register
+holds the winner's distance. The sequencer (``fps_sequencer``) keys each
+candidate in 44 bits, with the distance in [43:12] and the inverted point
+ID in [11:0]. In release 1.3 the zero test (``key[43:12] == 0``) runs in
+parallel on the three registered candidates, the pair keys
+``pair_key[0]`` and ``pair_key[1]`` and the scan's ``untouched_key``,
+ahead of the select by the 44-bit compares ``low_wins`` and
+``untouched_wins``. The winner register loads the chosen candidate's
+one-bit result as ``winner_zero``, and the ``DECIDE`` state acts on it.
+The stop compare (``key[43:12] <= stop distance``) replaces the zero test
+on the same three candidates, in parallel and ahead of the same select, so
+the winner register still loads a one-bit result and no cycle is added.
+The stop distance is a configuration register that is constant while a
+cloud is sampled. The loop from the last closing record at the lanes to
+the next sample at the lanes therefore keeps its limit of 8 cycles, which
+the top's loop check asserts (``LOOP_LIMIT = 8`` in ``fps_top``), and the 600-cycle
+iteration limit of section 4.4 holds.
+
+The loop check cannot show that no cycle was added. Its counter reads 5
+when the next sample leaves the sequencer, one cycle for each of the
+join's return register, ``closed``, ``all_closed``, the winner register
+and the broadcast register. The assertion fires only when the counter
+reaches 8 without a sample, so up to three added cycles pass it. The
+counter must therefore still read 5 at every sample after the ECO.
+
+The timing of the three 32-bit compares into the winner register must be
+confirmed at the ECO's sign-off as single-cycle paths. The stop distance
+register takes no timing exception, although it is constant while a
+cloud is sampled, because static timing cannot check that it holds.
