@@ -95,6 +95,62 @@ own netlist and SPEF. The read-back check of section 9 therefore reads
 the repository's func file. The lane's func and mbist files are
 identical, because the lane's two modes have the same constraints.
 
+2.1 Lane timing views
+---------------------
+
+The lane's Liberty views are corrected after ``write_timing_model`` by
+``flow/common/view_checks.tcl``, which times the routed lane again in a
+session of its own for each corner. The views then hold the following.
+
+.. table:: Content of the lane views
+
+   ==========================  ====================================================================
+   Arc                         Content
+   ==========================  ====================================================================
+   Setup and hold              Derated value (5% on the lane's own paths, 10% on its memories) in
+                               a table over the data pin's slew (0 to 320 ps) and the clock pin's
+                               slew (0 to 200 ps), nine points each
+   Clock to output             Two arcs, from the latest and the earliest path, each a table over
+                               the clock pin's slew (0 to 200 ps) and the load on the pin; the
+                               lane's wire to the pin carries the load. Each arc has a condition
+                               on ``test_mode`` or ``scan_en`` that holds in every mode, since
+                               OpenSTA keeps only one of two unconditioned arcs between the same
+                               pins
+   Input pins                  ``max_transition`` of 320 ps, and 200 ps on ``clk``
+   ==========================  ====================================================================
+
+The parent derates the clock-to-output arcs with its own factors, as it
+does every cell arc, and must keep the slew at each lane pin within its
+``max_transition``. On top T19, built on the earlier views, 15 lane input
+pins read 322 to 519 ps at SS.
+
+The views model each pin as a lumped capacitance with an ideal slew. The
+lane's clock enters through a long resistive net, so the parent's driver
+sees the whole pin capacitance at once and the ramp reaching the lane's
+first clock buffer is slower than the view assumes. The views therefore
+still read some boundary paths better than flat timing of the same
+database. The gaps were measured by ``scripts/view_vs_flat.sh`` over the
+worst 20 paths of each check in each direction (run V1, lane L23 with
+top T19), and the user of the views must take the following from the
+slack that they give on lane boundary paths.
+
+.. table:: Corrections to the lane views (run V1)
+
+   ======  =====  ========================  ========================  ==========
+   Corner  Check  Lane to top, largest gap  Top to lane, largest gap  Correction
+   ======  =====  ========================  ========================  ==========
+   SS      Setup  4.5 ps                    12.9 ps                   15 ps
+   SS      Hold   0.9 ps                    none (9.1 ps worse)       2 ps
+   FF      Setup  6.5 ps                    9.8 ps                    12 ps
+   FF      Hold   6.7 ps                    none (9.1 ps worse)       8 ps
+   ======  =====  ========================  ========================  ==========
+
+The largest gaps are on ``u_lane1``, whose clock pin is driven by a
+``BUFx2`` through 19.5 fF. Flat timing of the whole hierarchy
+(``make check-flat-timing``) remains the sign-off of these paths, and
+``make signoff`` checks the views against flat timing with these
+corrections.
+
 3 Outline and pins
 ==================
 
@@ -330,10 +386,11 @@ should allow for them.
    Memory power                                 Stated power at one access a cycle, 2.8 mW,
                                                 1.9 mW and 1.2 mW, added to the Liberty's own
                                                 clock-pin energy
-   Derates in the views                         None. ``write_timing_model`` sets derates aside, so
+   Derates in the top's views                   None. ``write_timing_model`` sets derates aside, so
                                                 the SoC's own derates apply to the block's arcs
-   Clock-to-output in the views                 The late value only, so output hold at the SoC
+   Clock-to-output in the top's views           The late value only, so output hold at the SoC
                                                 cannot be timed from the views
+   Lane views at boundary pins                  Up to the corrections of section 2.1
    Clock-tree arcs                              Not the register arrival (section 4)
    ===========================================  ===================================================
 

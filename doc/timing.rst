@@ -285,34 +285,54 @@ L9's thread count is not recorded.
 
 The top times each lane copy through the lane's Liberty view of the
 corner, written by ``write_timing_model`` in a session of its own per
-corner (``flow/common/views.tcl``). The view SDC clears the port drivers
-and the output loads, and the SPEF is read again after the SDC. The SDC's
-mean-arrival step computes delays with the 10 fF port load before the
-view SDC can clear it, and OpenSTA keeps that load in each reduced output
-net, so without the second SPEF read every clock-to-output arc carried
-the load twice, 7.5 to 14.2 ps at FF and 14.3 to 28.9 ps at SS on L13.
-The top then read hold on lane-to-top paths about 10 ps better than flat
-timing (run T9S: -4.1 ps against -13.7 ps).
+corner (``flow/common/views.tcl``). The view constraints
+(``constraints/fps_lane.view.sdc``) clear the port drivers and the output
+loads, set the port slews of ``constraints/fps_lane.view_ports.sdc`` and
+read the SPEF again after the SDC, so that no stale port load stays in a
+reduced net.
 
-With the fix the views and flat timing agree as listed in the following
-table (``scripts/view_vs_flat.sh``, worst 20 lane-to-top paths, on L13's
-database regenerated at each corner).
+``write_timing_model`` alone leaves the views optimistic. It sets the
+derates aside, takes every value at one slew, writes one clock-to-output
+arc from the latest path and gives the input pins no slew limit. On lane
+L23 with top T19 (run V0) the views so written read top-to-lane setup up
+to 86.5 ps better than flat timing at SS, and top-to-lane hold up to
+30.8 ps better. ``flow/common/view_checks.tcl`` therefore times the lane
+again under ``constraints/fps_lane.view_checks.sdc`` and replaces each
+setup and hold value by a derated table over the data and clock slews,
+and each clock-to-output arc by a late and an early table over the clock
+slew and the load (*Integration Notes*, section 2.1). Each value that
+``write_timing_model`` wrote is first checked against the one timed
+again at the same slews without derates, within 0.05 ps.
 
-.. table:: Lane view against flat timing
+The following table gives the views against flat timing before and after
+the change, as view slack less flat slack over the worst 20 paths of each
+check in each direction (``scripts/view_vs_flat.sh``), on the same lane
+and top databases. A positive figure is optimistic.
 
-   =====  =====================================  ==========================================
-   Check  View minus flat                        Note
-   =====  =====================================  ==========================================
-   Hold   -1.6 to -3.2 ps at FF, -2.8 to -9.3    The view is the more pessimistic
-          ps at SS
-   Setup  +13 ps at FF, +26 ps at SS             The view is optimistic: one arc per output,
-                                                 taken at an ideal clock slew
-   =====  =====================================  ==========================================
+.. table:: Lane views against flat timing (runs V0 and V1)
 
-The setup difference stays open in the views. Flat timing of the whole
-hierarchy is therefore a sign-off step of its own (``make
-check-flat-timing``); on the top T12 with lane L17e it read setup
-+10.1 ps at SS and hold +0.9 ps at FF in every mode.
+   ======  ===========  =====  ==================  ==================
+   Corner  Direction    Check  Before (V0), ps     After (V1), ps
+   ======  ===========  =====  ==================  ==================
+   SS      Lane to top  Setup  +9.4 to +30.2       -10.5 to +4.5
+   SS      Lane to top  Hold   -1.7 to +1.0        -0.7 to +0.9
+   SS      Top to lane  Setup  +31.7 to +86.5      +1.8 to +12.9
+   SS      Top to lane  Hold   +25.4 to +30.8      -9.3 to -9.1
+   FF      Lane to top  Setup  +12.1 to +18.2      +0.4 to +6.5
+   FF      Lane to top  Hold   +0.4 to +1.9        -0.8 to +6.7
+   FF      Top to lane  Setup  +20.7 to +51.4      +1.5 to +9.8
+   FF      Top to lane  Hold   +7.1 to +9.6        -9.4 to -9.1
+   ======  ===========  =====  ==================  ==================
+
+The remaining gaps come from the lumped model of the lane's clock pin.
+The lane's clock net is long and resistive, and ``u_lane1``'s is driven
+by a ``BUFx2``, so the top's driver sees the whole pin capacitance at
+once and the ramp at the lane's first clock buffer is slower than the
+view's ideal slew at the pin. Liberty has no way to express that ramp.
+The gaps are stated as corrections in *Integration Notes*, section 2.1,
+``make signoff`` checks the views against flat timing with them, and
+flat timing of the whole hierarchy (``make check-flat-timing``) remains
+the sign-off of lane boundary paths.
 
 On top T18 with lane L22, flat timing read setup +5.3 ps and hold
 +2.1 ps, against +19.0 ps and +6.2 ps in the top's run T18S through the

@@ -293,6 +293,12 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          L23, commit 68b1af0
    T19R  ``signoff/fps_top.toml --release`` on T19,  PASS: 30 checks pass, levels on S19R; ir 1.675%/1.564%;
          commit 68b1af0                              lane copies at most 0.901% with the lane's own drop
+   V0    ``scripts/view_vs_flat.sh``, SS and FF,     view minus flat up to +86.5 ps (SS setup into the lanes),
+         both directions, L23's views from           +30.8 ps (SS hold into the lanes), +30.2 ps (SS setup
+         ``write_timing_model`` alone, with T19      out of the lanes)
+   V1    as V0 with the corrected views (commit      view minus flat up to +12.9 ps (SS setup into u_lane1),
+         68d3d95) on L23, with T19                   +6.7 ps (FF hold out of u_lane1); top-to-lane hold 9 ps
+                                                     pessimistic
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -337,6 +343,8 @@ The runs that decided something have a short record each:
   S18), the tops T15 to T18 with the signed-off T18 (T18S, W3, S18R,
   T18R), and the closing run from an empty build folder (L23, T19, S19,
   T19S, W4, W5, S19R, T19R).
+- ``lane_views.rst``: V0 and V1, the lane's timing views against flat
+  timing before and after the corrected tables.
 - ``grid_history.rst``: the top grid trials on T4 and T7b, the lane pins
   in pieces (T8I), the bump-phase sweeps W1 to W5, the per-copy drop of
   the runs before the release, and the grid on the earlier outline.
