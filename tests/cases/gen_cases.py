@@ -692,6 +692,7 @@ def write_readme(results):
         "- ``bench/``: broken memory models and plusargs that the testbench's lane,",
         "  BIST and STATUS checks must fail on,",
         "- ``checks/``: inputs of the timing and physical checks,",
+        "- ``ir_scale/``: a generator of a bad voltage file for the IR scale check,",
         "- ``power/``: inputs of the IR sweep,",
         "- ``scan/``: scripts that break a scan chain or a reset for the scan and",
         "  four-state checks.",

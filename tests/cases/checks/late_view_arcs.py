@@ -27,9 +27,10 @@ with open(arguments.source) as source, open(arguments.target, "w") as target:
         if match:
             table = match.group(1)
         if table and timing_type == "rising_edge" and line.lstrip().startswith("values("):
-            numbers = re.search(r'values\("([^"]*)"\)', line).group(1).split(",")
-            later = ",".join(f"{float(number) + arguments.ps:.5f}" for number in numbers)
-            line = line.replace(f'"{",".join(numbers)}"', f'"{later}"')
+            rows = re.findall(r'"([^"]*)"', line)
+            later = ", ".join('"' + ", ".join(f"{float(number) + arguments.ps:.5f}" for number in row.split(","))
+                              + '"' for row in rows)
+            line = line[:line.index("values(")] + f"values({later});\n"
             changed += 1
             table = None
         if line.strip() == "}":
