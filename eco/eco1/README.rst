@@ -1,0 +1,220 @@
+.. ============================================================================
+.. README.rst
+.. ECO 1 stop distance, RTL and model patches
+.. ============================================================================
+
+=====================================
+ECO 1: Stop Distance (Release 1.4)
+=====================================
+
+1 Change
+========
+
+ECO 1 adds the STOP packet (kind 8) and the stop rule of the specification,
+section 11, to the top level. The released RTL, model, testbench and tests
+stay as they are. The change is kept as patches that are applied to a copy
+of the tree, in this order:
+
+.. table:: Patches
+
+   ===============  ===========================  ==============================================
+   Patch            Files                        Content
+   ===============  ===========================  ==============================================
+   ``rtl.patch``    ``rtl/top/fps_loader.sv``,   STOP decode, the stop distance register, the
+                    ``fps_sequencer.sv``,        stop compare on the three candidates and the
+                    ``fps_top.sv``               port between loader and sequencer
+   ``model.patch``  ``model/fps_model.py``       STOP packet, stop distance per cloud, stop
+                                                 rule in both sampling functions
+   ``bench.patch``  ``tb/``, ``tests/cases/``    ECO testbench runs and their cases, applied
+                                                 when present
+   ===============  ===========================  ==============================================
+
+The lane partition (``rtl/lane``, ``rtl/common``) is not touched.
+
+1.1 Loader
+----------
+
+Kind 8 joins ORIGIN, PITCH and RUN in ``is_config``, so a STOP waits for a
+free status slot, is applied only outside a cloud and is answered by one
+STATUS packet whose answered kind is 8, through the released configuration
+path. Bits [31:0] of the word load ``stop_distance`` (32 bits) in a block of
+its own, reset by the loader's ``rst_n`` (the combined core reset) like the
+other configuration registers. A reset of either port therefore clears it.
+
+1.2 Sequencer
+-------------
+
+Each registered candidate (``pair_key[0]``, ``pair_key[1]`` and
+``untouched_key``) is compared with ``stop_distance`` as
+``key[43:12] <= stop_distance``, unsigned, in place of the released zero
+test. The three results (``pair_stop[1:0]``, ``untouched_stop``) go through
+the released select by ``low_wins`` and ``untouched_wins`` into the one-bit
+winner register, which keeps its name ``winner_zero`` so that the routed
+database's flip-flop still matches the RTL. The ``DECIDE`` state and the
+seed handling are unchanged. At a stop distance of 0 the compare is the
+zero test, so the released rule is kept exactly.
+
+The compares start from registers (the candidates and the configuration
+register) and run beside the 44-bit compares of the select, which are
+deeper, so the stop bit reaches the winner register no later than the
+select does and no cycle is added to the loop. In a generic two-input gate
+mapping of the sequencer (Yosys ``abc -g``) the input of ``winner_zero``
+is 21 levels deep and that of ``winner_id`` 22, against 19 and 21 in the
+release. The three compares must still be timed as single-cycle paths at
+the ECO's sign-off.
+
+1.3 Registers
+-------------
+
+The ECO adds 32 flip-flops, all of them ``stop_distance``. Synthesis of the
+top with the lanes as black boxes (``read_slang``, ``synth -top fps_top
+-hieropt``) gives 8,632 flip-flops for the release and 8,664 with the
+ECO, with no other register added or removed.
+
+The registers whose next-state function changes are listed in the following
+table. They were found by a Yosys equivalence check of the released and the
+patched ``fps_loader`` and ``fps_sequencer``, each flattened with its clock
+gates, every flip-flop cut into an input and an output, and only ports
+compared (``expose -evert-dff``, ``equiv_make``, ``equiv_simple``). Every
+other register of the two modules was proven unchanged.
+
+.. table:: Registers with a changed fan-in cone
+
+   ===================================  ======  ==============================================
+   Register                             Bits    Change in its fan-in
+   ===================================  ======  ==============================================
+   ``u_loader.stop_distance``           32      New: ``word_data[31:0]``, kind 8, ``accept``,
+                                                ``in_cloud``, ``rst_n``
+   ``u_loader.status_push``             1       Kind 8 in ``is_config``
+   ``u_loader.status_end``              1       Kind 8 in ``is_config``
+   ``u_loader.status_kind``             4       Kind 8 in ``is_config``
+   ``u_loader.status_unknown``          1       Kind 8 in ``is_config``
+   ``u_loader.unknown_pending``         1       Kind 8 in ``is_config``, no longer unknown
+   ``u_sequencer.winner_zero``          1       Stop compares on ``pair_key[0]``,
+                                                ``pair_key[1]`` and ``untouched_key`` against
+                                                ``stop_distance``, in place of the zero tests
+   ===================================  ======  ==============================================
+
+The loader's output ``word_ready`` (``accept``) also changes, because a STOP
+now waits for a free status slot. It feeds the read side of the input FIFO
+(``u_input_fifo.read_binary``, ``read_gray``, ``word_valid`` and the enable
+of ``word_data``), whose own logic is unchanged, so those registers change
+only through that one net. ``status_kind[3]`` exists in the routed release
+(``u_loader.status_kind[3]``), so no flip-flop has to be restored.
+
+2 Applying
+==========
+
+``apply.sh DEST`` copies ``rtl``, ``model``, ``tb``, ``tests``, ``scripts``,
+``constraints``, ``design.json`` and the ``Makefile`` from the working tree
+into ``DEST``, which must be empty or absent, and applies the patches of
+section 1 with ``patch -p1 --forward --no-backup-if-mismatch --fuzz=0``.
+It stops with an error when a patch is missing or touches files outside
+its own folders (``rtl/top`` for ``rtl.patch``, ``model`` for
+``model.patch``), both checked before anything is copied, and when a hunk
+fails, needs fuzz or is already applied. It prints each patch applied with
+the start of its SHA-256 and its files. ``DEST/build/sim`` is created, so
+that ``make sim`` and ``make model-test`` run in ``DEST`` as in the
+repository.
+
+::
+
+   eco/eco1/apply.sh /path/to/copy
+   make -C /path/to/copy sim model-test NUM_CORES=2
+
+3 Verification
+==============
+
+3.1 Lint and simulation
+-----------------------
+
+The following checks were run on a copy made by ``apply.sh`` from
+``rtl.patch`` and ``model.patch`` alone, with the released testbench and
+cases.
+
+.. table:: Checks on the patched copy
+
+   ===============================================  ===============================================
+   Check                                            Result
+   ===============================================  ===============================================
+   ``verilator --lint-only -Wall`` of the design    5 warnings, the same 5 as the release (3 in the
+   files with the cell and memory models            memory models, unused ``in_data[59:48]`` and
+                                                    ``scan_in[19:16]``), none new
+   Bench build as ``make sim`` (Verilator 5.046)    36 warnings, the same as the release build
+   The 12 runs of ``design.json`` bench plusargs    12 of 12 BENCH PASS, no assertion fired,
+                                                    ``full_iteration_cycles`` 299 (workload) and
+                                                    359 (throughput) as released
+   Loop counter at every next sample (a probe       5 at every sample in all 10 sampling runs,
+   bound into ``fps_top``)                          for example 314 samples of ``sparse``
+   ``tests/test_model.py``                          19 passed, 0 failed
+   Model on the 17 released case inputs             All 17 outputs equal the released files
+   ``tests/cases/gen_cases.py`` with the patched    Every released ``.hex`` file rebuilt
+   model                                            identically
+   ===============================================  ===============================================
+
+The loop assertion is live in this build: with ``LOOP_LIMIT`` set to 4 in
+a scratch copy, the workload run stopped at the assertion in
+``fps_top.sv``.
+
+3.2 Directed checks
+-------------------
+
+Directed runs sent STOP packets with clouds through the patched RTL and
+compared every output word with the patched model. They are not kept in
+the repository. The runs used the testbench with kind 8 counted as a
+configuration packet in its STATUS check and are listed in the following
+table.
+
+.. table:: Directed runs
+
+   ==========================  ========================================================  ==========
+   Case                        Content                                                   Result
+   ==========================  ========================================================  ==========
+   Stop at a winner            Winners 900, 400 and 100 at stops 99 to 901: 4, 3, 3, 3,  Matched
+                               2, 2, 2, 1 and 1 samples (design review E1), then a core
+                               reset only and a released case, which sends in full
+   Largest stop                Design review E2, E3 and E17, then a fabric reset only    Matched
+                               and a released case
+   Placement                   STOP inside a cloud behind a kind-9 word, behind an END,  Matched,
+                               between RUN and HEADER, behind unknown kinds with         also under
+                               reserved bits set, tie at the stop (E4, E9 to E12, E19)   back-pressure
+   Untouched winners           ``r4_sparse`` stopped at the winners of iterations 30,    Matched
+                               61, 121, 201 and 299, each from a bucket not dispatched
+   Random                      12 random clouds, stops at a winner's distance or one     Matched
+                               either side, 30% input gaps and 35% output stalls
+   ==========================  ========================================================  ==========
+
+The loop counter read 5 at all 1,047 samples of these runs. Each of the
+following changes to the patched RTL made the directed runs fail: ``<`` in
+place of ``<=``, the untouched candidate's stop bit taken from
+``pair_key[0]``, a signed compare, no reset of ``stop_distance``, and a
+STOP applied inside a cloud. A compare registered in a cycle of its own
+(design review E7) passed the testbench and the loop assertion but read 6
+on the counter probe at every sample.
+
+3.3 Bad inputs of the patch script
+----------------------------------
+
+Each of the following inputs was given to ``apply.sh`` in a scratch copy of
+the tree, and each ended with an error and exit status 1.
+
+.. table:: Bad inputs of apply.sh
+
+   ==========================================================  ==============================================
+   Input                                                       Result
+   ==========================================================  ==============================================
+   A context line of ``rtl.patch`` changed                     Hunk 3 of ``fps_loader.sv`` failed
+   A released line next to a hunk changed, which plain         Hunk 2 of ``fps_loader.sv`` failed
+   ``patch`` applies with fuzz 1
+   ``DEST`` not empty                                          Stopped before copying
+   ``rtl.patch`` given again as ``bench.patch``                Reversed or applied patch detected, failed
+   ``rtl.patch`` pointed at ``rtl/lane/fps_lane.sv``           Stopped before copying
+   ``model.patch`` missing                                     Stopped before copying
+   ==========================================================  ==============================================
+
+3.4 Not checked
+---------------
+
+No gate-level simulation, timing or sign-off run was made on the patched
+design. The compares' timing and the routed database's ECO are checked at
+the ECO's sign-off.
