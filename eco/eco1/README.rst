@@ -218,3 +218,102 @@ the tree, and each ended with an error and exit status 1.
 No gate-level simulation, timing or sign-off run was made on the patched
 design. The compares' timing and the routed database's ECO are checked at
 the ECO's sign-off.
+
+4 Testbench runs
+================
+
+``bench.patch`` adds the tests of the stop distance to the testbench and
+the generated cases. The testbench's STATUS check takes STOP (kind 8) as a
+configuration packet. Each row of the design review's ECO 1 table (*Design
+Review of the Sampler Plan*, section 5) has a run ``eco1_NAME``, which runs
+alone with ``+test=NAME``. The sign-off bench takes twelve runs at most and
+``design.json`` already lists twelve, so the ``review`` run runs all twenty
+after its own cases and ``design.json`` is unchanged. The runs are listed
+in *Sampler Testbench*, section 3.
+
+The 22 ``eco1_`` cases are written by ``tests/cases/gen_cases.py`` from the
+patched model and committed with it, as the released cases are, with the
+outcome of every cloud checked against its description (*Sampler Test
+Cases*, section 6). The check ``Loop cycles`` of ``eco1_loop_cycles`` holds
+the gaps between the output words of one layout to those of release 1.3,
+106 cycles an iteration, 109 from the last SAMPLE to the STATUS of an early
+stop and 3 after the sample count, measured on the released RTL. Its bad
+input is ``+iteration_cycles_skew=1``.
+
+4.1 Results
+-----------
+
+On a copy made by ``apply.sh`` with all three patches, the 12 runs of
+``design.json`` and the 20 ``eco1_`` runs passed, 32 of 32. The 12 runs
+took 10 s together, of which 3.7 s for ``review``. ``gen_cases.py`` rebuilt
+every case file, released and new, identically, and ``tests/test_model.py``
+passed 19 of 19.
+
+4.2 Seeded faults
+-----------------
+
+Each fault below was made alone in a copy of the patched RTL outside the
+repository, and all 32 runs were repeated on it. The following table gives
+the ``eco1_`` runs that failed, without their prefix. The ``review`` run
+failed with every fault that an ``eco1_`` run caught.
+
+.. table:: Seeded faults
+
+   ==============================  ===============  ========================================================
+   Fault                           Place            Failing runs
+   ==============================  ===============  ========================================================
+   ``<`` for ``<=``                three compares   15 of 20, every run but unsigned_compare,
+                                                    stop_at_reset_fall, counts_at_largest_stop,
+                                                    kind8_status and stop_status_fields
+   Zero test on ``untouched_key``  one compare      stop_at_winner, unsigned_compare, stop_untouched_winner,
+                                                    reset_same_iteration
+   Zero test on ``pair_key[0]``    one compare      stop_at_winner, largest_stop, unsigned_compare,
+                                                    tie_at_stop, loop_cycles, stop_behind_end,
+                                                    stop_at_reset_release, first_iteration_after_reset,
+                                                    counts_at_largest_stop, unknown_kinds
+   Zero test on ``pair_key[1]``    one compare      stop_at_winner, largest_stop, unsigned_compare,
+                                                    stop_inside_cloud, stop_behind_end, stop_before_header,
+                                                    first_iteration_after_reset, held_across_clouds,
+                                                    reset_clears_stop, unknown_kinds
+   Bits [30:0] only                three compares   unsigned_compare
+   Signed compare                  three compares   largest_stop, unsigned_compare,
+                                                    first_iteration_after_reset, counts_at_largest_stop,
+                                                    zero_stop_regression
+   Bit 17 of STOP dropped          stop register    stop_at_winner, largest_stop, unsigned_compare,
+                                                    stop_untouched_winner, loop_cycles
+   No reset                        stop register    stop_behind_end, stop_at_reset_fall,
+                                                    reset_same_iteration, first_iteration_after_reset,
+                                                    reset_clears_stop
+   STOP applied inside a cloud     stop register    stop_inside_cloud, stop_status_fields
+   STOP apply ahead of reset       stop register    none
+   Kind 8 not in ``is_config``     loader decode    19 of 20, every run but stop_at_reset_fall
+   Seed decided on a stale stop    winner register  16 of 20, every run but stop_at_reset_fall,
+   bit                                              counts_at_largest_stop, kind8_status and
+                                                    stop_status_fields
+   One cycle added ahead of        sequencer        loop_cycles
+   ``DECIDE``
+   ==============================  ===============  ========================================================
+
+The added cycle passed every released run, because their iteration time
+check allows 64 cycles of slack, and only the loop cycles check found it
+(``word 4 came 107 cycles after word 3, expected 106``). The ``<`` compare,
+the signed compare and the stale stop bit also failed released runs
+(``sparse``, ``random`` or ``edges``), because they act at a stop distance
+of 0 as well.
+
+No run caught the STOP applied ahead of the reset, and no run at the ports
+can. The input FIFO's ``word_valid`` is cleared by the same core reset as
+the loader, so a STOP reaches the loader in the first cycle of its reset at
+the latest, and the reset, at least 21 cycles long, clears the register in
+the cycles after.
+
+4.3 Not tested
+--------------
+
+The bench reads the ports only, so the loop cycles check shows a cycle
+added to an iteration but not where, and only on its one layout with
+pruning off. Each bit of the stop compare alone is tested on winners of
+both lane pairs, but on an untouched winner only at the distances of
+``eco1_stop_untouched_winner`` and ``eco1_cut_traffic``. The reset sweeps
+move the reset in steps of 0.2 ns or one cycle, so they reach a STOP that
+meets the reset in one exact cycle only as far as those steps do.
