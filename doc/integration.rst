@@ -145,8 +145,10 @@ slack that they give on lane boundary paths.
    FF      Hold   6.7 ps                    none (9.1 ps worse)       8 ps
    ======  =====  ========================  ========================  ==========
 
-The largest gaps are on ``u_lane1``, whose clock pin is driven by a
-``BUFx2`` through 19.5 fF. Flat timing of the whole hierarchy
+In release 1.3's own check (run V2, lane L24 with top T20) the largest
+gaps were 5.2 ps and 0.8 ps at SS and 9.7 ps and 7.4 ps at FF, setup
+and hold, within the corrections. The largest gaps are on ``u_lane1``,
+whose clock pin was driven by a ``BUFx2`` through 19.5 fF on T19. Flat timing of the whole hierarchy
 (``make check-flat-timing``) remains the sign-off of these paths, and
 ``make signoff`` checks the views against flat timing with these
 corrections.

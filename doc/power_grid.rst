@@ -26,8 +26,8 @@ M9 pitch (section 5.2).
 
 The lane grid is drawn by ``flow/fps_lane/pdn.tcl`` and the top grid by
 ``flow/fps_top/pdn.tcl``. Every width, pitch, offset and via array below
-is what those scripts draw, as found in the final databases of lane L23
-and top T19. Pitches are given for one net. The straps of the two nets
+is what those scripts draw, as found in the final databases of lane L24
+and top T20. Pitches are given for one net. The straps of the two nets
 alternate, ``VSS`` first, and offsets give the centre of the first
 ``VSS`` strap.
 
@@ -76,7 +76,7 @@ beyond it (PDN-0195).
 .. figure:: images/fps_top_floorplan.png
    :width: 100%
 
-   The top T19 after the grid, with M3 to M5 shown. The lanes' M5 is their
+   The top T20 after the grid, with M3 to M5 shown. The lanes' M5 is their
    own obstruction, and the table memories stand in the middle of the
    center.
 
@@ -132,7 +132,7 @@ Inside the lane the current enters each strap at every V5 array under a
 top M6 strap of its net, every 5.4 um, so the pieces put the analysis's
 draw points where the current enters. The M5 run from an array to the
 rails, up to 2.7 um each way, then counts at neither level. At the lane's
-mean current per array (62.10 mW of run S19 at 0.7 V, 88.7 mA, over its
+mean current per array (62.10 mW of run S20 at 0.7 V, 88.7 mA, over its
 546 ``VDD`` arrays, about 0.16 mA) and the ir check's 0.463 ohm a square on M5, that run drops
 about 0.4 mV.
 
@@ -318,7 +318,8 @@ bump grid to within 5 um. Each map is analyzed, and the worst drop of each
 lane copy and of the top over all maps is the sign-off figure.
 
 The bump counts over the sweep are given in the following table. They
-come from ``bump_map.py --sweep`` on the strap map of top T19.
+come from ``bump_map.py --sweep`` on the strap map of top T20, whose grid
+is that of T19.
 
 .. table:: Bumps over the sweep
 
@@ -342,7 +343,7 @@ The sign-off map holds the phase 40 um, 45 um, with ``VDD`` on the first
 bump. It is the phase of the sweep's worst top drop, on ``VDD`` (section
 9.2). It holds 22 bumps, two of each net over each lane and three of each
 net over the center, with 161 feed points (90 on ``VDD``, 71 on ``VSS``)
-on the strap map of T19.
+on the strap map of T20.
 
 7 IR drop budget
 ================
@@ -378,8 +379,10 @@ per-copy table (section 9.3) give that solution scaled by 1.25, which is
 the drop at 1.25 times the power, against the shares and the limit at
 1.25 times. ``scripts/ir_scale_check.py`` checks the scaling. It solves
 one rail at 1.25 times the power and compares the result, node by node,
-with the scaled map. Its figures are FIGURE-PENDING (the rail, the run
-and the largest difference).
+with the scaled map. On ``VDD`` of run T20S (96,553 nodes, 293.02 mW
+solved again as 366 mW) the worst drop was 13.3610 mV solved against
+13.3612 mV scaled, and no node differed by more than 0.0010 mV, the
+voltage file's rounding step.
 
 7.1 Power window
 ----------------
@@ -430,23 +433,22 @@ to what the kit's Liberty gives the macro, which is 2.69 pJ a cycle on
 every clock pin whether the memory is accessed or not. Every memory
 therefore counts with more than its stated power. The power in the window
 is made up as in the following table (estimates). The split into memories
-and cells is read from the reports of S18 and T18S, whose databases and
-totals equal those of S19 and T19S.
+and cells is read from the reports of S20 and T20S.
 
-.. table:: Power in the window, runs S19 and T19S (estimates)
+.. table:: Power in the window, runs S20 and T20S (estimates)
 
    ===============================================  =============================================
    Item                                             Power
    ===============================================  =============================================
-   Lane memories, stated (run S19)                  2 x 2.8 + 4 x 1.9 = 13.2 mW
-   Lane memories, Liberty (run S19)                 42.89 - 13.2 = 29.69 mW
-   Lane cells (run S19)                             62.10 - 42.89 = 19.21 mW
-   Lane, total (run S19)                            62.10 mW
-   Four lane copies (run T19S)                      4 x 62.10 = 248.40 mW
-   Table memories (run T19S)                        276.62 - 248.40 = 28.22 mW, of which
+   Lane memories, stated (run S20)                  2 x 2.8 + 4 x 1.9 = 13.2 mW
+   Lane memories, Liberty (run S20)                 42.89 - 13.2 = 29.69 mW
+   Lane cells (run S20)                             62.10 - 42.89 = 19.21 mW
+   Lane, total (run S20)                            62.10 mW
+   Four lane copies (run T20S)                      4 x 62.10 = 248.40 mW
+   Table memories (run T20S)                        276.62 - 248.40 = 28.22 mW, of which
                                                     4 x 1.2 = 4.8 mW stated
-   Top cells (run T19S)                             292.94 - 276.62 = 16.32 mW
-   Block, total (run T19S)                          292.94 mW
+   Top cells (run T20S)                             293.02 - 276.62 = 16.40 mW
+   Block, total (run T20S)                          293.02 mW
    ===============================================  =============================================
 
 The memories draw 68% of the block's power in the window (4 x 42.89 mW

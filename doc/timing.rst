@@ -306,23 +306,24 @@ again at the same slews without derates, within 0.05 ps.
 
 The following table gives the views against flat timing before and after
 the change, as view slack less flat slack over the worst 20 paths of each
-check in each direction (``scripts/view_vs_flat.sh``), on the same lane
-and top databases. A positive figure is optimistic.
+check in each direction (``scripts/view_vs_flat.sh``). V0 and V1 read
+lane L23 and top T19, and V2 the release's lane L24 and top T20, which
+was placed and routed on the new views. A positive figure is optimistic.
 
-.. table:: Lane views against flat timing (runs V0 and V1)
+.. table:: Lane views against flat timing (runs V0, V1 and V2)
 
-   ======  ===========  =====  ==================  ==================
-   Corner  Direction    Check  Before (V0), ps     After (V1), ps
-   ======  ===========  =====  ==================  ==================
-   SS      Lane to top  Setup  +9.4 to +30.2       -10.5 to +4.5
-   SS      Lane to top  Hold   -1.7 to +1.0        -0.7 to +0.9
-   SS      Top to lane  Setup  +31.7 to +86.5      +1.8 to +12.9
-   SS      Top to lane  Hold   +25.4 to +30.8      -9.3 to -9.1
-   FF      Lane to top  Setup  +12.1 to +18.2      +0.4 to +6.5
-   FF      Lane to top  Hold   +0.4 to +1.9        -0.8 to +6.7
-   FF      Top to lane  Setup  +20.7 to +51.4      +1.5 to +9.8
-   FF      Top to lane  Hold   +7.1 to +9.6        -9.4 to -9.1
-   ======  ===========  =====  ==================  ==================
+   ======  ===========  =====  ===============  ==============  ================
+   Corner  Direction    Check  Before (V0), ps  After (V1), ps  Release (V2), ps
+   ======  ===========  =====  ===============  ==============  ================
+   SS      Lane to top  Setup  +9.4 to +30.2    -10.5 to +4.5   -10.8 to +5.2
+   SS      Lane to top  Hold   -1.7 to +1.0     -0.7 to +0.9    -0.1 to +0.8
+   SS      Top to lane  Setup  +31.7 to +86.5   +1.8 to +12.9   +1.7 to +2.0
+   SS      Top to lane  Hold   +25.4 to +30.8   -9.3 to -9.1    -9.2 to -9.0
+   FF      Lane to top  Setup  +12.1 to +18.2   +0.4 to +6.5    +1.3 to +7.8
+   FF      Lane to top  Hold   +0.4 to +1.9     -0.8 to +6.7    -1.2 to +7.4
+   FF      Top to lane  Setup  +20.7 to +51.4   +1.5 to +9.8    +1.4 to +9.7
+   FF      Top to lane  Hold   +7.1 to +9.6     -9.4 to -9.1    -9.2 to -9.0
+   ======  ===========  =====  ===============  ==============  ================
 
 The remaining gaps come from the lumped model of the lane's clock pin.
 The lane's clock net is long and resistive, and ``u_lane1``'s is driven
