@@ -154,6 +154,12 @@ that the stage does not give the figure.
                     folder); identical to L22
    T19   fps_top    clean build on L23's        Finish       +20.8   0 ps    +5.8    --         0      6,695 um2
                     views; identical to T18                  ps              ps                        (cells, T19S)
+   L24   fps_lane   clean build, release 1.3    Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
+                    (make signoff, empty                     ps              ps                        (cells, S20)
+                    folder); identical to L23
+   T20   fps_top    clean build on L24's        Finish       +4.8    0 ps    +5.3    --         0      6,737 um2
+                    corrected views (release                 ps              ps                        (cells, T20S)
+                    1.3)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -299,6 +305,18 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    V1    as V0 with the corrected views (commit      view minus flat up to +12.9 ps (SS setup into u_lane1),
          68d3d95) on L23, with T19                   +6.7 ps (FF hold out of u_lane1); top-to-lane hold 9 ps
                                                      pessimistic
+   S20   ``signoff/fps_lane.toml`` on L24, closing   PASS: 29 checks pass; as S19
+         run of release 1.3 (commit 68d3d95)
+   T20S  ``signoff/fps_top.toml`` on T20, closing    PASS: 30 checks pass, levels on S20; setup +3.8 ps,
+         run, phase 40 um, 45 um, VDD first          hold +8.5 ps, ir 1.527%/1.566%, 293.02 mW
+   V2    as V1 on L24 with T20, in the closing run   pass within the stated corrections: up to +5.2 ps (SS)
+                                                     and +9.7 ps (FF) setup, +0.8 ps and +7.4 ps hold
+   W6    ``scripts/ir_sweep.py``, all 200 phases on  W6-INDEX
+         T20, closing run
+   S20R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
+         L24, commit 68d3d95
+   T20R  ``signoff/fps_top.toml --release`` on T20,  PASS: 30 checks pass, levels on S20; ir 1.527%/1.566%;
+         commit 68d3d95                              lane copies at most 1.030% with the lane's own drop
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -345,6 +363,9 @@ The runs that decided something have a short record each:
   T19S, W4, W5, S19R, T19R).
 - ``lane_views.rst``: V0 and V1, the lane's timing views against flat
   timing before and after the corrected tables.
+- ``release_13.rst``: the closing run of release 1.3 (L24, T20, S20,
+  T20S, V2, W6), its flat-timing miss, and the release runs S20R and
+  T20R.
 - ``grid_history.rst``: the top grid trials on T4 and T7b, the lane pins
   in pieces (T8I), the bump-phase sweeps W1 to W5, the per-copy drop of
   the runs before the release, and the grid on the earlier outline.
