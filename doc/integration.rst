@@ -18,20 +18,21 @@ leave on the south long edge toward the feature engine. The block is
 placed from its LEF abstract and timed from its Liberty views. It uses
 the bumps over its own outline and needs no other supply connection.
 
-The figures in these notes are those of release 1.2, which comes from a
-``make signoff`` in an empty build folder: lane L23, top T19 built on
-L23's views, their sign-off runs S19 and T19S and their release runs S19R
-and T19R (*Lane and Top at the 54% Outline*, section 11; *Sampler Runs*).
-The databases and views of L23 and T19 are byte-identical to those of
-L22 and T18, apart from the date stamps of the GDS and SPEF files, so
-figures measured on L22 and T18, in their runs S18 and T18S or on their
-views, are given here under the release's names. Where the views of a
-later release differ, the views govern.
+The figures in these notes are those of release 1.3, which comes from a
+``make signoff`` in an empty build folder: lane L24, top T20 built on
+L24's views, their sign-off runs S20 and T20S and their release runs S20R
+and T20R (*Closing Run and Release 1.3*; *Sampler Runs*). The database of
+L24 is byte-identical to that of L23, apart from the date stamps of the
+GDS and SPEF files, but its Liberty views are those of section 2.1. T20
+was built again from placement on those views, with the floorplan and
+grid of T19. Where the views of a later release differ, the views govern.
 
-Both levels pass sign-off. S19 and T19S end in ``SIGNOFF PASS``, the
-top's level check included, and so do the release runs S19R and T19R.
-T19S met setup by 19.0 ps at SS and hold by 6.2 ps at FF. The pin
-positions of section 3 are unchanged since L17e and T12.
+Both levels pass sign-off. S20 and T20S end in ``SIGNOFF PASS``, the
+top's level check included, and so do the release runs S20R and T20R.
+T20S met setup by 3.8 ps at SS and hold by 8.5 ps at FF. Flat timing of
+T20 with the four lanes misses setup at SS by 8.7 ps on one input port
+(section 5). The pin positions of section 3 are unchanged since L17e and
+T12.
 
 2 Hand-off views
 ================
@@ -156,15 +157,15 @@ corrections.
 3 Outline and pins
 ==================
 
-The block's outline in run T19 is 580.662 x 143.37 um, with its origin at
+The block's outline in run T20 is 580.662 x 143.37 um, with its origin at
 the lower left corner. The views and the bump sweep of section 6 cover
 the block as drawn (R0), and no other orientation has been checked. The
 abstract obstructs M1 to M9 over the whole outline, so no SoC wire may
 cross the block. Every signal pin is a 0.024 x 0.084 um M5 shape on the
-north or south die edge. The pin centres in the LEF of T19 are given
+north or south die edge. The pin centres in the LEF of T20 are given
 below. They are unchanged since T12.
 
-.. table:: Pin positions of ``fps_top``, run T19
+.. table:: Pin positions of ``fps_top``, run T20
 
    ======  ===================================================  ==================
    Edge    Pins                                                 x (um)
@@ -186,17 +187,17 @@ their ends on M8 and M6 at the east and west die edges.
 3.1 Lane
 --------
 
-The lane of run L23 is 114.156 x 142.56 um, with its origin at the lower
+The lane of run L24 is 114.156 x 142.56 um, with its origin at the lower
 left corner (*Lane Partition Floorplan*, sections 2 to 4). Its abstract
 obstructs M1 to M5 from x = 1.08 um to the east edge over the lane's full
 height. Every signal pin is a 0.24 x 0.024 um M4 shape on the east
 die edge (x = 113.916 to 114.156 um). The pins lie at a pitch of
 0.384 um, with 3.456 um between groups. Within a group the ports are in
 name order and bus bits ascend from north to south, so bit 0 is the
-northmost. The pin centres in the LEF of L23 are given below. They are
+northmost. The pin centres in the LEF of L24 are given below. They are
 unchanged since L17e.
 
-.. table:: Pin positions of ``fps_lane``, run L23, north to south
+.. table:: Pin positions of ``fps_lane``, run L24, north to south
 
    ====================  ==================================================  =====  ==================
    Group                 Ports                                               Pins   y (um)
@@ -227,44 +228,44 @@ the lane.
 The clocks are given below. The two clocks have no phase relation, and
 no timing path is expected between them outside the block. The port
 budgets of section 5 count from the mean clock arrival at the block's
-registers, which the table gives for each corner of T19. The SoC clock
+registers, which the table gives for each corner of T20. The SoC clock
 tree must therefore reach the block's clock pins that much before it
 reaches the registers that talk to the block, so that both meet the same
 edge.
 
-.. table:: Clocks of ``fps_top``, run T19
+.. table:: Clocks of ``fps_top``, run T20
 
    ===========  ========  ===========  =========  ==========================  ===========
    Clock        Period    Uncertainty  Pin        Mean arrival at the         Clock-tree
                 (least)   setup, hold  cap. (SS)  registers, SS / TT / FF     arcs, SS
    ===========  ========  ===========  =========  ==========================  ===========
-   ``clk``      943 ps    28, 8 ps     5.5 fF     612.4 / 468.9 / 387.7 ps    261.4 and
-                                                                              310.1 ps
-   ``fab_clk``  1,250 ps  35, 8 ps     7.4 fF     168.4 / 124.5 / 99.7 ps     120.9 and
-                                                                              148.0 ps
+   ``clk``      943 ps    28, 8 ps     5.5 fF     592.6 / 453.4 / 374.7 ps    240.4 and
+                                                                              290.2 ps
+   ``fab_clk``  1,250 ps  35, 8 ps     7.1 fF     166.2 / 122.8 / 98.4 ps     120.7 and
+                                                                              146.4 ps
    ===========  ========  ===========  =========  ==========================  ===========
 
-The mean arrivals are those that the sign-off run T19S computed for the
-port budgets on the routed database of T19, one corner a session, with
+The mean arrivals are those that the sign-off run T20S computed for the
+port budgets on the routed database of T20, one corner a session, with
 the func constraints. The pin capacitances and clock-tree arcs are read
-from T19's Liberty views. The lane's figures come in the same way from
-run S19 and the views of L23 and are given below. The lane's ``clk`` pin
+from T20's Liberty views. The lane's figures come in the same way from
+run S20 and the views of L24 and are given below. The lane's ``clk`` pin
 loads 18.1 fF at SS.
 
-.. table:: Clock arrival of ``fps_lane``, run L23
+.. table:: Clock arrival of ``fps_lane``, run L24
 
    ======  ===================  ==========================  ================
    Corner  Mean arrival at the  Clock-tree arcs, min and    Midpoint of the
            registers            max                         arcs
    ======  ===================  ==========================  ================
-   SS      356.3 ps             244.6 and 420.6 ps          332.6 ps
-   TT      264.5 ps             189.0 and 320.2 ps          254.6 ps
-   FF      213.9 ps             157.6 and 271.6 ps          214.6 ps
+   SS      356.3 ps             244.6 and 445.3 ps          345.0 ps
+   TT      264.5 ps             189.0 and 336.7 ps          262.9 ps
+   FF      213.9 ps             157.6 and 282.9 ps          220.3 ps
    ======  ===================  ==========================  ================
 
 Note that the Liberty's clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) do not give this arrival. For the top's ``clk``
-at SS they read 261.4 ps and 310.1 ps, against a mean of 612.4 ps (T19).
+at SS they read 240.4 ps and 290.2 ps, against a mean of 592.6 ps (T20).
 A clock tree balanced on those arcs alone, as OpenROAD's clock tree
 synthesis does for a macro, misses the block's registers by more than
 300 ps, which the output budgets cannot absorb (section 9).
@@ -283,8 +284,8 @@ reset port reaches only the first stages of its synchronizers, within
 Each budget below is the share of the cycle outside the block, as an
 input delay for an input and an output delay for an output, counted from
 the clock's mean arrival of section 4. The minimum delays are 0 ps, so
-the block keeps every hold margin to itself. T19 met the budgets in run
-T19S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
+the block keeps every hold margin to itself. T20 met the budgets in run
+T20S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
 loaded with 10 fF, and a weaker driver or a larger load uses up budget
 outside the block.
 
@@ -309,6 +310,21 @@ static in every mode (both low in ``func`` and ``mbist``, both high in
 ``shift``) and carry no timing arc in the views. Bits [59:48] of
 ``in_data`` are never used and have no arc either.
 
+In timing of the block each budget is applied at a reference pin, the
+clock pin of the register whose arrival at SS is nearest the mean of
+section 4. T20S and the hand-off mode files of T20 take the top's own
+registers and use ``u_join.lane_best[157]`` for ``clk`` and
+``u_input_fifo.gen_entry[7].value[45]`` for ``fab_clk``. Flat timing of
+T20 with the four lanes (``make check-flat-timing``) measures the mean
+over every register of ``clk``, the lanes' included, and its reference
+pin is a lane register (``u_lane0/gen_unit[1].u_unit.cross_low[10]``)
+whose clock arrives 12.5 ps later. Every ``clk`` input budget then
+starts 12.5 ps later. On the 38 paths from ``out_ready`` into the enables
+of ``u_output.out_data`` this leaves setup at SS 8.7 ps short, where T20S
+reads +3.8 ps on the worst of them. This is a known miss of the flat
+check of release 1.3, and it is open (*Closing Run and Release 1.3*,
+section 2). Hold in the same flat run is met by 2.0 ps at FF.
+
 6 Supply and bumps
 ==================
 
@@ -326,19 +342,18 @@ The assumptions behind the block's IR-drop sign-off are given below
    ==========================================  ==================================================
    Bump grid                                   50 um pitch, ``VDD`` and ``VSS`` alternating in
                                                both directions, 16 um square landing
-   Bumps on the block                          22 to 36 over every phase of the grid (T19), 22
+   Bumps on the block                          22 to 36 over every phase of the grid (T20), 22
                                                at the sign-off phase
-   Power in the busiest window, lanes counted  292.94 mW (run T19S)
-   Static drop at the sign-off phase           1.675% on ``VDD``, 1.564% on ``VSS`` against 1.8%
-                                               for the block (run T19S, phase 40 um, 45 um,
+   Power in the busiest window, lanes counted  293.02 mW (run T20S)
+   Static drop at the sign-off phase           1.527% on ``VDD``, 1.566% on ``VSS`` against 1.8%
+                                               for the block (run T20S, phase 40 um, 45 um,
                                                ``VDD`` first)
    Static drop of the lane, own run            0.414% on ``VDD``, 0.363% on ``VSS`` against 0.6%
-                                               (run S19 on L23)
-   Worst static drop over all 200 phases       1.675% on ``VDD``, 1.589% on ``VSS`` (sweep W5
-                                               on T19)
-   Drop of a lane copy, both levels            0.901% at the sign-off phase and 1.406% with the
-                                               worst pins of any phase, against 2.4% (runs
-                                               T19S, W5 and S19)
+                                               (run S20 on L24)
+   Worst static drop over all 200 phases       W6, pending (W6-PENDING)
+   Drop of a lane copy, both levels            1.030% at the sign-off phase (runs T20S and S20),
+                                               and with the worst pins of any phase W6, pending
+                                               (W6-PENDING), against 2.4%
    ==========================================  ==================================================
 
 The block's drop budget, 1.8% in the top and 0.6% in each lane at the
@@ -353,10 +368,11 @@ The block has full scan with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Chains 0 to 15 run through the lanes, four for each
 lane in the order ``u_lane0`` to ``u_lane3``, with 915 or 916 flip-flops
 each. Chains 16 to 18 hold the top's flip-flops on ``clk`` and chain 19
-those on ``fab_clk``. The routed netlists of T19 and L23 hold 23,265
+those on ``fab_clk``. The routed netlists of T20 and L24 hold 23,265
 scan flip-flops (8,613 in the top and 3,663 in each lane), all on a
 chain. The kit's scan flip-flop has only an inverting output, so a chain
-returns its data inverted when it holds an odd number of flip-flops. The synchronizer stages (22 flip-flops) are on no chain.
+returns its data inverted when it holds an odd number of flip-flops. The
+synchronizer stages (22 flip-flops) are on no chain.
 
 ``test_mode`` must be high during shift and capture, which holds every
 clock gate open, and low in functional operation. Both ends of every
@@ -415,49 +431,53 @@ ports are listed but not judged.
    scripts/integration_check.sh fps_lane build/fps_lane/results/asap7/fps_lane/base \
      --reference "slow:clk=356.3 typical:clk=264.5 fast:clk=213.9"
    scripts/integration_check.sh fps_top build/fps_top/results/asap7/fps_top/base \
-     --reference "slow:clk=612.4 slow:fab_clk=168.4 typical:clk=468.9 \
-                  typical:fab_clk=124.5 fast:clk=387.7 fast:fab_clk=99.7"
+     --reference "slow:clk=592.6 slow:fab_clk=166.2 typical:clk=453.4 \
+                  typical:fab_clk=122.8 fast:clk=374.7 fast:fab_clk=98.4"
 
 Without ``--reference`` the budgets count from the midpoint of the
-Liberty's clock-tree arcs. The check on the views of lane L23 and top
-T19, with the mean arrivals of section 4, gave the results in the
+Liberty's clock-tree arcs. The check on the views of lane L24 and top
+T20, with the mean arrivals of section 4, gave the results in the
 following table, as worst slack over the ports. The worst figure of a
 failing corner is the worst miss that the check lists.
 
-.. table:: Read-back check on the views of L23 and T19
+.. table:: Read-back check on the views of L24 and T20
 
    ==========  ==================  ========  ==========  ==========  ======
    Run         Reference           Corner    Setup       Input hold  Result
    ==========  ==================  ========  ==========  ==========  ======
-   Lane L23    Arcs' midpoint      SS        +13.3 ps    +95.7 ps    pass
-   Lane L23    Arcs' midpoint      TT, FF    +111.5 ps,  +57.7 ps,   pass
-                                             +172.1 ps   +42.7 ps
-   Lane L23    Stated arrival      SS        +37.0 ps    +119.4 ps   pass
-   Lane L23    Stated arrival      TT, FF    +121.4 ps,  +67.6 ps,   pass
-                                             +171.4 ps   +42.0 ps
-   Top T19     Arcs' midpoint      SS        -198.9 ps   -173.5 ps   fail
-   Top T19     Arcs' midpoint      TT, FF    -12.8 ps,   -140.5 ps,  fail
-                                             passes      -123.5 ps
-   Top T19     Stated arrival      SS        +102.9 ps   +84.7 ps    pass
-   Top T19     Stated arrival      TT, FF    +194.0 ps,  +54.6 ps,   pass
-                                             +245.4 ps   +33.0 ps
+   Lane L24    Arcs' midpoint      SS        +8.4 ps     +69.5 ps    pass
+   Lane L24    Arcs' midpoint      TT, FF    +111.3 ps,  +42.2 ps,   pass
+                                             +173.1 ps   +30.1 ps
+   Lane L24    Stated arrival      SS        +19.7 ps    +80.8 ps    pass
+   Lane L24    Stated arrival      TT, FF    +112.9 ps,  +43.8 ps,   pass
+                                             +166.7 ps   +23.7 ps
+   Top T20     Arcs' midpoint      SS        -196.9 ps   -179.3 ps   fail
+   Top T20     Arcs' midpoint      TT, FF    -9.9 ps,    -142.3 ps,  fail
+                                             passes      -127.9 ps
+   Top T20     Stated arrival      SS        +87.4 ps    +82.8 ps    pass
+   Top T20     Stated arrival      TT, FF    +174.7 ps,  +52.9 ps,   pass
+                                             +225.2 ps   +31.5 ps
    ==========  ==================  ========  ==========  ==========  ======
 
 The lane passes with either reference, because its arcs' midpoint lies
-within 23.7 ps of its mean arrival. With the stated arrivals its worst
-ports are ``scan_out`` (setup) and ``scan_in`` (hold) at every corner.
+within 11.3 ps of its mean arrival. With the stated arrivals its worst
+port for setup is ``scan_out`` at every corner, and for hold
+``sm_point`` at SS and ``ld_slot`` at TT and FF.
 
 The top passes only with the arrivals of section 4. From its clock-tree
-arcs alone it reads ``out_data`` 198.9 ps over its budget at SS and
-12.8 ps over at TT, and the hold of ``mbist_start`` and ``out_ready``
-short by up to 173.5 ps at every corner. With the stated arrivals its
+arcs alone it reads ``out_data`` 196.9 ps over its budget at SS and
+9.9 ps over at TT, and the hold of ``mbist_start`` and ``out_ready``
+short by up to 179.3 ps at every corner. With the stated arrivals its
 worst ports are ``out_ready`` (setup) and ``in_data`` (hold) at every
 corner.
 
-The views hold no derate (section 8), so the input arcs that the check
-times leave out the block's own derates, and the check reads more input
-slack than flat timing of the block. On L17e at SS, flat timing of the
-routed database with the func constraints reads the worst ``ds_bucket``
-path at +2.1 ps with the lane's 5% derates and at +55.3 ps without them,
-against +56.8 ps from the views. The check's bad inputs are listed in
+The top's views hold no derate (section 8), so the input arcs that the
+check times on the top leave out the top's own derates, and the check
+reads more input slack than flat timing of the top. The lane's views
+carry the lane's derates in their setup and hold tables (section 2.1).
+The size of the effect was measured on the earlier views of L17e, which
+held no derate. At SS, flat timing of the routed lane with the func
+constraints read the worst ``ds_bucket`` path at +2.1 ps with the lane's
+5% derates and at +55.3 ps without them, against +56.8 ps from the
+views. The check's bad inputs are listed in
 ``tests/cases/checks/README.rst``.
