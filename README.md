@@ -14,89 +14,113 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 
 Both levels are signed off at the outline of 54% lane utilization (lane
 114.156 x 142.56 um, block 580.662 x 143.37 um, 4.05:1; doc/floorplan.rst,
-sections 2 and 10). A `make signoff` from an empty build folder built lane
-L23 and top T19 on L23's views and ran both sign-off configurations and
-the project's own checks (runs/outline_54.rst, section 11). Both levels end
-in **SIGNOFF PASS**: the lane's run S19 and the top's run T19S, the top's
-level check on the lane's GDS included. Every own check passes: flat
-timing of the whole hierarchy in every mode at SS and FF, scan flush,
-four-state reset, SLVT share, utilization and channels, port-register
-skew, and the IR sweep over all 200 bump phases (W5). L23 and T19 are
-byte-identical to the stage-by-stage builds L22 and T18 (GDS and SPEF
-apart from their date stamps).
+sections 2 and 10). Release 1.3 carries lane timing views that are no
+longer optimistic by tens of picoseconds: their setup and hold values are
+derated tables over the port slews, each clock-to-output arc has a late
+and an early table, and every input pin has a slew limit (doc/timing.rst,
+section 8). The top was rebuilt on them. A `make signoff` from an empty
+build folder built lane L24 and top T20 and ran both sign-off
+configurations and the project's own checks (runs/release_13.rst). Both
+levels end in **SIGNOFF PASS**: the lane's run S20 and the top's run
+T20S, the top's level check on the lane's GDS included. The release runs
+S20R and T20R pass the release bars.
 
-The closing run's databases come from the flow of commit 58dda32. Its
-sign-off steps ran at commit 68b1af0, which adds the lane's own bench and
-changes no input of either flow. Release 1.2 was made from those
-databases at that commit (below).
-
-What is not done: three mutants of the sign-off draws survive, lane 26
-and top 8 and 104, because no input at the block's ports can show them
-(runs/mutants.rst). Lane mutant 8 is caught by the lane's own bench
-(`tb/fps_lane_tb.sv`), which counts for the sign-off's mutant check but
-not for a release's, so the lane's release run still counts 28 of 30. The
-lane bench does not run at gate level. The memory models are typical
-only, and the macro power is the stated figure, so the IR and power
-figures are estimates (doc/power_grid.rst). The RTL is frozen
-(doc/spec.rst, section 10).
+What is not done:
+- The project's own flat timing check fails on release 1.3: setup -8.7 ps
+  at SS on 38 paths from the input port `out_ready`, where the top's
+  sign-off reads +3.8 ps. The flat session measures the port budget's
+  reference over the lanes' registers too, which puts it 12.5 ps later
+  (runs/release_13.rst, section 2). It needs 9 ps more on those paths, or
+  a flat check with the top's own reference, and then a new clean run.
+- The lane views still read lane boundary paths up to 9.7 ps (setup) and
+  7.4 ps (hold) better than flat timing, because a lumped pin capacitance
+  cannot express the lane's resistive clock input net. The corrections
+  are stated in doc/integration.rst, section 2.1, and `make signoff`
+  checks them.
+- Three mutants of the sign-off draws survive, lane 26 and top 8 and 104,
+  because no input at the block's ports can show them (runs/mutants.rst).
+  Lane mutant 8 is caught by the lane's own bench, which does not count at
+  a release, so the lane's release run counts 28 of 30.
+- ECO 1, the stop distance (doc/spec.rst, section 11), has its
+  specification, review (doc/design_review.rst, section 5), RTL, model
+  and bench patches in eco/eco1/, with all released and ECO bench runs
+  passing on the patched copy. The database ECO, its sign-off and
+  release 1.4 are not done (eco/eco1/README.rst).
+- The memory models are typical only, and the macro power is the stated
+  figure, so the IR and power figures are estimates (doc/power_grid.rst).
+  The RTL is frozen (doc/spec.rst, section 10).
 
 ## Targets and results
 
-The figures below come from the closing run and the runs named in the
-last column, which are listed in runs/index.rst and runs/outline_54.rst.
+The figures below come from the closing run of release 1.3 and the runs
+named in the last column, which are listed in runs/index.rst. IR figures
+at 1.25 times the power are the 1x solution scaled, which is exact for a
+static solve (doc/power_grid.rst, section 7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, 29 checks (L23) | S19 |
-| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, level check included (T19 on L23) | T19S |
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +21.9 ps | S19 |
-| Hold at FF, lane | 0 ps | +4.1 ps | S19 |
-| Core clock at SS, top level | 943 ps | setup +19.0 ps | T19S |
-| Hold at FF, top level | 0 ps | +6.2 ps (worst over modes and corners) | T19S |
-| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +5.3 ps, hold +2.1 ps | own check on T19 and L23 |
-| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,250 um2 | T19S |
-| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T19 |
-| SLVT share per level | 32% | lane 10.6% by count, 9.6% by area; top 10.5% and 7.3% | own check on L23, T19 |
-| Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S19 |
-| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 19.4 ps and 15.7 ps at SS in func (shift: 30.0 ps against 500 ps) | T19S |
-| Static IR drop, lane share at the workload's power | 0.6% per rail | VDD 0.414%, VSS 0.363% | S19 |
-| Static IR drop, top share with the lanes' power | 1.8% per rail | VDD 1.675%, VSS 1.564% at the worst of 200 phases (40 um, 45 um, VDD first); worst VSS of any phase 1.589% | T19S, W5 |
-| Drop per lane copy, top and lane added | 2.4% per rail | 0.901% (u_lane3, VSS) at the sign-off phase; 1.406% (u_lane3, VDD) with the worst pins of any phase | T19S, W5, S19 |
-| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L23 and T19 |
-| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T19 and L23 |
-| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S19, T19S |
+| Sign-off, lane | SIGNOFF PASS | PASS, 29 checks (L24) | S20 |
+| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, level check included (T20 on L24) | T20S |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +21.9 ps | S20 |
+| Hold at FF, lane | 0 ps | +4.1 ps | S20 |
+| Core clock at SS, top level | 943 ps | setup +3.8 ps | T20S |
+| Hold at FF, top level | 0 ps | +8.5 ps (worst over modes and corners) | T20S |
+| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | **setup -8.7 ps (fails, see above)**, hold +2.0 ps | own check on T20 and L24 |
+| Lane views against flat timing, boundary paths | no better than flat, or the stated correction | within the corrections: up to +5.2 ps (SS) and +9.7 ps (FF) on setup, +0.8 ps and +7.4 ps on hold | V2 |
+| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,250 um2 | T20S |
+| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T20 |
+| SLVT share per level | 32% | lane 10.6% by count, 9.6% by area; top 10.3% and 7.1% | own check on L24, T20 |
+| Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S20 |
+| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 23.5 ps and 14.6 ps at SS in func | T20S |
+| Static IR drop, lane share at the workload's power | 0.6% per rail (0.75% at 1.25x) | VDD 0.414%, VSS 0.363% (0.517% and 0.453% at 1.25x) | S20 |
+| Static IR drop, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.527%, VSS 1.566% at the sign-off phase (1.909% and 1.958% at 1.25x); worst of 200 phases W6-PENDING | T20S, W6 |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.288% (u_lane3, VDD) at the sign-off phase; W6-PENDING with the worst pins of any phase | T20S, S20, W6 |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L24 and T20 |
+| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T20 and L24 |
+| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S20, T20S |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% | S19, own check |
-| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S19 |
-| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S19 |
-| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,632 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T19S |
-| Power, block, busiest window | a figure, not a limit | 292.94 mW (each lane copy 62.10 mW) | T19S, S19 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 29 of 30 and 20 of 20 | T19S, S19 |
-| Coverage, lines and branches | 90% | top 99.8% and 98.9%; lane 100% and 100% | T19S, S19 |
+| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% | S20, own check |
+| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S20 |
+| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S20 |
+| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,632 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T20S |
+| Power, block, busiest window | a figure, not a limit | 293.02 mW (each lane copy 62.10 mW) | T20S, S20 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 29 of 30 and 20 of 20 | T20S, S20 |
+| Coverage, lines and branches | 90% | top 99.8% and 98.9%; lane 100% and 100% | T20S, S20 |
 
 The top level synthesizes to 2.35 times its estimate of 16,000
 instances. Its record queues, per-lane running best and dispatch queues
 hold 3,760 of its 8,632 flip-flops (doc/spec.rst, section 9.2); nothing
 was padded or cut to move the count.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is recorded at commit 68b1af0, on the databases of the
-closing run (lane L23, top T19), with the release bars. The top ran at
-the worst of the 200 bump phases (40 um, 45 um, `VDD` first).
+Release 1.3 is recorded at commit 68d3d95, on the databases of its
+closing run (lane L24, top T20), with the release bars. The top ran at
+the sign-off phase of the bump map (40 um, 45 um, `VDD` first).
 
 | Level | `signoff run --release` | Figures |
 |---|---|---|
-| `fps_lane` | SIGNOFF PASS, 29 checks pass (run S19R) | as S19; mutants 28 of 30 without the lane bench |
-| `fps_top` | SIGNOFF PASS, 30 checks pass (run T19R), level check on S19R | IR 1.675% `VDD`, 1.564% `VSS`; lane copies at most 0.901% with the lane's own drop added |
+| `fps_lane` | SIGNOFF PASS, 29 checks pass (run S20R) | as S20; mutants 28 of 30 without the lane bench |
+| `fps_top` | SIGNOFF PASS, 30 checks pass (run T20R), level check on S20 | IR 1.527% `VDD`, 1.566% `VSS`; 1.909% and 1.958% at 1.25x against 2.25% |
+
+The IR maps of both levels at 1.25 times the power, with the 3% limit and
+each level's share marked, are drawn from S20R and T20R
+(doc/images/ir_fps_*.png, doc/power_grid.rst, section 9.4). Every lane
+copy, with the top's drop at its pins and the lane's own worst drop
+added, stays within 3% at 1.25 times the power: 1.288% at worst
+(u_lane3, `VDD`) at the sign-off phase, W6-PENDING with the worst pins of
+the 200-phase sweep. The release's own flat timing check fails as stated
+above.
 
 The hand-off views of both levels are built by `make views` and
 described in doc/integration.rst.
 
-Release 1.1, at commit 123cae7 (lane L22, top T18, built stage by stage),
-passed the release bars at both levels (S18R, T18R). Release 1.0, at
-commit 8aae3e6 (lane L17e, top T12), failed them at both levels: the lane
-on a `VDD` drop of 0.602% against 0.6% (S14R), the top on the level check
+Release 1.2, at commit 68b1af0 (lane L23, top T19), passed the release
+bars at both levels (S19R, T19R) with views that were later found
+optimistic. Release 1.1, at commit 123cae7 (lane L22, top T18, built
+stage by stage), passed them too (S18R, T18R). Release 1.0, at commit
+8aae3e6 (lane L17e, top T12), failed them at both levels: the lane on a
+`VDD` drop of 0.602% against 0.6% (S14R), the top on the level check
 (T12R).
 
 ## Layout of the repository
@@ -135,7 +159,9 @@ under `build/`. `make signoff` does the same and then runs both sign-off
 configurations and the project's own checks (`scripts/signoff_all.sh`):
 scan flush and four-state reset simulation, flat timing of the whole
 hierarchy, SLVT share, utilization and channels, port-register clock
-skew, and the IR sweep over all 200 bump phases (`scripts/ir_sweep.py`).
+skew, the lane views against flat timing, the IR maps at 1.25 times the
+power with a solve at that power and the drop of each lane copy, and the
+IR sweep over all 200 bump phases (`scripts/ir_sweep.py`).
 Every flow stage runs on seven threads whatever `NUM_CORES` says, so that
 each of these targets builds the same layout. Other targets:
 `make sim` runs the bench in Verilator, `make lane-place`, `make lane-final`,
