@@ -462,3 +462,9 @@ images: $(LANE_WORK)/place.done $(LANE_WORK)/final.done $(TOP_WORK)/place.done $
 	  ODB=$(TOP_RESULTS)/3_place.odb PNG=$(CURDIR)/doc/images/fps_top_placement.png $(LAYOUT_IMAGE)
 	LAYOUT_HIDDEN_LAYERS="M8 M9" LAYOUT_WIDTH=1200 \
 	  ODB=$(TOP_RESULTS)/6_final.odb PNG=$(CURDIR)/doc/images/fps_top_final.png $(LAYOUT_IMAGE)
+
+# ============================================================================
+# ECO 1 on the released routed top (eco/eco1/README.rst)
+# ============================================================================
+
+include eco/eco1/eco1.mk

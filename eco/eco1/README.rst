@@ -317,3 +317,50 @@ both lane pairs, but on an untouched winner only at the distances of
 ``eco1_stop_untouched_winner`` and ``eco1_cut_traffic``. The reset sweeps
 move the reset in steps of 0.2 ns or one cycle, so they reach a STOP that
 meets the reset in one exact cycle only as far as those steps do.
+
+5 Database ECO
+==============
+
+``make eco1`` (``eco/eco1/eco1.mk``, scripts in ``eco/eco1/flow/``) takes
+the release's routed top (``ECO1_START``) through the stages below, each
+saving a database and a content-hash stamp in ``build/eco1``. The
+released flow and its scripts are not changed. The stages have been run
+once, on a copy of top T19 (release 1.2), before release 1.3's top
+existed. They have not been run on T20.
+
+.. table:: Stages and the development run on T19
+
+   ======  ==========================================  ==================================================
+   Stage   Work                                        Result on the copy of T19
+   ======  ==========================================  ==================================================
+   synth   Top synthesis of the patched copy with the  38,336 cells against 37,640
+           released configuration
+   cones   Register-by-register comparison with the    19,089 end points compared, 69 changed and 4,056
+           released netlist; changed cones copied in,  proved unchanged; 864 cells added (32 scan flops),
+           dead gates removed                          182 removed
+   place   Legalization of new cells, every released   mean move 3.9 um, largest 18.0 um, no released cell
+           cell locked                                 moved
+   scan    Each new flop stitched ahead of the nearest chains 17 and 18 longer by 23 and 9; no chain end
+           chain flop on its clock leaf                changed
+   groute  Repair of setup and hold on the new paths,  setup +3.8 ps, hold +5.8 ps after 48 buffers, 2 hold
+           incremental global route                    buffers and 23 resized cells (mixed parasitics)
+   droute  Detailed route, fill, frozen exceptions     not completed: stopped three times by the memory
+                                                       limit at about 20 GB beside other jobs
+   final   GDS merge, extraction                       not run
+   views   Hand-off views                              not run
+   ======  ==========================================  ==================================================
+
+``signoff/fps_top_eco1.toml`` is the ECO's sign-off configuration: the
+locked top limits, ``files.synth`` as the patched synthesis, and a
+``[frozen]`` table against the release's routed top (placement, pins, pin
+order, outline) whose exceptions the droute stage writes. It cannot be
+validated until that stage has run. On the globally routed database of
+the development run, ``--only frozen`` passed (914 cells added, 182
+removed, 9 resized, 2 moved, 760 nets rerouted).
+
+Open: the detailed route needs about 25 GB free for some 20 minutes; the
+stages from ``scan`` on have not run end to end in their final form; the
+ECO's sign-off, own checks, release 1.4 and the ECO sections of the
+specification's companion documents (interfaces and integration notes)
+are not done. The three new leaf loads, and the chains' new lengths and
+parity, were not checked by the scan flush.

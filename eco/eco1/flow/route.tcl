@@ -1,0 +1,269 @@
+# ============================================================================
+# route.tcl
+# ECO 1 repair and incremental global route
+# ============================================================================
+
+# Run through ORFS's run target with both released corners loaded.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_util.tcl]
+
+set stem $::env(RESULTS_DIR)/$::env(ECO1_INPUT)
+load_design $::env(ECO1_INPUT).odb $::env(ECO1_INPUT).sdc
+set ::clock_tree_built 1
+read_sdc $::env(ECO1_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+proc report_slack { label } {
+  puts [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $label \
+    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
+    [expr { [sta::worst_slack_cmd min] * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e12 }]]
+}
+
+# Nets whose pins differ from the start database, or that reach a cell
+# that is new, moved or resized there
+proc touched_nets { start_odb } {
+  set start [odb::dbDatabase_create]
+  odb::read_db $start $start_odb
+  set start_block [[$start getChip] getBlock]
+  set block [ord::get_db_block]
+  set touched {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set old [$start_block findNet [$net getName]]
+    if { $old eq "NULL" } {
+      lappend touched $net
+      continue
+    }
+    set pins {}
+    set old_pins {}
+    set changed 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set old_inst [$start_block findInst [$inst getName]]
+      if { $old_inst eq "NULL" || [$old_inst getLocation] ne [$inst getLocation] \
+             || [$old_inst getOrient] ne [$inst getOrient] \
+             || [[$old_inst getMaster] getName] ne [[$inst getMaster] getName] } {
+        set changed 1
+      }
+    }
+    foreach iterm [$old getITerms] {
+      lappend old_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach port [$net getBTerms] {
+      lappend pins [$port getName]
+    }
+    foreach port [$old getBTerms] {
+      lappend old_pins [$port getName]
+    }
+    if { $changed || [lsort $pins] ne [lsort $old_pins] } {
+      lappend touched $net
+    }
+  }
+  odb::dbDatabase_destroy $start
+  return $touched
+}
+
+# The router's callbacks mark a net for rerouting when a pin connects
+proc reconnect { net } {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A net that had no wire when the session began is unknown to the
+# incremental global router, which gives it no guide however its pins
+# change. It is made again inside the incremental window under its name.
+proc recreate { net } {
+  set block [ord::get_db_block]
+  set name  [$net getName]
+  set fresh [odb::dbNet_create $block "${name}_eco1_new"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach port [$net getBTerms] {
+    $port disconnect
+    $port connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  return $fresh
+}
+
+global_route -start_incremental
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Released nets keep the release's extracted parasitics, and new and
+# touched nets are estimated from placement. Extraction is not run here,
+# because it reorders the wires of every net it reads, and the detailed
+# router then took the released wires for new ones (28,261 nets differed
+# from the start and iteration 0 read about 500,000 violations).
+set touched [touched_nets $::env(ECO1_START)/6_final.odb]
+set unrouted 0
+set nets {}
+foreach net $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    reconnect $net
+    lappend nets $net
+  } else {
+    lappend nets [recreate $net]
+    incr unrouted
+  }
+}
+set touched $nets
+utl::info FLW 981 "Nets touched by the cones and scan stages: [llength $touched], $unrouted of them new."
+
+estimate_parasitics -placement
+read_spef $::env(ECO1_START)/6_final.spef
+report_slack "Before repair"
+report_checks -path_delay min -format end -group_path_count 10
+report_checks -path_delay max -format end -group_path_count 10
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Untouched released nets, and released cells with no pin on a touched
+# net, are kept out of the repair, so that it buffers and sizes around the
+# ECO's own cells and nets only. The released paths were signed off as
+# they are. A cell on a touched net stays free, since the resizer cannot
+# buffer a net in front of a dont_touch load (RSZ-3006).
+set start_names [dict create]
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO1_START)/6_final.odb
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+  dict set start_names [$inst getName] 1
+}
+odb::dbDatabase_destroy $start_db
+
+set touched_names [dict create]
+set free_insts [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+  foreach iterm [$net getITerms] {
+    dict set free_insts [[$iterm getInst] getName] 1
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_names $name] && ![dict exists $free_insts $name] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $touched_names [$net getName]] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
+repair_design_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -skip_buffer_removal -verbose
+report_slack "After repair"
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Repair cells take the ECO's prefix, so that one pattern names every
+# cell that the ECO adds besides its registers
+set cone_added [read_names $stem.added]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_names $name] && ![string match eco1_* $name] \
+         && [lsearch -exact $cone_added $name] < 0 } {
+    $inst rename eco1_$name
+    incr renamed
+  }
+}
+utl::info FLW 985 "Repair cells renamed: $renamed."
+
+# ============================================================================
+# Placement of new and resized cells
+# ============================================================================
+
+lassign [compare_with_start $::env(ECO1_START)/6_final.odb] moved resized removed
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_names [$inst getName]] } {
+    lappend added [$inst getName]
+  }
+}
+
+set locked [lock_others [concat $added $resized]]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+unlock $locked
+check_placement -verbose
+
+lassign [compare_with_start $::env(ECO1_START)/6_final.odb] moved resized removed
+set removed [lsearch -all -inline -not -glob $removed FILLER*]
+set moved_only [lsearch -all -inline -not -exact $moved {}]
+foreach name $resized {
+  set moved_only [lsearch -all -inline -not -exact $moved_only $name]
+}
+if { [llength $moved_only] } {
+  utl::error FLW 982 "Released cells moved without a resize: [lrange $moved_only 0 9]."
+}
+
+# ============================================================================
+# Global route of the touched nets
+# ============================================================================
+
+set touched [touched_nets $::env(ECO1_START)/6_final.odb]
+foreach net $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  reconnect $net
+}
+global_route -end_incremental
+
+set missing {}
+foreach net $touched {
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend missing [$net getName]
+  }
+}
+if { [llength $missing] } {
+  utl::error FLW 986 "[llength $missing] nets to reroute have no guide, first [lrange $missing 0 9]."
+}
+
+# The global router leaves guides on every net. Only the nets without
+# wires keep theirs, so that the detailed router has no released net to
+# route.
+set guided 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    $net clearGuides
+  } elseif { [llength [$net getGuides]] } {
+    incr guided
+  }
+}
+utl::info FLW 983 "Nets to reroute: [llength $touched], $guided of them with guides."
+
+set output $::env(RESULTS_DIR)/$::env(ECO1_OUTPUT)
+file copy -force $stem.added $output.added
+file copy -force $stem.removed $output.removed
+utl::info FLW 987 [format "Stage %.1f min." [expr { ([clock seconds] - $start_time) / 60.0 }]]
+odb::write_db [ord::get_db] $output.odb
+
