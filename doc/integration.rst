@@ -350,10 +350,11 @@ The assumptions behind the block's IR-drop sign-off are given below
                                                ``VDD`` first)
    Static drop of the lane, own run            0.414% on ``VDD``, 0.363% on ``VSS`` against 0.6%
                                                (run S20 on L24)
-   Worst static drop over all 200 phases       W6, pending (W6-PENDING)
+   Worst static drop over all 200 phases       1.590% on ``VSS`` at 10 um, 45 um, ``VSS`` first
+                                               (sweep W6)
    Drop of a lane copy, both levels            1.030% at the sign-off phase (runs T20S and S20),
-                                               and with the worst pins of any phase W6, pending
-                                               (W6-PENDING), against 2.4%
+                                               and 1.383% with the worst pins of any phase
+                                               (sweep W6), against 2.4%
    ==========================================  ==================================================
 
 The block's drop budget, 1.8% in the top and 0.6% in each lane at the

@@ -340,8 +340,11 @@ phase. Three bump rows fall on the 143.37 um die at the y phases of 0 to
 ------------------
 
 The sign-off map holds the phase 40 um, 45 um, with ``VDD`` on the first
-bump. It is the phase of the sweep's worst top drop, on ``VDD`` (section
-9.2). It holds 22 bumps, two of each net over each lane and three of each
+bump, the worst phase of sweep W5 on top T19. On T20 it reads 1.527% on
+``VDD`` and 1.566% on ``VSS``, and the worst phase of sweep W6 is 10 um,
+45 um with ``VSS`` first, at 1.590% on ``VSS`` (section 9.2). Every phase
+is within the top's share, and the map moves to the new worst phase at
+the next closing run. It holds 22 bumps, two of each net over each lane and three of each
 net over the center, with 161 feed points (90 on ``VDD``, 71 on ``VSS``)
 on the strap map of T20.
 
@@ -586,21 +589,21 @@ each floorplan, and the sweep stops before any sign-off run when it fails.
 9 Sign-off figures
 ==================
 
-The figures below are those of release 1.2, made by the runs in the
-following table (*Lane and Top at the 54% Outline*, section 11).
+The figures below are those of release 1.3, made by the runs in the
+following table (*Closing Run and Release 1.3*).
 
 .. table:: Runs of the release
 
    ======  ===========================================  ================================
    Run     What                                         Result
    ======  ===========================================  ================================
-   L23     Lane database                                --
-   T19     Top database, on L23's views                 --
-   S19     Lane sign-off on L23                         PASS, 29 checks
-   T19S    Top sign-off on T19, at the sign-off phase   PASS, 30 checks, levels on S19
-   W5      Phase sweep on T19, 200 phases               200 of 200 phases pass
-   S19R    Lane release run on L23                      PASS, 29 checks
-   T19R    Top release run on T19                       PASS, 30 checks, levels on S19R
+   L24     Lane database                                --
+   T20     Top database, on L24's views                 --
+   S20     Lane sign-off on L24                         PASS, 29 checks
+   T20S    Top sign-off on T20, at the sign-off phase   PASS, 30 checks, levels on S20
+   W6      Phase sweep on T20, 200 phases               200 of 200 phases pass
+   S20R    Lane release run on L24                      PASS, 29 checks
+   T20R    Top release run on T20                       PASS, 30 checks, levels on S20
    ======  ===========================================  ================================
 
 9.1 Drop at the sign-off phase
@@ -615,62 +618,63 @@ table, at the workload's power and scaled to 1.25 times (section 7).
    Level   Rail    Run     At the workload's   At 1.25 times   Share at     Worst node
                            power                               1.25 times
    ======  ======  ======  ==================  ==============  ===========  ==============================
-   Top     VDD     T19S    1.675% (11.7 mV)    2.094%          2.25%        ``clkbuf_leaf_150_clk_regs``
-   Top     VSS     T19S    1.564% (10.9 mV)    1.955%          2.25%        Table memory 2
-   Lane    VDD     S19     0.414% (2.90 mV)    0.517%          0.75%        Distance memory 3
-   Lane    VSS     S19     0.363% (2.54 mV)    0.453%          0.75%        Leaf buffer of a gated clock
+   Top     VDD     T20R    1.527% (10.7 mV)    1.909%          2.25%        Table memory 3
+   Top     VSS     T20R    1.566% (11.0 mV)    1.958%          2.25%        Table memory 2
+   Lane    VDD     S20R    0.414% (2.90 mV)    0.517%          0.75%        Distance memory 3
+   Lane    VSS     S20R    0.363% (2.54 mV)    0.453%          0.75%        Leaf buffer of a gated clock
    ======  ======  ======  ==================  ==============  ===========  ==============================
 
 9.2 Phase sweep
 ---------------
 
-The worst drop of each region over the 200 phases of sweep W5 is given in
+The worst drop of each region over the 200 phases of sweep W6 is given in
 the following table. Every phase passed.
 
-.. table:: Worst drop over the 200 phases of sweep W5 (estimates)
+.. table:: Worst drop over the 200 phases of sweep W6 (estimates)
 
    ======================  =========  ============================  =========  ============================
    Region                  ``VDD``    Phase                         ``VSS``    Phase
    ======================  =========  ============================  =========  ============================
-   Top, any point          1.675%     40 um, 45 um, ``VDD`` first   1.589%     10 um, 45 um, ``VSS`` first
-   ``u_lane0`` pins        0.948%     35 um, 45 um, ``VDD`` first   0.544%     35 um, 45 um, ``VSS`` first
-   ``u_lane1`` pins        0.899%     20 um, 45 um, ``VDD`` first   0.519%     40 um, 45 um, ``VDD`` first
-   ``u_lane2`` pins        0.937%     35 um, 45 um, ``VDD`` first   0.499%     25 um, 45 um, ``VSS`` first
-   ``u_lane3`` pins        0.992%     35 um, 45 um, ``VDD`` first   0.538%     40 um, 45 um, ``VDD`` first
+   Top, any point          1.527%     40 um, 45 um, ``VDD`` first   1.590%     10 um, 45 um, ``VSS`` first
+   ``u_lane0`` pins        0.969%     20 um, 45 um, ``VSS`` first   0.544%     35 um, 45 um, ``VSS`` first
+   ``u_lane1`` pins        0.967%     20 um, 45 um, ``VSS`` first   0.515%     40 um, 45 um, ``VDD`` first
+   ``u_lane2`` pins        0.959%     20 um, 45 um, ``VSS`` first   0.499%     25 um, 45 um, ``VSS`` first
+   ``u_lane3`` pins        0.912%     45 um, 5 um, ``VSS`` first    0.536%     35 um, 45 um, ``VDD`` first
    ======================  =========  ============================  =========  ============================
 
-At 1.25 times the power the top's worst is 2.094% on ``VDD`` and 1.986%
+At 1.25 times the power the top's worst is 1.909% on ``VDD`` and 1.988%
 on ``VSS``, against 2.25%.
 
 9.3 Drop per lane copy
 ----------------------
 
 The total drop of each lane copy at the sign-off phase is given in the
-following table (``scripts/ir_copies.py`` on T19S and S19). The last two
-rows add the lane's own worst drop to the worst pins of any phase of W5.
+following table (``scripts/ir_copies.py`` on T20R and S20R, the same as
+on T20S and S20). The last two rows add the lane's own worst drop to the
+worst pins of any phase of W6.
 
-.. table:: Drop per lane copy, runs T19S, W5 and S19 (estimates)
+.. table:: Drop per lane copy, runs T20R, W6 and S20R (estimates)
 
    ===========  ======  ================  ================  =========  ================
    Copy         Rail    Top at the pins   Lane's own worst  Sum        Sum at 1.25
-                        (T19S)            (S19)                        times
+                        (T20R)            (S20R)                       times
    ===========  ======  ================  ================  =========  ================
-   ``u_lane0``  VDD     0.271%            0.414%            0.685%     0.856%
-   ``u_lane0``  VSS     0.536%            0.363%            0.899%     1.124%
-   ``u_lane1``  VDD     0.247%            0.414%            0.661%     0.826%
-   ``u_lane1``  VSS     0.519%            0.363%            0.882%     1.102%
-   ``u_lane2``  VDD     0.269%            0.414%            0.683%     0.853%
-   ``u_lane2``  VSS     0.464%            0.363%            0.826%     1.033%
-   ``u_lane3``  VDD     0.278%            0.414%            0.692%     0.865%
-   ``u_lane3``  VSS     0.538%            0.363%            0.901%     1.126%
-   ``u_lane3``  VDD     0.992% (W5)       0.414%            1.406%     1.758%
-   ``u_lane0``  VSS     0.544% (W5)       0.363%            0.907%     1.134%
+   ``u_lane0``  VDD     0.610%            0.414%            1.024%     1.280%
+   ``u_lane0``  VSS     0.532%            0.363%            0.895%     1.119%
+   ``u_lane1``  VDD     0.586%            0.414%            1.000%     1.250%
+   ``u_lane1``  VSS     0.515%            0.363%            0.878%     1.097%
+   ``u_lane2``  VDD     0.607%            0.414%            1.021%     1.277%
+   ``u_lane2``  VSS     0.460%            0.363%            0.823%     1.029%
+   ``u_lane3``  VDD     0.616%            0.414%            1.030%     1.288%
+   ``u_lane3``  VSS     0.534%            0.363%            0.897%     1.121%
+   ``u_lane0``  VDD     0.969% (W6)       0.414%            1.383%     1.729%
+   ``u_lane0``  VSS     0.544% (W6)       0.363%            0.907%     1.134%
    ===========  ======  ================  ================  =========  ================
 
 Every row is within 2.4%, or 3% at 1.25 times the power. The worst copy
-at the sign-off phase is ``u_lane3`` on ``VSS`` at 0.901% (1.126% at 1.25
-times), and with the worst pins of any phase ``u_lane3`` on ``VDD`` at
-1.406% (1.758% at 1.25 times).
+at the sign-off phase is ``u_lane3`` on ``VDD`` at 1.030% (1.288% at 1.25
+times), and with the worst pins of any phase ``u_lane0`` on ``VDD`` at
+1.383% (1.729% at 1.25 times).
 
 9.4 Drop maps
 -------------
@@ -683,21 +687,21 @@ at its own pins.
 .. figure:: images/ir_fps_top_vdd.png
    :width: 100%
 
-   ``VDD`` drop of the top at 1.25 times the power, run T19S, at the
+   ``VDD`` drop of the top at 1.25 times the power, run T20R, at the
    sign-off phase.
 
 .. figure:: images/ir_fps_top_vss.png
    :width: 100%
 
-   ``VSS`` drop of the top at 1.25 times the power, run T19S, at the
+   ``VSS`` drop of the top at 1.25 times the power, run T20R, at the
    sign-off phase.
 
 .. figure:: images/ir_fps_lane_vdd.png
    :width: 80%
 
-   ``VDD`` drop of the lane at 1.25 times the power, run S19.
+   ``VDD`` drop of the lane at 1.25 times the power, run S20R.
 
 .. figure:: images/ir_fps_lane_vss.png
    :width: 80%
 
-   ``VSS`` drop of the lane at 1.25 times the power, run S19.
+   ``VSS`` drop of the lane at 1.25 times the power, run S20R.

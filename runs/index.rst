@@ -311,8 +311,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          run, phase 40 um, 45 um, VDD first          hold +8.5 ps, ir 1.527%/1.566%, 293.02 mW
    V2    as V1 on L24 with T20, in the closing run   pass within the stated corrections: up to +5.2 ps (SS)
                                                      and +9.7 ps (FF) setup, +0.8 ps and +7.4 ps hold
-   W6    ``scripts/ir_sweep.py``, all 200 phases on  W6-INDEX
-         T20, closing run
+   W6    ``scripts/ir_sweep.py``, all 200 phases on  all pass: worst top VSS 1.590% (10 um, 45 um, VSS
+         T20, closing run                            first), VDD 1.527% (40 um, 45 um, VDD first); lane
+                                                     pins at most 0.969% (VDD) and 0.544% (VSS)
    S20R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
          L24, commit 68d3d95
    T20R  ``signoff/fps_top.toml --release`` on T20,  PASS: 30 checks pass, levels on S20; ir 1.527%/1.566%;

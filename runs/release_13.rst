@@ -51,8 +51,10 @@ placement on.
    IR scale check        T20S, ``VDD``                    pass: 0.0010 mV largest node difference
    Drop per lane copy    T20S and S20                     pass: worst 1.030% (``u_lane3``, ``VDD``), 1.288%
                                                           at 1.25 times
-   IR sweep              W6, 200 phases on T20            W6-RESULT
-   Drop per lane copy,   W6 and S20                       W6-COPIES
+   IR sweep              W6, 200 phases on T20            pass: 200 of 200 phases, worst 1.590% on ``VSS``
+                                                          at 10 um, 45 um, ``VSS`` first
+   Drop per lane copy,   W6 and S20                       pass: worst 1.383% (``u_lane0``, ``VDD``), 1.729%
+                                                          at 1.25 times
    worst phase
    ====================  ===============================  ===================================================
 
@@ -63,6 +65,18 @@ hold +8.5 ps at FF, port skew 23.5 ps (``clk``) and 14.6 ps
 (``fab_clk``), drop 1.527% on ``VDD`` and 1.566% on ``VSS`` (table
 memories 3 and 2), 293.02 mW and 42,008 placed cells, and its level check
 on S20.
+
+``make signoff`` ended ``17 passed, 1 failed: flat_timing`` after 215
+minutes, of which the sweep W6 took 81 minutes at 14 phases at a time,
+beside the release run T20R and a development run of ECO 1.
+
+W6 moved the worst phase. On T19 (W5) the worst top drop was 1.675% on
+``VDD`` at 40 um, 45 um with ``VDD`` first, the phase of the sign-off
+bump map. On T20 that phase reads 1.527% and 1.566%, and the worst of the
+200 phases is 1.590% on ``VSS`` at 10 um, 45 um with ``VSS`` first, 0.024
+points above it. Every phase is within the 1.8% share, but T20S and T20R
+ran at the earlier worst phase. The next closing run must take the
+sign-off bump map at the new worst phase.
 
 2 Flat timing miss
 ==================

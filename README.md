@@ -32,6 +32,10 @@ What is not done:
   reference over the lanes' registers too, which puts it 12.5 ps later
   (runs/release_13.rst, section 2). It needs 9 ps more on those paths, or
   a flat check with the top's own reference, and then a new clean run.
+- The worst bump phase moved on T20 to 10 um, 45 um with `VSS` first
+  (1.590% on `VSS`, within the 1.8% share in all 200 phases of sweep W6),
+  while the sign-off runs T20S and T20R used the earlier worst phase. The
+  sign-off bump map moves with the next closing run.
 - The lane views still read lane boundary paths up to 9.7 ps (setup) and
   7.4 ps (hold) better than flat timing, because a lumped pin capacitance
   cannot express the lane's resistive clock input net. The corrections
@@ -73,8 +77,8 @@ static solve (doc/power_grid.rst, section 7).
 | Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S20 |
 | Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 23.5 ps and 14.6 ps at SS in func | T20S |
 | Static IR drop, lane share at the workload's power | 0.6% per rail (0.75% at 1.25x) | VDD 0.414%, VSS 0.363% (0.517% and 0.453% at 1.25x) | S20 |
-| Static IR drop, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.527%, VSS 1.566% at the sign-off phase (1.909% and 1.958% at 1.25x); worst of 200 phases W6-PENDING | T20S, W6 |
-| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.288% (u_lane3, VDD) at the sign-off phase; W6-PENDING with the worst pins of any phase | T20S, S20, W6 |
+| Static IR drop, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.527%, VSS 1.566% at the sign-off phase (1.909% and 1.958% at 1.25x); worst of 200 phases 1.590% on VSS (10 um, 45 um, VSS first; 1.988% at 1.25x) | T20S, W6 |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.288% (u_lane3, VDD) at the sign-off phase; 1.729% (u_lane0, VDD) with the worst pins of any phase | T20S, S20, W6 |
 | Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L24 and T20 |
 | No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T20 and L24 |
 | Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S20, T20S |
@@ -108,8 +112,11 @@ each level's share marked, are drawn from S20R and T20R
 (doc/images/ir_fps_*.png, doc/power_grid.rst, section 9.4). Every lane
 copy, with the top's drop at its pins and the lane's own worst drop
 added, stays within 3% at 1.25 times the power: 1.288% at worst
-(u_lane3, `VDD`) at the sign-off phase, W6-PENDING with the worst pins of
-the 200-phase sweep. The release's own flat timing check fails as stated
+(u_lane3, `VDD`) at the sign-off phase, and 1.729% (u_lane0, `VDD`) with
+the worst pins of the 200-phase sweep W6. W6 also found that the worst
+phase moved on T20, to 10 um, 45 um with `VSS` first (1.590% on `VSS`,
+within the 1.8% share), while T20S and T20R ran at the earlier worst
+phase (runs/release_13.rst, section 1). The release's own flat timing check fails as stated
 above.
 
 The hand-off views of both levels are built by `make views` and
