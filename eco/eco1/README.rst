@@ -340,8 +340,8 @@ existed. They have not been run on T20.
            dead gates removed                          182 removed
    place   Legalization of new cells, every released   mean move 3.9 um, largest 18.0 um, no released cell
            cell locked                                 moved
-   scan    Each new flop stitched ahead of the nearest chains 17 and 18 longer by 23 and 9; no chain end
-           chain flop on its clock leaf                changed
+   scan    Each new flop stitched ahead of the         chains 17 and 18 longer by 23 and 9; no chain end
+           nearest chain flop on its clock leaf        changed
    groute  Repair of setup and hold on the new paths,  setup +3.8 ps, hold +5.8 ps after 48 buffers, 2 hold
            incremental global route                    buffers and 23 resized cells (mixed parasitics)
    droute  Detailed route, fill, frozen exceptions     not completed: stopped three times by the memory
