@@ -81,9 +81,14 @@ set_input_delay  -max $input_stream_budget {*}$fabric_outside [get_ports {in_val
 set_output_delay -min 0                    {*}$fabric_outside [get_ports in_ready]
 set_output_delay -max $input_stream_budget {*}$fabric_outside [get_ports in_ready]
 
-# Output stream
-set_input_delay  -min 0                     {*}$core_outside [get_ports out_ready]
-set_input_delay  -max $output_stream_budget {*}$core_outside [get_ports out_ready]
+# Output stream. out_ready_flow_margin is set by the flow SDC only (see
+# there); the sign-off modes and the views leave it at 0.
+if { ![info exists out_ready_flow_margin] } {
+  set out_ready_flow_margin 0
+}
+set_input_delay  -min 0 {*}$core_outside [get_ports out_ready]
+set_input_delay  -max [expr {$output_stream_budget + $out_ready_flow_margin}] \
+  {*}$core_outside [get_ports out_ready]
 set_output_delay -min 0                     {*}$core_outside [get_ports {out_valid out_data[*]}]
 set_output_delay -max $output_stream_budget {*}$core_outside [get_ports {out_valid out_data[*]}]
 

@@ -10,6 +10,16 @@ set input_stream_budget  560
 set output_stream_budget 470
 set port_budget          470
 
+# Setup from out_ready reads about 12.5 ps worse in flat timing than at the
+# top's sign-off. The budget's reference, the mean clock arrival at the
+# port registers (at_mean_arrival), counts the lanes' registers in the flat
+# netlist: on top T20 (lanes L24) it fell on a lane register 12.5 ps later
+# than the top's own reference, and the 38 paths from out_ready into the
+# output register's enables read -8.7 ps at SS flat against +3.8 ps at the
+# top's sign-off. The flow therefore times out_ready's budget 20 ps longer;
+# sign-off's mode files do not carry this margin.
+set out_ready_flow_margin 20
+
 source constraints/fps_top.common.sdc
 
 # Test ports
