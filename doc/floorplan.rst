@@ -58,9 +58,9 @@ table.
    Die area (specification goal 15,900 to 16,600)      16,274 um2
    ==================================================  ===============
 
-At placement the lane fills 49.2% of this core (lane L24, 7,794 um2), and
+At placement the lane fills 49.2% of this core (lane L25, 7,794 um2), and
 the 767 um2 that L13 added after placement would bring it to 54.0%. The
-routed lane L24 fills 54.1% (section 9).
+routed lane L25 fills 54.1% (section 9).
 
 The block is 4 x 114.156 um of lanes, two channels of 10 um and a center
 of 104 um, which is 580.662 um on whole sites, and 143.37 um high (529
@@ -266,12 +266,12 @@ macro placement.
 8 Placement results
 ===================
 
-The lane L24 was built through detailed placement, and its placed
-database equals that of L23 byte for byte. Its placement figures equal
-those of run L15, the first at the outline of section 2. The results are
-listed in the following table.
+The lane L25 was built through detailed placement, and its placed
+database equals those of L24 and L23 byte for byte. Its placement
+figures equal those of run L15, the first at the outline of section 2.
+The results are listed in the following table.
 
-.. table:: Lane after detailed placement, lane L24
+.. table:: Lane after detailed placement, lane L25
 
    ======================================  ======================================
    Figure                                  Value
@@ -284,29 +284,29 @@ listed in the following table.
 .. figure:: images/fps_lane_place.png
    :width: 60%
 
-   Lane L24 after detailed placement, with the pins on the east edge,
-   drawn from L22, whose placed database L24 repeats.
+   Lane L25 after detailed placement, with the pins on the east edge,
+   drawn from L22, whose placed database L25 repeats.
 
 9 Routed results
 ================
 
-Lane L24 is routed on M2 to M5 with no router violation and passes
-sign-off in run S20, its routing, LVS and DRC checks included. After the
+Lane L25 is routed on M2 to M5 with no router violation and passes
+sign-off in run S21, its routing, LVS and DRC checks included. After the
 clock tree, the hold repair and the ECO stages it holds 34,482 placed
 cells and fills 54.1% of its core, within one point of the 54% of section
 2. The tree step places the tree buffers on the M5 strap pairs where
 room allows, and the port registers are balanced again after global route (*Lane and
 Top at the 54% Outline*, sections 8 and 9). The static drop peaks at
 0.414% on VDD and 0.363% on VSS against the lane's share of 0.6% (*Sampler
-Power Grid*, section 9.1). The top T20 on L24's views holds 42,008 placed
-cells in the outline of section 10 and passes sign-off in run T20S. The
-picture below was drawn from L22, whose routed database L23 and L24
+Power Grid*, section 9.1). The top T21 on L25's views holds 42,028 placed
+cells in the outline of section 10 and passes sign-off in run T21S. The
+picture below was drawn from L22, whose routed database L23, L24 and L25
 repeat.
 
 .. figure:: images/fps_lane_final.png
    :width: 60%
 
-   The routed lane L24, with M3 to M5 shown.
+   The routed lane L25, with M3 to M5 shown.
 
 10 Block floorplan
 ==================
@@ -322,12 +322,12 @@ following table, with the run that measured each.
    ======================================  ==============================  ===========
    Figure                                  Value                           Source
    ======================================  ==============================  ===========
-   Die                                     580.662 x 143.37 um, 4.05:1     T20
+   Die                                     580.662 x 143.37 um, 4.05:1     T21
                                            (83,249 um2)
-   Lanes (lower left x)                    0, 124.156, 342.350 (MY),       T20
+   Lanes (lower left x)                    0, 124.156, 342.350 (MY),       T21
                                            466.506 (MY) um
-   Center                                  104.0 x 142.83 um (14,860 um2)  T20
-   Cells and tables in center and          6,050 um2 and 936 um2, 47.0%    T20, placed
+   Center                                  104.0 x 142.83 um (14,860 um2)  T21
+   Cells and tables in center and          6,052 um2 and 936 um2, 47.0%    T21, placed
    channels, over the center
    Same at 96.8 um of center               6,334 um2 and 936 um2, 52.6%;   T11, placed
                                            global route congested

@@ -18,21 +18,25 @@ leave on the south long edge toward the feature engine. The block is
 placed from its LEF abstract and timed from its Liberty views. It uses
 the bumps over its own outline and needs no other supply connection.
 
-The figures in these notes are those of release 1.3, which comes from a
-``make signoff`` in an empty build folder: lane L24, top T20 built on
-L24's views, their sign-off runs S20 and T20S and their release runs S20R
-and T20R (*Closing Run and Release 1.3*; *Sampler Runs*). The database of
-L24 is byte-identical to that of L23, apart from the date stamps of the
-GDS and SPEF files, but its Liberty views are those of section 2.1. T20
-was built again from placement on those views, with the floorplan and
-grid of T19. Where the views of a later release differ, the views govern.
+The figures in these notes are those of release 1.3, which comes from
+the second of its two closing runs, a ``make signoff`` in an empty build
+folder at commit 8f23008: lane L25, top T21 built on L25's views, and
+their sign-off runs S21 and T21S (*Closing Runs and Release 1.3*,
+section 3; *Sampler Runs*). The final DEF, netlist and Liberty views of
+L25 equal those of L24, whose database is byte-identical to that of L23
+apart from the date stamps of the GDS and SPEF files, and whose Liberty
+views are those of section 2.1. T21 was built on those views with the
+floorplan and grid of T19. Where the views of a later release differ,
+the views govern.
 
-Both levels pass sign-off. S20 and T20S end in ``SIGNOFF PASS``, the
-top's level check included, and so do the release runs S20R and T20R.
-T20S met setup by 3.8 ps at SS and hold by 8.5 ps at FF. Flat timing of
-T20 with the four lanes misses setup at SS by 8.7 ps on one input port
-(section 5). The pin positions of section 3 are unchanged since L17e and
-T12.
+Both levels pass sign-off. S21 and T21S end in ``SIGNOFF PASS``, the
+top's level check included, and so do the release runs S21R and T21R.
+T21S met setup by 6.6 ps at SS and hold by 6.0 ps at FF. Flat timing of
+T21 with the four lanes meets setup by 6.6 ps at SS and hold by 2.0 ps
+at FF. The first closing run (commit 68d3d95, lane L24, top T20) missed
+setup in flat timing by 8.7 ps on the input port ``out_ready``, which
+the second run fixed (section 5). The pin positions of section 3 are
+unchanged since L17e and T12.
 
 2 Hand-off views
 ================
@@ -146,10 +150,11 @@ slack that they give on lane boundary paths.
    FF      Hold   6.7 ps                    none (9.1 ps worse)       8 ps
    ======  =====  ========================  ========================  ==========
 
-In release 1.3's own check (run V2, lane L24 with top T20) the largest
-gaps were 5.2 ps and 0.8 ps at SS and 9.7 ps and 7.4 ps at FF, setup
-and hold, within the corrections. The largest gaps are on ``u_lane1``,
-whose clock pin was driven by a ``BUFx2`` through 19.5 fF on T19. Flat timing of the whole hierarchy
+In release 1.3's own check (run V3, lane L25 with top T21) the largest
+gaps were 5.7 ps and 0.8 ps at SS and 10.0 ps and 0.5 ps at FF, setup
+and hold, within the corrections. The largest, 10.0 ps of setup at FF,
+is on ``u_lane1``, whose clock pin is driven by a ``BUFx2`` (through
+19.5 fF on T19). Flat timing of the whole hierarchy
 (``make check-flat-timing``) remains the sign-off of these paths, and
 ``make signoff`` checks the views against flat timing with these
 corrections.
@@ -157,15 +162,15 @@ corrections.
 3 Outline and pins
 ==================
 
-The block's outline in run T20 is 580.662 x 143.37 um, with its origin at
+The block's outline in run T21 is 580.662 x 143.37 um, with its origin at
 the lower left corner. The views and the bump sweep of section 6 cover
 the block as drawn (R0), and no other orientation has been checked. The
 abstract obstructs M1 to M9 over the whole outline, so no SoC wire may
 cross the block. Every signal pin is a 0.024 x 0.084 um M5 shape on the
-north or south die edge. The pin centres in the LEF of T20 are given
+north or south die edge. The pin centres in the LEF of T21 are given
 below. They are unchanged since T12.
 
-.. table:: Pin positions of ``fps_top``, run T20
+.. table:: Pin positions of ``fps_top``, run T21
 
    ======  ===================================================  ==================
    Edge    Pins                                                 x (um)
@@ -187,17 +192,17 @@ their ends on M8 and M6 at the east and west die edges.
 3.1 Lane
 --------
 
-The lane of run L24 is 114.156 x 142.56 um, with its origin at the lower
+The lane of run L25 is 114.156 x 142.56 um, with its origin at the lower
 left corner (*Lane Partition Floorplan*, sections 2 to 4). Its abstract
 obstructs M1 to M5 from x = 1.08 um to the east edge over the lane's full
 height. Every signal pin is a 0.24 x 0.024 um M4 shape on the east
 die edge (x = 113.916 to 114.156 um). The pins lie at a pitch of
 0.384 um, with 3.456 um between groups. Within a group the ports are in
 name order and bus bits ascend from north to south, so bit 0 is the
-northmost. The pin centres in the LEF of L24 are given below. They are
+northmost. The pin centres in the LEF of L25 are given below. They are
 unchanged since L17e.
 
-.. table:: Pin positions of ``fps_lane``, run L24, north to south
+.. table:: Pin positions of ``fps_lane``, run L25, north to south
 
    ====================  ==================================================  =====  ==================
    Group                 Ports                                               Pins   y (um)
@@ -228,31 +233,31 @@ the lane.
 The clocks are given below. The two clocks have no phase relation, and
 no timing path is expected between them outside the block. The port
 budgets of section 5 count from the mean clock arrival at the block's
-registers, which the table gives for each corner of T20. The SoC clock
+registers, which the table gives for each corner of T21. The SoC clock
 tree must therefore reach the block's clock pins that much before it
 reaches the registers that talk to the block, so that both meet the same
 edge.
 
-.. table:: Clocks of ``fps_top``, run T20
+.. table:: Clocks of ``fps_top``, run T21
 
    ===========  ========  ===========  =========  ==========================  ===========
    Clock        Period    Uncertainty  Pin        Mean arrival at the         Clock-tree
                 (least)   setup, hold  cap. (SS)  registers, SS / TT / FF     arcs, SS
    ===========  ========  ===========  =========  ==========================  ===========
-   ``clk``      943 ps    28, 8 ps     5.5 fF     592.6 / 453.4 / 374.7 ps    240.4 and
-                                                                              290.2 ps
-   ``fab_clk``  1,250 ps  35, 8 ps     7.1 fF     166.2 / 122.8 / 98.4 ps     120.7 and
-                                                                              146.4 ps
+   ``clk``      943 ps    28, 8 ps     5.5 fF     609.0 / 466.0 / 385.2 ps    253.7 and
+                                                                              306.7 ps
+   ``fab_clk``  1,250 ps  35, 8 ps     7.2 fF     166.3 / 122.9 / 98.5 ps     120.6 and
+                                                                              145.7 ps
    ===========  ========  ===========  =========  ==========================  ===========
 
-The mean arrivals are those that the sign-off run T20S computed for the
-port budgets on the routed database of T20, one corner a session, with
+The mean arrivals are those that the sign-off run T21S computed for the
+port budgets on the routed database of T21, one corner a session, with
 the func constraints. The pin capacitances and clock-tree arcs are read
-from T20's Liberty views. The lane's figures come in the same way from
-run S20 and the views of L24 and are given below. The lane's ``clk`` pin
+from T21's Liberty views. The lane's figures come in the same way from
+run S21 and the views of L25 and are given below. The lane's ``clk`` pin
 loads 18.1 fF at SS.
 
-.. table:: Clock arrival of ``fps_lane``, run L24
+.. table:: Clock arrival of ``fps_lane``, run L25
 
    ======  ===================  ==========================  ================
    Corner  Mean arrival at the  Clock-tree arcs, min and    Midpoint of the
@@ -265,7 +270,7 @@ loads 18.1 fF at SS.
 
 Note that the Liberty's clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) do not give this arrival. For the top's ``clk``
-at SS they read 240.4 ps and 290.2 ps, against a mean of 592.6 ps (T20).
+at SS they read 253.7 ps and 306.7 ps, against a mean of 609.0 ps (T21).
 A clock tree balanced on those arcs alone, as OpenROAD's clock tree
 synthesis does for a macro, misses the block's registers by more than
 300 ps, which the output budgets cannot absorb (section 9).
@@ -284,8 +289,8 @@ reset port reaches only the first stages of its synchronizers, within
 Each budget below is the share of the cycle outside the block, as an
 input delay for an input and an output delay for an output, counted from
 the clock's mean arrival of section 4. The minimum delays are 0 ps, so
-the block keeps every hold margin to itself. T20 met the budgets in run
-T20S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
+the block keeps every hold margin to itself. T21 met the budgets in run
+T21S with each input driven by ``BUFx2_ASAP7_75t_L`` and each output
 loaded with 10 fF, and a weaker driver or a larger load uses up budget
 outside the block.
 
@@ -312,18 +317,24 @@ static in every mode (both low in ``func`` and ``mbist``, both high in
 
 In timing of the block each budget is applied at a reference pin, the
 clock pin of the register whose arrival at SS is nearest the mean of
-section 4. T20S and the hand-off mode files of T20 take the top's own
-registers and use ``u_join.lane_best[157]`` for ``clk`` and
-``u_input_fifo.gen_entry[7].value[45]`` for ``fab_clk``. Flat timing of
-T20 with the four lanes (``make check-flat-timing``) measures the mean
-over every register of ``clk``, the lanes' included, and its reference
-pin is a lane register (``u_lane0/gen_unit[1].u_unit.cross_low[10]``)
-whose clock arrives 12.5 ps later. Every ``clk`` input budget then
-starts 12.5 ps later. On the 38 paths from ``out_ready`` into the enables
-of ``u_output.out_data`` this leaves setup at SS 8.7 ps short, where T20S
-reads +3.8 ps on the worst of them. This is a known miss of the flat
-check of release 1.3, and it is open (*Closing Run and Release 1.3*,
-section 2). Hold in the same flat run is met by 2.0 ps at FF.
+section 4. T21S and the hand-off mode files of T21 take the top's own
+registers and use ``u_scan.key[30]`` for ``clk`` and
+``u_input_fifo.gen_entry[5].value[41]`` for ``fab_clk``. Flat timing of
+the block with the four lanes (``make check-flat-timing``) measures the
+mean over every register of ``clk``, the lanes' included, so its
+reference pin is a lane register and every ``clk`` input budget starts
+later than in the block's own timing.
+
+In the first closing run this gap was 12.5 ps on T20, and the 38 paths
+from ``out_ready`` into the enables of ``u_output.out_data`` read setup
+at SS 8.7 ps short in flat timing, against +3.8 ps in T20S (*Closing
+Runs and Release 1.3*, section 2). The top's flow therefore closes
+``out_ready`` against a budget 20 ps longer than the published one
+(``out_ready_flow_margin`` in ``constraints/fps_top.flow.sdc``). The mode
+files and the views keep the budget of the table above. On T21 the worst
+``out_ready`` path reads +16.0 ps at SS in flat timing, and the flat run
+meets setup by 6.6 ps at SS (``u_dispatch.u_join_queue.next[3]`` into
+``u_join``) and hold by 2.0 ps at FF inside the lanes.
 
 6 Supply and bumps
 ==================
@@ -342,19 +353,19 @@ The assumptions behind the block's IR-drop sign-off are given below
    ==========================================  ==================================================
    Bump grid                                   50 um pitch, ``VDD`` and ``VSS`` alternating in
                                                both directions, 16 um square landing
-   Bumps on the block                          22 to 36 over every phase of the grid (T20), 22
+   Bumps on the block                          22 to 36 over every phase of the grid (T21), 24
                                                at the sign-off phase
-   Power in the busiest window, lanes counted  293.02 mW (run T20S)
-   Static drop at the sign-off phase           1.527% on ``VDD``, 1.566% on ``VSS`` against 1.8%
-                                               for the block (run T20S, phase 40 um, 45 um,
-                                               ``VDD`` first)
+   Power in the busiest window, lanes counted  292.86 mW (run T21S)
+   Static drop at the sign-off phase           1.465% on ``VDD``, 1.589% on ``VSS`` against 1.8%
+                                               for the block (run T21S, phase 10 um, 45 um,
+                                               ``VSS`` first)
    Static drop of the lane, own run            0.414% on ``VDD``, 0.363% on ``VSS`` against 0.6%
-                                               (run S20 on L24)
-   Worst static drop over all 200 phases       1.590% on ``VSS`` at 10 um, 45 um, ``VSS`` first
-                                               (sweep W6)
-   Drop of a lane copy, both levels            1.030% at the sign-off phase (runs T20S and S20),
-                                               and 1.383% with the worst pins of any phase
-                                               (sweep W6), against 2.4%
+                                               (run S21 on L25)
+   Worst static drop over all 200 phases       1.589% on ``VSS`` at 5 um, 45 um, ``VDD`` first
+                                               (sweep W7 on T21)
+   Drop of a lane copy, both levels            1.330% at the sign-off phase (runs T21S and S21),
+                                               and 1.353% with the worst pins of any phase
+                                               (sweep W7 on T21), against 2.4%
    ==========================================  ==================================================
 
 The block's drop budget, 1.8% in the top and 0.6% in each lane at the
@@ -369,7 +380,7 @@ The block has full scan with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Chains 0 to 15 run through the lanes, four for each
 lane in the order ``u_lane0`` to ``u_lane3``, with 915 or 916 flip-flops
 each. Chains 16 to 18 hold the top's flip-flops on ``clk`` and chain 19
-those on ``fab_clk``. The routed netlists of T20 and L24 hold 23,265
+those on ``fab_clk``. The routed netlists of T21 and L25 hold 23,265
 scan flip-flops (8,613 in the top and 3,663 in each lane), all on a
 chain. The kit's scan flip-flop has only an inverting output, so a chain
 returns its data inverted when it holds an odd number of flip-flops. The
@@ -432,32 +443,32 @@ ports are listed but not judged.
    scripts/integration_check.sh fps_lane build/fps_lane/results/asap7/fps_lane/base \
      --reference "slow:clk=356.3 typical:clk=264.5 fast:clk=213.9"
    scripts/integration_check.sh fps_top build/fps_top/results/asap7/fps_top/base \
-     --reference "slow:clk=592.6 slow:fab_clk=166.2 typical:clk=453.4 \
-                  typical:fab_clk=122.8 fast:clk=374.7 fast:fab_clk=98.4"
+     --reference "slow:clk=609.0 slow:fab_clk=166.3 typical:clk=466.0 \
+                  typical:fab_clk=122.9 fast:clk=385.2 fast:fab_clk=98.5"
 
 Without ``--reference`` the budgets count from the midpoint of the
-Liberty's clock-tree arcs. The check on the views of lane L24 and top
-T20, with the mean arrivals of section 4, gave the results in the
+Liberty's clock-tree arcs. The check on the views of lane L25 and top
+T21, with the mean arrivals of section 4, gave the results in the
 following table, as worst slack over the ports. The worst figure of a
 failing corner is the worst miss that the check lists.
 
-.. table:: Read-back check on the views of L24 and T20
+.. table:: Read-back check on the views of L25 and T21
 
    ==========  ==================  ========  ==========  ==========  ======
    Run         Reference           Corner    Setup       Input hold  Result
    ==========  ==================  ========  ==========  ==========  ======
-   Lane L24    Arcs' midpoint      SS        +8.4 ps     +69.5 ps    pass
-   Lane L24    Arcs' midpoint      TT, FF    +111.3 ps,  +42.2 ps,   pass
+   Lane L25    Arcs' midpoint      SS        +8.4 ps     +69.5 ps    pass
+   Lane L25    Arcs' midpoint      TT, FF    +111.3 ps,  +42.2 ps,   pass
                                              +173.1 ps   +30.1 ps
-   Lane L24    Stated arrival      SS        +19.7 ps    +80.8 ps    pass
-   Lane L24    Stated arrival      TT, FF    +112.9 ps,  +43.8 ps,   pass
+   Lane L25    Stated arrival      SS        +19.7 ps    +80.8 ps    pass
+   Lane L25    Stated arrival      TT, FF    +112.9 ps,  +43.8 ps,   pass
                                              +166.7 ps   +23.7 ps
-   Top T20     Arcs' midpoint      SS        -196.9 ps   -179.3 ps   fail
-   Top T20     Arcs' midpoint      TT, FF    -9.9 ps,    -142.3 ps,  fail
-                                             passes      -127.9 ps
-   Top T20     Stated arrival      SS        +87.4 ps    +82.8 ps    pass
-   Top T20     Stated arrival      TT, FF    +174.7 ps,  +52.9 ps,   pass
-                                             +225.2 ps   +31.5 ps
+   Top T21     Arcs' midpoint      SS        -196.4 ps   -181.2 ps   fail
+   Top T21     Arcs' midpoint      TT, FF    -10.0 ps,   -143.4 ps,  fail
+                                             passes      -125.2 ps
+   Top T21     Stated arrival      SS        +107.0 ps   +85.4 ps    pass
+   Top T21     Stated arrival      TT, FF    +172.1 ps,  +54.5 ps,   pass
+                                             +197.8 ps   +33.0 ps
    ==========  ==================  ========  ==========  ==========  ======
 
 The lane passes with either reference, because its arcs' midpoint lies
@@ -466,9 +477,9 @@ port for setup is ``scan_out`` at every corner, and for hold
 ``sm_point`` at SS and ``ld_slot`` at TT and FF.
 
 The top passes only with the arrivals of section 4. From its clock-tree
-arcs alone it reads ``out_data`` 196.9 ps over its budget at SS and
-9.9 ps over at TT, and the hold of ``mbist_start`` and ``out_ready``
-short by up to 179.3 ps at every corner. With the stated arrivals its
+arcs alone it reads ``out_data`` 196.4 ps over its budget at SS and
+10.0 ps over at TT, and the hold of ``mbist_start`` and ``out_ready``
+short by up to 181.2 ps at every corner. With the stated arrivals its
 worst ports are ``out_ready`` (setup) and ``in_data`` (hold) at every
 corner.
 

@@ -26,8 +26,8 @@ M9 pitch (section 5.2).
 
 The lane grid is drawn by ``flow/fps_lane/pdn.tcl`` and the top grid by
 ``flow/fps_top/pdn.tcl``. Every width, pitch, offset and via array below
-is what those scripts draw, as found in the final databases of lane L24
-and top T20. Pitches are given for one net. The straps of the two nets
+is what those scripts draw, as found in the final databases of lane L25
+and top T21. Pitches are given for one net. The straps of the two nets
 alternate, ``VSS`` first, and offsets give the centre of the first
 ``VSS`` strap.
 
@@ -76,7 +76,7 @@ beyond it (PDN-0195).
 .. figure:: images/fps_top_floorplan.png
    :width: 100%
 
-   The top T20 after the grid, with M3 to M5 shown. The lanes' M5 is their
+   The top T21 after the grid, with M3 to M5 shown. The lanes' M5 is their
    own obstruction, and the table memories stand in the middle of the
    center.
 
@@ -132,7 +132,7 @@ Inside the lane the current enters each strap at every V5 array under a
 top M6 strap of its net, every 5.4 um, so the pieces put the analysis's
 draw points where the current enters. The M5 run from an array to the
 rails, up to 2.7 um each way, then counts at neither level. At the lane's
-mean current per array (62.10 mW of run S20 at 0.7 V, 88.7 mA, over its
+mean current per array (62.10 mW of run S21 at 0.7 V, 88.7 mA, over its
 546 ``VDD`` arrays, about 0.16 mA) and the ir check's 0.463 ohm a square on M5, that run drops
 about 0.4 mV.
 
@@ -318,8 +318,8 @@ bump grid to within 5 um. Each map is analyzed, and the worst drop of each
 lane copy and of the top over all maps is the sign-off figure.
 
 The bump counts over the sweep are given in the following table. They
-come from ``bump_map.py --sweep`` on the strap map of top T20, whose grid
-is that of T19.
+come from ``bump_map.py --sweep`` on the strap map of top T21, whose grid
+is that of T19 and T20.
 
 .. table:: Bumps over the sweep
 
@@ -339,14 +339,14 @@ phase. Three bump rows fall on the 143.37 um die at the y phases of 0 to
 6.2 Sign-off phase
 ------------------
 
-The sign-off map holds the phase 40 um, 45 um, with ``VDD`` on the first
-bump, the worst phase of sweep W5 on top T19. On T20 it reads 1.527% on
-``VDD`` and 1.566% on ``VSS``, and the worst phase of sweep W6 is 10 um,
-45 um with ``VSS`` first, at 1.590% on ``VSS`` (section 9.2). Every phase
-is within the top's share, and the map moves to the new worst phase at
-the next closing run. It holds 22 bumps, two of each net over each lane and three of each
-net over the center, with 161 feed points (90 on ``VDD``, 71 on ``VSS``)
-on the strap map of T20.
+The sign-off map holds the phase 10 um, 45 um, with ``VSS`` on the first
+bump, the worst phase of sweep W6 on top T20. On T21 it reads 1.465% on
+``VDD`` and 1.589% on ``VSS`` (run T21S). Sweep W7 on T21 finds no phase worse by more than 0.0004
+points: its worst is 1.5891% on ``VSS`` at 5 um, 45 um with ``VDD`` first
+(section 9.2). The map holds 24 bumps,
+with 176 feed points (96 on ``VDD``, 80 on ``VSS``) on the strap map of
+T21. ``u_lane0`` gets three bumps of each net, the other copies and the
+center two of each, and one of each net lands beyond the outer lanes.
 
 7 IR drop budget
 ================
@@ -382,9 +382,9 @@ per-copy table (section 9.3) give that solution scaled by 1.25, which is
 the drop at 1.25 times the power, against the shares and the limit at
 1.25 times. ``scripts/ir_scale_check.py`` checks the scaling. It solves
 one rail at 1.25 times the power and compares the result, node by node,
-with the scaled map. On ``VDD`` of run T20S (96,553 nodes, 293.02 mW
-solved again as 366 mW) the worst drop was 13.3610 mV solved against
-13.3612 mV scaled, and no node differed by more than 0.0010 mV, the
+with the scaled map. On ``VDD`` of run T21S (96,210 nodes, 292.86 mW
+solved again as 366 mW) the worst drop was 12.8230 mV solved against
+12.8225 mV scaled, and no node differed by more than 0.0010 mV, the
 voltage file's rounding step.
 
 7.1 Power window
@@ -436,26 +436,26 @@ to what the kit's Liberty gives the macro, which is 2.69 pJ a cycle on
 every clock pin whether the memory is accessed or not. Every memory
 therefore counts with more than its stated power. The power in the window
 is made up as in the following table (estimates). The split into memories
-and cells is read from the reports of S20 and T20S.
+and cells is read from the reports of S21 and T21S.
 
-.. table:: Power in the window, runs S20 and T20S (estimates)
+.. table:: Power in the window, runs S21 and T21S (estimates)
 
    ===============================================  =============================================
    Item                                             Power
    ===============================================  =============================================
-   Lane memories, stated (run S20)                  2 x 2.8 + 4 x 1.9 = 13.2 mW
-   Lane memories, Liberty (run S20)                 42.89 - 13.2 = 29.69 mW
-   Lane cells (run S20)                             62.10 - 42.89 = 19.21 mW
-   Lane, total (run S20)                            62.10 mW
-   Four lane copies (run T20S)                      4 x 62.10 = 248.40 mW
-   Table memories (run T20S)                        276.62 - 248.40 = 28.22 mW, of which
+   Lane memories, stated (run S21)                  2 x 2.8 + 4 x 1.9 = 13.2 mW
+   Lane memories, Liberty (run S21)                 42.89 - 13.2 = 29.69 mW
+   Lane cells (run S21)                             62.10 - 42.89 = 19.21 mW
+   Lane, total (run S21)                            62.10 mW
+   Four lane copies (run T21S)                      4 x 62.10 = 248.40 mW
+   Table memories (run T21S)                        276.63 - 248.40 = 28.23 mW, of which
                                                     4 x 1.2 = 4.8 mW stated
-   Top cells (run T20S)                             293.02 - 276.62 = 16.40 mW
-   Block, total (run T20S)                          293.02 mW
+   Top cells (run T21S)                             292.86 - 276.63 = 16.23 mW
+   Block, total (run T21S)                          292.86 mW
    ===============================================  =============================================
 
 The memories draw 68% of the block's power in the window (4 x 42.89 mW
-in the lanes and 28.22 mW in the table), so the drop figures rest mostly
+in the lanes and 28.23 mW in the table), so the drop figures rest mostly
 on the memory models.
 
 7.3 Phase sweep
@@ -590,20 +590,20 @@ each floorplan, and the sweep stops before any sign-off run when it fails.
 ==================
 
 The figures below are those of release 1.3, made by the runs in the
-following table (*Closing Run and Release 1.3*).
+following table (*Closing Runs and Release 1.3*, sections 3 and 4).
 
 .. table:: Runs of the release
 
    ======  ===========================================  ================================
    Run     What                                         Result
    ======  ===========================================  ================================
-   L24     Lane database                                --
-   T20     Top database, on L24's views                 --
-   S20     Lane sign-off on L24                         PASS, 29 checks
-   T20S    Top sign-off on T20, at the sign-off phase   PASS, 30 checks, levels on S20
-   W6      Phase sweep on T20, 200 phases               200 of 200 phases pass
-   S20R    Lane release run on L24                      PASS, 29 checks
-   T20R    Top release run on T20                       PASS, 30 checks, levels on S20
+   L25     Lane database                                --
+   T21     Top database, on L25's views                 --
+   S21     Lane sign-off on L25                         PASS, 29 checks
+   T21S    Top sign-off on T21, at the sign-off phase   PASS, 30 checks, levels on S21
+   W7      Phase sweep on T21, 200 phases               200 of 200 phases pass
+   S21R    Lane release run on L25                      PASS, 29 checks
+   T21R    Top release run on T21                       PASS, 30 checks, levels on S21
    ======  ===========================================  ================================
 
 9.1 Drop at the sign-off phase
@@ -618,63 +618,63 @@ table, at the workload's power and scaled to 1.25 times (section 7).
    Level   Rail    Run     At the workload's   At 1.25 times   Share at     Worst node
                            power                               1.25 times
    ======  ======  ======  ==================  ==============  ===========  ==============================
-   Top     VDD     T20R    1.527% (10.7 mV)    1.909%          2.25%        Table memory 3
-   Top     VSS     T20R    1.566% (11.0 mV)    1.958%          2.25%        Table memory 2
-   Lane    VDD     S20R    0.414% (2.90 mV)    0.517%          0.75%        Distance memory 3
-   Lane    VSS     S20R    0.363% (2.54 mV)    0.453%          0.75%        Leaf buffer of a gated clock
+   Top     VDD     T21R    1.465% (10.3 mV)    1.832%          2.25%        Table memory 3
+   Top     VSS     T21R    1.589% (11.1 mV)    1.986%          2.25%        Table memory 2
+   Lane    VDD     S21R    0.414% (2.90 mV)    0.517%          0.75%        Distance memory 3
+   Lane    VSS     S21R    0.363% (2.54 mV)    0.453%          0.75%        Leaf buffer of a gated clock
    ======  ======  ======  ==================  ==============  ===========  ==============================
 
 9.2 Phase sweep
 ---------------
 
-The worst drop of each region over the 200 phases of sweep W6 is given in
+The worst drop of each region over the 200 phases of sweep W7 is given in
 the following table. Every phase passed.
 
-.. table:: Worst drop over the 200 phases of sweep W6 (estimates)
+.. table:: Worst drop over the 200 phases of sweep W7 (estimates)
 
    ======================  =========  ============================  =========  ============================
    Region                  ``VDD``    Phase                         ``VSS``    Phase
    ======================  =========  ============================  =========  ============================
-   Top, any point          1.527%     40 um, 45 um, ``VDD`` first   1.590%     10 um, 45 um, ``VSS`` first
-   ``u_lane0`` pins        0.969%     20 um, 45 um, ``VSS`` first   0.544%     35 um, 45 um, ``VSS`` first
-   ``u_lane1`` pins        0.967%     20 um, 45 um, ``VSS`` first   0.515%     40 um, 45 um, ``VDD`` first
-   ``u_lane2`` pins        0.959%     20 um, 45 um, ``VSS`` first   0.499%     25 um, 45 um, ``VSS`` first
-   ``u_lane3`` pins        0.912%     45 um, 5 um, ``VSS`` first    0.536%     35 um, 45 um, ``VDD`` first
+   Top, any point          1.525%     40 um, 5 um, ``VSS`` first    1.589%     5 um, 45 um, ``VDD`` first
+   ``u_lane0`` pins        0.933%     25 um, 45 um, ``VDD`` first   0.543%     35 um, 45 um, ``VSS`` first
+   ``u_lane1`` pins        0.926%     20 um, 35 um, ``VSS`` first   0.519%     40 um, 45 um, ``VDD`` first
+   ``u_lane2`` pins        0.911%     35 um, 30 um, ``VSS`` first   0.498%     25 um, 45 um, ``VSS`` first
+   ``u_lane3`` pins        0.939%     0 um, 45 um, ``VSS`` first    0.538%     40 um, 45 um, ``VDD`` first
    ======================  =========  ============================  =========  ============================
 
-At 1.25 times the power the top's worst is 1.909% on ``VDD`` and 1.988%
+At 1.25 times the power the top's worst is 1.906% on ``VDD`` and 1.986%
 on ``VSS``, against 2.25%.
 
 9.3 Drop per lane copy
 ----------------------
 
 The total drop of each lane copy at the sign-off phase is given in the
-following table (``scripts/ir_copies.py`` on T20R and S20R, the same as
-on T20S and S20). The last two rows add the lane's own worst drop to the
-worst pins of any phase of W6.
+following table (``scripts/ir_copies.py`` on T21R and S21R, the same as
+on T21S and S21). The last two rows add the lane's own worst drop to the
+worst pins of any phase of W7.
 
-.. table:: Drop per lane copy, runs T20R, W6 and S20R (estimates)
+.. table:: Drop per lane copy, runs T21R, W7 and S21R (estimates)
 
    ===========  ======  ================  ================  =========  ================
    Copy         Rail    Top at the pins   Lane's own worst  Sum        Sum at 1.25
-                        (T20R)            (S20R)                       times
+                        (T21R)            (S21R)                       times
    ===========  ======  ================  ================  =========  ================
-   ``u_lane0``  VDD     0.610%            0.414%            1.024%     1.280%
-   ``u_lane0``  VSS     0.532%            0.363%            0.895%     1.119%
-   ``u_lane1``  VDD     0.586%            0.414%            1.000%     1.250%
-   ``u_lane1``  VSS     0.515%            0.363%            0.878%     1.097%
-   ``u_lane2``  VDD     0.607%            0.414%            1.021%     1.277%
-   ``u_lane2``  VSS     0.460%            0.363%            0.823%     1.029%
-   ``u_lane3``  VDD     0.616%            0.414%            1.030%     1.288%
-   ``u_lane3``  VSS     0.534%            0.363%            0.897%     1.121%
-   ``u_lane0``  VDD     0.969% (W6)       0.414%            1.383%     1.729%
-   ``u_lane0``  VSS     0.544% (W6)       0.363%            0.907%     1.134%
+   ``u_lane0``  VDD     0.844%            0.414%            1.258%     1.572%
+   ``u_lane0``  VSS     0.397%            0.363%            0.759%     0.949%
+   ``u_lane1``  VDD     0.893%            0.414%            1.307%     1.634%
+   ``u_lane1``  VSS     0.482%            0.363%            0.845%     1.056%
+   ``u_lane2``  VDD     0.896%            0.414%            1.310%     1.638%
+   ``u_lane2``  VSS     0.464%            0.363%            0.827%     1.033%
+   ``u_lane3``  VDD     0.916%            0.414%            1.330%     1.663%
+   ``u_lane3``  VSS     0.457%            0.363%            0.819%     1.024%
+   ``u_lane3``  VDD     0.939% (W7)       0.414%            1.353%     1.692%
+   ``u_lane0``  VSS     0.543% (W7)       0.363%            0.906%     1.132%
    ===========  ======  ================  ================  =========  ================
 
 Every row is within 2.4%, or 3% at 1.25 times the power. The worst copy
-at the sign-off phase is ``u_lane3`` on ``VDD`` at 1.030% (1.288% at 1.25
-times), and with the worst pins of any phase ``u_lane0`` on ``VDD`` at
-1.383% (1.729% at 1.25 times).
+at the sign-off phase is ``u_lane3`` on ``VDD`` at 1.330% (1.663% at 1.25
+times), and with the worst pins of any phase ``u_lane3`` on ``VDD`` at
+1.353% (1.692% at 1.25 times).
 
 9.4 Drop maps
 -------------
@@ -687,21 +687,21 @@ at its own pins.
 .. figure:: images/ir_fps_top_vdd.png
    :width: 100%
 
-   ``VDD`` drop of the top at 1.25 times the power, run T20R, at the
+   ``VDD`` drop of the top at 1.25 times the power, run T21R, at the
    sign-off phase.
 
 .. figure:: images/ir_fps_top_vss.png
    :width: 100%
 
-   ``VSS`` drop of the top at 1.25 times the power, run T20R, at the
+   ``VSS`` drop of the top at 1.25 times the power, run T21R, at the
    sign-off phase.
 
 .. figure:: images/ir_fps_lane_vdd.png
    :width: 80%
 
-   ``VDD`` drop of the lane at 1.25 times the power, run S20R.
+   ``VDD`` drop of the lane at 1.25 times the power, run S21R.
 
 .. figure:: images/ir_fps_lane_vss.png
    :width: 80%
 
-   ``VSS`` drop of the lane at 1.25 times the power, run S20R.
+   ``VSS`` drop of the lane at 1.25 times the power, run S21R.

@@ -528,8 +528,8 @@ the iteration bound with a large spare, so it is the value used. The value
 9.1 Lane outline at the utilization target
 ------------------------------------------
 
-The lane is 114.156 x 142.56 um (16,274 um2), and the released lane L24
-fills 54.1% of its core with cells, taps and memories (run S20). The
+The lane is 114.156 x 142.56 um (16,274 um2), and the released lane L25
+fills 54.1% of its core with cells, taps and memories (run S21). The
 outline was derived on the earlier 108.486 x 137.16 um outline, and the
 derivation below keeps the figures of that outline's routed lane L9.
 

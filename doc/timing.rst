@@ -307,22 +307,24 @@ again at the same slews without derates, within 0.05 ps.
 The following table gives the views against flat timing before and after
 the change, as view slack less flat slack over the worst 20 paths of each
 check in each direction (``scripts/view_vs_flat.sh``). V0 and V1 read
-lane L23 and top T19, and V2 the release's lane L24 and top T20, which
-was placed and routed on the new views. A positive figure is optimistic.
+lane L23 and top T19, and V3 the release's lane L25 and top T21, which
+was placed and routed on the new views. Run V2 read L24 and T20 of the
+first closing run of release 1.3 (*Lane Timing Views against Flat
+Timing*, section 4). A positive figure is optimistic.
 
-.. table:: Lane views against flat timing (runs V0, V1 and V2)
+.. table:: Lane views against flat timing (runs V0, V1 and V3)
 
    ======  ===========  =====  ===============  ==============  ================
-   Corner  Direction    Check  Before (V0), ps  After (V1), ps  Release (V2), ps
+   Corner  Direction    Check  Before (V0), ps  After (V1), ps  Release (V3), ps
    ======  ===========  =====  ===============  ==============  ================
-   SS      Lane to top  Setup  +9.4 to +30.2    -10.5 to +4.5   -10.8 to +5.2
-   SS      Lane to top  Hold   -1.7 to +1.0     -0.7 to +0.9    -0.1 to +0.8
-   SS      Top to lane  Setup  +31.7 to +86.5   +1.8 to +12.9   +1.7 to +2.0
-   SS      Top to lane  Hold   +25.4 to +30.8   -9.3 to -9.1    -9.2 to -9.0
-   FF      Lane to top  Setup  +12.1 to +18.2   +0.4 to +6.5    +1.3 to +7.8
-   FF      Lane to top  Hold   +0.4 to +1.9     -0.8 to +6.7    -1.2 to +7.4
-   FF      Top to lane  Setup  +20.7 to +51.4   +1.5 to +9.8    +1.4 to +9.7
-   FF      Top to lane  Hold   +7.1 to +9.6     -9.4 to -9.1    -9.2 to -9.0
+   SS      Lane to top  Setup  +9.4 to +30.2    -10.5 to +4.5   -10.5 to +5.7
+   SS      Lane to top  Hold   -1.7 to +1.0     -0.7 to +0.9    +0.2 to +0.8
+   SS      Top to lane  Setup  +31.7 to +86.5   +1.8 to +12.9   +1.6 to +2.0
+   SS      Top to lane  Hold   +25.4 to +30.8   -9.3 to -9.1    -9.4 to -9.1
+   FF      Lane to top  Setup  +12.1 to +18.2   +0.4 to +6.5    +0.9 to +9.0
+   FF      Lane to top  Hold   +0.4 to +1.9     -0.8 to +6.7    -2.0 to +0.5
+   FF      Top to lane  Setup  +20.7 to +51.4   +1.5 to +9.8    -3.8 to +10.0
+   FF      Top to lane  Hold   +7.1 to +9.6     -9.4 to -9.1    -9.4 to -9.0
    ======  ===========  =====  ===============  ==============  ================
 
 The remaining gaps come from the lumped model of the lane's clock pin.
@@ -344,3 +346,13 @@ registers in T18S, and every register of ``clk`` in the flat session,
 the lanes' included. The flat reference is therefore a lane register
 13.7 ps later than the top's. The published budgets count from the top's
 mean arrival (*Integration Notes*, section 4).
+
+In the first closing run of release 1.3 the same gap was 12.5 ps (top
+T20, lanes L24), and flat timing read the 38 paths from ``out_ready``
+into the output register's enables at -8.7 ps at SS, against +3.8 ps in
+run T20S. The top's flow constraints therefore add
+``out_ready_flow_margin`` (20 ps) to the input budget of ``out_ready``,
+while the mode files and the views leave it at 0 and keep the published
+470 ps. On T21 flat timing reads +16.0 ps on the worst ``out_ready`` path
+at SS and +6.6 ps on the worst path of the block, inside the top
+(*Closing Runs and Release 1.3*, section 3).

@@ -158,8 +158,16 @@ that the stage does not give the figure.
                     (make signoff, empty                     ps              ps                        (cells, S20)
                     folder); identical to L23
    T20   fps_top    clean build on L24's        Finish       +4.8    0 ps    +5.3    --         0      6,737 um2
-                    corrected views (release                 ps              ps                        (cells, T20S)
-                    1.3)
+                    corrected views (first                   ps              ps                        (cells, T20S)
+                    closing run of 1.3)
+   L25   fps_lane   clean build of 8f23008      Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
+                    (make signoff, empty                     ps              ps                        (cells, S21)
+                    folder); DEF, netlist and
+                    views equal L24's
+   T21   fps_top    clean build on L25's        Finish       +2.8    0 ps    +5.3    --         0      6,728 um2
+                    views, out_ready budget                  ps              ps                        (cells, T21S)
+                    20 ps longer in the flow
+                    (release 1.3)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -318,6 +326,20 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          L24, commit 68d3d95
    T20R  ``signoff/fps_top.toml --release`` on T20,  PASS: 30 checks pass, levels on S20; ir 1.527%/1.566%;
          commit 68d3d95                              lane copies at most 1.030% with the lane's own drop
+   S21   ``signoff/fps_lane.toml`` on L25, second    PASS: 29 checks pass; as S20
+         closing run of release 1.3 (8f23008)
+   T21S  ``signoff/fps_top.toml`` on T21, second     PASS: 30 checks pass, levels on S21; setup +6.6 ps,
+         closing run, phase 10 um, 45 um, VSS first  hold +6.0 ps, ir 1.465%/1.589%, 292.86 mW
+   V3    as V2 on L25 with T21, in the second        pass within the stated corrections: up to +5.7 ps (SS)
+         closing run                                 and +10.0 ps (FF) setup, +0.8 ps and +0.5 ps hold
+   W7    ``scripts/ir_sweep.py``, all 200 phases on  all pass: worst top VSS 1.589% (5 um, 45 um, VDD first;
+         T21, second closing run                     1.5891% against 1.5887% at the sign-off phase), VDD
+                                                     1.525% (40 um, 5 um, VSS first); lane pins at most
+                                                     0.939% (VDD) and 0.543% (VSS)
+   S21R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
+         L25, commit 8f23008
+   T21R  ``signoff/fps_top.toml --release`` on T21,  PASS: 30 checks pass, levels on S21; ir 1.465%/1.589%;
+         commit 8f23008                              lane copies at most 1.330% with the lane's own drop
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -364,9 +386,10 @@ The runs that decided something have a short record each:
   T19S, W4, W5, S19R, T19R).
 - ``lane_views.rst``: V0 and V1, the lane's timing views against flat
   timing before and after the corrected tables.
-- ``release_13.rst``: the closing run of release 1.3 (L24, T20, S20,
-  T20S, V2, W6), its flat-timing miss, and the release runs S20R and
-  T20R.
+- ``release_13.rst``: the two closing runs of release 1.3, the first
+  (L24, T20, S20, T20S, V2, W6, S20R, T20R) with its flat-timing miss,
+  and the second (L25, T21, S21, T21S, V3, W7) with the release runs
+  S21R and T21R.
 - ``grid_history.rst``: the top grid trials on T4 and T7b, the lane pins
   in pieces (T8I), the bump-phase sweeps W1 to W5, the per-copy drop of
   the runs before the release, and the grid on the earlier outline.

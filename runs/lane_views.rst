@@ -7,19 +7,22 @@
 Lane Timing Views against Flat Timing
 =====================================
 
-1 Runs V0 and V1
-================
+1 Runs V0 to V3
+===============
 
-Both runs compare the top's timing through the lane views with flat
+Runs V0 and V1 compare the top's timing through the lane views with flat
 timing of the same databases, lane L23 and top T19, over the worst 20
 paths of each check in each direction, at SS and FF
 (``scripts/view_vs_flat.sh`` with ``VIEW_FLAT_DIRECTION`` out and in).
-V0 read the views of the closing run, written by ``write_timing_model``
+V0 read the views of release 1.2, written by ``write_timing_model``
 alone. V1 read the views written at commit 68d3d95 from the same lane
 database. T19 itself was placed and routed on the V0 views. V2 is the
-same comparison in release 1.3's closing run (``make signoff``), on lane
-L24, whose database equals L23's, and top T20, placed and routed on the
-new views.
+same comparison in the first closing run of release 1.3
+(``make signoff`` at commit 68d3d95), on lane L24, whose database equals
+L23's, and top T20, placed and routed on the new views. V3 repeats it in the
+second closing run (commit 8f23008), from which release 1.3 is made, on
+lane L25, whose final database and views equal L24's, and top T21
+(*Closing Runs and Release 1.3*, sections 1 and 3).
 
 2 Causes
 ========
@@ -63,35 +66,37 @@ that holds in every mode.
 The figures are view slack less flat slack, positive where the view is
 optimistic.
 
-.. table:: Views against flat timing, V0, V1 and V2
+.. table:: Views against flat timing, V0 to V3
 
-   ======  ===========  =====  ==============  =============  =============
-   Corner  Direction    Check  V0, ps          V1, ps         V2, ps
-   ======  ===========  =====  ==============  =============  =============
-   SS      Lane to top  Setup  +9.4 to +30.2   -10.5 to +4.5  -10.8 to +5.2
-   SS      Lane to top  Hold   -1.7 to +1.0    -0.7 to +0.9   -0.1 to +0.8
-   SS      Top to lane  Setup  +31.7 to +86.5  +1.8 to +12.9  +1.7 to +2.0
-   SS      Top to lane  Hold   +25.4 to +30.8  -9.3 to -9.1   -9.2 to -9.0
-   FF      Lane to top  Setup  +12.1 to +18.2  +0.4 to +6.5   +1.3 to +7.8
-   FF      Lane to top  Hold   +0.4 to +1.9    -0.8 to +6.7   -1.2 to +7.4
-   FF      Top to lane  Setup  +20.7 to +51.4  +1.5 to +9.8   +1.4 to +9.7
-   FF      Top to lane  Hold   +7.1 to +9.6    -9.4 to -9.1   -9.2 to -9.0
-   ======  ===========  =====  ==============  =============  =============
+   ======  ===========  =====  ==============  =============  =============  =============
+   Corner  Direction    Check  V0, ps          V1, ps         V2, ps         V3, ps
+   ======  ===========  =====  ==============  =============  =============  =============
+   SS      Lane to top  Setup  +9.4 to +30.2   -10.5 to +4.5  -10.8 to +5.2  -10.5 to +5.7
+   SS      Lane to top  Hold   -1.7 to +1.0    -0.7 to +0.9   -0.1 to +0.8   +0.2 to +0.8
+   SS      Top to lane  Setup  +31.7 to +86.5  +1.8 to +12.9  +1.7 to +2.0   +1.6 to +2.0
+   SS      Top to lane  Hold   +25.4 to +30.8  -9.3 to -9.1   -9.2 to -9.0   -9.4 to -9.1
+   FF      Lane to top  Setup  +12.1 to +18.2  +0.4 to +6.5   +1.3 to +7.8   +0.9 to +9.0
+   FF      Lane to top  Hold   +0.4 to +1.9    -0.8 to +6.7   -1.2 to +7.4   -2.0 to +0.5
+   FF      Top to lane  Setup  +20.7 to +51.4  +1.5 to +9.8   +1.4 to +9.7   -3.8 to +10.0
+   FF      Top to lane  Hold   +7.1 to +9.6    -9.4 to -9.1   -9.2 to -9.0   -9.4 to -9.0
+   ======  ===========  =====  ==============  =============  =============  =============
 
 On T20 the largest gaps fall within the corrections that V1 set (V2:
-5.2 ps and 0.8 ps at SS, 9.7 ps and 7.4 ps at FF, setup and hold).
-The remaining gaps are largest on ``u_lane1``. Its clock pin is driven by
-a ``BUFx2`` through 19.5 fF, and at FF the flat path reaches the lane's
-first clock buffer 27 ps after the driver, at a 100 ps ramp, where the
-view puts the driver's delay at the whole pin capacitance (27.7 ps,
-against 18.1 ps in flat timing) and the pin at a 61 ps ramp. A lumped
-pin capacitance with an ideal slew cannot express this, so the gaps stay
-as corrections (*Integration Notes*, section 2.1), and flat timing
-remains the sign-off of lane boundary paths.
+5.2 ps and 0.8 ps at SS, 9.7 ps and 7.4 ps at FF, setup and hold), and
+so do those on T21 (V3: 5.7 ps and 0.8 ps at SS, 10.0 ps and 0.5 ps at
+FF). The largest setup gap at FF is on ``u_lane1`` in both runs
+(``mbist_start`` in V2, ``sm_point[25]`` in V3). Its clock pin is
+driven by a ``BUFx2`` through 19.5 fF, and at FF the flat path reaches
+the lane's first clock buffer 27 ps after the driver, at a 100 ps ramp,
+where the view puts the driver's delay at the whole pin capacitance
+(27.7 ps, against 18.1 ps in flat timing) and the pin at a 61 ps ramp.
+A lumped pin capacitance with an ideal slew cannot express this, so the
+gaps stay as corrections (*Integration Notes*, section 2.1), and flat
+timing remains the sign-off of lane boundary paths.
 
 5 Not checked
 =============
 
-V0 and V1 cover the worst 20 paths of each check and direction at SS and
+V0 to V3 cover the worst 20 paths of each check and direction at SS and
 FF in func mode. Other paths, the typical corner, and the shift and mbist
 modes were not compared.

@@ -108,9 +108,10 @@ The checks below ran on the final netlists and parasitics of T7 and L9.
    Scan flush, lane (``scan_flush.py``)            4 chains, 3,663 flip-flops, all pass               37 s
    Scan flush, top with lane                       20 chains, 23,265 flip-flops, all pass             170 s
    Scan flush, top with chain 0's gate enable      chain 0 reaches no scan input, 915 flip-flops      199 s
-   broken (``break_chain.py --fault gate_enable``) on no chain: fail, as it should
+   broken (``break_chain.py``, gate enable)        on no chain: fail, as it should
    Four-state reset, gate level, top and lane      400 cycles, 0 unknown values: pass                 37 s
-   Port clock skew, lane (``port_clock_skew.tcl``)  311 data-port registers, spread 74.7 ps at SS,    22 s
+   Port clock skew, lane                           311 data-port registers, spread 74.7 ps at SS,     22 s
+   (``port_clock_skew.tcl``)
                                                    worst offset -44.0 ps at FF (limit 47.15): pass
    Flat timing (``flat_timing.sh``), 3 modes,      setup +2.1 ps at SS; hold -13.4 ps at SS (7        540 s
    SS and FF                                       endpoints) and -14.8 ps at FF (127): fail

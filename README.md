@@ -19,25 +19,23 @@ longer optimistic by tens of picoseconds: their setup and hold values are
 derated tables over the port slews, each clock-to-output arc has a late
 and an early table, and every input pin has a slew limit (doc/timing.rst,
 section 8). The top was rebuilt on them. A `make signoff` from an empty
-build folder built lane L24 and top T20 and ran both sign-off
-configurations and the project's own checks (runs/release_13.rst). Both
-levels end in **SIGNOFF PASS**: the lane's run S20 and the top's run
-T20S, the top's level check on the lane's GDS included. The release runs
-S20R and T20R pass the release bars.
+build folder at commit 8f23008 built lane L25 and top T21 and ran both
+sign-off configurations and the project's own checks, all of which pass
+(runs/release_13.rst, section 3). Both levels end in **SIGNOFF PASS**:
+the lane's run S21 and the top's run T21S, the top's level check on the
+lane's GDS included. The release runs S21R and T21R pass the release
+bars. A first closing run at commit 68d3d95 (L24, T20) had passed both
+sign-off runs but missed the project's own flat timing check by 8.7 ps;
+the top's flow now closes the `out_ready` paths with 20 ps to spare, and
+the sign-off bump map moved to the phase that the first run's sweep found
+worst (runs/release_13.rst, sections 1 and 2).
 
 What is not done:
-- The project's own flat timing check fails on release 1.3: setup -8.7 ps
-  at SS on 38 paths from the input port `out_ready`, where the top's
-  sign-off reads +3.8 ps. The flat session measures the port budget's
-  reference over the lanes' registers too, which puts it 12.5 ps later
-  (runs/release_13.rst, section 2). It needs 9 ps more on those paths, or
-  a flat check with the top's own reference, and then a new clean run.
-- The worst bump phase moved on T20 to 10 um, 45 um with `VSS` first
-  (1.590% on `VSS`, within the 1.8% share in all 200 phases of sweep W6),
-  while the sign-off runs T20S and T20R used the earlier worst phase. The
-  sign-off bump map moves with the next closing run.
-- The lane views still read lane boundary paths up to 9.7 ps (setup) and
-  7.4 ps (hold) better than flat timing, because a lumped pin capacitance
+- The sign-off phase (10 um, 45 um, `VSS` first) is the worst of sweep
+  W7 on T21 to within 0.0004 points: W7's worst is 1.5891% on `VSS` at
+  5 um, 45 um with `VDD` first, against 1.5887% at the sign-off phase.
+- The lane views still read lane boundary paths up to 10.0 ps (setup) and
+  0.8 ps (hold) better than flat timing (run V3), because a lumped pin capacitance
   cannot express the lane's resistive clock input net. The corrections
   are stated in doc/integration.rst, section 2.1, and `make signoff`
   checks them.
@@ -48,48 +46,50 @@ What is not done:
 - ECO 1, the stop distance (doc/spec.rst, section 11), has its
   specification, review (doc/design_review.rst, section 5), RTL, model
   and bench patches in eco/eco1/, with all released and ECO bench runs
-  passing on the patched copy. The database ECO, its sign-off and
-  release 1.4 are not done (eco/eco1/README.rst).
+  passing on the patched copy. The database stages run through global
+  route; the detailed route of the ECO did not converge in its
+  incremental form on the first closing run's top, and the ECO's
+  sign-off and release 1.4 are not done (eco/eco1/README.rst).
 - The memory models are typical only, and the macro power is the stated
   figure, so the IR and power figures are estimates (doc/power_grid.rst).
   The RTL is frozen (doc/spec.rst, section 10).
 
 ## Targets and results
 
-The figures below come from the closing run of release 1.3 and the runs
+The figures below come from the second closing run of release 1.3 and the runs
 named in the last column, which are listed in runs/index.rst. IR figures
 at 1.25 times the power are the 1x solution scaled, which is exact for a
 static solve (doc/power_grid.rst, section 7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, 29 checks (L24) | S20 |
-| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, level check included (T20 on L24) | T20S |
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +21.9 ps | S20 |
-| Hold at FF, lane | 0 ps | +4.1 ps | S20 |
-| Core clock at SS, top level | 943 ps | setup +3.8 ps | T20S |
-| Hold at FF, top level | 0 ps | +8.5 ps (worst over modes and corners) | T20S |
-| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | **setup -8.7 ps (fails, see above)**, hold +2.0 ps | own check on T20 and L24 |
+| Sign-off, lane | SIGNOFF PASS | PASS, 29 checks (L25) | S21 |
+| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, level check included (T21 on L25) | T21S |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +21.9 ps | S21 |
+| Hold at FF, lane | 0 ps | +4.1 ps | S21 |
+| Core clock at SS, top level | 943 ps | setup +6.6 ps | T21S |
+| Hold at FF, top level | 0 ps | +6.0 ps (worst over modes and corners) | T21S |
+| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +6.6 ps, hold +2.0 ps | own check on T21 and L25 |
 | Lane views against flat timing, boundary paths | no better than flat, or the stated correction | within the corrections: up to +5.2 ps (SS) and +9.7 ps (FF) on setup, +0.8 ps and +7.4 ps on hold | V2 |
-| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,250 um2 | T20S |
-| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T20 |
-| SLVT share per level | 32% | lane 10.6% by count, 9.6% by area; top 10.3% and 7.1% | own check on L24, T20 |
-| Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S20 |
-| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 23.5 ps and 14.6 ps at SS in func | T20S |
-| Static IR drop, lane share at the workload's power | 0.6% per rail (0.75% at 1.25x) | VDD 0.414%, VSS 0.363% (0.517% and 0.453% at 1.25x) | S20 |
-| Static IR drop, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.527%, VSS 1.566% at the sign-off phase (1.909% and 1.958% at 1.25x); worst of 200 phases 1.590% on VSS (10 um, 45 um, VSS first; 1.988% at 1.25x) | T20S, W6 |
-| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.288% (u_lane3, VDD) at the sign-off phase; 1.729% (u_lane0, VDD) with the worst pins of any phase | T20S, S20, W6 |
-| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L24 and T20 |
-| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T20 and L24 |
-| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S20, T20S |
+| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,250 um2 | T21S |
+| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T21 |
+| SLVT share per level | 32% | lane 10.6% by count, 9.6% by area; top 10.5% and 7.2% | own check on L25, T21 |
+| Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S21 |
+| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 32.5 ps and 14.2 ps at SS in func | T21S |
+| Static IR drop, lane share at the workload's power | 0.6% per rail (0.75% at 1.25x) | VDD 0.414%, VSS 0.363% (0.517% and 0.453% at 1.25x) | S21 |
+| Static IR drop, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.465%, VSS 1.589% at the sign-off phase 10 um, 45 um, VSS first (1.832% and 1.986% at 1.25x); worst of 200 phases 1.589% on VSS (5 um, 45 um, VDD first; 1.986% at 1.25x) | T21S, W7 |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.663% (u_lane3, VDD) at the sign-off phase; 1.692% (u_lane3, VDD) with the worst pins of any phase | T21S, S21, W7 |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L25 and T21 |
+| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T21 and L25 |
+| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S21, T21S |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% | S20, own check |
-| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S20 |
-| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S20 |
-| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,632 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T20S |
-| Power, block, busiest window | a figure, not a limit | 293.02 mW (each lane copy 62.10 mW) | T20S, S20 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 29 of 30 and 20 of 20 | T20S, S20 |
-| Coverage, lines and branches | 90% | top 99.8% and 98.9%; lane 100% and 100% | T20S, S20 |
+| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% | S21, own check |
+| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S21 |
+| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S21 |
+| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,632 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T21S |
+| Power, block, busiest window | a figure, not a limit | 292.86 mW (each lane copy 62.10 mW) | T21S, S21 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 29 of 30 and 20 of 20 | T21S, S21 |
+| Coverage, lines and branches | 90% | top 99.8% and 98.9%; lane 100% and 100% | T21S, S21 |
 
 The top level synthesizes to 2.35 times its estimate of 16,000
 instances. Its record queues, per-lane running best and dispatch queues
@@ -98,31 +98,30 @@ was padded or cut to move the count.
 
 ## Release 1.3
 
-Release 1.3 is recorded at commit 68d3d95, on the databases of its
-closing run (lane L24, top T20), with the release bars. The top ran at
-the sign-off phase of the bump map (40 um, 45 um, `VDD` first).
+Release 1.3 is recorded at commit 8f23008, on the databases of its
+second closing run (lane L25, top T21), with the release bars. The top
+ran at the sign-off phase of the bump map (10 um, 45 um, `VSS` first).
 
 | Level | `signoff run --release` | Figures |
 |---|---|---|
-| `fps_lane` | SIGNOFF PASS, 29 checks pass (run S20R) | as S20; mutants 28 of 30 without the lane bench |
-| `fps_top` | SIGNOFF PASS, 30 checks pass (run T20R), level check on S20 | IR 1.527% `VDD`, 1.566% `VSS`; 1.909% and 1.958% at 1.25x against 2.25% |
+| `fps_lane` | SIGNOFF PASS, 29 checks pass (run S21R) | as S21; mutants 28 of 30 without the lane bench |
+| `fps_top` | SIGNOFF PASS, 30 checks pass (run T21R), level check on S21 | IR 1.465% `VDD`, 1.589% `VSS`; 1.832% and 1.986% at 1.25x against 2.25% |
 
 The IR maps of both levels at 1.25 times the power, with the 3% limit and
-each level's share marked, are drawn from S20R and T20R
+each level's share marked, are drawn from S21R and T21R
 (doc/images/ir_fps_*.png, doc/power_grid.rst, section 9.4). Every lane
 copy, with the top's drop at its pins and the lane's own worst drop
-added, stays within 3% at 1.25 times the power: 1.288% at worst
-(u_lane3, `VDD`) at the sign-off phase, and 1.729% (u_lane0, `VDD`) with
-the worst pins of the 200-phase sweep W6. W6 also found that the worst
-phase moved on T20, to 10 um, 45 um with `VSS` first (1.590% on `VSS`,
-within the 1.8% share), while T20S and T20R ran at the earlier worst
-phase (runs/release_13.rst, section 1). The release's own flat timing check fails as stated
-above.
+added, stays within 3% at 1.25 times the power: 1.663% at worst
+(u_lane3, `VDD`) at the sign-off phase, and 1.692% (u_lane3, `VDD`) with the worst
+pins of the 200-phase sweep W7 (runs/release_13.rst, section 3).
 
 The hand-off views of both levels are built by `make views` and
 described in doc/integration.rst.
 
-Release 1.2, at commit 68b1af0 (lane L23, top T19), passed the release
+The first closing run's release runs S20R and T20R (commit 68d3d95,
+lane L24, top T20) passed the release bars too, but that run failed the
+project's own flat timing check. Release 1.2, at commit 68b1af0 (lane
+L23, top T19), passed the release
 bars at both levels (S19R, T19R) with views that were later found
 optimistic. Release 1.1, at commit 123cae7 (lane L22, top T18, built
 stage by stage), passed them too (S18R, T18R). Release 1.0, at commit
