@@ -13,11 +13,14 @@ read_db $stem.odb
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
-set rerouted 0
-foreach net [$block getNets] {
-  if { [llength [$net getGuides]] } {
-    incr rerouted
+# A net's wiring as its length, shape count and bounding box
+proc wire_key { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return none
   }
+  set box [$wire getBBox]
+  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # The detailed route waits while a parallel build holds the memory. Its
@@ -67,6 +70,27 @@ check_placement
 # ============================================================================
 # Results
 # ============================================================================
+
+# Nets rerouted: new, or wired differently from the start database
+set start_wires [dict create]
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO1_START)/6_final.odb
+foreach net [[[$start_db getChip] getBlock] getNets] {
+  if { ![$net isSpecial] } {
+    dict set start_wires [$net getName] [wire_key $net]
+  }
+}
+odb::dbDatabase_destroy $start_db
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_key $net] } {
+    incr rerouted
+  }
+}
 
 lassign [compare_with_start $::env(ECO1_START)/6_final.odb] moved resized removed
 set removed [lsearch -all -inline -not -glob $removed FILLER*]

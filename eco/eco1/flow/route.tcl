@@ -248,17 +248,27 @@ if { [llength $missing] } {
   utl::error FLW 986 "[llength $missing] nets to reroute have no guide, first [lrange $missing 0 9]."
 }
 
-# The global router leaves guides on every net. Only the nets without
-# wires keep theirs, so that the detailed router has no released net to
-# route.
+# Every signal net is routed again in detail along the global router's
+# guides. Incremental detailed routes of T20 that kept the other released
+# wires read 10,000 to 13,000 violations after their first iteration, four
+# fifths of them around the loop's new compares. The two that reached a
+# third iteration (the touched nets with those within 0.2 um, and within
+# 2 um, of the new cells) stopped there with DRT-1231, a released cell's
+# pin without access point.
+set rerouted_all 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted_all
+  }
+}
 set guided 0
 foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" } {
-    $net clearGuides
-  } elseif { [llength [$net getGuides]] } {
+  if { ![$net isSpecial] && [llength [$net getGuides]] } {
     incr guided
   }
 }
+utl::info FLW 988 "Released nets whose wires were removed as well: $rerouted_all."
 utl::info FLW 983 "Nets to reroute: [llength $touched], $guided of them with guides."
 
 set output $::env(RESULTS_DIR)/$::env(ECO1_OUTPUT)
