@@ -324,9 +324,11 @@ meets the reset in one exact cycle only as far as those steps do.
 ``make eco1`` (``eco/eco1/eco1.mk``, scripts in ``eco/eco1/flow/``) takes
 the release's routed top (``ECO1_START``) through the stages below, each
 saving a database and a content-hash stamp in ``build/eco1``. The
-released flow and its scripts are not changed. The stages have been run
-once, on a copy of top T19 (release 1.2), before release 1.3's top
-existed. They have not been run on T20.
+released flow and its scripts are not changed. The stages were first
+run on a copy of top T19 (release 1.2), before release 1.3's top existed,
+and then through detailed routing on T20, the top of release 1.3's first
+closing run (section 5.1). They have not been run on T21, the released
+top.
 
 .. table:: Stages and the development run on T19
 
@@ -344,8 +346,8 @@ existed. They have not been run on T20.
            nearest chain flop on its clock leaf        changed
    groute  Repair of setup and hold on the new paths,  setup +3.8 ps, hold +5.8 ps after 48 buffers, 2 hold
            incremental global route                    buffers and 23 resized cells (mixed parasitics)
-   droute  Detailed route, fill, frozen exceptions     not completed: stopped three times by the memory
-                                                       limit at about 20 GB beside other jobs
+   droute  Detailed route, fill, frozen exceptions     not completed on T19 (memory); on T20 see
+                                                       section 5.1
    final   GDS merge, extraction                       not run
    views   Hand-off views                              not run
    ======  ==========================================  ==================================================
@@ -358,9 +360,63 @@ validated until that stage has run. On the globally routed database of
 the development run, ``--only frozen`` passed (914 cells added, 182
 removed, 9 resized, 2 moved, 760 nets rerouted).
 
-Open: the detailed route needs about 25 GB free for some 20 minutes; the
-stages from ``scan`` on have not run end to end in their final form; the
-ECO's sign-off, own checks, release 1.4 and the ECO sections of the
-specification's companion documents (interfaces and integration notes)
-are not done. The three new leaf loads, and the chains' new lengths and
-parity, were not checked by the scan flush.
+5.1 Detailed route on T20
+-------------------------
+
+The stages through global route were run again on T20 (development build,
+``ECO1_WORK`` outside the repository's build folder). The cones stage
+added 864 cells (32 registers) and removed 180 dead gates, and chains 17
+and 18 grew by 12 and 20 flops. Repair added 54 buffers. Setup read
+-15.2 ps at the global route on the ``out_ready`` paths, because the flow
+constraints now hold ``out_ready`` to a budget 20 ps shorter than the one
+T20 was built to (*Closing Runs and Release 1.3*, section 3); T21 was
+built to it.
+
+The detailed route was tried first incrementally, with the released
+wires kept, as in the following table. Each attempt needed about 21 GB.
+
+.. table:: Detailed route attempts on T20
+
+   =======================================  ============================  ==========================================
+   Nets rerouted                            Guides of the other nets      Result
+   =======================================  ============================  ==========================================
+   1,476 touched                            cleared                       11,421 violations after iteration 0,
+                                                                          8,135 at 60% of iteration 1; stopped
+   1,476 touched                            kept                          10,110 after iteration 0; stopped
+   3,858: touched, and released nets with   kept                          11,300 after iteration 0, 4,271 after
+   M1 or M2 wiring within 0.2 um of a new                                 iteration 1; stopped in iteration 2 by
+   or resized cell                                                        DRT-1231
+   8,210: touched, and released nets with   cleared                       12,846 after iteration 0, 4,179 after
+   any wiring within 2 um of a new or                                     iteration 1; stopped in iteration 2 by
+   resized cell                                                           DRT-1231
+   all 43,165 signal nets                   global route's, all nets      22,341, 7,027, 6,341, 4,356 and 4,222
+                                                                          after iterations 0 to 4; stopped
+   =======================================  ============================  ==========================================
+
+About four fifths of the violations after iteration 0 lay in the 40 x 60
+um around the loop's new compares, where 556 of the new cells stand, and
+DRT-1231 (a released cell's pin without access point) stopped the last
+two. The stage therefore routes every signal net again in detail along
+the incremental global route's guides, which is what the release's own
+route does. The placement stays incremental (only new and resized cells
+move), so the frozen check's placement item is unaffected, but the count
+of nets rerouted is every signal net.
+
+That full reroute did not converge either. The release's own route of
+T21 went from 15,904 violations after iteration 0 to 32 after iteration 3
+and 0 at the end, while the ECO's stayed above 4,000 after iteration 4.
+The cause is therefore most likely the placement of the new cells rather
+than the incremental route. The cones stage copies whole cones (864 cells) and the
+legalizer packs them into the free sites next to the loop's registers,
+where the released route already used the tracks. The next step is to
+spread the new cells over more free sites (placement padding or a
+density limit for them alone) and to read the global route's congestion
+there before another detailed route.
+
+Open: the ECO has not been run on T21, the released top; the stages from
+``final`` on, the ECO's sign-off, its own checks and release 1.4 are not
+done, nor the ECO sections of the specification's companion documents
+(interfaces and integration notes). ``scripts/signoff_all.sh`` does not
+yet sign the ECO off, so ``make signoff`` does not cover it. The scan
+flush has not been run on an ECO netlist, so the three new clock leaf
+loads and the chains' new lengths and parity are unchecked.

@@ -254,7 +254,8 @@ if { [llength $missing] } {
 # fifths of them around the loop's new compares. The two that reached a
 # third iteration (the touched nets with those within 0.2 um, and within
 # 2 um, of the new cells) stopped there with DRT-1231, a released cell's
-# pin without access point.
+# pin without access point. This full reroute still read 4,222 violations
+# after iteration 4 on T20, so the new cells' placement must change too.
 set rerouted_all 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
