@@ -47,9 +47,11 @@ What is not done:
   specification, review (doc/design_review.rst, section 5), RTL, model
   and bench patches in eco/eco1/, with all released and ECO bench runs
   passing on the patched copy. The database stages run through global
-  route; the detailed route of the ECO did not converge in its
-  incremental form on the first closing run's top, and the ECO's
-  sign-off and release 1.4 are not done (eco/eco1/README.rst).
+  route. On the first closing run's top the ECO's detailed route did not
+  converge, incrementally or as a full reroute (4,222 violations after
+  iteration 4), most likely because the new cells are packed beside the
+  loop's registers. The ECO on the released top, its sign-off and
+  release 1.4 are not done (eco/eco1/README.rst, section 5.1).
 - The memory models are typical only, and the macro power is the stated
   figure, so the IR and power figures are estimates (doc/power_grid.rst).
   The RTL is frozen (doc/spec.rst, section 10).
