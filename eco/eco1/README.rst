@@ -391,6 +391,8 @@ wires kept, as in the following table. Each attempt needed about 21 GB.
    resized cell                                                           DRT-1231
    all 43,165 signal nets                   global route's, all nets      22,341, 7,027, 6,341, 4,356 and 4,222
                                                                           after iterations 0 to 4; stopped
+   all signal nets, new cells placed with   global route's, all nets      21,797 and 5,746 after iterations 0
+   two free sites each side                                               and 1; stopped
    =======================================  ============================  ==========================================
 
 About four fifths of the violations after iteration 0 lay in the 40 x 60
@@ -411,7 +413,10 @@ legalizer packs them into the free sites next to the loop's registers,
 where the released route already used the tracks. The next step is to
 spread the new cells over more free sites (placement padding or a
 density limit for them alone) and to read the global route's congestion
-there before another detailed route.
+there before another detailed route. Two free sites on each side of
+every new cell (mean move 5.8 um instead of 3.9 um) took iteration 1 from
+7,027 to 5,746 violations, against 2,019 in the release's route, so more
+spreading is needed. ``eco/eco1/flow/place.tcl`` keeps that padding.
 
 Open: the ECO has not been run on T21, the released top; the stages from
 ``final`` on, the ECO's sign-off, its own checks and release 1.4 are not

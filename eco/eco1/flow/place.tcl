@@ -25,6 +25,11 @@ set locked [lock_others $added]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Two free sites beside each new cell. Packed into the sites next to the
+# loop's registers, the new cells left the detailed route thousands of
+# violations that it could not clear.
+set added_insts [lmap name $added { sta::find_instance $name }]
+set_placement_padding -instances $added_insts -left 2 -right 2
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 unlock $locked
 check_placement -verbose
