@@ -12,6 +12,12 @@ ECO1_START   ?= build/fps_top/results/asap7/fps_top/base
 ECO1_WORK    ?= $(CURDIR)/build/eco1
 ECO1_LANE    ?= $(LANE_RESULTS)
 ECO1_THREADS ?= 4
+# Placement of the new cells: squares of ECO1_SPREAD_BIN um, filled to
+# ECO1_SPREAD_DENSITY of cell area at most, searched up to
+# ECO1_SPREAD_RADIUS squares away (eco/eco1/flow/place.tcl)
+ECO1_SPREAD_BIN     ?= 5.0
+ECO1_SPREAD_DENSITY ?= 0.62
+ECO1_SPREAD_RADIUS  ?= 8
 # Memory that the detailed route waits for, in GB
 ECO1_ROUTE_MEMORY_GB ?= 26
 
@@ -80,7 +86,7 @@ $(ECO1_WORK)/synth.done: $(ECO1_WORK)/synth.sum
 # ============================================================================
 
 $(ECO1_WORK)/cones.sum: $(ECO1_WORK)/synth.done FORCE
-	$(call write_sum,$(ECO1_START)/1_2_yosys.v $(ECO1_START)/6_final.odb $(ECO1_NETLIST) \
+	$(call write_sum,$(ECO1_START)/1_2_yosys.v $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.v $(ECO1_NETLIST) \
 	  $(ECO1_FLOW)/cones.py $(ECO1_FLOW)/cones.tcl $(ECO1_LANE)/fps_lane_slow.lib)
 
 $(ECO1_WORK)/cones.done: $(ECO1_WORK)/cones.sum
@@ -88,7 +94,7 @@ $(ECO1_WORK)/cones.done: $(ECO1_WORK)/cones.sum
 	python3 $(ECO1_FLOW)/cones.py --work $(ECO1_WORK)/cec --old $(ECO1_START)/1_2_yosys.v --new $(ECO1_NETLIST) \
 	  --liberty $(sort $(wildcard $(ECO1_PLATFORM_LIBS)/asap7sc7p5t_*_*VT_SS_nldm_*.lib*)) \
 	    $(ECO1_LANE)/fps_lane_slow.lib $(ECO1_PLATFORM_LIBS)/fakeregfile_64x64.lib \
-	  --macro fps_lane fakeregfile_64x64 \
+	  --macro fps_lane fakeregfile_64x64 --present $(ECO1_START)/6_final.v \
 	  --plan $(ECO1_RESULTS)/eco1_cones_plan.tcl --report $(ECO1_RESULTS)/eco1_cones.rpt
 	$(ECO1_ORFS) ECO1_PLAN=$(ECO1_RESULTS)/eco1_cones_plan.tcl ECO1_OUTPUT=eco1_2_cones \
 	  RUN_SCRIPT=$(ECO1_FLOW)/cones.tcl RUN_LOG_NAME_STEM=eco1_2_cones run
@@ -99,10 +105,12 @@ $(ECO1_WORK)/cones.done: $(ECO1_WORK)/cones.sum
 # ============================================================================
 
 $(ECO1_WORK)/place.sum: $(ECO1_WORK)/cones.done FORCE
-	$(call write_sum,$(ECO1_RESULTS)/eco1_2_cones.odb $(ECO1_FLOW)/place.tcl $(ECO1_FLOW)/eco_util.tcl)
+	$(call write_sum,$(ECO1_RESULTS)/eco1_2_cones.odb $(ECO1_FLOW)/place.tcl $(ECO1_FLOW)/eco_util.tcl,\
+	  echo $(ECO1_SPREAD_BIN) $(ECO1_SPREAD_DENSITY) $(ECO1_SPREAD_RADIUS);)
 
 $(ECO1_WORK)/place.done: $(ECO1_WORK)/place.sum
-	$(ECO1_ORFS) ECO1_INPUT=eco1_2_cones ECO1_OUTPUT=eco1_3_place \
+	$(ECO1_ORFS) ECO1_INPUT=eco1_2_cones ECO1_OUTPUT=eco1_3_place ECO1_SPREAD_BIN=$(ECO1_SPREAD_BIN) \
+	  ECO1_SPREAD_DENSITY=$(ECO1_SPREAD_DENSITY) ECO1_SPREAD_RADIUS=$(ECO1_SPREAD_RADIUS) \
 	  RUN_SCRIPT=$(ECO1_FLOW)/place.tcl RUN_LOG_NAME_STEM=eco1_3_place run
 	touch $@
 

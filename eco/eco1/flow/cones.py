@@ -285,6 +285,10 @@ def write_blif(path, model, points, names):
 
     done = set()
     for output, net in points.items():
+        # ("not", net) asks for the complement of the net
+        invert = isinstance(net, tuple)
+        if invert:
+            net = net[1]
         stack = [model.through_buffers(net)]
         while stack:
             current = stack.pop()
@@ -304,7 +308,7 @@ def write_blif(path, model, points, names):
             lines.extend(rows)
             stack.extend(model.through_buffers(pins[p]) for p in ports)
         lines.append(f".names {wire(net)} {output}")
-        lines.append("1 1")
+        lines.append("0 1" if invert else "1 1")
     for source in ("C0", "C1", "U"):
         if names.get(source) in inputs:
             inputs.discard(names[source])
@@ -348,6 +352,8 @@ def prove(old_model, new_model, old_points, new_points, candidates, folder):
         point = outputs[match.group(1)]
         changed.append(point)
         remaining.remove(point)
+    if remaining:
+        sys.exit(f"cones.py: {len(remaining)} outputs undecided after 200 rounds of cec")
     return changed
 
 
@@ -379,6 +385,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--present", help="netlist of the routed database, whose cells alone are reused")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -441,75 +448,124 @@ def main():
     # Cones
     # ------------------------------------------------------------------------
 
-    # Nets of the released netlist by structure, with buffers seen through
+    # Nets of the released netlist by structure, with buffers seen through,
+    # and by their values under the random source words. Only cells that
+    # the routed database still holds are offered.
+    present = None
+    if args.present:
+        with open(args.present) as handle:
+            present = {net_name(name) for name in
+                       re.findall(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", handle.read(), re.M)}
+    full = (1 << WIDTH) - 1
     reuse = {}
+    by_value = {}
     for net, (name, pin) in old.driver.items():
         if name == "port":
             continue
         master = old.cells[name][0]
         if kind(master) != "logic" or is_macro(master) or BUFFER.match(master) or TIE.match(master):
             continue
+        if present is not None and name not in present:
+            continue
         reuse.setdefault(old_model.key(net), (name, pin))
+        value = old_model.value(net, source_values)
+        if value not in (0, full):
+            by_value.setdefault(value, (name, pin, net))
 
-    plan_cells = []
-    references = {}
-    count = [0]
+    def build(refused):
+        # A net of the patched cones is taken, in this order, from a
+        # released net of the same structure, from a released net of the
+        # same or the inverted value (a candidate, proved by cec below,
+        # with an inverter for the second), or from a copy of its gate.
+        plan_cells = []
+        references = {}
+        candidates = {}
+        count = [0]
 
-    def reference(net):
-        net = new_model.through_buffers(net)
-        if net in references:
-            return references[net]
-        if re.match(r"^\d+'[bh]", net):
-            result = ["tie", net[-1]]
-        else:
-            driver = new.driver.get(net)
-            if driver is None:
-                sys.exit(f"cones.py: undriven net {net} in a changed cone")
-            name, pin = driver
-            if name == "port":
-                result = ["port", pin]
+        def reference(net):
+            net = new_model.through_buffers(net)
+            if net in references:
+                return references[net]
+            if re.match(r"^\d+'[bh]", net):
+                result = ["tie", net[-1]]
             else:
-                master, pins = new.cells[name]
-                if name in added_cells:
-                    result = ["new", name, pin]
-                elif is_macro(master) or kind(master) != "logic":
-                    result = ["pin", rename.get(name, name), pin]
-                elif new_model.key(net) in reuse and not TIE.match(master):
-                    result = ["pin", *reuse[new_model.key(net)]]
+                driver = new.driver.get(net)
+                if driver is None:
+                    sys.exit(f"cones.py: undriven net {net} in a changed cone")
+                name, pin = driver
+                if name == "port":
+                    result = ["port", pin]
                 else:
-                    count[0] += 1
-                    cell = f"eco1_g{count[0]}"
-                    result = ["new", cell, pin]
-                    references[net] = result
-                    connections = []
-                    for cell_pin, cell_net in sorted(pins.items()):
-                        if cell_pin == pin:
-                            continue
-                        if new_model.direction(master, cell_pin) == "output":
-                            connections.append([cell_pin, ["out"]])
-                        else:
-                            connections.append([cell_pin, reference(cell_net)])
-                    plan_cells.append([cell, master, pin, connections])
-        references[net] = result
-        return result
+                    master, pins = new.cells[name]
+                    value = None if kind(master) != "logic" else new_model.value(net, source_values)
+                    if name in added_cells:
+                        result = ["new", name, pin]
+                    elif is_macro(master) or kind(master) != "logic":
+                        result = ["pin", rename.get(name, name), pin]
+                    elif new_model.key(net) in reuse and not TIE.match(master):
+                        result = ["pin", *reuse[new_model.key(net)]]
+                    elif value in by_value and net not in refused:
+                        old_name, old_pin, old_net = by_value[value]
+                        candidates[net] = old_net
+                        result = ["pin", old_name, old_pin]
+                    elif (full ^ value) in by_value and net not in refused:
+                        old_name, old_pin, old_net = by_value[full ^ value]
+                        candidates[net] = ("not", old_net)
+                        count[0] += 1
+                        cell = f"eco1_g{count[0]}"
+                        result = ["new", cell, "Y"]
+                        plan_cells.append([cell, "INVx1_ASAP7_75t_R", "Y",
+                                           [["A", ["pin", old_name, old_pin]]]])
+                    else:
+                        count[0] += 1
+                        cell = f"eco1_g{count[0]}"
+                        result = ["new", cell, pin]
+                        references[net] = result
+                        connections = []
+                        for cell_pin, cell_net in sorted(pins.items()):
+                            if cell_pin == pin:
+                                continue
+                            if new_model.direction(master, cell_pin) == "output":
+                                connections.append([cell_pin, ["out"]])
+                            else:
+                                connections.append([cell_pin, reference(cell_net)])
+                        plan_cells.append([cell, master, pin, connections])
+            references[net] = result
+            return result
+
+        edits = []
+        for point in changed + [p for p in added if p[0] not in added_cells]:
+            edits.append([point[0], point[1], reference(new_points[point])])
+
+        flops = []
+        for cell in added_cells:
+            master, pins = new.cells[cell]
+            match = FLOP.match(master)
+            if not match:
+                sys.exit(f"cones.py: new register {cell} is a {master}")
+            clock_net = new_model.through_buffers(pins["CLK"])
+            neighbours = sorted({rename.get(n, n) for n, p in new.loads[clock_net]
+                                 if p == "CLK" and n not in added_cells and kind(new.cells[n][0]) == "flop"})
+            module = cell.split(".")[0] + "."
+            near = [n for n in neighbours if n.startswith(module)]
+            flops.append([cell, master, reference(pins["D"]), near or neighbours])
+        return plan_cells, edits, flops, candidates
 
     sys.setrecursionlimit(100000)
-    edits = []
-    for point in changed + [p for p in added if p[0] not in added_cells]:
-        edits.append([point[0], point[1], reference(new_points[point])])
-
-    flops = []
-    for cell in added_cells:
-        master, pins = new.cells[cell]
-        match = FLOP.match(master)
-        if not match:
-            sys.exit(f"cones.py: new register {cell} is a {master}")
-        clock_net = new_model.through_buffers(pins["CLK"])
-        neighbours = sorted({rename.get(n, n) for n, p in new.loads[clock_net]
-                             if p == "CLK" and n not in added_cells and kind(new.cells[n][0]) == "flop"})
-        module = cell.split(".")[0] + "."
-        near = [n for n in neighbours if n.startswith(module)]
-        flops.append([cell, master, reference(pins["D"]), near or neighbours])
+    refused = set()
+    for attempt in range(50):
+        plan_cells, edits, flops, candidates = build(refused)
+        if not candidates:
+            break
+        nets = sorted(candidates)
+        failed = prove(old_model, new_model, {n: candidates[n] for n in nets}, {n: n for n in nets},
+                       nets, args.work)
+        if not failed:
+            break
+        refused.update(failed)
+    else:
+        sys.exit("cones.py: value candidates still failing cec after 50 rounds")
+    inverted = sum(1 for n in candidates.values() if isinstance(n, tuple))
 
     # ------------------------------------------------------------------------
     # Plan and report
@@ -535,6 +591,8 @@ def main():
                      f"structurally different: {structural}, functionally different: {len(changed)} "
                      f"({len(proved)} of them found by cec after simulation)\n")
         handle.write(f"new registers: {len(added_cells)}\n")
+        handle.write(f"released nets reused by value: {len(candidates)} ({inverted} through an inverter), "
+                     f"proved by cec; refused by cec: {len(refused)}\n")
         handle.write(f"cells to add: {len(plan_cells)} logic, {len(flops)} flops\n")
         handle.write("\nchanged end points\n")
         for name, pin in changed:

@@ -52,12 +52,9 @@ set route_start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco1_5_route_drc.rpt -verbose 1 {*}$arguments
 set route_minutes [expr { ([clock seconds] - $route_start) / 60.0 }]
 
-set violations 0
-if { [file exists $::env(REPORTS_DIR)/eco1_5_route_drc.rpt] } {
-  set channel [open $::env(REPORTS_DIR)/eco1_5_route_drc.rpt r]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+# The router's own count; the stage fails below, once the database is
+# written for inspection, if any violation is left
+set violations [detailed_route_num_drvs]
 
 # ============================================================================
 # Fill and supplies
@@ -142,3 +139,7 @@ puts $channel "\]"
 close $channel
 
 odb::write_db [ord::get_db] $output.odb
+if { $violations > 0 } {
+  utl::error FLW 989 "Detailed route left $violations violations\
+    ($::env(REPORTS_DIR)/eco1_5_route_drc.rpt)."
+}

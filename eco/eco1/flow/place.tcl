@@ -21,6 +21,96 @@ foreach name $added {
   dict set starts $name [$inst getLocation]
 }
 
+# ============================================================================
+# Spreading
+# ============================================================================
+
+# The cones stage starts each new cell at the mean of its connections, so
+# the copies of the loop's compares gather on the sequencer's registers.
+# On T20 the 5 um squares there held 0.50 to 0.61 of released cell area
+# and 0.19 to 0.27 of new, and the detailed route kept thousands of
+# violations there. Each new cell, largest first, keeps its start when
+# its square has room below ECO1_SPREAD_DENSITY of cell area, padding
+# included, and otherwise goes to the centre of the nearest square that
+# has. The legalizer then places it within that square.
+set block [ord::get_db_block]
+set bin [ord::microns_to_dbu $::env(ECO1_SPREAD_BIN)]
+set density $::env(ECO1_SPREAD_DENSITY)
+set core [$block getCoreArea]
+set x0 [$core xMin]
+set y0 [$core yMin]
+set nx [expr { int(ceil(double([$core xMax] - $x0) / $bin)) }]
+set ny [expr { int(ceil(double([$core yMax] - $y0) / $bin)) }]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set free [dict create]
+foreach name $added {
+  dict set free $name 1
+}
+array set used {}
+foreach inst [$block getInsts] {
+  if { [dict exists $free [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set ix0 [expr { max(0, ([$box xMin] - $x0) / $bin) }]
+  set ix1 [expr { min($nx - 1, ([$box xMax] - 1 - $x0) / $bin) }]
+  set iy0 [expr { max(0, ([$box yMin] - $y0) / $bin) }]
+  set iy1 [expr { min($ny - 1, ([$box yMax] - 1 - $y0) / $bin) }]
+  for { set ix $ix0 } { $ix <= $ix1 } { incr ix } {
+    for { set iy $iy0 } { $iy <= $iy1 } { incr iy } {
+      set dx [expr { min([$box xMax], $x0 + ($ix + 1) * $bin) - max([$box xMin], $x0 + $ix * $bin) }]
+      set dy [expr { min([$box yMax], $y0 + ($iy + 1) * $bin) - max([$box yMin], $y0 + $iy * $bin) }]
+      set key $ix,$iy
+      set used($key) [expr { ([info exists used($key)] ? $used($key) : 0.0) + double($dx) * $dy }]
+    }
+  }
+}
+set capacity [expr { $density * double($bin) * $bin }]
+set order {}
+foreach name $added {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  lappend order [list $name [expr { double([$master getWidth] + 4 * $site_width) * [$master getHeight] }]]
+}
+set spread 0
+foreach entry [lsort -real -decreasing -index 1 [lsort -index 0 $order]] {
+  lassign $entry name area
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set sx [expr { min($nx - 1, max(0, ($x - $x0) / $bin)) }]
+  set sy [expr { min($ny - 1, max(0, ($y - $y0) / $bin)) }]
+  set found {}
+  for { set radius 0 } { $radius <= $::env(ECO1_SPREAD_RADIUS) && $found eq {} } { incr radius } {
+    set best {}
+    for { set dx -$radius } { $dx <= $radius } { incr dx } {
+      set rest [expr { $radius - abs($dx) }]
+      foreach dy [lsort -unique [list -$rest $rest]] {
+        set ix [expr { $sx + $dx }]
+        set iy [expr { $sy + $dy }]
+        if { $ix < 0 || $iy < 0 || $ix >= $nx || $iy >= $ny } {
+          continue
+        }
+        set key $ix,$iy
+        set now [expr { [info exists used($key)] ? $used($key) : 0.0 }]
+        if { $now + $area <= $capacity && ($best eq {} || $now < [lindex $best 1]) } {
+          set best [list $key $now]
+        }
+      }
+    }
+    set found [lindex $best 0]
+  }
+  if { $found eq {} } {
+    utl::error FLW 963 "No square within $::env(ECO1_SPREAD_RADIUS) squares of $name has room."
+  }
+  set used($found) [expr { ([info exists used($found)] ? $used($found) : 0.0) + $area }]
+  if { $found ne "$sx,$sy" } {
+    lassign [split $found ,] ix iy
+    $inst setLocation [expr { $x0 + $ix * $bin + $bin / 2 }] [expr { $y0 + $iy * $bin + $bin / 2 }]
+    incr spread
+  }
+}
+utl::info FLW 964 "New cells moved to a square with room: $spread of [llength $added]."
+
 set locked [lock_others $added]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
