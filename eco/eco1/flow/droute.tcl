@@ -3,8 +3,8 @@
 # ECO 1 detailed route, fill and results
 # ============================================================================
 
-# Run through ORFS's run target on the global route's database, in which
-# only the nets to reroute carry guides.
+# Run through ORFS's run target on the global route's database, whose
+# signal nets have guides and no wires (eco/eco1/flow/route.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_util.tcl]
 
@@ -13,14 +13,18 @@ read_db $stem.odb
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
-# A net's wiring as its length, shape count and bounding box
+# A net's wiring as its length and every entry of its wire data
 proc wire_key { net } {
   set wire [$net getWire]
   if { $wire eq "NULL" } {
     return none
   }
-  set box [$wire getBBox]
-  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set count [$wire count]
+  set items {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend items [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [list [$wire length] $count [join $items ,]]
 }
 
 # The detailed route waits while a parallel build holds the memory. Its
@@ -63,6 +67,10 @@ set violations [detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Saved at once, so that a failure in the figures below keeps the route
+set output $::env(RESULTS_DIR)/$::env(ECO1_OUTPUT)
+odb::write_db [ord::get_db] $output.odb
 
 # ============================================================================
 # Results
