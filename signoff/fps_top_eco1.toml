@@ -7,7 +7,7 @@
 # stage, since the dead gates and the cells that repair resized and moved
 # follow each run.
 include = ["signoff/fps_top.limits.toml", "$bumps", "$eco/results/asap7/fps_top/base/eco1_frozen.toml"]
-design  = "$eco/tree/design.json"
+design  = "$eco/tree/design_eco1.json"
 patience = 4
 
 # The bump map of the sign-off phase, the ECO's build folder and the

@@ -11,7 +11,7 @@
 ECO1_START   ?= build/fps_top/results/asap7/fps_top/base
 ECO1_WORK    ?= $(CURDIR)/build/eco1
 ECO1_LANE    ?= $(LANE_RESULTS)
-ECO1_THREADS ?= 4
+ECO1_THREADS ?= $(NUM_CORES)
 # Placement of the new cells: squares of ECO1_SPREAD_BIN um, filled to
 # ECO1_SPREAD_DENSITY of cell area at most, searched up to
 # ECO1_SPREAD_RADIUS squares away (eco/eco1/flow/place.tcl)
@@ -56,15 +56,19 @@ eco1-views: $(ECO1_WORK)/views.done
 ECO1_TREE_INPUTS := \
   $(wildcard $(ECO1_DIR)/*.patch) \
   $(ECO1_DIR)/apply.sh \
+  $(ECO1_FLOW)/design_json.py \
   design.json \
   $(sort $(shell find rtl model tb constraints -type f 2>/dev/null))
 
 $(ECO1_WORK)/tree.sum: FORCE
 	$(call write_sum,$(ECO1_TREE_INPUTS))
 
+# The ECO's sign-off reads design_eco1.json, the copy's design.json with
+# the copy's folder in front of its paths (flow/design_json.py).
 $(ECO1_WORK)/tree.done: $(ECO1_WORK)/tree.sum
 	rm -rf $(ECO1_TREE)
 	$(ECO1_DIR)/apply.sh $(ECO1_TREE) > $(ECO1_WORK)/apply.log
+	python3 $(ECO1_FLOW)/design_json.py $(patsubst $(CURDIR)/%,%,$(abspath $(ECO1_TREE))) $(ECO1_TREE)/design_eco1.json
 	touch $@
 
 # ============================================================================
@@ -182,3 +186,8 @@ $(ECO1_WORK)/views.done: $(ECO1_WORK)/views.sum
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/fps_top.gds
 	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/fps_top.spef
 	touch $@
+
+# make views writes the ECO block's hand-off views beside the release's,
+# and make signoff (scripts/signoff_all.sh) signs the ECO off after both
+# released levels.
+views: $(ECO1_WORK)/views.done
