@@ -18,6 +18,9 @@ ECO1_THREADS ?= $(NUM_CORES)
 ECO1_SPREAD_BIN     ?= 5.0
 ECO1_SPREAD_DENSITY ?= 0.62
 ECO1_SPREAD_RADIUS  ?= 8
+# Nets whose wires the detailed route lays again: all signal nets, or the
+# touched ones alone (eco/eco1/flow/route.tcl)
+ECO1_REROUTE ?= touched
 # Memory that the detailed route waits for, in GB
 ECO1_ROUTE_MEMORY_GB ?= 26
 
@@ -36,7 +39,7 @@ ECO1_ORFS = $(ECO1_HEAVY) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   NUM_CORES=$(ECO1_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' LANE_VIEWS=$(abspath $(ECO1_LANE)) \
   ECO1_START=$(abspath $(ECO1_START))
 
-.PHONY: eco1 eco1-tree eco1-synth eco1-cones eco1-place eco1-scan eco1-groute eco1-route eco1-final eco1-views
+.PHONY: eco1 eco1-tree eco1-synth eco1-cones eco1-place eco1-scan eco1-groute eco1-route eco1-swap eco1-final eco1-views
 
 eco1: $(ECO1_WORK)/views.done
 eco1-tree: $(ECO1_WORK)/tree.done
@@ -46,6 +49,7 @@ eco1-place: $(ECO1_WORK)/place.done
 eco1-scan: $(ECO1_WORK)/scan.done
 eco1-groute: $(ECO1_WORK)/groute.done
 eco1-route: $(ECO1_WORK)/route.done
+eco1-swap: $(ECO1_WORK)/swap.done
 eco1-final: $(ECO1_WORK)/final.done
 eco1-views: $(ECO1_WORK)/views.done
 
@@ -134,12 +138,14 @@ $(ECO1_WORK)/scan.done: $(ECO1_WORK)/scan.sum
 $(ECO1_WORK)/groute.sum: $(ECO1_WORK)/scan.done FORCE
 	$(call write_sum,$(ECO1_RESULTS)/eco1_4_scan.odb $(ECO1_START)/6_final.sdc $(ECO1_START)/6_final.spef \
 	  $(ECO1_FLOW)/route.tcl $(ECO1_FLOW)/eco_util.tcl flow/fps_top/backend.mk constraints/fps_top.flow.sdc \
-	  $(ECO1_LANE)/fps_lane_slow.lib $(ECO1_LANE)/fps_lane_fast.lib,echo ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
+	  $(ECO1_LANE)/fps_lane_slow.lib $(ECO1_LANE)/fps_lane_fast.lib,\
+	  echo ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO1_REROUTE=$(ECO1_REROUTE);)
 
 $(ECO1_WORK)/groute.done: $(ECO1_WORK)/groute.sum
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/eco1_4_scan.sdc
 	$(ECO1_ORFS) ECO1_INPUT=eco1_4_scan ECO1_OUTPUT=eco1_5_groute \
 	  ECO1_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO1_REROUTE=$(ECO1_REROUTE) \
 	  RUN_SCRIPT=$(ECO1_FLOW)/route.tcl RUN_LOG_NAME_STEM=eco1_5_groute run
 	touch $@
 
@@ -151,11 +157,24 @@ $(ECO1_WORK)/route.sum: $(ECO1_WORK)/groute.done FORCE
 $(ECO1_WORK)/route.done: $(ECO1_WORK)/route.sum
 	$(ECO1_ORFS) ECO1_INPUT=eco1_5_groute ECO1_OUTPUT=eco1_5_route ECO1_ROUTE_MEMORY_GB=$(ECO1_ROUTE_MEMORY_GB) \
 	  RUN_SCRIPT=$(ECO1_FLOW)/droute.tcl RUN_LOG_NAME_STEM=eco1_5_route run
-	cp $(ECO1_RESULTS)/eco1_5_route.odb $(ECO1_RESULTS)/5_route.odb
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 	touch $@
 
-$(ECO1_WORK)/final.sum: $(ECO1_WORK)/route.done FORCE
+# Threshold swaps on the routed ECO database with extracted parasitics, by
+# the released flow's own swap stage (flow/common/eco_vt.tcl), which needs
+# no routing. The repair at global route times the new nets from placement
+# and the released ones from the release's parasitics.
+$(ECO1_WORK)/swap.sum: $(ECO1_WORK)/route.done FORCE
+	$(call write_sum,$(ECO1_RESULTS)/eco1_5_route.odb $(ECO1_START)/6_final.sdc flow/common/eco_vt.tcl \
+	  constraints/fps_top.flow.sdc,echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
+
+$(ECO1_WORK)/swap.done: $(ECO1_WORK)/swap.sum
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO_INPUT=eco1_5_route ECO_OUTPUT=eco1_5_swap \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco1_5_swap run
+	cp $(ECO1_RESULTS)/eco1_5_swap.odb $(ECO1_RESULTS)/5_route.odb
+	touch $@
+
+$(ECO1_WORK)/final.sum: $(ECO1_WORK)/swap.done FORCE
 	$(call write_sum,$(ECO1_RESULTS)/5_route.odb $(ECO1_LANE)/6_final.gds)
 
 $(ECO1_WORK)/final.done: $(ECO1_WORK)/final.sum

@@ -99,6 +99,7 @@ foreach net [$block getNets] {
 
 lassign [compare_with_start $::env(ECO1_START)/6_final.odb] moved resized removed
 set removed [lsearch -all -inline -not -glob $removed FILLER*]
+set resized [lsearch -all -inline -not -glob $resized FILLER*]
 set cone_added [read_names $stem.added]
 set start_names [dict create]
 set start_db [odb::dbDatabase_create]

@@ -248,20 +248,24 @@ if { [llength $missing] } {
   utl::error FLW 986 "[llength $missing] nets to reroute have no guide, first [lrange $missing 0 9]."
 }
 
-# Every signal net is routed again in detail along the global router's
-# guides. Incremental detailed routes of T20 that kept the other released
-# wires read 10,000 to 13,000 violations after their first iteration, four
-# fifths of them around the loop's new compares. The two that reached a
-# third iteration (the touched nets with those within 0.2 um, and within
-# 2 um, of the new cells) stopped there with DRT-1231, a released cell's
-# pin without access point. This full reroute still read 4,222 violations
-# after iteration 4 on T20, so the new cells' placement must change too.
+# ECO1_REROUTE = touched (the default) keeps the released wires of every
+# other net, and the detailed route lays the touched nets alone, along
+# these guides. ECO1_REROUTE = all removes every signal wire first and
+# keeps the guides, a full detailed reroute. On T20, with the new cells
+# packed beside the loop's registers, neither converged: the incremental
+# routes kept 10,000 to 13,000 violations after their first iteration and
+# stopped with DRT-1231, and the full reroute stayed above 4,000 after its
+# fifth. With the new cells spread (place.tcl) both converged on T21.
 set rerouted_all 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted_all
+if { $::env(ECO1_REROUTE) eq "all" } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted_all
+    }
   }
+} elseif { $::env(ECO1_REROUTE) ne "touched" } {
+  utl::error FLW 965 "ECO1_REROUTE is $::env(ECO1_REROUTE), not all or touched."
 }
 set guided 0
 foreach net [$block getNets] {
