@@ -493,3 +493,77 @@ constraints read the worst ``ds_bucket`` path at +2.1 ps with the lane's
 5% derates and at +55.3 ps without them, against +56.8 ps from the
 views. The check's bad inputs are listed in
 ``tests/cases/checks/README.rst``.
+
+10 ECO 1: stop distance (release 1.4)
+=====================================
+
+10.1 What changes
+-----------------
+
+ECO 1 adds the STOP packet (kind 8) and the stop distance of the
+*Sampler Specification*, section 11. For the integrator:
+
+- The upstream may send STOP between clouds. Each STOP is answered by one
+  STATUS packet with answered kind 8, so the output stream carries one
+  more word for each STOP (*Sampler Interfaces*, section 1.2). A STOP inside
+  a cloud is rejected with ``config_rejected``, as ORIGIN, PITCH and RUN
+  are.
+- Release 1.3 drops a word of kind 8 and flags ``unknown_kind``. From
+  ECO 1 kind 8 is STOP, and a word of kind 0, 7 or 9 to 15 is dropped and
+  reported as before. An upstream written for release 1.3 that never
+  sends kind 8 sees no change.
+- The stop distance is 0 after either reset, and a stop distance of 0
+  gives every released output stream unchanged. A STOP must be sent
+  again after each reset.
+- Ports, port budgets, clocks, pin positions, the outline and the supply
+  bumps do not change. The fields of STOP lie in the bits that the input
+  FIFO already carries, so the fabric domain and its crossing are as
+  released. The lanes do not change: the ECO block holds the release's
+  lane (L25) with its views and GDS.
+
+10.2 How it is built
+--------------------
+
+The ECO is made on the release's routed top (T21) by ``make eco1``, in
+the stages of ``eco/eco1/README.rst``, section 5: the patched RTL is
+synthesized, the changed registers' cones are copied into the routed
+database and the gates that no longer drive anything are removed, the
+new cells are placed with every released cell locked, the 32 new
+registers are stitched into chains 17 and 18, the new paths are
+repaired and routed incrementally, and threshold swaps on the routed
+database close its timing. The released flow is not changed. ``make
+views`` writes the ECO block's hand-off views in
+``build/eco1/results/asap7/fps_top/base/``, beside the release's, with
+the same names and the same content as those of section 2.
+
+10.3 Frozen figures and sign-off
+--------------------------------
+
+The figures below come from run E1S, the ECO's sign-off configuration
+(``signoff/fps_top_eco1.toml``) on run E1 of ``make eco1``, which ended
+in ``SIGNOFF PASS`` with the level check on the release lane's run S21
+(*Sampler Runs*).
+
+.. table:: ECO 1 against the release's routed top
+
+   ==============================  ====================  ====================================
+   Figure                          Run E1S               Note
+   ==============================  ====================  ====================================
+   Cells added                     587                   538 by the cones, 49 by repair
+   Cells removed                   178                   gates of the old cones
+   Cells resized                   42                    by repair and threshold swaps, in
+                                                         place
+   Cells moved                     0                     no released cell moved
+   Nets rerouted                   1,894                 of 42,861 signal nets
+   Pins, pin order, outline        unchanged             frozen check
+   Setup at SS, hold at FF         +2.1 ps, +3.9 ps      release: +6.6 ps, +6.0 ps
+   Static IR, VDD and VSS          1.467%, 1.592%        release: 1.465%, 1.589%; limit 1.8%
+   Power                           292.95 mW             release: 292.86 mW
+   ==============================  ====================  ====================================
+
+The ECO leaves less timing margin than the release: the stop compares
+into ``winner_zero`` and the loop's select into ``winner_id`` meet
+setup by 2.1 ps at SS. Release 1.4 is recorded only once a ``make
+signoff`` from an empty build folder has built the lane, the released
+top and the ECO top and passed every check; until then the figures of
+this section are those of the development run E1.

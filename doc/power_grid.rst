@@ -676,6 +676,20 @@ at the sign-off phase is ``u_lane3`` on ``VDD`` at 1.330% (1.663% at 1.25
 times), and with the worst pins of any phase ``u_lane3`` on ``VDD`` at
 1.353% (1.692% at 1.25 times).
 
+The ``VDD`` rows above overstate the top's drop at the pins. The scripts
+took the supply as the report's drop in mV over its drop in percent, and
+the report rounds the mV to three digits, so that supply was 0.7031 V
+on T21S instead of the solver's 0.700 V, and the difference, about 3 mV,
+went whole into each copy's ``VDD`` drop. ``scripts/ir_sweep.py`` now takes
+the solver's supply from its log, as ``scripts/ir_copies.py`` already did
+for the conversion to mV. Run again on T21S and S21, ``scripts/ir_copies.py``
+gives ``u_lane3`` on ``VDD`` 0.509% at the pins and 0.923% in all (1.154%
+at 1.25 times), and every other ``VDD`` row 0.41 points lower at the
+workload's power; the ``VSS`` rows do not change. The two rows from sweep W7 were
+computed during the sweep with the rounded supply and were not computed
+again: the rounding can move a phase's ``VDD`` row by up to 0.5 points
+either way, which would still leave it below 2.4%.
+
 9.4 Drop maps
 -------------
 

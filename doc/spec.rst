@@ -834,7 +834,23 @@ and the broadcast register. The assertion fires only when the counter
 reaches 8 without a sample, so up to three added cycles pass it. The
 counter must therefore still read 5 at every sample after the ECO.
 
-The timing of the three 32-bit compares into the winner register must be
-confirmed at the ECO's sign-off as single-cycle paths. The stop distance
-register takes no timing exception, although it is constant while a
-cloud is sampled, because static timing cannot check that it holds.
+The three 32-bit compares into the winner register are timed as
+single-cycle paths. The stop distance register takes no timing
+exception, although it is constant while a cloud is sampled, because
+static timing cannot check that it holds. At the ECO's sign-off (run
+E1S) the worst path into ``winner_zero``, from ``stop_distance`` through
+a compare, met setup at SS by 2.1 ps.
+
+11.7 Build and sign-off
+-----------------------
+
+ECO 1 is made on the routed top of release 1.3 by ``make eco1``: the
+patched RTL is synthesized, the changed cones are copied into the routed
+database, and the new cells are placed, stitched into the scan chains,
+repaired and routed incrementally, with every released cell locked
+(``eco/eco1/README.rst``, section 5). The lane does not change. The
+ECO's own sign-off configuration, ``signoff/fps_top_eco1.toml``, holds
+the locked top limits, a ``[frozen]`` table against the release's routed
+top and the ECO's own targets. What changes for an integrator, the
+frozen figures and the sign-off are given in the *Sampler Integration
+Notes*, section 10.

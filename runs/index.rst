@@ -168,6 +168,13 @@ that the stage does not give the figure.
                     views, out_ready budget                  ps              ps                        (cells, T21S)
                     20 ps longer in the flow
                     (release 1.3)
+   E0    fps_top    ECO 1 on T21, every signal  Swap         +2.1    0 ps    +5.3    --         0      --
+                    net laid again (trial,                   ps              ps
+                    commit 61472b7 with
+                    32767df's swap stage)
+   E1    fps_top    ECO 1 on T21, touched nets  Views        +1.5    0 ps    +3.4    --         0      6,781 um2
+                    laid again (make eco1,                   ps              ps                        (cells, E1S)
+                    commit 32767df)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -340,6 +347,12 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          L25, commit 8f23008
    T21R  ``signoff/fps_top.toml --release`` on T21,  PASS: 30 checks pass, levels on S21; ir 1.465%/1.589%;
          commit 8f23008                              lane copies at most 1.330% with the lane's own drop
+   E0S   ``signoff/fps_top_eco1.toml`` on E0 before  FAIL: setup -57.2 ps (winner_id, winner_zero), one M3
+         its swap stage                              corner spacing at 297.0, 28.4 um (routing, drc); 27 pass
+   E1S   ``signoff/fps_top_eco1.toml --record`` on   PASS: 30 checks pass, levels on S21; setup +2.1 ps,
+         E1 (ECO 1, commit 32767df)                  hold +3.9 ps, ir 1.467%/1.592%, 292.95 mW; frozen:
+                                                     587 added, 178 removed, 42 resized, 0 moved, 1,894
+                                                     nets rerouted
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

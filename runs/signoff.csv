@@ -32,3 +32,20 @@ fps_top,setup_slack_ns,0.019006
 fps_top,synth_cells,37632
 fps_top,timed_endpoints,55741
 fps_top,wire_length_um,340055
+fps_top_eco1,bench_full_iteration_cycles,299
+fps_top_eco1,bench_mbist_cycles,2567
+fps_top_eco1,bench_scan_window_from_ns,5781.06
+fps_top_eco1,bench_scan_window_to_ns,5842.36
+fps_top_eco1,cell_area_um2,6781.13
+fps_top_eco1,core_area_um2,82936
+fps_top_eco1,die_area_um2,83249.5
+fps_top_eco1,excepted_endpoints,390
+fps_top_eco1,exceptions,12
+fps_top_eco1,hold_slack_ns,0.003886
+fps_top_eco1,max_delays_ns,0.943
+fps_top_eco1,period_ns,0.943
+fps_top_eco1,power_mw,292.954
+fps_top_eco1,setup_slack_ns,0.002063
+fps_top_eco1,synth_cells,38328
+fps_top_eco1,timed_endpoints,55933
+fps_top_eco1,wire_length_um,354383

@@ -177,8 +177,20 @@ def read_phase(out, log, blocks):
         if match and value:
             result["nets"][match[1]] = {"pct": float(value[1]), "mv": float(value[2]), "status": item["status"],
                                         "text": item["text"]}
+    # The solver's own supply voltage. The report's mV are rounded to three
+    # digits, so a supply taken as their ratio to the percent is off by up
+    # to 0.5%, 3.5 mV at 0.7 V, which goes whole into each block's drop.
+    stated = None
+    supply_log = out / "ir" / "VDD.log"
+    if supply_log.is_file():
+        found = re.search(r"^Supply voltage\s*:\s*([-+\d.eE]+) V", supply_log.read_text(), re.M)
+        stated = float(found[1]) if found else None
     for net, figure in result["nets"].items():
         supply = figure["mv"] / figure["pct"] * 100.0 / 1000.0 if figure["pct"] else None
+        if supply is not None and stated is not None and abs(stated - supply) <= 0.01 * supply:
+            supply = stated
+        elif supply is not None:
+            result["notes"].append(f"{net}: supply taken from the report's rounded mV, not the solver's log")
         voltages = out / "ir" / f"{net}.voltage.csv"
         if supply is None or not voltages.is_file():
             continue
@@ -297,9 +309,20 @@ def main():
         parser.error("--define needs a strap map or sources files")
 
     # Block outlines
-    odb = tomllib.loads((ROOT / args.config).read_text()).get("files", {}).get("odb")
-    blocks = outlines(odb, args.block, args.out) if odb and (ROOT / odb).is_file() else {}
+    config = tomllib.loads((ROOT / args.config).read_text())
+    odb = config.get("files", {}).get("odb")
+    # A path may name entries of [vars], as the ECO's configuration does
+    variables = config.get("vars", {})
+    for _ in range(10):
+        if not odb or "$" not in odb:
+            break
+        odb = re.sub(r"\$(\w+)", lambda found: str(variables.get(found[1], found[0])), odb)
+    if not odb or "$" in odb or not (ROOT / odb).is_file():
+        sys.exit(f"FAIL the configuration's files.odb ({odb}) is not a readable database")
+    blocks = outlines(odb, args.block, args.out)
     print(f"phases: {len(phases)}, copies of {args.block}: {len(blocks)} {' '.join(sorted(blocks))}".rstrip())
+    if not blocks:
+        sys.exit(f"FAIL no instance of {args.block} in {odb}")
 
     # Runs
     parallel = max(1, min(args.parallel, args.threads))

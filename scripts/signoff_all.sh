@@ -73,5 +73,52 @@ step ir_sweep         python3 scripts/ir_sweep.py signoff/fps_top.toml \
 step ir_copies_sweep  python3 scripts/ir_copies.py build/signoff/fps_top build/signoff/fps_lane --limit 3.0 --scale 1.25 \
                         --sweep build/power/sweep
 
+# ============================================================================
+# ECO 1 on the released top
+# ============================================================================
+
+# The ECO's own sign-off configuration, then the own checks on its netlist
+# and database: the patched RTL for the four-state reset, the ECO top with
+# the released lanes elsewhere, and IR at the sign-off phase (its sign-off
+# run) and at the worst phase of the release sweep. The top's port-register
+# skew is judged by the sign-off run's clocks check; the own skew check is
+# the lane's, which the ECO does not change.
+eco=build/eco1
+eco_results="$eco/results/asap7/fps_top/base"
+worst_phase() {
+    sed -n 's/^worst phase: phase_x\([0-9]*\)_y\([0-9]*\)_\(vdd\|vss\), .*/\1 \2 \3/p' build/power/sweep/summary.txt \
+        | awk '{ printf "%d %d %s\n", $1, $2, toupper($3) }'
+}
+eco_worst_phase() {
+    local phase
+    phase="$(worst_phase)"
+    if [ -z "$phase" ]; then
+        echo "no worst phase in build/power/sweep/summary.txt"
+        return 1
+    fi
+    echo "worst phase of the release sweep: $phase"
+    # shellcheck disable=SC2086
+    python3 scripts/ir_sweep.py signoff/fps_top_eco1.toml \
+        --straps "$top/2_4_floorplan_pdn.straps.json" --phase $phase --define bumps --block fps_lane \
+        --parallel 1 -j "$cores" --out build/power/eco1_worst
+}
+step fps_top_eco1          signoff_full fps_top_eco1 signoff/fps_top_eco1.toml
+step eco1_scan_flush       python3 scripts/scan/scan_flush.py "$eco_results/6_final.v" "$lane/6_final.v" --top fps_top \
+                             --out build/scan_check/scan_flush_eco1
+step eco1_four_state_rtl   python3 scripts/scan/four_state.py --replace "$eco"/tree/rtl/top/fps_loader.sv \
+                             "$eco"/tree/rtl/top/fps_sequencer.sv "$eco"/tree/rtl/top/fps_top.sv \
+                             --out build/scan_check/four_state_eco1_rtl
+step eco1_four_state_gates python3 scripts/scan/four_state.py --netlist "$eco_results/6_final.v" "$lane/6_final.v" \
+                             --out build/scan_check/four_state_eco1_gates
+step eco1_flat_timing      env FLAT_TOP_NETLIST="$eco_results/6_final.v" FLAT_TOP_SPEF="$eco_results/6_final.spef" \
+                             FLAT_OUT=build/own_checks/flat_eco1 scripts/flat_timing.sh
+step eco1_physical         env PHYSICAL_TOP_ODB="$eco_results/6_final.odb" \
+                             openroad -no_init -exit scripts/physical_checks.tcl
+step eco1_ir_copies        python3 scripts/ir_copies.py build/signoff/fps_top_eco1 build/signoff/fps_lane \
+                             --limit 3.0 --scale 1.25
+step eco1_ir_worst_phase   eco_worst_phase
+step eco1_ir_copies_worst  python3 scripts/ir_copies.py build/signoff/fps_top_eco1 build/signoff/fps_lane \
+                             --limit 3.0 --scale 1.25 --sweep build/power/eco1_worst
+
 echo "$passed passed, $failed failed${failed_steps:+:$failed_steps}"
 [ "$failed" -eq 0 ]

@@ -32,7 +32,33 @@ def   = "$eco/results/asap7/fps_top/base/6_final.def"
 [frozen]
 start  = "$release/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "ECO 1 removes the gates of the old cones that no longer drive anything. Repair resizes cells on the new paths, and the legalizer may move them. The new registers, cones and repair cells are additions, which the placement item allows."
+reason = "ECO 1 removes the gates of the old cones that no longer drive anything; they are the listed exceptions. Repair and the threshold swaps resize cells in place, and only new and resized cells are legalized. The new registers, cones and repair cells are additions, which the placement item allows."
+
+# The ECO's own targets, on the frozen check's figures. The cones stage
+# adds 538 cells (506 gates, 32 registers) and removes the 178 gates of
+# the old cones that drive nothing; repair adds buffers, and repair and
+# the threshold swaps resize cells in place. No released cell may move.
+# The detailed route lays the 1,027 nets that the ECO touches and the
+# released nets that the router rips up around them.
+[[goal]]
+figure = "cells_added"
+max = 650
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
 
 # ============================================================================
 # Modes

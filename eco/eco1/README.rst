@@ -322,106 +322,255 @@ meets the reset in one exact cycle only as far as those steps do.
 ==============
 
 ``make eco1`` (``eco/eco1/eco1.mk``, scripts in ``eco/eco1/flow/``) takes
-the release's routed top (``ECO1_START``) through the stages below, each
-saving a database and a content-hash stamp in ``build/eco1``. The
-released flow and its scripts are not changed. The stages were first
-run on a copy of top T19 (release 1.2), before release 1.3's top existed,
-and then through detailed routing on T20, the top of release 1.3's first
-closing run (section 5.1). They have not been run on T21, the released
-top.
+the release's routed top (``ECO1_START``, T21) through the stages below,
+each saving a database and a content-hash stamp in ``build/eco1``. The
+released flow and its scripts are not changed; the swap stage runs the
+released ``flow/common/eco_vt.tcl`` as it is. Every stage runs on seven
+threads (``ECO1_THREADS``), as the released flow does.
 
-.. table:: Stages and the development run on T19
+.. table:: Stages and run E1 on T21
 
    ======  ==========================================  ==================================================
-   Stage   Work                                        Result on the copy of T19
+   Stage   Work                                        Result in run E1
    ======  ==========================================  ==================================================
-   synth   Top synthesis of the patched copy with the  38,336 cells against 37,640
+   tree    Copy of the repository with the three       ``build/eco1/tree``, and ``design_eco1.json`` for
+           patches (section 2)                         the ECO's sign-off (section 5.5)
+   synth   Top synthesis of the patched copy with the  38,328 cells, against 37,632 in the release
            released configuration
-   cones   Register-by-register comparison with the    19,089 end points compared, 69 changed and 4,056
-           released netlist; changed cones copied in,  proved unchanged; 864 cells added (32 scan flops),
-           dead gates removed                          182 removed
-   place   Legalization of new cells, every released   mean move 3.9 um, largest 18.0 um, no released cell
-           cell locked                                 moved
-   scan    Each new flop stitched ahead of the         chains 17 and 18 longer by 23 and 9; no chain end
-           nearest chain flop on its clock leaf        changed
-   groute  Repair of setup and hold on the new paths,  setup +3.8 ps, hold +5.8 ps after 48 buffers, 2 hold
-           incremental global route                    buffers and 23 resized cells (mixed parasitics)
-   droute  Detailed route, fill, frozen exceptions     not completed on T19 (memory); on T20 see
-                                                       section 5.1
-   final   GDS merge, extraction                       not run
-   views   Hand-off views                              not run
+   cones   Register-by-register comparison with the    19,089 end points compared, 69 changed; 27
+           released netlist; changed cones copied in,  released nets reused by value (2 through an
+           reusing released nets; dead gates removed   inverter), 3 candidates refused by cec; 506 logic
+                                                       cells and 32 scan flops added, 178 gates removed
+   place   New cells spread to 5 um squares with room  385 of 538 moved to another square; mean move
+           and legalized, every released cell locked   8.15 um, largest 24.26 um; no released cell moved
+   scan    Each new flop stitched ahead of the         chains 17 and 18 longer by 18 and 14; no chain
+           nearest chain flop on its clock leaf        end changed
+   groute  Repair of the new paths, incremental        49 buffers, 12 cells resized; setup +2.1 ps, hold
+           global route                                +4.1 ps (mixed parasitics, section 5.4); 1,027
+                                                       nets to route
+   route   Detailed route of the touched nets, the     5,533, 1,576, 1,392, 93, 9, 8, 8 and 0 violations
+           released wires kept; fill; frozen           after iterations 0 to 7 (38.0 min); 1,725 nets
+           exceptions                                  rerouted
+   swap    Threshold swaps with extracted parasitics   setup -59.0 to +1.5 ps by 47 swaps, hold +3.4 ps
+           (``flow/common/eco_vt.tcl``)                by one more
+   final   GDS merged with the lane's, extraction      run
+   views   Hand-off views as the release's             run (section 5.6)
    ======  ==========================================  ==================================================
 
-``signoff/fps_top_eco1.toml`` is the ECO's sign-off configuration: the
-locked top limits, ``files.synth`` as the patched synthesis, and a
-``[frozen]`` table against the release's routed top (placement, pins, pin
-order, outline) whose exceptions the droute stage writes. It cannot be
-validated until that stage has run. On the globally routed database of
-the development run, ``--only frozen`` passed (914 cells added, 182
-removed, 9 resized, 2 moved, 760 nets rerouted).
+Run E1 was made in a second working copy of commit 32767df, whose
+``build/fps_top`` and ``build/fps_lane`` are those of the second closing
+run of release 1.3 (T21, L25), with ``ECO1_REROUTE = touched`` given on
+the command line before it became the default.
 
-5.1 Detailed route on T20
--------------------------
+5.1 Cones
+---------
 
-The stages through global route were run again on T20 (development build,
-``ECO1_WORK`` outside the repository's build folder). The cones stage
-added 864 cells (32 registers) and removed 180 dead gates, and chains 17
-and 18 grew by 12 and 20 flops. Repair added 54 buffers. Setup read
--15.2 ps at the global route on the ``out_ready`` paths, because the flow
-constraints now hold ``out_ready`` to a budget 20 ps shorter than the one
-T20 was built to (*Closing Runs and Release 1.3*, section 3); T21 was
-built to it.
+``cones.py`` compares every register input, macro input and output port
+of the released and patched synthesis netlists, first by structure and
+then by simulation of 2,048 random words, and proves with ABC's ``cec``
+every end point that simulation finds equal. Each changed end point is
+driven from a copy of its new cone. A net of the copy is taken, in this
+order, from a released net of the same structure, from a released net of
+the same or inverted value under the random words (each such candidate
+proved by ``cec``, a refused one copied instead), or from a copy of its
+gate. Only cells that the routed database still holds
+(``--present``) are offered. Reuse by value took the copy from 832 to
+506 logic cells; most of the rest are the three 32-bit stop compares and
+the loader's accept logic. A check that ends without a verdict, or with
+outputs still undecided after 200 rounds, stops the stage.
 
-The detailed route was tried first incrementally, with the released
-wires kept, as in the following table. Each attempt needed about 21 GB.
+5.2 Placement
+-------------
 
-.. table:: Detailed route attempts on T20
+The cones stage starts each new cell at the mean of the placed cells on
+its nets, so the copies gather on the sequencer's registers. On T20, with
+the new cells legalized from there, the 5 um squares around the loop's
+compares held 0.50 to 0.61 of released cell area and 0.19 to 0.27 of new,
+and no detailed route converged (section 5.3). ``place.tcl`` therefore
+keeps a new cell in its square only while the square's cell area,
+released and new with two free sites beside each new cell, stays below
+0.62 (``ECO1_SPREAD_DENSITY``; the released cells fill 0.51 of the
+occupied squares on average), and otherwise moves it to the centre of
+the nearest square with room, up to 8 squares away. The legalizer then
+places it, with every released cell locked.
 
-   =======================================  ============================  ==========================================
-   Nets rerouted                            Guides of the other nets      Result
-   =======================================  ============================  ==========================================
-   1,476 touched                            cleared                       11,421 violations after iteration 0,
-                                                                          8,135 at 60% of iteration 1; stopped
-   1,476 touched                            kept                          10,110 after iteration 0; stopped
-   3,858: touched, and released nets with   kept                          11,300 after iteration 0, 4,271 after
-   M1 or M2 wiring within 0.2 um of a new                                 iteration 1; stopped in iteration 2 by
-   or resized cell                                                        DRT-1231
-   8,210: touched, and released nets with   cleared                       12,846 after iteration 0, 4,179 after
-   any wiring within 2 um of a new or                                     iteration 1; stopped in iteration 2 by
-   resized cell                                                           DRT-1231
-   all 43,165 signal nets                   global route's, all nets      22,341, 7,027, 6,341, 4,356 and 4,222
-                                                                          after iterations 0 to 4; stopped
-   all signal nets, new cells placed with   global route's, all nets      21,797 and 5,746 after iterations 0
-   two free sites each side                                               and 1; stopped
-   =======================================  ============================  ==========================================
+5.3 Detailed route
+------------------
 
-About four fifths of the violations after iteration 0 lay in the 40 x 60
-um around the loop's new compares, where 556 of the new cells stand, and
-DRT-1231 (a released cell's pin without access point) stopped the last
-two. The stage therefore routes every signal net again in detail along
-the incremental global route's guides, which is what the release's own
-route does. The placement stays incremental (only new and resized cells
-move), so the frozen check's placement item is unaffected, but the count
-of nets rerouted is every signal net.
+The route stage keeps every released wire and lays the touched nets
+alone, along the incremental global route's guides
+(``ECO1_REROUTE = touched``). ``ECO1_REROUTE = all`` removes every signal
+wire and keeps the guides, a full detailed reroute. The stage fails if
+the router's count of violations is not 0. The attempts are listed in
+the following table; each needed 21 to 24 GB.
 
-That full reroute did not converge either. The release's own route of
-T21 went from 15,904 violations after iteration 0 to 32 after iteration 3
-and 0 at the end, while the ECO's stayed above 4,000 after iteration 4.
-The cause is therefore most likely the placement of the new cells rather
-than the incremental route. The cones stage copies whole cones (864 cells) and the
-legalizer packs them into the free sites next to the loop's registers,
-where the released route already used the tracks. The next step is to
-spread the new cells over more free sites (placement padding or a
-density limit for them alone) and to read the global route's congestion
-there before another detailed route. Two free sites on each side of
-every new cell (mean move 5.8 um instead of 3.9 um) took iteration 1 from
-7,027 to 5,746 violations, against 2,019 in the release's route, so more
-spreading is needed. ``eco/eco1/flow/place.tcl`` keeps that padding.
+.. table:: Detailed route attempts
 
-Open: the ECO has not been run on T21, the released top; the stages from
-``final`` on, the ECO's sign-off, its own checks and release 1.4 are not
-done, nor the ECO sections of the specification's companion documents
-(interfaces and integration notes). ``scripts/signoff_all.sh`` does not
-yet sign the ECO off, so ``make signoff`` does not cover it. The scan
-flush has not been run on an ECO netlist, so the three new clock leaf
-loads and the chains' new lengths and parity are unchecked.
+   =====  ====================================  =========================  ==========================================
+   Top    Placement of the new cells            Nets laid again            Result
+   =====  ====================================  =========================  ==========================================
+   T20    legalized from the mean (864 cells)   1,476 touched, the other   11,421 violations after iteration 0,
+                                                nets' guides cleared       8,135 at 60% of iteration 1; stopped
+   T20    as above                              1,476 touched              10,110 after iteration 0; stopped
+   T20    as above                              3,858: touched, and nets   11,300 and 4,271 after iterations 0
+                                                with M1 or M2 wiring       and 1; stopped in iteration 2 by
+                                                within 0.2 um of a new     DRT-1231 (a released cell's pin without
+                                                or resized cell            access point)
+   T20    as above                              8,210: as above within     12,846 and 4,179; stopped in iteration
+                                                2 um, any layer            2 by DRT-1231
+   T20    as above                              all 43,165 signal nets     22,341, 7,027, 6,341, 4,356 and 4,222
+                                                                           after iterations 0 to 4; stopped
+   T20    two free sites beside each new cell   all signal nets            21,797 and 5,746; stopped
+   T21    spread (section 5.2), reuse by        all signal nets            17,411, 2,380, 1,676, 27, 4, 3, 3 and 0
+          value (538 cells)                                                (22.2 min at 14 threads); 22,149 nets
+                                                                           rerouted in the frozen check
+   T21    as above (run E1)                     1,027 touched              5,533, 1,576, 1,392, 93, 9, 8, 8 and 0
+                                                                           (38.0 min at 7 threads); 1,725 nets
+                                                                           rerouted
+   =====  ====================================  =========================  ==========================================
+
+The release's own route of T21 read 15,904, 2,019, 1,326, 32 and 0
+violations. The T20 attempts differ from the T21 ones in the placement
+and number of the new cells only, so the packing of the new cells was
+the cause. The first T21 full reroute reached 0 violations but stopped
+in the stage's own figures (a ``dbWire`` bounding box that Tcl cannot
+read) before the database was written; the figures now follow the
+write.
+
+5.4 Timing
+----------
+
+The repair at global route times released nets from the release's
+extracted parasitics and new nets from placement. A released net that
+gains new loads keeps the release's parasitics there, so the wire to its
+new loads is left out. On run E1 the repair read setup +2.1 ps, and the
+routed database read -59.0 ps with extracted parasitics, on the loop's
+select into ``u_sequencer.winner_id`` and on the new compares into
+``winner_zero``. The swap stage, the released flow's threshold swaps,
+then took setup to +1.5 ps and hold to +3.4 ps (flow constraints). The
+full reroute on T21 read -57.2 ps before its swaps (28 swaps, +2.1 ps),
+so the reroute of the released nets is not the cause. The stage that
+repairs at global route should estimate those nets' new wires as well;
+that is not done.
+
+5.5 Sign-off configuration
+--------------------------
+
+``signoff/fps_top_eco1.toml`` is the ECO's sign-off configuration. It
+includes the locked top limits as they are and the sign-off bump map,
+and names:
+
+- ``design_eco1.json`` of the patched copy as its design, written by
+  ``flow/design_json.py`` at the tree stage. The sign-off command reads a
+  design's paths from the repository's root and runs the bench there, so
+  this copy of ``design.json`` puts the copy's folder in front of every
+  RTL, model, bench and case path, and defines ``FPS_CASES_DIR`` for the
+  patched bench's case folder (*Sampler Testbench*, section 1, in the
+  patched copy). The bench, coverage, mutants, gate simulation, ``rtl``
+  and ``equiv`` checks therefore run on the patched RTL and bench;
+- ``files.synth`` as the patched synthesis, so that ``equiv`` compares
+  the ECO's final netlist with it;
+- a ``[frozen]`` table against the release's routed top, keeping
+  placement, pins, pin order and outline. The lane copies are start cells
+  like any other, so the placement item holds them where they were. Its
+  exceptions, the removed gates, are written by the route stage
+  (``eco1_frozen.toml``) with their reason in the configuration;
+- the ECO's own targets as goals on the frozen check's figures: at most
+  650 cells added, 200 removed and 100 resized, none moved, and at most
+  2,500 nets rerouted;
+- the same modes, macros, crossings, allowances, scan and power settings
+  as the release's top. The lane's Liberty, LEF and GDS are the
+  release's, and the level check reads the release lane's sign-off run.
+
+The timing exceptions are the release's; the ECO adds none. The three
+stop compares and the stop distance register are timed as single-cycle
+paths (*Sampler Specification*, section 11.6).
+
+5.6 Sign-off of run E1
+----------------------
+
+Run E1S, ``signoff run signoff/fps_top_eco1.toml --record`` on E1, ended
+in ``SIGNOFF PASS``: 30 checks pass, the level check on the release
+lane's run S21 included; antenna, rebuilt, faults and record are not
+applicable. It ran before the five goals on the frozen figures were
+added to the configuration, and its figures meet them.
+
+.. table:: Sign-off of run E1 (E1S) against the release (T21S)
+
+   ============================  ============================  ============================
+   Figure                        E1S                           T21S
+   ============================  ============================  ============================
+   Setup at SS                   +2.1 ps (``winner_zero``)     +6.6 ps
+   Hold (worst corner, FF)       +3.9 ps                       +6.0 ps
+   Static IR, VDD and VSS        1.467% and 1.592%             1.465% and 1.589%
+   Power                         292.95 mW                     292.86 mW
+   Cells at synthesis            38,328                        37,632
+   Port skew, clk and fab_clk    33.9 ps and 14.1 ps (SS)      32.5 ps and 14.2 ps
+   Mutants, all and control      29 of 30, 19 of 20            29 of 30, 19 of 20
+   Coverage, lines, branches     99.8%, 98.9%                  99.8%, 98.9%
+   Cells added, removed          587, 178                      --
+   Cells resized, moved          42, 0                         --
+   Nets rerouted                 1,894                         --
+   ============================  ============================  ============================
+
+The frozen check found no change in placement (the 178 removed gates
+are its exceptions, and every one matched), pins, pin order or outline.
+The mutants' survivors are those of the release (lane mutant 8 and
+loader mutant 104, *Sampler Runs*, mutants record), and the two lines
+and five branches left uncovered are the release's, moved by the patch.
+None of the 30 mutants of this draw lies in the logic that the patch
+adds (the stop distance register, its decode and the stop compares);
+the seeded faults of section 4.2 test that logic.
+
+5.7 Own checks on run E1
+------------------------
+
+The project's own checks were run on E1's final netlist and database by
+the commands that ``scripts/signoff_all.sh`` gives them for the ECO. The
+results are in the following table.
+
+.. table:: Own checks on run E1
+
+   ===============================  ==================================================================
+   Check                            Result
+   ===============================  ==================================================================
+   Scan flush                       PASS: 20 of 20 chains, 23,297 scan flops, each on one chain;
+                                    chains 17 and 18 hold 2,747 and 2,743 flops
+   Four-state reset, patched RTL    PASS
+   Four-state reset, gates          PASS: 400 cycles, no unknown control output
+   Flat timing, every mode          PASS: setup +2.1 ps at SS (func and mbist), hold +2.0 ps at FF,
+                                    no unannotated net
+   Physical checks                  PASS: SLVT share of the top 10.6% by count, 7.4% by area; lane
+                                    channels 10.0 um
+   Port-register skew               judged by the sign-off run's clocks check (section 5.6): 33.9 ps
+                                    on ``clk`` and 14.1 ps on ``fab_clk`` at SS; the project's own
+                                    skew check is the lane's, which the ECO does not change
+   IR per lane copy, sign-off       PASS: worst ``u_lane3`` on ``VDD``, 1.154% at 1.25 times the
+   phase                            power (0.923% at 1 times), with the corrected supply of
+                                    ``scripts/ir_sweep.py`` (*Sampler Power Grid*, section 9.3)
+   ===============================  ==================================================================
+
+The IR drop at the worst phase of the release's sweep W7 (5 um, 45 um,
+``VDD`` first, whose worst rail is ``VSS``) was solved for E1 by
+``scripts/ir_sweep.py`` with that one phase. It passed: the top's share
+is 1.427% on ``VDD`` and 1.591% on ``VSS`` against 1.8% (W7 on T21:
+1.5891% on ``VSS``), and with each copy's pins at that phase the worst
+copy is ``u_lane3`` on ``VDD`` at 1.180% of the supply at 1.25 times the
+power (0.944% at 1 times), and ``u_lane1`` on ``VSS`` at 1.074%.
+
+5.8 Open
+--------
+
+- Release 1.4 needs a ``make signoff`` from an empty build folder at one
+  commit, which builds and signs off the lane, the released top and the
+  ECO top, and ``signoff run --release`` on the ECO's configuration. It
+  has not been run. Run E1 was made in a second working copy on the
+  release's T21 and L25, not in such a build.
+- The ECO meets setup at SS by 2.1 ps (E1S), against 6.6 ps in the
+  release, because the repair at global route does not see the wire to
+  the new loads of released nets (section 5.4); the swap stage closes
+  what that repair leaves.
+- A full detailed reroute (run E0) left one M3 corner-to-corner spacing
+  that the router did not report and the sign-off found; the incremental
+  route of E1 has none. The stage has no check of its own for it beyond
+  the router's count.

@@ -11,7 +11,9 @@
 ECO1_START   ?= build/fps_top/results/asap7/fps_top/base
 ECO1_WORK    ?= $(CURDIR)/build/eco1
 ECO1_LANE    ?= $(LANE_RESULTS)
-ECO1_THREADS ?= $(NUM_CORES)
+# Threads of every stage, pinned as in the released flow so that each build
+# gives the same layout
+ECO1_THREADS ?= $(FLOW_THREADS)
 # Placement of the new cells: squares of ECO1_SPREAD_BIN um, filled to
 # ECO1_SPREAD_DENSITY of cell area at most, searched up to
 # ECO1_SPREAD_RADIUS squares away (eco/eco1/flow/place.tcl)

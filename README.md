@@ -43,15 +43,17 @@ What is not done:
   because no input at the block's ports can show them (runs/mutants.rst).
   Lane mutant 8 is caught by the lane's own bench, which does not count at
   a release, so the lane's release run counts 28 of 30.
-- ECO 1, the stop distance (doc/spec.rst, section 11), has its
-  specification, review (doc/design_review.rst, section 5), RTL, model
-  and bench patches in eco/eco1/, with all released and ECO bench runs
-  passing on the patched copy. The database stages run through global
-  route. On the first closing run's top the ECO's detailed route did not
-  converge, incrementally or as a full reroute (4,222 violations after
-  iteration 4), most likely because the new cells are packed beside the
-  loop's registers. The ECO on the released top, its sign-off and
-  release 1.4 are not done (eco/eco1/README.rst, section 5.1).
+- ECO 1, the stop distance (doc/spec.rst, section 11), is built by
+  `make eco1` on the released top T21 and signed off in a development
+  run (E1S, `SIGNOFF PASS`; section ECO 1 below), but release 1.4, a
+  clean `make signoff` that builds and signs off the lane, the released
+  top and the ECO top at one commit, has not been run. The ECO meets
+  setup by 2.1 ps at SS, against 6.6 ps in the release.
+- The per-copy IR figures of release 1.3 on `VDD` (1.663% and 1.692% at
+  1.25x) were computed with a supply taken from the report's rounded mV
+  and overstate the drop at the pins; the corrected script gives 1.154%
+  on T21S. W7's per-copy rows were not computed again
+  (doc/power_grid.rst, section 9.3).
 - The memory models are typical only, and the macro power is the stated
   figure, so the IR and power figures are estimates (doc/power_grid.rst).
   The RTL is frozen (doc/spec.rst, section 10).
@@ -130,6 +132,29 @@ stage by stage), passed them too (S18R, T18R). Release 1.0, at commit
 8aae3e6 (lane L17e, top T12), failed them at both levels: the lane on a
 `VDD` drop of 0.602% against 0.6% (S14R), the top on the level check
 (T12R).
+
+## ECO 1 (stop distance)
+
+ECO 1 adds the STOP packet and the stop distance (doc/spec.rst, section
+11) as a functional ECO on the routed top of release 1.3. The released
+RTL, tests and scripts stay as they are, and `make` still builds release
+1.3. The RTL, model and bench changes are patches in eco/eco1/, applied
+to a copy of the tree; `make eco1` runs the ECO's stages on T21, and
+`make views` and `make signoff` include it (eco/eco1/README.rst, section
+5). The figures below come from the development run E1 at commit
+32767df and its sign-off run E1S.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO top | SIGNOFF PASS | PASS, 30 checks, level check on the release lane's S21 | E1S |
+| Frozen placement, pins, pin order, outline | no change but the listed removals | 0 changes; 178 removed gates listed | E1S |
+| Cells added, removed, resized, moved | 650, 200, 100, 0 at most | 587, 178, 42, 0 | E1S |
+| Nets rerouted | 2,500 at most | 1,894 | E1S |
+| Core clock at SS, hold at FF | 943 ps, 0 ps | setup +2.1 ps, hold +3.9 ps | E1S |
+| Flat timing, every mode, SS and FF | 0 ps | setup +2.1 ps, hold +2.0 ps | own check on E1 |
+| Scan chains | every flip-flop on a chain, flushed | 20 of 20 chains, 23,297 flops | own check on E1 |
+| Static IR, top share | 1.8% per rail | VDD 1.467%, VSS 1.592% at the sign-off phase | E1S |
+| New bench runs and seeded faults of the stop compare | all pass; each fault caught | 32 of 32 runs; 12 of 13 faults caught (eco/eco1/README.rst, section 4.2) | patched copy |
 
 ## Layout of the repository
 
