@@ -441,17 +441,28 @@ write.
 ----------
 
 The repair at global route times released nets from the release's
-extracted parasitics and new nets from placement. A released net that
-gains new loads keeps the release's parasitics there, so the wire to its
-new loads is left out. On run E1 the repair read setup +2.1 ps, and the
-routed database read -59.0 ps with extracted parasitics, on the loop's
-select into ``u_sequencer.winner_id`` and on the new compares into
-``winner_zero``. The swap stage, the released flow's threshold swaps,
-then took setup to +1.5 ps and hold to +3.4 ps (flow constraints). The
-full reroute on T21 read -57.2 ps before its swaps (28 swaps, +2.1 ps),
-so the reroute of the released nets is not the cause. The stage that
-repairs at global route should estimate those nets' new wires as well;
-that is not done.
+extracted parasitics and new nets from placement. On run E1 it read
+setup +2.1 ps, and the routed database read -59.0 ps with extracted
+parasitics, on the loop's select into ``u_sequencer.winner_id`` and on
+the new compares into ``winner_zero``. The swap stage, the released
+flow's threshold swaps, then took setup to +1.5 ps and hold to +3.4 ps
+(flow constraints). The full reroute on T21 read -57.2 ps before its
+swaps (28 swaps, +2.1 ps), so the reroute of the released nets is not
+the cause.
+
+On the worst path of E1 the nets that the ECO gave new loads carry far
+more capacitance once routed than the repair saw: the output of
+``_61809_`` (the loop's select, which now also feeds the stop mux) read
+2.2 fF at global route and 9.3 fF routed, and that of ``_36736_`` (an
+inverted key bit, now also read by a stop compare) 10.4 fF routed. Such
+a net keeps the release's parasitics at global route, without the wire
+to its new loads. A trial that left the touched nets out of the
+release's parasitics, so that they were estimated from placement, read
+setup +5.3 ps before repair instead of +3.1 ps, no nearer the routed
+figure, so the placement estimate of those wires is low as well. It was
+not kept. Repair after detailed routing with sizing and buffering, and
+an incremental route of what it changes, would close the gap with more
+margin; the stage does threshold swaps only, which need no routing.
 
 5.5 Sign-off configuration
 --------------------------
@@ -567,9 +578,10 @@ power (0.944% at 1 times), and ``u_lane1`` on ``VSS`` at 1.074%.
   has not been run. Run E1 was made in a second working copy on the
   release's T21 and L25, not in such a build.
 - The ECO meets setup at SS by 2.1 ps (E1S), against 6.6 ps in the
-  release, because the repair at global route does not see the wire to
-  the new loads of released nets (section 5.4); the swap stage closes
-  what that repair leaves.
+  release, because the repair at global route underestimates the wires
+  to the new loads of released nets (section 5.4); the swap stage closes
+  what that repair leaves, and no repair after routing resizes or
+  buffers.
 - A full detailed reroute (run E0) left one M3 corner-to-corner spacing
   that the router did not report and the sign-off found; the incremental
   route of E1 has none. The stage has no check of its own for it beyond
