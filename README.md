@@ -195,6 +195,10 @@ hierarchy, SLVT share, utilization and channels, port-register clock
 skew, the lane views against flat timing, the IR maps at 1.25 times the
 power with a solve at that power and the drop of each lane copy, and the
 IR sweep over all 200 bump phases (`scripts/ir_sweep.py`).
+Both targets also build ECO 1 on the released top (`make eco1`, written
+to `build/eco1/`), and `make signoff` then signs it off with
+`signoff/fps_top_eco1.toml` and runs the own checks on it
+(eco/eco1/README.rst, section 5).
 Every flow stage runs on seven threads whatever `NUM_CORES` says, so that
 each of these targets builds the same layout. Other targets:
 `make sim` runs the bench in Verilator, `make lane-place`, `make lane-final`,
