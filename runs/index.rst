@@ -175,6 +175,10 @@ that the stage does not give the figure.
    E1    fps_top    ECO 1 on T21, touched nets  Views        +1.5    0 ps    +3.4    --         0      6,781 um2
                     laid again (make eco1,                   ps              ps                        (cells, E1S)
                     commit 32767df)
+   E2    fps_top    as E1 in the repository's   Views        +1.5    0 ps    +3.4    --         0      6,781 um2
+                    build folder, 8 threads                  ps              ps                        (cells, E2S)
+                    (commit 32767df scripts);
+                    equal to E1
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -353,6 +357,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          E1 (ECO 1, commit 32767df)                  hold +3.9 ps, ir 1.467%/1.592%, 292.95 mW; frozen:
                                                      587 added, 178 removed, 42 resized, 0 moved, 1,894
                                                      nets rerouted
+   E2S   ``scripts/signoff_all.sh``, ECO steps, on   9 of 9 pass; ``signoff/fps_top_eco1.toml`` PASS, 31
+         E2 (commit 5c7a7ac)                         checks (record and the 8 goals included), figures as
+                                                     E1S; own checks as on E1
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

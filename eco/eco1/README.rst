@@ -569,6 +569,15 @@ is 1.427% on ``VDD`` and 1.591% on ``VSS`` against 1.8% (W7 on T21:
 copy is ``u_lane3`` on ``VDD`` at 1.180% of the supply at 1.25 times the
 power (0.944% at 1 times), and ``u_lane1`` on ``VSS`` at 1.074%.
 
+Run E2 repeated E1 with ``make eco1`` in the repository's own build
+folder (T21 and L25 of the second closing run), with 8 threads given on
+the command line. Its detailed route read the same violations after
+each iteration as E1's, and its sign-off figures equal E1S's. The ECO
+steps of ``scripts/signoff_all.sh`` ran on it (run E2S) and passed 9 of
+9: the ECO's sign-off, now with ``record`` compared against E1S's row of
+``runs/signoff.csv`` and the five goals on the frozen figures (all met),
+and each own check above with the same result as on E1.
+
 5.8 Open
 --------
 
