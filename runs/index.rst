@@ -360,6 +360,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    E2S   ``scripts/signoff_all.sh``, ECO steps, on   9 of 9 pass; ``signoff/fps_top_eco1.toml`` PASS, 31
          E2 (commit 5c7a7ac)                         checks (record and the 8 goals included), figures as
                                                      E1S; own checks as on E1
+   E2R   ``signoff/fps_top_eco1.toml --release`` on  PASS: 31 checks pass, levels on S21, record and goals
+         E2 (commit fcb81de)                         included; figures as E1S. A check of the release bars on
+                                                     the development run, not release 1.4
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

@@ -576,7 +576,10 @@ each iteration as E1's, and its sign-off figures equal E1S's. The ECO
 steps of ``scripts/signoff_all.sh`` ran on it (run E2S) and passed 9 of
 9: the ECO's sign-off, now with ``record`` compared against E1S's row of
 ``runs/signoff.csv`` and the five goals on the frozen figures (all met),
-and each own check above with the same result as on E1.
+and each own check above with the same result as on E1. The release
+bars were then tried on E2: ``signoff run --release`` on the ECO's
+configuration (run E2R) ended in ``SIGNOFF PASS`` with 31 checks. E2 is
+not release 1.4, which needs the clean build below.
 
 5.8 Open
 --------

@@ -142,7 +142,9 @@ RTL, tests and scripts stay as they are, and `make` still builds release
 to a copy of the tree; `make eco1` runs the ECO's stages on T21, and
 `make views` and `make signoff` include it (eco/eco1/README.rst, section
 5). The figures below come from the development run E1 at commit
-32767df and its sign-off run E1S.
+32767df and its sign-off run E1S; run E2, the same stages in the
+repository's build folder, gave the same figures, and its runs E2S (the
+ECO steps of `make signoff`, 9 of 9 pass) and E2R (`--release`) pass.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -154,6 +156,7 @@ to a copy of the tree; `make eco1` runs the ECO's stages on T21, and
 | Flat timing, every mode, SS and FF | 0 ps | setup +2.1 ps, hold +2.0 ps | own check on E1 |
 | Scan chains | every flip-flop on a chain, flushed | 20 of 20 chains, 23,297 flops | own check on E1 |
 | Static IR, top share | 1.8% per rail | VDD 1.467%, VSS 1.592% at the sign-off phase | E1S |
+| Release bars on the ECO configuration (development run, not release 1.4) | SIGNOFF PASS | PASS, 31 checks | E2R |
 | New bench runs and seeded faults of the stop compare | all pass; each fault caught | 32 of 32 runs; 12 of 13 faults caught (eco/eco1/README.rst, section 4.2) | patched copy |
 
 ## Layout of the repository
