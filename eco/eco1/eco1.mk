@@ -163,15 +163,17 @@ $(ECO1_WORK)/route.done: $(ECO1_WORK)/route.sum
 
 # Threshold swaps on the routed ECO database with extracted parasitics, by
 # the released flow's own swap stage (flow/common/eco_vt.tcl), which needs
-# no routing. The repair at global route times the new nets from placement
-# and the released ones from the release's parasitics.
+# no routing, with 10 ps of setup margin (flow/swap_margin.sdc). The
+# repair at global route reads the new paths faster than they route
+# (eco/eco1/README.rst, section 5.4).
 $(ECO1_WORK)/swap.sum: $(ECO1_WORK)/route.done FORCE
 	$(call write_sum,$(ECO1_RESULTS)/eco1_5_route.odb $(ECO1_START)/6_final.sdc flow/common/eco_vt.tcl \
-	  constraints/fps_top.flow.sdc,echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
+	  $(ECO1_FLOW)/swap_margin.sdc constraints/fps_top.flow.sdc constraints/fps_top.common.sdc,\
+	  echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
 
 $(ECO1_WORK)/swap.done: $(ECO1_WORK)/swap.sum
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
-	$(ECO1_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO_INPUT=eco1_5_route ECO_OUTPUT=eco1_5_swap \
+	$(ECO1_ORFS) ECO_SDC_FILE=$(ECO1_FLOW)/swap_margin.sdc ECO_INPUT=eco1_5_route ECO_OUTPUT=eco1_5_swap \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco1_5_swap run
 	cp $(ECO1_RESULTS)/eco1_5_swap.odb $(ECO1_RESULTS)/5_route.odb
 	touch $@
