@@ -539,31 +539,30 @@ the same names and the same content as those of section 2.
 10.3 Frozen figures and sign-off
 --------------------------------
 
-The figures below come from run E1S, the ECO's sign-off configuration
-(``signoff/fps_top_eco1.toml``) on run E1 of ``make eco1``, which ended
-in ``SIGNOFF PASS`` with the level check on the release lane's run S21
-(*Sampler Runs*).
+The figures below come from run E3S, the ECO's sign-off configuration
+(``signoff/fps_top_eco1.toml``) on run E3 of ``make eco1`` in the
+repository's build folder, which ended in ``SIGNOFF PASS`` with the
+level check on the release lane's run S21 (*Sampler Runs*).
 
 .. table:: ECO 1 against the release's routed top
 
    ==============================  ====================  ====================================
-   Figure                          Run E1S               Note
+   Figure                          Run E3S               Note
    ==============================  ====================  ====================================
    Cells added                     587                   538 by the cones, 49 by repair
    Cells removed                   178                   gates of the old cones
-   Cells resized                   42                    by repair and threshold swaps, in
-                                                         place
+   Cells resized                   23                    released cells resized in place by
+                                                         repair and threshold swaps
    Cells moved                     0                     no released cell moved
    Nets rerouted                   1,894                 of 42,861 signal nets
    Pins, pin order, outline        unchanged             frozen check
-   Setup at SS, hold at FF         +2.1 ps, +3.9 ps      release: +6.6 ps, +6.0 ps
+   Setup at SS, hold at FF         +10.5 ps, +3.9 ps     release: +6.6 ps, +6.0 ps
    Static IR, VDD and VSS          1.467%, 1.592%        release: 1.465%, 1.589%; limit 1.8%
    Power                           292.95 mW             release: 292.86 mW
    ==============================  ====================  ====================================
 
-The ECO leaves less timing margin than the release: the stop compares
-into ``winner_zero`` and the loop's select into ``winner_id`` meet
-setup by 2.1 ps at SS. Release 1.4 is recorded only once a ``make
-signoff`` from an empty build folder has built the lane, the released
-top and the ECO top and passed every check; until then the figures of
-this section are those of the development run E1.
+The ECO's hold margin at FF, +3.9 ps on ``winner_zero``, is smaller than
+the release's. Release 1.4 is recorded only once a ``make signoff``
+from an empty build folder has built the lane, the released top and the
+ECO top and passed every check; until then the figures of this section
+are those of the development run E3.

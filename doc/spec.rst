@@ -838,8 +838,8 @@ The three 32-bit compares into the winner register are timed as
 single-cycle paths. The stop distance register takes no timing
 exception, although it is constant while a cloud is sampled, because
 static timing cannot check that it holds. At the ECO's sign-off (run
-E1S) the worst path into ``winner_zero``, from ``stop_distance`` through
-a compare, met setup at SS by 2.1 ps.
+E3S) the worst path into ``winner_zero``, from ``stop_distance`` through
+a compare, met setup at SS by 10.8 ps.
 
 11.7 Build and sign-off
 -----------------------

@@ -179,6 +179,9 @@ that the stage does not give the figure.
                     build folder, 8 threads                  ps              ps                        (cells, E2S)
                     (commit 32767df scripts);
                     equal to E1
+   E3    fps_top    E2 with 10 ps of setup      Views        +10.5   0 ps    +5.7    --         0      6,781 um2
+                    margin in the swap stage                 ps              ps                        (cells, E3S)
+                    (commit ebaa457)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -363,6 +366,11 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    E2R   ``signoff/fps_top_eco1.toml --release`` on  PASS: 31 checks pass, levels on S21, record and goals
          E2 (commit fcb81de)                         included; figures as E1S. A check of the release bars on
                                                      the development run, not release 1.4
+   E3S   ``scripts/signoff_all.sh``, ECO steps, on   9 of 9 pass; ``signoff/fps_top_eco1.toml`` PASS, 31
+         E3 (commit ebaa457)                         checks; setup +10.5 ps, hold +3.9 ps, ir 1.467%/1.592%,
+                                                     292.95 mW; frozen: 587 added, 178 removed, 23 resized,
+                                                     0 moved, 1,894 nets rerouted; flat timing +10.5 ps and
+                                                     +2.0 ps
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

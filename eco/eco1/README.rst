@@ -352,7 +352,9 @@ threads (``ECO1_THREADS``), as the released flow does.
            released wires kept; fill; frozen           after iterations 0 to 7 (38.0 min); 1,725 nets
            exceptions                                  rerouted
    swap    Threshold swaps with extracted parasitics   setup -59.0 to +1.5 ps by 47 swaps, hold +3.4 ps
-           (``flow/common/eco_vt.tcl``)                by one more
+           (``flow/common/eco_vt.tcl``); from run E3   by one more; in E3, with the margin, -69.0 to
+           with 10 ps of setup margin                  +0.5 ps against it by 30 swaps (+10.5 ps
+                                                       without it), hold +5.7 ps by one more
    final   GDS merged with the lane's, extraction      run
    views   Hand-off views as the release's             run (section 5.6)
    ======  ==========================================  ==================================================
@@ -393,6 +395,14 @@ released and new with two free sites beside each new cell, stays below
 occupied squares on average), and otherwise moves it to the centre of
 the nearest square with room, up to 8 squares away. The legalizer then
 places it, with every released cell locked.
+
+.. figure:: ../../doc/images/fps_top_eco1_cells.png
+   :width: 80%
+
+   The center of the routed top of run E3, x from 230 to 350 um, with
+   the cells that ECO 1 adds highlighted (``make eco1-images``). Most
+   stand west and east of the table memories near the sequencer; the
+   rest trail north-east toward the loader.
 
 5.3 Detailed route
 ------------------
@@ -461,8 +471,16 @@ release's parasitics, so that they were estimated from placement, read
 setup +5.3 ps before repair instead of +3.1 ps, no nearer the routed
 figure, so the placement estimate of those wires is low as well. It was
 not kept. Repair after detailed routing with sizing and buffering, and
-an incremental route of what it changes, would close the gap with more
-margin; the stage does threshold swaps only, which need no routing.
+an incremental route of what it changes, would close the gap in another
+way; the stage does threshold swaps only, which need no routing.
+
+From run E3 the swap stage runs the released ``eco_vt.tcl`` with
+``flow/swap_margin.sdc``, the flow constraints with the core clock's
+setup uncertainty 10 ps larger, since that script swaps until setup
+reads 0 ps. On E2's routed database the stage then read -69.0 ps
+against the margin before its swaps and +0.5 ps after them (30 setup
+swaps and one hold swap), that is +10.5 ps with the released
+constraints, and the sign-off of E3 read setup +10.5 ps at SS (E3S).
 
 5.5 Sign-off configuration
 --------------------------
@@ -497,32 +515,35 @@ The timing exceptions are the release's; the ECO adds none. The three
 stop compares and the stop distance register are timed as single-cycle
 paths (*Sampler Specification*, section 11.6).
 
-5.6 Sign-off of run E1
-----------------------
+5.6 Sign-off
+------------
 
 Run E1S, ``signoff run signoff/fps_top_eco1.toml --record`` on E1, ended
 in ``SIGNOFF PASS``: 30 checks pass, the level check on the release
 lane's run S21 included; antenna, rebuilt, faults and record are not
 applicable. It ran before the five goals on the frozen figures were
-added to the configuration, and its figures meet them.
+added to the configuration, and its figures meet them. Run E3S, the ECO
+steps of ``scripts/signoff_all.sh`` on E3 (E2 with the swap stage's
+margin, section 5.4), ended in ``SIGNOFF PASS`` with 31 checks, ``record``
+(against E1S's row) and the eight goals included.
 
-.. table:: Sign-off of run E1 (E1S) against the release (T21S)
+.. table:: Sign-off of runs E3 (E3S) and E1 (E1S) against the release (T21S)
 
-   ============================  ============================  ============================
-   Figure                        E1S                           T21S
-   ============================  ============================  ============================
-   Setup at SS                   +2.1 ps (``winner_zero``)     +6.6 ps
-   Hold (worst corner, FF)       +3.9 ps                       +6.0 ps
-   Static IR, VDD and VSS        1.467% and 1.592%             1.465% and 1.589%
-   Power                         292.95 mW                     292.86 mW
-   Cells at synthesis            38,328                        37,632
-   Port skew, clk and fab_clk    33.9 ps and 14.1 ps (SS)      32.5 ps and 14.2 ps
-   Mutants, all and control      29 of 30, 19 of 20            29 of 30, 19 of 20
-   Coverage, lines, branches     99.8%, 98.9%                  99.8%, 98.9%
-   Cells added, removed          587, 178                      --
-   Cells resized, moved          42, 0                         --
-   Nets rerouted                 1,894                         --
-   ============================  ============================  ============================
+   ============================  ========================  ========================  ==================
+   Figure                        E3S                       E1S                       T21S
+   ============================  ========================  ========================  ==================
+   Setup at SS                   +10.5 ps (``sample``)     +2.1 ps                   +6.6 ps
+   Hold (worst corner, FF)       +3.9 ps                   +3.9 ps                   +6.0 ps
+   Static IR, VDD and VSS        1.467% and 1.592%         1.467% and 1.592%         1.465% and 1.589%
+   Power                         292.95 mW                 292.95 mW                 292.86 mW
+   Cells at synthesis            38,328                    38,328                    37,632
+   Port skew, clk and fab_clk    33.9 ps and 14.1 ps (SS)  33.9 ps and 14.1 ps       32.5 ps and 14.2 ps
+   Mutants, all and control      29 of 30, 19 of 20        29 of 30, 19 of 20        29 of 30, 19 of 20
+   Coverage, lines, branches     99.8%, 98.9%              99.8%, 98.9%              99.8%, 98.9%
+   Cells added, removed          587, 178                  587, 178                  --
+   Cells resized, moved          23, 0                     42, 0                     --
+   Nets rerouted                 1,894                     1,894                     --
+   ============================  ========================  ========================  ==================
 
 The frozen check found no change in placement (the 178 removed gates
 are its exceptions, and every one matched), pins, pin order or outline.
@@ -533,36 +554,37 @@ None of the 30 mutants of this draw lies in the logic that the patch
 adds (the stop distance register, its decode and the stop compares);
 the seeded faults of section 4.2 test that logic.
 
-5.7 Own checks on run E1
-------------------------
+5.7 Own checks
+--------------
 
-The project's own checks were run on E1's final netlist and database by
-the commands that ``scripts/signoff_all.sh`` gives them for the ECO. The
-results are in the following table.
+The project's own checks ran on E3's final netlist and database as the
+ECO steps of ``scripts/signoff_all.sh`` (run E3S), and on E1's by the
+same commands. The results are in the following table.
 
-.. table:: Own checks on run E1
+.. table:: Own checks on runs E3 and E1
 
    ===============================  ==================================================================
    Check                            Result
    ===============================  ==================================================================
-   Scan flush                       PASS: 20 of 20 chains, 23,297 scan flops, each on one chain;
-                                    chains 17 and 18 hold 2,747 and 2,743 flops
+   Scan flush                       PASS on both: 20 of 20 chains, 23,297 scan flops, each on one
+                                    chain; chains 17 and 18 hold 2,747 and 2,743 flops
    Four-state reset, patched RTL    PASS
-   Four-state reset, gates          PASS: 400 cycles, no unknown control output
-   Flat timing, every mode          PASS: setup +2.1 ps at SS (func and mbist), hold +2.0 ps at FF,
-                                    no unannotated net
-   Physical checks                  PASS: SLVT share of the top 10.6% by count, 7.4% by area; lane
-                                    channels 10.0 um
+   Four-state reset, gates          PASS on both: 400 cycles, no unknown control output
+   Flat timing, every mode          PASS: E3 setup +10.5 ps at SS (func and mbist), hold +2.0 ps at
+                                    FF; E1 +2.1 ps and +2.0 ps; no unannotated net
+   Physical checks                  PASS: SLVT share of the top 10.5% by count and 7.3% by area on
+                                    E3 (10.6% and 7.4% on E1); lane channels 10.0 um
    Port-register skew               judged by the sign-off run's clocks check (section 5.6): 33.9 ps
                                     on ``clk`` and 14.1 ps on ``fab_clk`` at SS; the project's own
                                     skew check is the lane's, which the ECO does not change
-   IR per lane copy, sign-off       PASS: worst ``u_lane3`` on ``VDD``, 1.154% at 1.25 times the
-   phase                            power (0.923% at 1 times), with the corrected supply of
+   IR per lane copy, sign-off       PASS on both: worst ``u_lane3`` on ``VDD``, 1.154% at 1.25 times
+   phase                            the power (0.923% at 1 times), with the corrected supply of
                                     ``scripts/ir_sweep.py`` (*Sampler Power Grid*, section 9.3)
    ===============================  ==================================================================
 
 The IR drop at the worst phase of the release's sweep W7 (5 um, 45 um,
-``VDD`` first, whose worst rail is ``VSS``) was solved for E1 by
+``VDD`` first, whose worst rail is ``VSS``) was solved for E1 (and for
+E2 and E3 by ``scripts/signoff_all.sh``, with the same result) by
 ``scripts/ir_sweep.py`` with that one phase. It passed: the top's share
 is 1.427% on ``VDD`` and 1.591% on ``VSS`` against 1.8% (W7 on T21:
 1.5891% on ``VSS``), and with each copy's pins at that phase the worst
@@ -589,11 +611,10 @@ not release 1.4, which needs the clean build below.
   ECO top, and ``signoff run --release`` on the ECO's configuration. It
   has not been run. Run E1 was made in a second working copy on the
   release's T21 and L25, not in such a build.
-- The ECO meets setup at SS by 2.1 ps (E1S), against 6.6 ps in the
-  release, because the repair at global route underestimates the wires
-  to the new loads of released nets (section 5.4); the swap stage closes
-  what that repair leaves, and no repair after routing resizes or
-  buffers.
+- The repair at global route underestimates the wires to the new loads
+  of released nets (section 5.4), and the swap stage closes what it
+  leaves with threshold swaps only, with 10 ps of margin. Hold at FF
+  (+3.9 ps on ``winner_zero``) is below the release's +6.0 ps.
 - A full detailed reroute (run E0) left one M3 corner-to-corner spacing
   that the router did not report and the sign-off found; the incremental
   route of E1 has none. The stage has no check of its own for it beyond

@@ -214,3 +214,11 @@ $(ECO1_WORK)/views.done: $(ECO1_WORK)/views.sum
 # and make signoff (scripts/signoff_all.sh) signs the ECO off after both
 # released levels.
 views: $(ECO1_WORK)/views.done
+
+# Picture of the ECO's cells in the center of the routed top, for the
+# documents (doc/images/fps_top_eco1_cells.png)
+.PHONY: eco1-images
+eco1-images: $(ECO1_WORK)/final.done
+	QT_QPA_PLATFORM=offscreen LAYOUT_AREA="230 0 350 143.4" LAYOUT_WIDTH=640 \
+	  ODB=$(ECO1_RESULTS)/6_final.odb PNG=$(CURDIR)/doc/images/fps_top_eco1_cells.png \
+	  timeout 300 $(OPENROAD_EXE) -no_init -exit $(ECO1_FLOW)/image.tcl

@@ -45,10 +45,9 @@ What is not done:
   a release, so the lane's release run counts 28 of 30.
 - ECO 1, the stop distance (doc/spec.rst, section 11), is built by
   `make eco1` on the released top T21 and signed off in a development
-  run (E1S, `SIGNOFF PASS`; section ECO 1 below), but release 1.4, a
+  run (E3S, `SIGNOFF PASS`; section ECO 1 below), but release 1.4, a
   clean `make signoff` that builds and signs off the lane, the released
-  top and the ECO top at one commit, has not been run. The ECO meets
-  setup by 2.1 ps at SS, against 6.6 ps in the release.
+  top and the ECO top at one commit, has not been run.
 - The per-copy IR figures of release 1.3 on `VDD` (1.663% and 1.692% at
   1.25x) were computed with a supply taken from the report's rounded mV
   and overstate the drop at the pins; the corrected script gives 1.154%
@@ -141,21 +140,22 @@ RTL, tests and scripts stay as they are, and `make` still builds release
 1.3. The RTL, model and bench changes are patches in eco/eco1/, applied
 to a copy of the tree; `make eco1` runs the ECO's stages on T21, and
 `make views` and `make signoff` include it (eco/eco1/README.rst, section
-5). The figures below come from the development run E1 at commit
-32767df and its sign-off run E1S; run E2, the same stages in the
-repository's build folder, gave the same figures, and its runs E2S (the
-ECO steps of `make signoff`, 9 of 9 pass) and E2R (`--release`) pass.
+5). The figures below come from the development run E3 (commit ebaa457,
+in the repository's build folder on T21 and L25) and its run E3S, the
+ECO steps of `make signoff`. Earlier runs of the same stages without the
+swap stage's 10 ps margin (E1, E2) signed off at +2.1 ps of setup, and
+`signoff run --release` passed on E2 (E2R).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of the ECO top | SIGNOFF PASS | PASS, 30 checks, level check on the release lane's S21 | E1S |
-| Frozen placement, pins, pin order, outline | no change but the listed removals | 0 changes; 178 removed gates listed | E1S |
-| Cells added, removed, resized, moved | 650, 200, 100, 0 at most | 587, 178, 42, 0 | E1S |
-| Nets rerouted | 2,500 at most | 1,894 | E1S |
-| Core clock at SS, hold at FF | 943 ps, 0 ps | setup +2.1 ps, hold +3.9 ps | E1S |
-| Flat timing, every mode, SS and FF | 0 ps | setup +2.1 ps, hold +2.0 ps | own check on E1 |
-| Scan chains | every flip-flop on a chain, flushed | 20 of 20 chains, 23,297 flops | own check on E1 |
-| Static IR, top share | 1.8% per rail | VDD 1.467%, VSS 1.592% at the sign-off phase | E1S |
+| Sign-off of the ECO top | SIGNOFF PASS | PASS, 31 checks, level check on the release lane's S21 | E3S |
+| Frozen placement, pins, pin order, outline | no change but the listed removals | 0 changes; 178 removed gates listed | E3S |
+| Cells added, removed, resized, moved | 650, 200, 100, 0 at most | 587, 178, 23, 0 | E3S |
+| Nets rerouted | 2,500 at most | 1,894 | E3S |
+| Core clock at SS, hold at FF | 943 ps, 0 ps | setup +10.5 ps, hold +3.9 ps | E3S |
+| Flat timing, every mode, SS and FF | 0 ps | setup +10.5 ps, hold +2.0 ps | own check on E3 |
+| Scan chains | every flip-flop on a chain, flushed | 20 of 20 chains, 23,297 flops | own check on E3 |
+| Static IR, top share | 1.8% per rail | VDD 1.467%, VSS 1.592% at the sign-off phase; VDD 1.427%, VSS 1.591% at W7's worst phase | E3S, own check on E3 |
 | Release bars on the ECO configuration (development run, not release 1.4) | SIGNOFF PASS | PASS, 31 checks | E2R |
 | New bench runs and seeded faults of the stop compare | all pass; each fault caught | 32 of 32 runs; 12 of 13 faults caught (eco/eco1/README.rst, section 4.2) | patched copy |
 
