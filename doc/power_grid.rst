@@ -686,9 +686,14 @@ for the conversion to mV. Run again on T21S and S21, ``scripts/ir_copies.py``
 gives ``u_lane3`` on ``VDD`` 0.509% at the pins and 0.923% in all (1.154%
 at 1.25 times), and every other ``VDD`` row 0.41 points lower at the
 workload's power; the ``VSS`` rows do not change. The two rows from sweep W7 were
-computed during the sweep with the rounded supply and were not computed
-again: the rounding can move a phase's ``VDD`` row by up to 0.5 points
-either way, which would still leave it below 2.4%.
+computed during the sweep with the rounded supply. Sweep W8 repeated
+all 200 phases on T21 with the corrected script: every phase passes, the
+worst phase and the top's figures are those of W7 (1.589% on ``VSS`` at
+5 um, 45 um, ``VDD`` first; 1.525% on ``VDD``), and with the worst pins
+of any phase the worst copy is ``u_lane3`` on ``VDD`` at 1.005% (1.256%
+at 1.25 times; 35 um, 45 um, ``VDD`` first), against W7's 1.353%. On
+``VSS`` the worst copy is ``u_lane0`` at 0.907% (1.133% at 1.25 times),
+as in W7.
 
 9.4 Drop maps
 -------------

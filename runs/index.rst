@@ -354,6 +354,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          L25, commit 8f23008
    T21R  ``signoff/fps_top.toml --release`` on T21,  PASS: 30 checks pass, levels on S21; ir 1.465%/1.589%;
          commit 8f23008                              lane copies at most 1.330% with the lane's own drop
+   W8    ``scripts/ir_sweep.py``, all 200 phases on  all pass: worst phase and top figures as W7; worst copy
+         T21 with the solver's supply (commit         with the worst pins of any phase u_lane3 VDD 1.005%
+         39878df)                                     (1.256% at 1.25x), u_lane0 VSS 0.907%
    E0S   ``signoff/fps_top_eco1.toml`` on E0 before  FAIL: setup -57.2 ps (winner_id, winner_zero), one M3
          its swap stage                              corner spacing at 297.0, 28.4 um (routing, drc); 27 pass
    E1S   ``signoff/fps_top_eco1.toml --record`` on   PASS: 30 checks pass, levels on S21; setup +2.1 ps,

@@ -50,9 +50,9 @@ What is not done:
   top and the ECO top at one commit, has not been run.
 - The per-copy IR figures of release 1.3 on `VDD` (1.663% and 1.692% at
   1.25x) were computed with a supply taken from the report's rounded mV
-  and overstate the drop at the pins; the corrected script gives 1.154%
-  on T21S. W7's per-copy rows were not computed again
-  (doc/power_grid.rst, section 9.3).
+  and overstate the drop at the pins. The corrected script gives 1.154%
+  on T21S, and sweep W8 on T21 gives 1.256% with the worst pins of any
+  phase (doc/power_grid.rst, section 9.3).
 - The memory models are typical only, and the macro power is the stated
   figure, so the IR and power figures are estimates (doc/power_grid.rst).
   The RTL is frozen (doc/spec.rst, section 10).
