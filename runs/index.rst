@@ -374,6 +374,8 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      292.95 mW; frozen: 587 added, 178 removed, 23 resized,
                                                      0 moved, 1,894 nets rerouted; flat timing +10.5 ps and
                                                      +2.0 ps
+   E3R   ``signoff/fps_top_eco1.toml --record`` on   PASS: 30 checks pass, figures as E3S, written to
+         E3 (commit c918f73)                         ``runs/signoff.csv`` in place of E1S's
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

@@ -44,8 +44,8 @@ fps_top_eco1,exceptions,12
 fps_top_eco1,hold_slack_ns,0.003886
 fps_top_eco1,max_delays_ns,0.943
 fps_top_eco1,period_ns,0.943
-fps_top_eco1,power_mw,292.954
-fps_top_eco1,setup_slack_ns,0.002063
+fps_top_eco1,power_mw,292.953
+fps_top_eco1,setup_slack_ns,0.01048
 fps_top_eco1,synth_cells,38328
 fps_top_eco1,timed_endpoints,55933
 fps_top_eco1,wire_length_um,354383

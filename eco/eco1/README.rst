@@ -525,7 +525,9 @@ applicable. It ran before the five goals on the frozen figures were
 added to the configuration, and its figures meet them. Run E3S, the ECO
 steps of ``scripts/signoff_all.sh`` on E3 (E2 with the swap stage's
 margin, section 5.4), ended in ``SIGNOFF PASS`` with 31 checks, ``record``
-(against E1S's row) and the eight goals included.
+(against E1S's row) and the eight goals included. A further run on E3
+with ``--record`` (E3R, 30 checks pass) wrote E3's figures to
+``runs/signoff.csv`` in place of E1S's.
 
 .. table:: Sign-off of runs E3 (E3S) and E1 (E1S) against the release (T21S)
 
