@@ -539,15 +539,19 @@ the same names and the same content as those of section 2.
 10.3 Frozen figures and sign-off
 --------------------------------
 
-The figures below come from run E3S, the ECO's sign-off configuration
-(``signoff/fps_top_eco1.toml``) on run E3 of ``make eco1`` in the
-repository's build folder, which ended in ``SIGNOFF PASS`` with the
-level check on the release lane's run S21 (*Sampler Runs*).
+The figures below come from run E4S, the ECO's sign-off configuration
+(``signoff/fps_top_eco1.toml``) on E4, the ECO top that release 1.4's
+closing run built by the stages of ``make eco1`` (``make signoff`` from
+an empty build folder at commit ``1bbf504``). E4S ended in ``SIGNOFF
+PASS`` with the level check on the lane's run S22, and the release run
+E4R passed the release bars with the same figures (*Sampler Runs*,
+closing run and release 1.4). E4 repeats the development run E3 byte for
+byte in its DEF, netlist and views.
 
 .. table:: ECO 1 against the release's routed top
 
    ==============================  ====================  ====================================
-   Figure                          Run E3S               Note
+   Figure                          Run E4S               Note
    ==============================  ====================  ====================================
    Cells added                     587                   538 by the cones, 49 by repair
    Cells removed                   178                   gates of the old cones
@@ -562,7 +566,4 @@ level check on the release lane's run S21 (*Sampler Runs*).
    ==============================  ====================  ====================================
 
 The ECO's hold margin at FF, +3.9 ps on ``winner_zero``, is smaller than
-the release's. Release 1.4 is recorded only once a ``make signoff``
-from an empty build folder has built the lane, the released top and the
-ECO top and passed every check; until then the figures of this section
-are those of the development run E3.
+the released top's.

@@ -837,9 +837,10 @@ counter must therefore still read 5 at every sample after the ECO.
 The three 32-bit compares into the winner register are timed as
 single-cycle paths. The stop distance register takes no timing
 exception, although it is constant while a cloud is sampled, because
-static timing cannot check that it holds. At the ECO's sign-off (run
-E3S) the worst path into ``winner_zero``, from ``stop_distance`` through
-a compare, met setup at SS by 10.8 ps.
+static timing cannot check that it holds. At the ECO's sign-off in
+release 1.4 (runs E4S and E4R, as the development run E3S) the worst path
+into ``winner_zero``, from ``stop_distance`` through a compare, met setup
+at SS by 10.8 ps.
 
 11.7 Build and sign-off
 -----------------------

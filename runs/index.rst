@@ -182,6 +182,19 @@ that the stage does not give the figure.
    E3    fps_top    E2 with 10 ps of setup      Views        +10.5   0 ps    +5.7    --         0      6,781 um2
                     margin in the swap stage                 ps              ps                        (cells, E3S)
                     (commit ebaa457)
+   L26   fps_lane   clean build of 1bbf504      Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
+                    (make signoff, empty                     ps              ps                        (cells, S22)
+                    folder, release 1.4); DEF,
+                    netlist and views equal
+                    L25's
+   T22   fps_top    clean build on L26's        Finish       +2.8    0 ps    +5.3    --         0      6,728 um2
+                    views (release 1.4); DEF,                ps              ps                        (cells, T22S)
+                    netlist and views equal
+                    T21's
+   E4    fps_top    ECO 1 by make eco1 on T22   Views        +10.5   0 ps    +5.7    --         0      6,781 um2
+                    (release 1.4); DEF,                      ps              ps                        (cells, E4S)
+                    netlist and views equal
+                    E3's
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -376,6 +389,31 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      +2.0 ps
    E3R   ``signoff/fps_top_eco1.toml --record`` on   PASS: 30 checks pass, figures as E3S, written to
          E3 (commit c918f73)                         ``runs/signoff.csv`` in place of E1S's
+   S22   ``signoff/fps_lane.toml`` on L26, closing   PASS: 29 checks pass; as S21
+         run of release 1.4 (1bbf504)
+   T22S  ``signoff/fps_top.toml`` on T22, closing    PASS: 30 checks pass, levels on S22; as T21S: setup
+         run of release 1.4, phase 10 um, 45 um,     +6.6 ps, hold +6.0 ps, ir 1.465%/1.589%, 292.86 mW;
+         VSS first                                   lane copies at most 1.154% at 1.25x
+   V4    as V3 on L26 with T22, closing run of       pass within the stated corrections, as V3: up to
+         release 1.4                                 +5.7 ps (SS) and +10.0 ps (FF) setup, +0.8 ps and
+                                                     +0.5 ps hold
+   W9    ``scripts/ir_sweep.py``, all 200 phases on  all pass, as W8: worst top VSS 1.589% (5 um, 45 um, VDD
+         T22, closing run of release 1.4             first), VDD 1.525% (40 um, 5 um, VSS first); worst copy
+                                                     with the worst pins of any phase u_lane3 VDD 1.005%
+                                                     (1.256% at 1.25x)
+   E4S   ``scripts/signoff_all.sh``, ECO steps, on   9 of 9 pass; ``signoff/fps_top_eco1.toml`` PASS, 31
+         E4, closing run of release 1.4              checks, levels on S22; as E3S: setup +10.5 ps, hold
+                                                     +3.9 ps, ir 1.467%/1.592%, 292.95 mW; frozen: 587
+                                                     added, 178 removed, 23 resized, 0 moved, 1,894 nets
+                                                     rerouted; flat timing +10.5 ps and +2.0 ps
+   S22R  ``signoff/fps_lane.toml --release`` on      PASS: 29 checks pass
+         L26, commit 1bbf504
+   T22R  ``signoff/fps_top.toml --release`` on T22,  PASS: 30 checks pass, levels on S22R; ir 1.465%/1.589%
+         commit 1bbf504
+   E4R   ``signoff/fps_top_eco1.toml --release`` on  PASS: 31 checks pass, levels on S22, record and goals
+         E4, commit 1bbf504                          included; setup +10.5 ps, hold +3.9 ps, ir 1.467%/1.592%,
+                                                     292.95 mW; frozen: 587 added, 178 removed, 23 resized,
+                                                     0 moved, 1,894 nets rerouted
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
@@ -426,6 +464,8 @@ The runs that decided something have a short record each:
   (L24, T20, S20, T20S, V2, W6, S20R, T20R) with its flat-timing miss,
   and the second (L25, T21, S21, T21S, V3, W7) with the release runs
   S21R and T21R.
+- ``release_14.rst``: the closing run of release 1.4 (L26, T22, E4,
+  S22, T22S, V4, W9, E4S) with the release runs S22R, T22R and E4R.
 - ``grid_history.rst``: the top grid trials on T4 and T7b, the lane pins
   in pieces (T8I), the bump-phase sweeps W1 to W5, the per-copy drop of
   the runs before the release, and the grid on the earlier outline.

@@ -603,16 +603,30 @@ steps of ``scripts/signoff_all.sh`` ran on it (run E2S) and passed 9 of
 and each own check above with the same result as on E1. The release
 bars were then tried on E2: ``signoff run --release`` on the ECO's
 configuration (run E2R) ended in ``SIGNOFF PASS`` with 31 checks. E2 is
-not release 1.4, which needs the clean build below.
+not release 1.4, which comes from the clean build of section 5.8.
 
-5.8 Open
+5.8 Release 1.4
+---------------
+
+Release 1.4's closing run, one ``make signoff NUM_CORES=14`` from an
+empty build folder at commit ``1bbf504``, built the lane L26, the
+released top T22 and, by the stages of section 5, the ECO top E4 on T22
+(*Sampler Runs*, closing run and release 1.4). E4's ``6_final.def``,
+``6_final.v``, LEF abstract and Liberty views are byte for byte those of
+E3, and T22's those of T21. The ECO steps of ``scripts/signoff_all.sh``
+on E4 (run E4S) passed 9 of 9 with E3S's figures: the ECO's
+sign-off in ``SIGNOFF PASS`` with 31 checks, scan flush, four-state
+reset on the patched RTL and the gates, flat timing (+10.5 ps and
++2.0 ps), the physical checks, and the IR per copy at the sign-off phase
+(1.154%) and at the release sweep W9's worst phase (top 1.427% and
+1.591%, worst copy 1.180% at 1.25 times). ``signoff run signoff/fps_top_eco1.toml
+--release`` on E4 (run E4R) ended in ``SIGNOFF PASS`` with 31 checks,
+the level check on the lane's run S22, ``record`` against E3R's row and
+the eight goals included, with E3S's figures.
+
+5.9 Open
 --------
 
-- Release 1.4 needs a ``make signoff`` from an empty build folder at one
-  commit, which builds and signs off the lane, the released top and the
-  ECO top, and ``signoff run --release`` on the ECO's configuration. It
-  has not been run. Run E1 was made in a second working copy on the
-  release's T21 and L25, not in such a build.
 - The repair at global route underestimates the wires to the new loads
   of released nets (section 5.4), and the swap stage closes what it
   leaves with threshold swaps only, with 10 ps of margin. Hold at FF

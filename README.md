@@ -14,90 +14,111 @@ OpenROAD-flow-scripts and the team's own Tcl hooks.
 
 Both levels are signed off at the outline of 54% lane utilization (lane
 114.156 x 142.56 um, block 580.662 x 143.37 um, 4.05:1; doc/floorplan.rst,
-sections 2 and 10). Release 1.3 carries lane timing views that are no
-longer optimistic by tens of picoseconds: their setup and hold values are
-derated tables over the port slews, each clock-to-output arc has a late
-and an early table, and every input pin has a slew limit (doc/timing.rst,
-section 8). The top was rebuilt on them. A `make signoff` from an empty
-build folder at commit 8f23008 built lane L25 and top T21 and ran both
-sign-off configurations and the project's own checks, all of which pass
-(runs/release_13.rst, section 3). Both levels end in **SIGNOFF PASS**:
-the lane's run S21 and the top's run T21S, the top's level check on the
-lane's GDS included. The release runs S21R and T21R pass the release
-bars. A first closing run at commit 68d3d95 (L24, T20) had passed both
-sign-off runs but missed the project's own flat timing check by 8.7 ps;
-the top's flow now closes the `out_ready` paths with 20 ps to spare, and
-the sign-off bump map moved to the phase that the first run's sweep found
-worst (runs/release_13.rst, sections 1 and 2).
+sections 2 and 10). Release 1.4 is release 1.3 with ECO 1, the stop
+distance (doc/spec.rst, section 11), made on release 1.3's routed top.
+A `make signoff` from an empty build folder at commit 1bbf504 built lane
+L26, the released top T22 and the ECO top E4, and ran the three sign-off
+configurations and the project's own checks, all of which pass
+(runs/release_14.rst, section 1). All three end in **SIGNOFF PASS**: the
+lane's run S22, the top's run T22S and the ECO top's run E4S, the tops'
+level checks on the lane's GDS included. The release runs S22R, T22R and
+E4R pass the release bars. L26, T22 and E4 repeat the development builds
+L25, T21 and E3 byte for byte in their DEF, netlists and views
+(runs/release_14.rst, section 2). Release 1.3 carries lane timing views
+that are no longer optimistic by tens of picoseconds: their setup and
+hold values are derated tables over the port slews, each clock-to-output
+arc has a late and an early table, and every input pin has a slew limit
+(doc/timing.rst, section 8).
 
 What is not done:
-- The sign-off phase (10 um, 45 um, `VSS` first) is the worst of sweep
-  W7 on T21 to within 0.0004 points: W7's worst is 1.5891% on `VSS` at
-  5 um, 45 um with `VDD` first, against 1.5887% at the sign-off phase.
+- The sign-off phase (10 um, 45 um, `VSS` first) is the worst of the
+  200-phase sweep to within 0.0004 points: W9's worst is 1.5891% on `VSS` at 5 um, 45 um with `VDD` first, against 1.5887% at the sign-off phase.
 - The lane views still read lane boundary paths up to 10.0 ps (setup) and
-  0.8 ps (hold) better than flat timing (run V3), because a lumped pin capacitance
-  cannot express the lane's resistive clock input net. The corrections
-  are stated in doc/integration.rst, section 2.1, and `make signoff`
-  checks them.
+  0.8 ps (hold) better than flat timing (run V4), because a lumped pin
+  capacitance cannot express the lane's resistive clock input net. The
+  corrections are stated in doc/integration.rst, section 2.1, and `make
+  signoff` checks them.
 - Three mutants of the sign-off draws survive, lane 26 and top 8 and 104,
   because no input at the block's ports can show them (runs/mutants.rst).
   Lane mutant 8 is caught by the lane's own bench, which does not count at
-  a release, so the lane's release run counts 28 of 30.
-- ECO 1, the stop distance (doc/spec.rst, section 11), is built by
-  `make eco1` on the released top T21 and signed off in a development
-  run (E3S, `SIGNOFF PASS`; section ECO 1 below), but release 1.4, a
-  clean `make signoff` that builds and signs off the lane, the released
-  top and the ECO top at one commit, has not been run.
-- The per-copy IR figures of release 1.3 on `VDD` (1.663% and 1.692% at
+  a release, so the lane's release run counts 28 of 30. The ECO's draw
+  has the top's survivors 8 and 104, and none of its mutants lies in the
+  logic that the ECO adds.
+- The ECO top holds at FF by +3.9 ps (on `winner_zero`), less than the
+  released top's +6.0 ps. The ECO's route underestimates the new loads of
+  released nets at global route, and after routing only threshold swaps
+  close timing, with 10 ps of setup margin (eco/eco1/README.rst,
+  section 5.4).
+- Release 1.3's per-copy IR figures on `VDD` (1.663% and 1.692% at
   1.25x) were computed with a supply taken from the report's rounded mV
-  and overstate the drop at the pins. The corrected script gives 1.154%
-  on T21S, and sweep W8 on T21 gives 1.256% with the worst pins of any
-  phase (doc/power_grid.rst, section 9.3).
+  and overstate the drop at the pins. Release 1.4's runs use the
+  corrected script (doc/power_grid.rst, section 9.3).
 - The memory models are typical only, and the macro power is the stated
   figure, so the IR and power figures are estimates (doc/power_grid.rst).
-  The RTL is frozen (doc/spec.rst, section 10).
+  The released RTL is frozen (doc/spec.rst, section 10); ECO 1 changes a
+  patched copy of it.
 
 ## Targets and results
 
-The figures below come from the second closing run of release 1.3 and the runs
+The figures below come from the closing run of release 1.4 and the runs
 named in the last column, which are listed in runs/index.rst. IR figures
 at 1.25 times the power are the 1x solution scaled, which is exact for a
 static solve (doc/power_grid.rst, section 7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, 29 checks (L25) | S21 |
-| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, level check included (T21 on L25) | T21S |
-| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +21.9 ps | S21 |
-| Hold at FF, lane | 0 ps | +4.1 ps | S21 |
-| Core clock at SS, top level | 943 ps | setup +6.6 ps | T21S |
-| Hold at FF, top level | 0 ps | +6.0 ps (worst over modes and corners) | T21S |
-| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +6.6 ps, hold +2.0 ps | own check on T21 and L25 |
-| Lane views against flat timing, boundary paths | no better than flat, or the stated correction | within the corrections: up to +5.2 ps (SS) and +9.7 ps (FF) on setup, +0.8 ps and +7.4 ps on hold | V2 |
-| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,250 um2 | T21S |
-| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T21 |
-| SLVT share per level | 32% | lane 10.6% by count, 9.6% by area; top 10.5% and 7.2% | own check on L25, T21 |
-| Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S21 |
-| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 32.5 ps and 14.2 ps at SS in func | T21S |
-| Static IR drop, lane share at the workload's power | 0.6% per rail (0.75% at 1.25x) | VDD 0.414%, VSS 0.363% (0.517% and 0.453% at 1.25x) | S21 |
-| Static IR drop, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.465%, VSS 1.589% at the sign-off phase 10 um, 45 um, VSS first (1.832% and 1.986% at 1.25x); worst of 200 phases 1.589% on VSS (5 um, 45 um, VDD first; 1.986% at 1.25x) | T21S, W7 |
-| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.663% (u_lane3, VDD) at the sign-off phase; 1.692% (u_lane3, VDD) with the worst pins of any phase | T21S, S21, W7 |
-| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L25 and T21 |
-| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T21 and L25 |
-| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S21, T21S |
+| Sign-off, lane | SIGNOFF PASS | PASS, 29 checks (L26) | S22 |
+| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, level check included (T22 on L26) | T22S |
+| Core clock at SS, 0.63 V, 100 C, lane | 943 ps | setup +21.9 ps | S22 |
+| Hold at FF, lane | 0 ps | +4.1 ps | S22 |
+| Core clock at SS, top level | 943 ps | setup +6.6 ps | T22S |
+| Hold at FF, top level | 0 ps | +6.0 ps (worst over modes and corners) | T22S |
+| Flat timing of the whole hierarchy, every mode, SS and FF | 0 ps | setup +6.6 ps, hold +2.0 ps | own check on T22 and L26 |
+| Lane views against flat timing, boundary paths | no better than flat, or the stated correction | within the corrections: up to +5.7 ps (SS) and +10.0 ps (FF) on setup, +0.8 ps and +0.5 ps on hold | V4 |
+| Block outline (specification goal 78,500 to 85,000 um2) | 4:1 within 2% | 580.662 x 143.37 um, 4.05:1, 83,250 um2 | T22S |
+| Channels between lanes | 10 um at most | 10.0 um, east pair mirrored | own check on T22 |
+| SLVT share per level | 32% | lane 10.6% by count, 9.6% by area; top 10.5% and 7.2% | own check on L26, T22 |
+| Port-register clock skew, lane | 47.15 ps from the mean | 38.9 ps at SS, 21.2 ps at FF | S22 |
+| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 32.5 ps and 14.2 ps at SS in func | T22S |
+| Static IR drop, lane share at the workload's power | 0.6% per rail (0.75% at 1.25x) | VDD 0.414%, VSS 0.363% (0.517% and 0.453% at 1.25x) | S22 |
+| Static IR drop, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.465%, VSS 1.589% at the sign-off phase 10 um, 45 um, VSS first (1.832% and 1.986% at 1.25x); worst of 200 phases 1.589% on VSS (5 um, 45 um, VDD first; 1.986% at 1.25x) | T22S, W9 |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.154% (u_lane3, VDD) at the sign-off phase; 1.256% (u_lane3, VDD) with the worst pins of any phase | T22S, S22, W9 |
+| Scan chains, final netlists | every flip-flop on a chain, pattern flushed | lane 4 of 4 chains (3,663 flops); top with the lanes 20 of 20 chains (23,265 flops) | own check on L26 and T22 |
+| No unknown control output after reset, gate level | none | 0 in 400 cycles | own check on T22 and L26 |
+| Full iteration, every bucket dispatched | 600 cycles | 299 (workload), 359 (r3 and c3 clouds) | S22, T22S |
 | Loop: last closing record to next sample at the lanes | 8 cycles | assertion in `fps_top` never fired | every bench run |
-| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% | S21, own check |
-| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S21 |
-| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S21 |
-| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,632 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T21S |
-| Power, block, busiest window | a figure, not a limit | 292.86 mW (each lane copy 62.10 mW) | T21S, S21 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 29 of 30 and 20 of 20 | T21S, S21 |
-| Coverage, lines and branches | 90% | top 99.8% and 98.9%; lane 100% and 100% | T21S, S21 |
+| Lane utilization (routed cells, taps and macros over the core) | 54% | 54.1% | S22, own check |
+| Lane die area (specification goal) | 15,900 to 16,600 um2 | 16,274 um2 | S22 |
+| Lane size (estimate 24,000 instances) | 48,000 cells | 27,590 cells at synthesis | S22 |
+| Top size (estimate 16,000 instances) | 48,000 cells at synthesis | 37,632 cells at synthesis (table by unit in doc/spec.rst, section 9.2) | T22S |
+| Power, block, busiest window | a figure, not a limit | 292.86 mW (each lane copy 62.10 mW) | T22S, S22 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; lane 29 of 30 and 20 of 20 | T22S, S22 |
+| Coverage, lines and branches | 90% | top 99.8% and 98.9%; lane 100% and 100% | T22S, S22 |
 
 The top level synthesizes to 2.35 times its estimate of 16,000
 instances. Its record queues, per-lane running best and dispatch queues
 hold 3,760 of its 8,632 flip-flops (doc/spec.rst, section 9.2); nothing
 was padded or cut to move the count.
+
+## Release 1.4
+
+Release 1.4 is recorded at commit 1bbf504, on the databases of its
+closing run (lane L26, top T22, ECO top E4), with the release bars. Both
+tops ran at the sign-off phase of the bump map (10 um, 45 um, `VSS`
+first). The ECO top is delivered beside the released top; the released
+top's figures are those of release 1.3.
+
+| Level | `signoff run --release` | Figures |
+|---|---|---|
+| `fps_lane` | SIGNOFF PASS, 29 checks pass (run S22R) | as S22; mutants 28 of 30 without the lane bench |
+| `fps_top` | SIGNOFF PASS, 30 checks pass (run T22R), level check on S22R | IR 1.465% `VDD`, 1.589% `VSS`; 1.832% and 1.986% at 1.25x against 2.25% |
+| `fps_top` with ECO 1 | SIGNOFF PASS, 31 checks pass (run E4R), level check on S22, record and goals included | setup +10.5 ps, hold +3.9 ps; IR 1.467% `VDD`, 1.592% `VSS`; 587 cells added, 178 removed, 23 resized, 0 moved |
+
+Every lane copy, with the top's drop at its pins and the lane's own worst
+drop added, stays within 3% at 1.25 times the power: 1.154% at worst
+(u_lane3, `VDD`) at the sign-off phase of T22S, 1.256% (u_lane3, `VDD`) with the worst pins
+of the 200-phase sweep W9, and 1.154% and 1.180% on the ECO top at the two phases (runs/release_14.rst,
+section 1).
 
 ## Release 1.3
 
@@ -116,7 +137,9 @@ each level's share marked, are drawn from S21R and T21R
 copy, with the top's drop at its pins and the lane's own worst drop
 added, stays within 3% at 1.25 times the power: 1.663% at worst
 (u_lane3, `VDD`) at the sign-off phase, and 1.692% (u_lane3, `VDD`) with the worst
-pins of the 200-phase sweep W7 (runs/release_13.rst, section 3).
+pins of the 200-phase sweep W7 (runs/release_13.rst, section 3). Those
+two `VDD` figures are overstated (doc/power_grid.rst, section 9.3); the
+corrected script reads 1.154% and 1.256% on the same databases.
 
 The hand-off views of both levels are built by `make views` and
 described in doc/integration.rst.
@@ -138,26 +161,28 @@ ECO 1 adds the STOP packet and the stop distance (doc/spec.rst, section
 11) as a functional ECO on the routed top of release 1.3. The released
 RTL, tests and scripts stay as they are, and `make` still builds release
 1.3. The RTL, model and bench changes are patches in eco/eco1/, applied
-to a copy of the tree; `make eco1` runs the ECO's stages on T21, and
-`make views` and `make signoff` include it (eco/eco1/README.rst, section
-5). The figures below come from the development run E3 (commit ebaa457,
-in the repository's build folder on T21 and L25) and its run E3S, the
-ECO steps of `make signoff`. Earlier runs of the same stages without the
-swap stage's 10 ps margin (E1, E2) signed off at +2.1 ps of setup, and
-`signoff run --release` passed on E2 (E2R).
+to a copy of the tree; `make eco1` runs the ECO's stages on the released
+top, and `make views` and `make signoff` include it (eco/eco1/README.rst,
+section 5). The figures below come from release 1.4's closing run: the
+ECO top E4, made by those stages on T22, and its run E4S, the ECO steps
+of `make signoff` (runs/release_14.rst). E4 repeats the development run
+E3 (commit ebaa457) byte for byte in its DEF, netlist and views. Earlier
+runs of the same stages without the swap stage's 10 ps margin (E1, E2)
+signed off at +2.1 ps of setup.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of the ECO top | SIGNOFF PASS | PASS, 31 checks, level check on the release lane's S21 | E3S |
-| Frozen placement, pins, pin order, outline | no change but the listed removals | 0 changes; 178 removed gates listed | E3S |
-| Cells added, removed, resized, moved | 650, 200, 100, 0 at most | 587, 178, 23, 0 | E3S |
-| Nets rerouted | 2,500 at most | 1,894 | E3S |
-| Core clock at SS, hold at FF | 943 ps, 0 ps | setup +10.5 ps, hold +3.9 ps | E3S |
-| Flat timing, every mode, SS and FF | 0 ps | setup +10.5 ps, hold +2.0 ps | own check on E3 |
-| Scan chains | every flip-flop on a chain, flushed | 20 of 20 chains, 23,297 flops | own check on E3 |
-| Static IR, top share | 1.8% per rail | VDD 1.467%, VSS 1.592% at the sign-off phase; VDD 1.427%, VSS 1.591% at W7's worst phase | E3S, own check on E3 |
-| Release bars on the ECO configuration (development run, not release 1.4) | SIGNOFF PASS | PASS, 31 checks | E2R |
-| New bench runs and seeded faults of the stop compare | all pass; each fault caught | 32 of 32 runs; 12 of 13 faults caught (eco/eco1/README.rst, section 4.2) | patched copy |
+| Sign-off of the ECO top | SIGNOFF PASS | PASS, 31 checks, level check on the lane's S22 | E4S |
+| Release bars on the ECO configuration | SIGNOFF PASS | PASS, 31 checks, level check on S22 | E4R |
+| Frozen placement, pins, pin order, outline | no change but the listed removals | 0 changes; 178 removed gates listed | E4S |
+| Cells added, removed, resized, moved | 650, 200, 100, 0 at most | 587, 178, 23, 0 | E4S |
+| Nets rerouted | 2,500 at most | 1,894 | E4S |
+| Core clock at SS, hold at FF | 943 ps, 0 ps | setup +10.5 ps, hold +3.9 ps | E4S |
+| Flat timing, every mode, SS and FF | 0 ps | setup +10.5 ps, hold +2.0 ps | own check on E4 |
+| Scan chains | every flip-flop on a chain, flushed | 20 of 20 chains, 23,297 flops | own check on E4 |
+| Static IR, top share | 1.8% per rail | VDD 1.467%, VSS 1.592% at the sign-off phase; VDD 1.427%, VSS 1.591% at the sweep's worst phase (W9) | E4S, own check on E4 |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.154% (u_lane3, VDD) at the sign-off phase; 1.180% at the sweep's worst phase | own check on E4S and S22 |
+| New bench runs and seeded faults of the stop compare | all pass; each fault caught | 32 of 32 runs; 12 of 13 faults caught; the thirteenth, a STOP applied ahead of a reset, changes no port (eco/eco1/README.rst, section 4.2) | patched copy |
 
 ## Layout of the repository
 
