@@ -215,6 +215,21 @@ $(LANE_WORK)/views.done: $(LANE_WORK)/final.done $(LANE_WORK)/views.sum
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/fps_lane.spef
 	touch $@
 
+# The top aligns its lane clock pins to the mean clock arrival of the
+# routed lane's data-port registers at SS, which the lane's port-skew check
+# measures and writes to port_insertion/insertion.tcl.
+LANE_INSERTION := $(LANE_RESULTS)/port_insertion/insertion.tcl
+
+$(LANE_WORK)/insertion.sum: FORCE
+	$(call write_sum,scripts/port_clock_skew.tcl constraints/fps_lane.func.sdc constraints/fps_lane.common.sdc)
+
+$(LANE_WORK)/insertion.done: $(LANE_WORK)/final.done $(LANE_WORK)/insertion.sum
+	SKEW_ODB=$(LANE_RESULTS)/6_final.odb SKEW_SPEF=$(LANE_RESULTS)/6_final.spef SKEW_OUT=$(LANE_RESULTS)/port_insertion \
+	  $(OPENROAD_EXE) -no_init -exit scripts/port_clock_skew.tcl > $(LANE_WORK)/insertion.log 2>&1 \
+	  || { tail -n 20 $(LANE_WORK)/insertion.log; exit 1; }
+	grep "mean arrival at SS" $(LANE_WORK)/insertion.log
+	touch $@
+
 # ============================================================================
 # Top level
 # ============================================================================
@@ -301,8 +316,8 @@ $(TOP_WORK)/floorplan.sum: FORCE
 $(TOP_WORK)/place.sum: $(TOP_LANE_VIEWS) FORCE
 	$(call write_sum,$(TOP_PLACE_INPUTS) $(LANE_RESULTS)/fps_lane_slow.lib $(LANE_RESULTS)/fps_lane_fast.lib $(LANE_RESULTS)/fps_lane_typical.lib)
 
-$(TOP_WORK)/cts.sum: FORCE
-	$(call write_sum,$(TOP_CTS_INPUTS))
+$(TOP_WORK)/cts.sum: $(LANE_WORK)/insertion.done FORCE
+	$(call write_sum,$(TOP_CTS_INPUTS) $(LANE_INSERTION))
 
 $(TOP_WORK)/route.sum: FORCE
 	$(call write_sum,$(TOP_ROUTE_INPUTS))

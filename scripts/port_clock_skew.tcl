@@ -201,6 +201,7 @@ if { [info exists ::env(SKEW_CORNER)] } {
 
 set started [clock seconds]
 file mkdir $out
+file delete -force [file join $out insertion.tcl]
 if { ![info exists ::env(FLOW_HOME)] } {
   set ::env(FLOW_HOME) /opt/orfs/flow
 }
@@ -343,6 +344,21 @@ if { [dict size $results] == [llength $corners] } {
   }
   puts ""
   puts "Port registers: [llength $data] on data-port paths and [llength $test] more on test-port paths only"
+
+  # The mean arrival of the data-port registers at SS, which the top's
+  # clock tree aligns its own registers to (flow/fps_top/lane_clock.tcl)
+  if { [dict exists $summary slow,data] } {
+    set insertion [lindex [statistics [dict get $summary slow,data]] 0]
+    set channel [open [file join $out insertion.tcl] w]
+    puts $channel "# Written by scripts/port_clock_skew.tcl from $odb"
+    puts $channel "# Mean clock arrival of the lane's data-port registers at SS (ps)"
+    puts $channel [list set lane_port_insertion_ps [format %.1f $insertion]]
+    close $channel
+    puts [format "Data-port registers' mean arrival at SS: %.1f ps, written to %s" $insertion \
+      [file join $out insertion.tcl]]
+  } else {
+    lappend failures "no data-port register at SS for the insertion"
+  }
   puts "Listing: [file join $out port_registers.txt]"
   if { [llength $offenders] } {
     puts "Worst registers beyond $limit ps:"

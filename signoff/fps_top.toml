@@ -80,7 +80,7 @@ reason = "FIFO words, read only at addresses that the synchronized write pointer
 scheme = "reset"
 from   = ["fab_rst_n", "rst_n"]
 to     = ["u_reset.u_core_sync.first_stage", "u_reset.u_fab_sync.first_stage"]
-reason = "asynchronous assertion, synchronized release in each domain"
+reason = "synchronous assertion and release through two-flop synchronizers in each domain; both clocks must run while a reset is low"
 
 # The core domain's release is passed to the fabric domain, which opens the
 # input port only after it.

@@ -13,9 +13,9 @@
 export PRE_CTS_TCL             =  $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL            =  $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SDC_FILE            =  $(SDC_FILE)
-# Mean clock insertion of the lane's port registers at SS, from the lane's
-# own run (run L15, 307 ps)
-export LANE_PORT_INSERTION_PS  =  307
+# Mean clock arrival of the lane's data-port registers at SS, measured on
+# the routed lane that the top is built on (the Makefile's insertion stage)
+export LANE_PORT_INSERTION_FILE ?= $(LANE_VIEWS)/port_insertion/insertion.tcl
 # Margins (doc/timing.rst, section 7): run T9 kept -4.1 ps of hold at FF on
 # lane-to-top paths with 10, where the lane views read those paths 9 ps
 # better than flat timing.

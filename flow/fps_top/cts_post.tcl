@@ -33,9 +33,20 @@ proc legalize_clock { reach } {
   estimate_parasitics -placement
 }
 
+# The lane's port-register insertion, from the lane that the top is built on
+set insertion_file $::env(LANE_PORT_INSERTION_FILE)
+if { ![file readable $insertion_file] } {
+  utl::error FLW 875 "No lane port-register insertion at $insertion_file."
+}
+source $insertion_file
+if { ![info exists lane_port_insertion_ps] || ![string is double -strict $lane_port_insertion_ps] } {
+  utl::error FLW 876 "$insertion_file sets no lane_port_insertion_ps."
+}
+puts [format "Lane port registers' mean clock arrival at SS: %.1f ps (%s)" $lane_port_insertion_ps $insertion_file]
+
 set root [feed_lane_clocks]
-align_lane_clocks $root $::env(LANE_PORT_INSERTION_PS) [list legalize_clock $reach]
-report_lane_clocks $::env(LANE_PORT_INSERTION_PS)
+align_lane_clocks $root $lane_port_insertion_ps [list legalize_clock $reach]
+report_lane_clocks $lane_port_insertion_ps
 
 # Chains in order of clock leaf. Run T3, stitched by location only, left
 # 1,985 scan inputs short of hold at global route.
@@ -61,7 +72,7 @@ global_connect
 # The far lanes' feed buffers sit at clock pins beside a full channel, so
 # any cell may move across a channel as far as a lane width.
 legalize_clock $reach
-report_lane_clocks $::env(LANE_PORT_INSERTION_PS)
+report_lane_clocks $lane_port_insertion_ps
 
 report_clock_skew
 report_worst_slack -max

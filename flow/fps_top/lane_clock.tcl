@@ -18,7 +18,8 @@
 #   2. one delay chain at the root of the register tree, shared by every top
 #      register, brings the registers to the lanes' port registers;
 #   3. each lane pin gets delay buffers until its port registers, at
-#      LANE_PORT_INSERTION_PS behind the pin, meet the registers' mean.
+#      the lane's measured port-register insertion behind the pin (the
+#      routed lane's port-skew check), meet the registers' mean.
 
 source [file join [file dirname [info script]] util.tcl]
 

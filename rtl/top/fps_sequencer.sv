@@ -155,9 +155,11 @@ module fps_sequencer (
           end
         end
 
-        // The sample of the iteration must find room in the output queue
+        // The sample of the iteration must find room in the output queue.
+        // The previous iteration's sample is pushed in the first cycle
+        // here and counts in out_space only from the next.
         ITERATE: begin
-          if (out_space & join_idle) begin
+          if (out_space & !sample_push & join_idle) begin
             if (seed_phase) begin
               marker_fetch <= 1'b1;
               marker_id    <= seed;
