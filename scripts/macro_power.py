@@ -88,6 +88,12 @@ def check(found, cycles_expected):
     for instance, (_, cycles, _, _) in found.items():
         if abs(cycles - cycles_expected) > 1:
             errors.append(f"{instance}: {cycles} cycles in the window, expected {cycles_expected}")
+
+    # Every lane streams a point every cycle of the window
+    for instance, (master, cycles, reads, _) in sorted(found.items()):
+        if master == "fakeram_256x128" and reads != cycles:
+            errors.append(f"{instance}: {reads} reads in {cycles} cycles, so its lane does not stream "
+                          f"every cycle of the window")
     return errors
 
 
@@ -119,11 +125,11 @@ def report(found, window, power):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Count the reads and writes of every memory in the workload run's scan window, "
+        description="Count the reads and writes of every memory in the workload run's power window, "
                     "and give each master's power for [power] macro_mw.")
     parser.add_argument("--out", default="build/power/macro", help="build and log folder")
     parser.add_argument("--window", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"),
-                        help="count in this window instead of the bench's scan window")
+                        help="count in this window instead of the bench's power window")
     parser.add_argument("--no-build", action="store_true", help="reuse the bench built before")
     parser.add_argument("-j", "--threads", type=int, default=4)
     args = parser.parse_args()
@@ -137,7 +143,7 @@ def main():
     else:
         found = figures(run(program, folder, "figures", []))
         if "scan_window_from_ns" not in found or "scan_window_to_ns" not in found:
-            sys.exit("the workload run printed no scan window")
+            sys.exit("the workload run printed no power window")
         window = (found["scan_window_from_ns"], found["scan_window_to_ns"])
     if window[1] - window[0] < PERIOD_NS:
         sys.exit(f"the window {window[0]:g} to {window[1]:g} ns holds no whole cycle")
@@ -148,8 +154,11 @@ def main():
     for error in errors:
         print(f"FAIL {error}")
     if errors:
+        print("POWER WINDOW FAIL")
         return 1
     report(found, window, macro_power(found))
+    print()
+    print("POWER WINDOW PASS")
     return 0
 
 

@@ -42,6 +42,7 @@ step fps_lane         signoff_full fps_lane signoff/fps_lane.toml
 step fps_top          signoff_full fps_top signoff/fps_top.toml
 
 # Own checks
+step power_window     python3 scripts/macro_power.py --out build/power/macro -j "$cores"
 step scan_flush_lane  python3 scripts/scan/scan_flush.py "$lane/6_final.v" --top fps_lane
 step scan_flush_top   python3 scripts/scan/scan_flush.py "$top/6_final.v" "$lane/6_final.v" --top fps_top
 step four_state_rtl   python3 scripts/scan/four_state.py

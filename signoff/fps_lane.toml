@@ -84,9 +84,11 @@ reason = "scan chains are stitched after placement; the RTL declares the ports a
 # Power
 # ============================================================================
 
-# Power is taken in the scan window of the workload run. Each memory adds
-# its stated power at one access a cycle; the window's accesses a cycle
-# (0.72 for a point memory, 0.68 for a distance memory) stay below one.
+# Power is taken over the lanes' reads in the workload run's second full
+# iteration, in which every lane reads a point every cycle (checked by
+# scripts/macro_power.py). Each memory adds its stated power at one access
+# a cycle, which its accesses in the window (1.00 a cycle for a point
+# memory, 0.99 for a distance memory) do not exceed.
 [power]
 workload = "test=workload"
 from_ns  = "scan_window_from_ns"

@@ -122,9 +122,10 @@ reason = "the top's own chains 16 to 19 are stitched after placement; the RTL de
 # Power
 # ============================================================================
 
-# Power is taken in the scan window of the workload run. Each lane copy
+# Power is taken over the lanes' reads in the workload run's second full
+# iteration, in which every lane reads a point every cycle. Each lane copy
 # counts with the power of the lane's own sign-off run, and each table
-# memory adds its stated power (0.43 accesses a cycle in the window).
+# memory adds its stated power (0.47 accesses a cycle in the window).
 [power]
 workload = "test=workload"
 from_ns  = "scan_window_from_ns"

@@ -20,6 +20,7 @@ module fps_tb;
   localparam int    ITERATION_LIMIT  = 600;
   localparam int    SCAN_LEAD_CYCLES = 8;
   localparam int    SCAN_ROWS        = 65;
+  localparam int    LANE_READ_LEAD   = 27;
   localparam int    CLOSE_CYCLES     = 11;
   localparam int    LOOP_CYCLES      = 8;
   localparam int    ITERATION_SLACK  = 64;
@@ -802,10 +803,13 @@ module fps_tb;
         full_iterations++;
         if (cycles > full_cycles_most)
           full_cycles_most = cycles;
+        // Power window: the second full iteration's lane reads, which
+        // start 27 cycles after its SAMPLE word and run one a cycle. It
+        // opens half a cycle early so that no clock edge lies on a bound.
         if (window_sample < 2) begin
           window_sample  = sample_number[i];
-          window_from_ns = word_time_ns[previous_word[i]] + SCAN_LEAD_CYCLES * clk_period_ns;
-          window_to_ns   = window_from_ns + SCAN_ROWS * clk_period_ns;
+          window_from_ns = word_time_ns[previous_word[i]] + (LANE_READ_LEAD - 0.5) * clk_period_ns;
+          window_to_ns   = window_from_ns + word_pairs[i] * clk_period_ns;
         end
       end
     end
