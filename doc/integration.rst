@@ -231,7 +231,10 @@ the lane.
 ===================
 
 The clocks are given below. The two clocks have no phase relation, and
-no timing path is expected between them outside the block. The port
+no timing path is expected between them outside the block. The periods are
+least values. Either clock may run slower, as long as the two stay within
+a factor of 1.33 of each other, and outside reset either clock may stop and
+start again. The port
 budgets of section 5 count from the mean clock arrival at the block's
 registers, which the table gives for each corner of T21. The SoC clock
 tree must therefore reach the block's clock pins that much before it
@@ -393,10 +396,14 @@ chain are gated with ``scan_en``, so ``scan_out`` is low while
 
 The memory BIST runs March C- on the 28 memories, in the lanes and in the
 bucket table at once. It is started by a rising ``mbist_start`` in
-functional mode with no traffic on the streams, and raises ``mbist_done``
-2,567 cycles of ``clk`` later. ``mbist_fail`` is high if any read
-differed. Both are low after reset, fall when a run starts and hold until
-the next start.
+functional mode with no traffic on the streams, and ``mbist_done`` is first
+high in the 2,567th cycle of ``clk`` after the first cycle in which
+``mbist_start`` is high at the port. ``mbist_fail`` is high if any read
+differed. Both are low after reset and from the second cycle after
+``mbist_start`` is first high, and hold until the next start. A rising
+``mbist_start`` during a run restarts it. ``mbist_start`` is ignored until
+the core side leaves reset, and a ``mbist_start`` that is high then starts
+a run.
 
 8 Estimates in the views
 ========================

@@ -41,16 +41,19 @@ specification, section 3.
 ---------------------
 
 Both streams transfer a word in every cycle of their clock in which valid
-and ready are both high. ``in_ready`` may be high without ``in_valid``.
+and ready are both high. ``in_ready`` may be high without ``in_valid``, and
+``in_valid`` may fall, or ``in_data`` change, before a word is taken.
 ``out_valid``, once high, stays high with ``out_data`` unchanged until the
-word is taken, except that a reset closes the port (section 3).
+word is taken, except that a reset closes the port (section 3). The
+downstream may hold ``out_ready`` low for any length of time, and sampling
+waits for room in the output queue.
 
 The input stream stalls (``in_ready`` low) while the 8-entry input FIFO is
-full, from an END until that END's STATUS packet has been sent, and
-while the loader writes table entries for absent buckets (one cycle of
-``clk`` for each). The 8-entry FIFO still accepts up to eight words
-behind an END, and the loader takes none of them until the END's STATUS has
-been sent.
+full, and while the loader writes table entries for absent buckets (one
+cycle of ``clk`` for each). From an END until that END's STATUS packet has
+been taken at the output (``out_valid`` and ``out_ready`` both high), the
+loader takes no word, so the input stalls once nine words wait behind the
+END (eight in the FIFO and one in its output register).
 
 1.2 Input packet kinds
 ----------------------
@@ -91,7 +94,7 @@ index 0 of a pair is the older descriptor or record.
    Port              Dir  Width  Description
    ================  ===  =====  ===========================================================
    ``clk``           in   1      Core clock
-   ``rst_n``         in   1      Reset, active low, synchronous
+   ``rst_n``         in   1      Reset, active low, synchronous, at least 8 cycles long
    ``lane_id``       in   2      Lane number L, tied at the top
    ``ld_valid``      in   1      Load a point half-word
    ``ld_slot``       in   10     Slot s of the point (point ID 4s + L)
@@ -130,8 +133,10 @@ per cycle, and never while the lane has a descriptor or end marker in hand.
 2.2 Sample and descriptors
 --------------------------
 
-A cycle with ``sm_valid`` high replaces the lane's sample. It comes before
-the first descriptor of its iteration and never while the lane is working.
+A cycle with ``sm_valid`` high replaces the lane's sample. It comes at
+least one cycle after the closing record of the previous iteration, at
+least one cycle before the first descriptor of its own iteration, and never
+while the lane is working.
 
 The lane's descriptor queue holds 16 entries. After reset the top holds 16
 credits for each lane, spends one for each descriptor or end marker that it
@@ -142,7 +147,10 @@ Descriptors come in ascending bucket order. An end marker follows the last
 descriptor of an iteration and goes to every lane.
 
 With ``ds_first`` high the lane takes every stored distance of the
-descriptor's slots as ``0xFFFF_FFFF``.
+descriptor's slots as ``0xFFFF_FFFF``. ``ds_first`` is read with each
+descriptor at the port and queued with it, so it need not be held while a
+queued descriptor is worked, and it is free in cycles without a
+descriptor.
 
 2.3 Records
 -----------
@@ -199,8 +207,9 @@ resource, with the outcome of each.
    Meeting                               Outcome
    ====================================  ========================================================
    Load and end-marker fetch on a        Cannot meet. Loads happen only between a cloud's first
-   point memory                          HEADER and its END; the input stalls from the END until
-                                         its STATUS is sent, and fetches happen only in between.
+   point memory                          HEADER and its END; the loader takes no word from the END
+                                         until its STATUS is taken, and fetches happen only in
+                                         between.
    Join write and scan read on one       Cannot meet. A row is written only after the scan of the
    table row                             same iteration has read it, and the next scan starts
                                          after the last join write of the iteration.

@@ -129,7 +129,9 @@ ignored.
    ====  ========  =========================================================
 
 ORIGIN, PITCH and RUN are configuration packets. A word of any other kind
-is dropped, and the next status packet reports it (release 1.3). ECO 1
+is dropped, and the STATUS packet of the next configuration packet or END
+after it reports it (release 1.3). A word of an unknown kind that waits
+behind an END is therefore not reported by that END's STATUS. ECO 1
 (release 1.4) adds the configuration packet STOP of kind 8 (section 11),
 and a word of kind 0, 7 or 9 to 15 is dropped and reported as before.
 
@@ -152,6 +154,9 @@ Every word on the output stream is one packet, with the kind in bits
    2     STATUS    [15:0] flags, [28:16] point count, [42:32] samples sent,
                    [51:48] kind of the packet answered
    ====  ========  =========================================================
+
+Bits that the table does not name are 0 (STATUS bits [31:29], [47:43] and
+[59:52]).
 
 The status flags are as follows. Flags marked fatal stop the cloud
 before its first sample.
@@ -188,8 +193,10 @@ on a cloud without a fatal flag, and ``early_stop`` only when an iteration
 has run. After an overflow the point count reads 4,096, and every point that
 arrives is still checked against its box and counted against its header. A
 point ahead of every header belongs to no bucket and is not checked against
-a box. A HEADER out of order still opens a new bucket for the count and box
-checks. A cloud of headers without points is an empty cloud.
+a box, but counts in the point count. A HEADER out of order still opens a new bucket for the count and box
+checks. A cloud of headers without points is an empty cloud, and an END
+with no cloud open closes an empty cloud, answered with ``empty_cloud``,
+``seed_range`` and point count 0.
 
 3.3 Configuration
 -----------------
@@ -201,9 +208,11 @@ closes with its END. A configuration packet inside a cloud is not applied
 and its status carries ``config_rejected``, so the voxel boxes cannot move
 under a loaded cloud.
 
-After an END the input stream is stalled until the END's own STATUS packet
-has been sent. The next cloud's configuration therefore always applies to
-that cloud, whatever the upstream sends behind the END.
+After an END the loader takes no word until the END's own STATUS packet
+has been taken at the output, so the input stalls once nine words wait
+behind the END (*Sampler Interfaces*, section 1.1). The next cloud's
+configuration therefore always applies to that cloud, whatever the
+upstream sends behind the END.
 
 3.4 Loading
 -----------
@@ -259,8 +268,9 @@ that packet in the input.
 ---------------------
 
 The bucket table stores, for every bucket, its stored maximum (the best
-candidate of its points), the ID of that point and its base. When a sample
-is registered, the top reads the table four buckets per cycle (one row of
+candidate of its points), the ID of that point and its base. Once a sample
+is registered and its SAMPLE packet counted in the output queue, the top
+reads the table four buckets per cycle (one row of
 the four table memories) and runs the bound test on each. Row ``r`` holds
 buckets ``4r`` to ``4r+3``. The length of bucket ``4r+3`` needs the base of
 bucket ``4r+4``, so each row is tested when the next row (or, after row
@@ -333,11 +343,12 @@ counted from the edge that issues the last read.
    ======================================================  =========  =========
    Step                                                    2 units    4 units
    ======================================================  =========  =========
-   Sample registered to first descriptor at the lanes      8          8
+   Sample registered to first descriptor at the lanes      9          9
+   First descriptor at the lane ports to the first read    1          1
    Lane streaming                                          512        256
    Last read to the closing record at the lane ports       11         11
    Last closing record to the next sample at the lanes     8          8
-   Spare                                                   61         317
+   Spare                                                   59         315
    Total, against the limit                                600        600
    ======================================================  =========  =========
 
@@ -495,14 +506,19 @@ with the test enable tied to ``test_mode``.
 
 Each lane has a March C- memory BIST engine for its six memories, and the
 top has one for the bucket table. A rising ``mbist_start`` starts all of
-them. ``mbist_done`` rises when every engine has finished, and
-``mbist_fail`` is set if any read differed. Both hold until the next start.
+them, also during a run, which it restarts. ``mbist_start`` is ignored
+until the core side leaves reset (section 5.1), and a ``mbist_start`` that
+is high then starts a run. ``mbist_done`` rises when every engine has
+finished, and ``mbist_fail`` is set if any read differed. Both hold until
+the next start.
 The March C- sequence is up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0), up(r0), with 0 the all-zeros word and 1 the all-ones word.
-``mbist_done`` and ``mbist_fail`` are low after reset and fall again when a
-new run starts. A run of every engine takes 2,567 cycles of ``clk`` (ten
-accesses on each of the 256 words of a point memory, the longest memory,
-plus the start and the last compare).
+``mbist_done`` and ``mbist_fail`` are low after reset, and at a new start
+they are low from the second ``clk`` cycle after the first cycle in which
+``mbist_start`` is high at the port. ``mbist_done`` is first high in the
+2,567th ``clk`` cycle after that first cycle (ten accesses on each of the
+256 words of a point memory, the longest memory, plus the start and the
+last compare).
 
 9 Sizing
 ========
@@ -720,7 +736,7 @@ stream.
                                        ``config_rejected``, a pending ``unknown_kind`` and
                                        the points loaded so far.
    Right behind an END                 Not taken from the input FIFO until the END's STATUS
-                                       has been sent, then applied outside a cloud. Its
+                                       has been taken, then applied outside a cloud. Its
                                        STATUS follows the END's STATUS, and the value applies
                                        to the next cloud, never to the cloud that the END
                                        closed.
