@@ -235,9 +235,9 @@ The 22 ``eco1_`` cases are written by ``tests/cases/gen_cases.py`` from the
 patched model and committed with it, as the released cases are, with the
 outcome of every cloud checked against its description (*Sampler Test
 Cases*, section 6). The check ``Loop cycles`` of ``eco1_loop_cycles`` holds
-the gaps between the output words of one layout to those of release 1.3,
-106 cycles an iteration, 109 from the last SAMPLE to the STATUS of an early
-stop and 3 after the sample count, measured on the released RTL. Its bad
+the gaps between the output words of one layout to those of the released
+RTL, 107 cycles an iteration, 110 from the last SAMPLE to the STATUS of an
+early stop and 3 after the sample count. Its bad
 input is ``+iteration_cycles_skew=1``.
 
 4.1 Results
@@ -296,7 +296,7 @@ failed with every fault that an ``eco1_`` run caught.
 
 The added cycle passed every released run, because their iteration time
 check allows 64 cycles of slack, and only the loop cycles check found it
-(``word 4 came 107 cycles after word 3, expected 106``). The ``<`` compare,
+(each iteration one cycle longer than expected). The ``<`` compare,
 the signed compare and the stale stop bit also failed released runs
 (``sparse``, ``random`` or ``edges``), because they act at a stop distance
 of 0 as well.
