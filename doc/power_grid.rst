@@ -390,22 +390,19 @@ voltage file's rounding step.
 7.1 Power window
 ----------------
 
-The power is taken over the busiest window of the peak workload, the scan
-phase of an iteration that dispatches every bucket of a full cloud. The
-bucket table, the bound test and all four lanes then run at once, and an
-average over whole iterations would dilute the table and the bound test
-about five-fold. The testbench prints this window in the workload run
-(``+test=workload``) as ``scan_window_from_ns`` and ``scan_window_to_ns``.
-It opens 8 cycles after the SAMPLE word that starts the second full
-iteration and lasts 65 cycles (61.295 ns at 0.943 ns), from 5,781.061 to
-5,842.356 ns. Both levels name these figures in their ``[power]``
-settings, so every cell's activity is counted in the window only.
-
-The window holds 18 cycles in which the lanes do not yet read, because
-the lanes' first read comes 26 cycles after the SAMPLE word. Over the
-whole scan (5,792.377 to 6,010.210 ns) the busiest instances make 0.974
-accesses a cycle (point memory), 0.961 (distance memory) and 0.506
-(table), which leaves the macro power of section 7.2 unchanged.
+The power is taken over the busiest window of the peak workload: the
+lanes' reads in an iteration that dispatches every bucket of a full cloud,
+in which every lane streams a point every cycle while the bucket table and
+the bound test run beside them. An average over whole iterations would
+dilute the table and the bound test about five-fold. The testbench prints
+this window in the workload run (``+test=workload``) as
+``scan_window_from_ns`` and ``scan_window_to_ns``. It opens with the lanes'
+first reads, 27 cycles after the SAMPLE word that starts the second full
+iteration, and lasts the iteration's 256 word pairs (241.408 ns at
+0.943 ns), from 5,799.450 to 6,040.859 ns. Both levels name these figures
+in their ``[power]`` settings, so every cell's activity is counted in the
+window only. ``scripts/macro_power.py`` fails unless every point memory
+reads in every cycle of the window.
 
 7.2 Macro power
 ---------------
@@ -425,13 +422,13 @@ table gives the busiest instance of each master.
    Master                  Level     Reads a  Writes a  Accesses a  ``macro_mw``
                                      cycle    cycle     cycle
    ======================  ========  =======  ========  ==========  ============
-   ``fakeram_256x128``     Lane      0.723    0         0.723       2.8 mW
-   ``fakeregfile_128x64``  Lane      0.369    0.308     0.677       1.9 mW
-   ``fakeregfile_64x64``   Top       0.292    0.138     0.431       1.2 mW
+   ``fakeram_256x128``     Lane      1.000    0         1.000       2.8 mW
+   ``fakeregfile_128x64``  Lane      0.500    0.488     0.988       1.9 mW
+   ``fakeregfile_64x64``   Top       0.230    0.238     0.469       1.2 mW
    ======================  ========  =======  ========  ==========  ============
 
-No memory reaches one access a cycle, so each counts with its stated power
-(for example 1.9 mW x max(1, 0.677) = 1.9 mW). Sign-off adds ``macro_mw``
+No memory exceeds one access a cycle, so each counts with its stated power
+(for example 1.9 mW x max(1, 0.988) = 1.9 mW). Sign-off adds ``macro_mw``
 to what the kit's Liberty gives the macro, which is 2.69 pJ a cycle on
 every clock pin whether the memory is accessed or not. Every memory
 therefore counts with more than its stated power. The power in the window

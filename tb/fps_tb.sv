@@ -18,7 +18,7 @@ module fps_tb;
   localparam real   FAB_PHASE_NS     = 0.31;
   localparam real   RESET_MIN_NS     = 20.0;
   localparam int    ITERATION_LIMIT  = 600;
-  localparam int    SCAN_LEAD_CYCLES = 8;
+  localparam int    SCAN_LEAD_CYCLES = 9;
   localparam int    SCAN_ROWS        = 65;
   localparam int    LANE_READ_LEAD   = 27;
   localparam int    CLOSE_CYCLES     = 11;
