@@ -221,9 +221,13 @@ The tree then holds the top's registers and clock gates only. Afterwards:
    the far lane's pin.
 2. One chain of ``BUFx24`` between the clock port and the tree delays every
    top register alike, so every top register shares it. It is long
-   enough that no lane's port registers (the lane pin's arrival plus
-   ``LANE_PORT_INSERTION_PS``) come more than 8 ps after the registers'
-   mean.
+   enough that no lane's port registers come more than 8 ps after the
+   registers' mean. A lane's port registers arrive at the lane pin's
+   arrival plus the lane's port-register insertion, the mean clock arrival
+   of the routed lane's data-port registers at SS. The Makefile's
+   insertion stage measures it with ``scripts/port_clock_skew.tcl`` and
+   writes it to ``port_insertion/insertion.tcl`` beside the lane's views,
+   and the clock tree stage reads it from there.
 3. Each lane's branch gets ``BUFx2`` delay cells beside its side buffer, in
    the center's rows, until its port registers are within about one cell's
    delay ahead of the mean.

@@ -49,9 +49,10 @@ The findings of the first review are listed in the following table.
    R9    The crossing budget counted half the far-lane signals, and the   Medium    Every far-lane port budgeted on M6; the center-side    First top-level global route; the floorplan check
          pins fit in 42 um of the edge                                              point memory set back from the pin edge                in CI (pin side); global route of runs T19 to T21
                                                                                                                                            at the 54% outline (T19: M6 22.5% used)
-   R10   Averaging power over whole iterations dilutes the table's        Medium    Power window is the scan phase of a full iteration;    ``workload`` prints the window; lane power and IR
-         IR load five-fold                                                          macro power never below the stated figure              in run S21; the top's with the lanes counted in
-                                                                                                                                           run T21S
+   R10   Averaging power over whole iterations dilutes the table's       Medium    Power window is the lanes' reads in a full             ``workload`` prints the window and
+         IR load five-fold                                                         iteration, every lane streaming a point a cycle        ``scripts/macro_power.py`` checks the lanes' reads
+                                                                                   beside the scan; macro power never below the           in it; lane power and IR in the lane's sign-off,
+                                                                                   stated figure                                          the top's with the lanes counted
    R11   One bump phase misses the worst case of some copies              Medium    Phase sweep in 5 um steps with both VDD and VSS        ``scripts/ir_sweep.py``, all 200 phases on the
                                                                                     assignments; sign-off at the worst phase               routed tops T19 (W5), T20 (W6) and T21 (W7);
                                                                                                                                            sign-off run T21S at W6's worst phase
