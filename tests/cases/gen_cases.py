@@ -444,6 +444,41 @@ def case_random(rng):
 
 
 # ----------------------------------------------------------------------------
+# Output back-pressure cases
+# ----------------------------------------------------------------------------
+
+def reset_grid_cloud(rng, sample_count, seed, points, buckets):
+    stream = Stream()
+    stream.raw(model.run_word(sample_count, seed))
+    sizes = dict(zip(rng.sample(range(256), buckets), split(rng, points, buckets)))
+    stream.load(fill(rng, RESET_GRID, sizes))
+    stream.end()
+    return stream
+
+
+# Points and samples sent of each cloud
+HELD_CLOUDS = {
+    "o1_held_samples":    (50, 12),
+    "o2_held_end_status": (50, 4),
+    "o3_slow_consumer":   (400, 200),
+}
+
+
+def case_o1_held_samples(rng):
+    return reset_grid_cloud(rng, 12, 0, 50, 2)
+
+
+# A held SAMPLE and two queued words fill the output, so 4 samples are the
+# fewest that leave one due with the queue full
+def case_o2_held_end_status(rng):
+    return reset_grid_cloud(rng, 4, 0, 50, 2)
+
+
+def case_o3_slow_consumer(rng):
+    return reset_grid_cloud(rng, 200, rng.randrange(400), 400, 20)
+
+
+# ----------------------------------------------------------------------------
 # Case list
 # ----------------------------------------------------------------------------
 
@@ -502,6 +537,15 @@ CASES = [
      "As random_1 with another seed."),
     ("random_4", 4, case_random,
      "As random_1 with another seed."),
+    ("o1_held_samples", 31, case_o1_held_samples,
+     "A cloud of 50 points in two buckets of the reset grid, with 12 samples from seed 0, "
+     "whose seed SAMPLE is held for 600 cycles."),
+    ("o2_held_end_status", 31, case_o2_held_end_status,
+     "The cloud of o1_held_samples with 4 samples and a hold of 3,000 cycles, so that "
+     "the later SAMPLEs and the END's STATUS wait behind the seed."),
+    ("o3_slow_consumer", 33, case_o3_slow_consumer,
+     "A cloud of 400 points in 20 buckets of the reset grid with 200 samples, taken one "
+     "word in 121 cycles."),
 ]
 
 
@@ -566,6 +610,10 @@ def check(name, clouds):
         expect([c.flags for c in clouds] == wanted, "edges: flags")
         expect(clouds[0].iterations[0].winner[0] == model.DIST_MAX, "edges: no saturation")
         expect(clouds[1].iterations[0].winner == (90000, 0), "edges: no tie")
+    elif name in HELD_CLOUDS:
+        cloud = clouds[0]
+        expect(len(clouds) == 1 and cloud.flags == 0, f"{name}: flags")
+        expect((len(cloud.points), len(cloud.samples)) == HELD_CLOUDS[name], f"{name}: samples")
     elif name.startswith("random"):
         for cloud in clouds:
             expect(not cloud.flags & ~(model.COUNT_CLAMPED | model.EARLY_STOP), f"{name}: flags")
@@ -654,6 +702,9 @@ def write_readme(results):
         "Unless a case is about the reset configuration, every cloud is preceded by",
         "its ORIGIN, PITCH and RUN packets. The testbench sends the words of",
         "``c1_config_after_end`` back to back, without waiting for a STATUS packet.",
+        "The clouds of the output back-pressure cases (``o1`` to ``o3``) lie on the",
+        "reset grid and are preceded by a RUN packet alone. The testbench holds",
+        "``out_ready`` low on them as its ``backpressure`` run describes.",
         "",
         "3 Full iterations",
         "=================",
