@@ -54,7 +54,7 @@ module fps_tb;
   localparam int    ITERATION_BASE_CYCLES = SCAN_LEAD_CYCLES + SCAN_ROWS + CLOSE_CYCLES
                                           + LOOP_CYCLES + ITERATION_SLACK;
 
-  typedef enum int {OUT_HIGH, OUT_LOW, OUT_RANDOM} out_mode_t;
+  typedef enum int {OUT_HIGH, OUT_LOW, OUT_RANDOM, OUT_HOLD, OUT_STEADY} out_mode_t;
 
   // ==========================================================================
   // Ports
@@ -122,6 +122,10 @@ module fps_tb;
   // Output stream
   out_mode_t   out_mode         = OUT_HIGH;
   int          out_low_percent  = 0;
+  int          hold_cycles      = 0;
+  int          hold_left        = -1;
+  int          ready_period     = 1;
+  int          ready_phase      = 0;
   bit          compare_enable   = 1'b0;
   int          out_next         = 0;
   int          mismatches       = 0;
@@ -418,6 +422,22 @@ module fps_tb;
     case (out_mode)
       OUT_HIGH: out_ready <= 1'b1;
       OUT_LOW:  out_ready <= 1'b0;
+
+      // Ahead of the hold, out_ready rises only in the cycle after a word
+      // shows, so the first SAMPLE shows with out_ready low and is held from
+      // that cycle on
+      OUT_HOLD: begin
+        if (hold_left < 0 && compare_enable && out_valid === 1'b1 && out_data[63:60] == 4'd1)
+          hold_left = hold_cycles;
+        if (hold_left > 0)
+          hold_left--;
+        out_ready <= hold_left == 0 || (hold_left < 0 && out_valid === 1'b1 && !out_ready);
+      end
+
+      OUT_STEADY: begin
+        ready_phase = (ready_phase + 1) % ready_period;
+        out_ready <= ready_phase == 0;
+      end
       default: begin
         out_random = xorshift(out_random);
         out_ready <= (out_random % 100) >= out_low_percent;
@@ -934,6 +954,53 @@ module fps_tb;
   endtask
 
   // ==========================================================================
+  // Output back-pressure
+  // ==========================================================================
+
+  localparam int HOLD_SHORT_CYCLES = 600;
+  localparam int HOLD_LONG_CYCLES  = 3000;
+  localparam int READY_PERIOD      = 121;
+
+  // +case=NAME runs that case of the run alone
+  string single_case       = "";
+  bit    single_case_found = 1'b0;
+
+  initial void'($value$plusargs("case=%s", single_case));
+
+  function automatic bit case_selected(input string name);
+    if (single_case == name)
+      single_case_found = 1'b1;
+    return single_case == "" || single_case == name;
+  endfunction
+
+  task automatic run_held(input string name, input int cycles);
+    if (!case_selected(name))
+      return;
+    hold_cycles = cycles;
+    hold_left   = -1;
+    reset_and_run(name, 1'b1, 1'b1, OUT_HOLD);
+    if (hold_left < 0)
+      report_error($sformatf("case %s: no SAMPLE word started the hold of out_ready", name));
+  endtask
+
+  task automatic run_slow_consumer(input string name, input int period);
+    if (!case_selected(name))
+      return;
+    ready_period = period;
+    ready_phase  = 0;
+    reset_and_run(name, 1'b1, 1'b1, OUT_STEADY);
+  endtask
+
+  // The sign-off takes at most twelve runs, so the edges run calls this too
+  task automatic run_backpressure();
+    run_held("o1_held_samples", HOLD_SHORT_CYCLES);
+    run_held("o2_held_end_status", HOLD_LONG_CYCLES);
+    run_slow_consumer("o3_slow_consumer", READY_PERIOD);
+    if (single_case != "" && !single_case_found)
+      report_error($sformatf("run %s has no case %s", test_name, single_case));
+  endtask
+
+  // ==========================================================================
   // Memory BIST
   // ==========================================================================
 
@@ -1077,7 +1144,10 @@ module fps_tb;
       "edges": begin
         out_low_percent = 50;
         reset_and_run("edges", 1'b1, 1'b1, OUT_RANDOM);
+        run_backpressure();
       end
+
+      "backpressure": run_backpressure();
 
       "reset_core": run_single_reset(1'b1, 1'b0);
       "reset_fab":  run_single_reset(1'b0, 1'b1);
