@@ -457,7 +457,7 @@ def reset_grid_cloud(rng, sample_count, seed, points, buckets):
 
 
 # Points and samples sent of each cloud
-HELD_CLOUDS = {
+BACKPRESSURE_CLOUDS = {
     "o1_held_samples":    (50, 12),
     "o2_held_end_status": (50, 4),
     "o3_slow_consumer":   (400, 200),
@@ -610,10 +610,10 @@ def check(name, clouds):
         expect([c.flags for c in clouds] == wanted, "edges: flags")
         expect(clouds[0].iterations[0].winner[0] == model.DIST_MAX, "edges: no saturation")
         expect(clouds[1].iterations[0].winner == (90000, 0), "edges: no tie")
-    elif name in HELD_CLOUDS:
+    elif name in BACKPRESSURE_CLOUDS:
         cloud = clouds[0]
         expect(len(clouds) == 1 and cloud.flags == 0, f"{name}: flags")
-        expect((len(cloud.points), len(cloud.samples)) == HELD_CLOUDS[name], f"{name}: samples")
+        expect((len(cloud.points), len(cloud.samples)) == BACKPRESSURE_CLOUDS[name], f"{name}: samples")
     elif name.startswith("random"):
         for cloud in clouds:
             expect(not cloud.flags & ~(model.COUNT_CLAMPED | model.EARLY_STOP), f"{name}: flags")
