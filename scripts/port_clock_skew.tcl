@@ -350,7 +350,7 @@ if { [dict size $results] == [llength $corners] } {
   if { [dict exists $summary slow,data] } {
     set insertion [lindex [statistics [dict get $summary slow,data]] 0]
     set channel [open [file join $out insertion.tcl] w]
-    puts $channel "# Written by scripts/port_clock_skew.tcl from $odb"
+    puts $channel "# Written by scripts/port_clock_skew.tcl from [file tail $odb]"
     puts $channel "# Mean clock arrival of the lane's data-port registers at SS (ps)"
     puts $channel [list set lane_port_insertion_ps [format %.1f $insertion]]
     close $channel
