@@ -41,6 +41,7 @@ signoff_only() {
 # Function
 step model_tests      python3 tests/test_model.py
 step cases_current    bash -c 'python3 tests/cases/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+step reset_reason     python3 scripts/reset_reason.py signoff/fps_top.toml signoff/fps_top_eco1.toml
 step top_function     signoff_only build/signoff/ci_top signoff/fps_top.toml --only lock,design,bench,coverage,mutants
 step lane_function    signoff_only build/signoff/ci_lane signoff/fps_lane.toml --only lock,design
 

@@ -50,6 +50,7 @@ step four_state_gates python3 scripts/scan/four_state.py --netlist "$top/6_final
 step flat_timing      scripts/flat_timing.sh
 step physical         openroad -no_init -exit scripts/physical_checks.tcl
 step port_clock_skew  openroad -no_init -exit scripts/port_clock_skew.tcl
+step lane_clock_alignment openroad -no_init -exit scripts/lane_clock_alignment.tcl
 
 # Lane views against flat timing on lane boundary paths, with the
 # corrections that the integration notes state for each corner
@@ -115,6 +116,8 @@ step eco1_flat_timing      env FLAT_TOP_NETLIST="$eco_results/6_final.v" FLAT_TO
                              FLAT_OUT=build/own_checks/flat_eco1 scripts/flat_timing.sh
 step eco1_physical         env PHYSICAL_TOP_ODB="$eco_results/6_final.odb" \
                              openroad -no_init -exit scripts/physical_checks.tcl
+step eco1_lane_clock_alignment env ALIGN_ODB="$eco_results/6_final.odb" ALIGN_SPEF="$eco_results/6_final.spef" \
+                             openroad -no_init -exit scripts/lane_clock_alignment.tcl
 step eco1_ir_copies        python3 scripts/ir_copies.py build/signoff/fps_top_eco1 build/signoff/fps_lane \
                              --limit 3.0 --scale 1.25
 step eco1_ir_worst_phase   eco_worst_phase
