@@ -47,7 +47,10 @@ catch {
 if { [llength $libraries] < 3 } {
   fail "no Liberty list for the slow corner"
 }
-foreach file [concat $libraries [list $odb $spef $insertion]] {
+# ALIGN_SPEF=estimate takes placement parasitics, for a development run on
+# a database before routing, which never passes
+set development [expr { $spef eq "estimate" }]
+foreach file [concat $libraries [list $odb $insertion] [expr { $development ? {} : [list $spef] }]] {
   if { ![file readable $file] } {
     fail "missing input $file"
   }
@@ -63,7 +66,12 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $odb
-read_spef $spef
+if { $development } {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/fps_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -100,13 +108,18 @@ foreach lane $lanes {
 
 puts ""
 puts "Database: $odb"
-puts "Parasitics: $spef"
+puts "Parasitics: [expr { $development ? "placement estimate" : $spef }]"
 foreach failure $failures {
   puts "Failed: $failure"
 }
 if { [llength $failures] } {
   puts "LANE CLOCK ALIGNMENT FAIL"
   exit 1
+}
+if { $development } {
+  puts "Development run on placement parasitics: not a final result."
+  puts "LANE CLOCK ALIGNMENT PARTIAL"
+  exit 2
 }
 puts "LANE CLOCK ALIGNMENT PASS"
 exit 0
