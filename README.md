@@ -209,7 +209,8 @@ and Python 3.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. It runs the model tests, the sign-off tool's `lock`, `design`,
+it needs. It runs the model tests, the check of the reset crossings'
+reasons against the RTL, the sign-off tool's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks, the lane's flow through global
 placement with the floorplan check, and `signoff run --early` on both
 levels (the top on the placed lane's views).
@@ -218,9 +219,10 @@ levels (the top on the placed lane's views).
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
 under `build/`. `make signoff` does the same and then runs both sign-off
 configurations and the project's own checks (`scripts/signoff_all.sh`):
-scan flush and four-state reset simulation, flat timing of the whole
+the power window (every lane streams a point every cycle of it), scan
+flush and four-state reset simulation, flat timing of the whole
 hierarchy, SLVT share, utilization and channels, port-register clock
-skew, the lane views against flat timing, the IR maps at 1.25 times the
+skew, the top's lane clock alignment, the lane views against flat timing, the IR maps at 1.25 times the
 power with a solve at that power and the drop of each lane copy, and the
 IR sweep over all 200 bump phases (`scripts/ir_sweep.py`).
 Both targets also build ECO 1 on the released top (`make eco1`, written
