@@ -69,11 +69,6 @@ step ir_maps          bash -c "python3 scripts/ir_map.py build/signoff/fps_lane 
                         && python3 scripts/ir_map.py build/signoff/fps_top --name fps_top --out build/power/maps"
 step ir_scale_check   python3 scripts/ir_scale_check.py build/signoff/fps_top --net VDD --out build/power/scale_check
 step ir_copies        python3 scripts/ir_copies.py build/signoff/fps_top build/signoff/fps_lane --limit 3.0 --scale 1.25
-step ir_sweep         python3 scripts/ir_sweep.py signoff/fps_top.toml \
-                        --straps "$top/2_4_floorplan_pdn.straps.json" --define bumps --block fps_lane \
-                        --parallel "$cores" -j "$cores" --out build/power/sweep
-step ir_copies_sweep  python3 scripts/ir_copies.py build/signoff/fps_top build/signoff/fps_lane --limit 3.0 --scale 1.25 \
-                        --sweep build/power/sweep
 
 # ============================================================================
 # ECO 1 on the released top
@@ -120,6 +115,18 @@ step eco1_lane_clock_alignment env ALIGN_ODB="$eco_results/6_final.odb" ALIGN_SP
                              openroad -no_init -exit scripts/lane_clock_alignment.tcl
 step eco1_ir_copies        python3 scripts/ir_copies.py build/signoff/fps_top_eco1 build/signoff/fps_lane \
                              --limit 3.0 --scale 1.25
+
+# ============================================================================
+# Phase sweep
+# ============================================================================
+
+# The sweep takes about an hour on every core, so it runs last, followed by
+# the copies at its worst pins and the ECO top at its worst phase.
+step ir_sweep         python3 scripts/ir_sweep.py signoff/fps_top.toml \
+                        --straps "$top/2_4_floorplan_pdn.straps.json" --define bumps --block fps_lane \
+                        --parallel "$cores" -j "$cores" --out build/power/sweep
+step ir_copies_sweep  python3 scripts/ir_copies.py build/signoff/fps_top build/signoff/fps_lane --limit 3.0 --scale 1.25 \
+                        --sweep build/power/sweep
 step eco1_ir_worst_phase   eco_worst_phase
 step eco1_ir_copies_worst  python3 scripts/ir_copies.py build/signoff/fps_top_eco1 build/signoff/fps_lane \
                              --limit 3.0 --scale 1.25 --sweep build/power/eco1_worst
