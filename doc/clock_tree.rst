@@ -237,9 +237,47 @@ legalizes, measures, and adds the buffers that the shortfall calls for, at
 about 25 ps a ``BUFx24`` stage and 20 ps a ``BUFx2`` stage at SS. The next
 round measures what they gave. In the first tries the far lanes' feed
 buffer and delay cells stood at the far pins. Legalizing moved them along
-the crowded channels, and that added up to 60 ps of wire. The arrival read
-on a lane pin just after the pin was connected again was also stale.
-Measured on legal placement, it agreed with a fresh session.
+the crowded channels, and that added up to 60 ps of wire.
+
+The stage's own measurements are stale. On run T23 (lane insertion
+349.3 ps) the rounds added 13 root buffers and 2 to 7 delay cells a lane,
+and the stage reported every lane's port registers within -1.9 to +3.0 ps
+of the registers' mean of 676.9 ps. A fresh session on the stage's
+database, with the same constraints and placement parasitics, reads the
+mean at 719.8 ps and the lanes' port registers 8.2 to 33.4 ps after it.
+About half of the gap is wire resistance. The session that adds the
+buffers estimates the new clock nets with the signal wire's resistance,
+where a fresh session takes the clock wire's. The alignment of the routed
+top, read with its extracted parasitics by
+``scripts/lane_clock_alignment.tcl``, is given in the following table.
+
+.. table:: Lane port registers against the top registers' mean, T23 at SS
+
+   =============  ===================  ==================  =====================
+   Lane           Stage report         Fresh session,      Routed, extracted
+                  (placement)          placement           parasitics
+   =============  ===================  ==================  =====================
+   ``u_lane0``    +1.6 ps              +11.7 ps            -54.7 ps
+   ``u_lane1``    -1.9 ps              +8.2 ps             +1.1 ps
+   ``u_lane2``    +0.9 ps              +31.2 ps            -3.1 ps
+   ``u_lane3``    +3.0 ps              +33.4 ps            -44.4 ps
+   Mean           676.9 ps             719.8 ps            661.5 ps
+   =============  ===================  ==================  =====================
+
+The routed far lanes, whose feed wires cross the near lanes, come 44.4
+and 54.7 ps ahead of the mean, outside the bounds of steps 2 and 3 (8 ps
+after, one ``BUFx24`` stage of 25 ps ahead), so the check fails on T23.
+The insertion is the midpoint of the lane's early and late arrivals, while
+the top's arrivals are late ones, which reads every lane about 17 ps
+early.
+
+The delay cells also scale apart from the lanes across corners. A
+``BUFx2`` stage of the lane branches takes about 9 ps at FF against 20 ps
+at SS, and a ``BUFx24`` stage of the root chain 15.5 ps against 25 ps, so
+the lanes' port registers that meet the mean at SS come early at FF. On
+T23 the global-route repair bought the hold of the lanes' return buses
+(``u_join.return_data`` and ``u_join.record_key``) at FF with 1,127 hold
+buffers.
 
 4.2 Bucket table
 ----------------

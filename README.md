@@ -30,7 +30,35 @@ hold values are derated tables over the port slews, each clock-to-output
 arc has a late and an early table, and every input pin has a slew limit
 (doc/timing.rst, section 8).
 
+Since release 1.4 the RTL, flow and sign-off configurations carry four
+mends, and `make signoff` at this commit builds their first layout, top
+T23 on lane L27 with the ECO top E5 (runs/top_t23.rst). The sequencer
+waits for the SAMPLE in flight, so no output word is lost however long
+`out_ready` is held low. Both levels take their power over the lanes'
+reads of a full iteration, in which every lane streams a point every
+cycle. The top aligns its lane clocks to the routed lane's measured
+port-register insertion (349.3 ps at SS, where release 1.4 assumed
+307 ps). The reset crossing's reason states synchronous assertion and
+release. T23 and L27 pass sign-off (runs S23 and T23S, **SIGNOFF PASS**)
+but fail two of the project's own checks, so T23 is not a release (see
+the next list and the section "Top T23").
+
 What is not done:
+- Top T23 misses hold at FF by 3.9 ps in flat timing of the whole
+  hierarchy (`mbist_start` into `u_mbist_ctrl.lane_start`, timed from a
+  lane register's clock arrival), and its lane clocks are not aligned: on
+  the routed database the far lanes' port registers come 54.7 ps
+  (`u_lane0`) and 44.4 ps (`u_lane3`) ahead of the top registers' mean
+  at SS, against the clock tree's bound of 25 ps ahead and 8 ps after.
+  The clock tree stage aligns on placement parasitics in a session whose
+  timing is stale, and its delay cells scale apart from the lanes across
+  corners (doc/clock_tree.rst, section 4.1). The 200-phase IR sweep (W10)
+  and the ECO top's own checks had not finished on T23 when this was
+  written.
+- The back-pressure case `o2_held_end_status` takes 4 samples. The
+  reported case of 3 samples and a 3,000-cycle hold did not fail with
+  release 1.4's sequencer on this bench's cloud, because the held seed and
+  two queued words only just fill the output.
 - The sign-off phase (10 um, 45 um, `VSS` first) is the worst of the
   200-phase sweep to within 0.0004 points: W9's worst is 1.5891% on `VSS` at 5 um, 45 um with `VDD` first, against 1.5887% at the sign-off phase.
 - The lane views still read lane boundary paths up to 10.0 ps (setup) and
@@ -99,6 +127,34 @@ The top level synthesizes to 2.35 times its estimate of 16,000
 instances. Its record queues, per-lane running best and dispatch queues
 hold 3,760 of its 8,632 flip-flops (doc/spec.rst, section 9.2); nothing
 was padded or cut to move the count.
+
+## Top T23
+
+T23 is the top that `make signoff` builds at this commit, on lane L27,
+which no mend changes. Its own checks ran as the steps of
+`scripts/signoff_all.sh`, side by side, on the same databases
+(runs/top_t23.rst, section 5). The sign-off runs S23 and T23S ran with
+`--record`, which wrote their figures to runs/signoff.csv.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off, lane | SIGNOFF PASS | PASS, 28 checks, record written (L27) | S23 |
+| Sign-off, top level | SIGNOFF PASS | PASS, 29 checks, level check on S23, record written | T23S |
+| Core clock at SS, hold at FF, top | 943 ps, 0 ps | setup +7.4 ps, hold +3.1 ps | T23S |
+| Flat timing, every mode, SS and FF | 0 ps | setup +7.4 ps; hold -3.9 ps at FF (func and mbist), -2.9 ps (shift): **miss** | own check on T23 and L27 |
+| Lane clock alignment, routed, SS | 25 ps ahead to 8 ps after the top registers' mean | -54.7, +1.1, -3.1 and -44.4 ps (u_lane0 to u_lane3): **miss** | own check on T23 |
+| Power, busiest window (lanes streaming every cycle) | a figure, not a limit | 321.09 mW (each lane copy 68.65 mW) | T23S, S23 |
+| Static IR, lane share | 0.6% per rail (0.75% at 1.25x) | VDD 0.415%, VSS 0.452% (0.519% and 0.565% at 1.25x) | S23 |
+| Static IR, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.534%, VSS 1.617% at the sign-off phase (1.917% and 2.021% at 1.25x) | T23S |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.228% (u_lane1, VSS) at the sign-off phase | T23S, S23 |
+| Power window, every lane reading every cycle | every point memory reads each cycle | 256 of 256 cycles | own check (`scripts/macro_power.py`) |
+| Lane views against flat timing | the stated corrections | within them: up to +2.4 ps (SS) and +9.9 ps (FF) setup, +1.6 ps and +1.0 ps hold | V5 |
+| Port-register clock skew, lane / top | 47.15 ps | 32.0 ps at SS / 39.9 ps (clk) and 15.1 ps (fab_clk) at SS | own check on L27 / T23S |
+| Scan chains | every flip-flop on a chain, flushed | lane 4 of 4, top with the lanes 20 of 20 chains (23,265 flops) | own check on L27 and T23 |
+| No unknown control output after reset | none | pass on RTL and on the final netlists | own check on T23 and L27 |
+| SLVT share per level | 32% | lane 10.6%, top 11.1% by count | own check on L27, T23 |
+| Full iteration, every bucket dispatched | 600 cycles | 300 (workload), 360 (r3 and c3 clouds) | T23S |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20 | T23S |
 
 ## Release 1.4
 
