@@ -195,6 +195,13 @@ that the stage does not give the figure.
                     (release 1.4); DEF,                      ps              ps                        (cells, E4S)
                     netlist and views equal
                     E3's
+   L27   fps_lane   clean build of 7cab3c2,     Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
+                    no lane input changed                    ps              ps                        (cells, S23)
+                    since L26
+   T23   fps_top    mended RTL on L27's views,  Finish       +7.4    0 ps    +2.7    --         0      6,848 um2
+                    lane clocks aligned to the               ps              ps                        (cells, T23S)
+                    measured insertion of
+                    349.3 ps (commit 29fdd31)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -414,6 +421,13 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
          E4, commit 1bbf504                          included; setup +10.5 ps, hold +3.9 ps, ir 1.467%/1.592%,
                                                      292.95 mW; frozen: 587 added, 178 removed, 23 resized,
                                                      0 moved, 1,894 nets rerouted
+   S23   ``signoff/fps_lane.toml --record`` on L27,  PASS: 28 checks pass; setup +21.9 ps, hold +4.1 ps,
+         power window over the lanes' reads          ir 0.415%/0.452%, 68.65 mW
+   T23S  ``signoff/fps_top.toml --record`` on T23,   PASS: 29 checks pass, levels on S23; setup +7.4 ps,
+         phase 10 um, 45 um, VSS first               hold +3.1 ps, ir 1.534%/1.617%, 321.09 mW; lane copies
+                                                     at most 1.228% at 1.25x
+   V5    as V4 on L27 with T23                       pass within the stated corrections: up to +2.4 ps (SS)
+                                                     and +9.9 ps (FF) setup, +1.6 ps and +1.0 ps hold
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
