@@ -132,9 +132,9 @@ Inside the lane the current enters each strap at every V5 array under a
 top M6 strap of its net, every 5.4 um, so the pieces put the analysis's
 draw points where the current enters. The M5 run from an array to the
 rails, up to 2.7 um each way, then counts at neither level. At the lane's
-mean current per array (62.10 mW of run S21 at 0.7 V, 88.7 mA, over its
-546 ``VDD`` arrays, about 0.16 mA) and the ir check's 0.463 ohm a square on M5, that run drops
-about 0.4 mV.
+mean current per array (68.65 mW of run S23 at 0.7 V, 98.1 mA, over its
+546 ``VDD`` arrays, about 0.18 mA) and the ir check's 0.463 ohm a square
+on M5, that run drops about 0.5 mV.
 
 The top's M6 straps are centred 1.35 um (``VSS``) and 4.05 um (``VDD``)
 above the top's core edge, every 5.4 um. A ``VDD`` piece therefore ends
@@ -340,10 +340,13 @@ phase. Three bump rows fall on the 143.37 um die at the y phases of 0 to
 ------------------
 
 The sign-off map holds the phase 10 um, 45 um, with ``VSS`` on the first
-bump, the worst phase of sweep W6 on top T20. On T21 it reads 1.465% on
-``VDD`` and 1.589% on ``VSS`` (run T21S). Sweep W7 on T21 finds no phase worse by more than 0.0004
-points: its worst is 1.5891% on ``VSS`` at 5 um, 45 um with ``VDD`` first
-(section 9.2). The map holds 24 bumps,
+bump, the worst phase of sweep W6 on top T20. On T23 it reads 1.534% on
+``VDD`` and 1.617% on ``VSS`` (run T23S). Sweep W7 on T21 finds no phase
+worse by more than 0.0004 points: its worst is 1.5891% on ``VSS`` at
+5 um, 45 um with ``VDD`` first (section 9.2). On T23 the sign-off phase
+is not the worst on ``VDD``: the first 8 phases of sweep W10, which was
+stopped there, read up to 1.625% on ``VDD`` (0 um, 15 um, ``VDD`` first),
+and at most 1.437% on ``VSS``, all within 1.8%. The map holds 24 bumps,
 with 176 feed points (96 on ``VDD``, 80 on ``VSS``) on the strap map of
 T21. ``u_lane0`` gets three bumps of each net, the other copies and the
 center two of each, and one of each net lands beyond the outer lanes.
@@ -382,9 +385,9 @@ per-copy table (section 9.3) give that solution scaled by 1.25, which is
 the drop at 1.25 times the power, against the shares and the limit at
 1.25 times. ``scripts/ir_scale_check.py`` checks the scaling. It solves
 one rail at 1.25 times the power and compares the result, node by node,
-with the scaled map. On ``VDD`` of run T21S (96,210 nodes, 292.86 mW
-solved again as 366 mW) the worst drop was 12.8230 mV solved against
-12.8225 mV scaled, and no node differed by more than 0.0010 mV, the
+with the scaled map. On ``VDD`` of run T23S (98,026 nodes, 321.09 mW
+solved again as 401 mW) the worst drop was 13.4210 mV solved against
+13.4212 mV scaled, and no node differed by more than 0.0010 mV, the
 voltage file's rounding step.
 
 7.1 Power window
@@ -433,26 +436,26 @@ to what the kit's Liberty gives the macro, which is 2.69 pJ a cycle on
 every clock pin whether the memory is accessed or not. Every memory
 therefore counts with more than its stated power. The power in the window
 is made up as in the following table (estimates). The split into memories
-and cells is read from the reports of S21 and T21S.
+and cells is read from the reports of S23 and T23S.
 
-.. table:: Power in the window, runs S21 and T21S (estimates)
+.. table:: Power in the window, runs S23 and T23S (estimates)
 
    ===============================================  =============================================
    Item                                             Power
    ===============================================  =============================================
-   Lane memories, stated (run S21)                  2 x 2.8 + 4 x 1.9 = 13.2 mW
-   Lane memories, Liberty (run S21)                 42.89 - 13.2 = 29.69 mW
-   Lane cells (run S21)                             62.10 - 42.89 = 19.21 mW
-   Lane, total (run S21)                            62.10 mW
-   Four lane copies (run T21S)                      4 x 62.10 = 248.40 mW
-   Table memories (run T21S)                        276.63 - 248.40 = 28.23 mW, of which
+   Lane memories, stated (run S23)                  2 x 2.8 + 4 x 1.9 = 13.2 mW
+   Lane memories, Liberty (run S23)                 43.03 - 13.2 = 29.83 mW
+   Lane cells (run S23)                             68.65 - 43.03 = 25.62 mW
+   Lane, total (run S23)                            68.65 mW
+   Four lane copies (run T23S)                      4 x 68.65 = 274.60 mW
+   Table memories (run T23S)                        302.82 - 274.60 = 28.22 mW, of which
                                                     4 x 1.2 = 4.8 mW stated
-   Top cells (run T21S)                             292.86 - 276.63 = 16.23 mW
-   Block, total (run T21S)                          292.86 mW
+   Top cells (run T23S)                             321.09 - 302.82 = 18.27 mW
+   Block, total (run T23S)                          321.09 mW
    ===============================================  =============================================
 
-The memories draw 68% of the block's power in the window (4 x 42.89 mW
-in the lanes and 28.23 mW in the table), so the drop figures rest mostly
+The memories draw 62% of the block's power in the window (4 x 43.03 mW
+in the lanes and 28.22 mW in the table), so the drop figures rest mostly
 on the memory models.
 
 7.3 Phase sweep
@@ -586,21 +589,24 @@ each floorplan, and the sweep stops before any sign-off run when it fails.
 9 Sign-off figures
 ==================
 
-The figures below are those of release 1.3, made by the runs in the
-following table (*Closing Runs and Release 1.3*, sections 3 and 4).
+The figures below are those of top T23 on lane L27, made by the runs in
+the following table (*Top T23 on the Mends of Release 1.4*, section 5).
+The phase sweep figures of sections 9.2 and 9.3 come from sweeps W7 and
+W8 on T21, with the lane power of run S21 in the window of release 1.3
+(*Closing Runs and Release 1.3*, section 3, and *Sampler Runs*, section
+2).
 
-.. table:: Runs of the release
+.. table:: Runs of the figures
 
    ======  ===========================================  ================================
    Run     What                                         Result
    ======  ===========================================  ================================
-   L25     Lane database                                --
-   T21     Top database, on L25's views                 --
-   S21     Lane sign-off on L25                         PASS, 29 checks
-   T21S    Top sign-off on T21, at the sign-off phase   PASS, 30 checks, levels on S21
+   L27     Lane database                                --
+   T23     Top database, on L27's views                 --
+   S23     Lane sign-off on L27                         PASS, 28 checks
+   T23S    Top sign-off on T23, at the sign-off phase   PASS, 29 checks, levels on S23
    W7      Phase sweep on T21, 200 phases               200 of 200 phases pass
-   S21R    Lane release run on L25                      PASS, 29 checks
-   T21R    Top release run on T21                       PASS, 30 checks, levels on S21
+   W8      As W7, with the solver's supply              200 of 200 phases pass
    ======  ===========================================  ================================
 
 9.1 Drop at the sign-off phase
@@ -615,10 +621,10 @@ table, at the workload's power and scaled to 1.25 times (section 7).
    Level   Rail    Run     At the workload's   At 1.25 times   Share at     Worst node
                            power                               1.25 times
    ======  ======  ======  ==================  ==============  ===========  ==============================
-   Top     VDD     T21R    1.465% (10.3 mV)    1.832%          2.25%        Table memory 3
-   Top     VSS     T21R    1.589% (11.1 mV)    1.986%          2.25%        Table memory 2
-   Lane    VDD     S21R    0.414% (2.90 mV)    0.517%          0.75%        Distance memory 3
-   Lane    VSS     S21R    0.363% (2.54 mV)    0.453%          0.75%        Leaf buffer of a gated clock
+   Top     VDD     T23S    1.534% (10.7 mV)    1.917%          2.25%        Table memory 3
+   Top     VSS     T23S    1.617% (11.3 mV)    2.021%          2.25%        Table memory 2
+   Lane    VDD     S23     0.415% (2.91 mV)    0.519%          0.75%        Distance memory 3
+   Lane    VSS     S23     0.452% (3.16 mV)    0.565%          0.75%        Leaf buffer of a gated clock
    ======  ======  ======  ==================  ==============  ===========  ==============================
 
 9.2 Phase sweep
@@ -640,57 +646,45 @@ the following table. Every phase passed.
    ======================  =========  ============================  =========  ============================
 
 At 1.25 times the power the top's worst is 1.906% on ``VDD`` and 1.986%
-on ``VSS``, against 2.25%.
+on ``VSS``, against 2.25%. W7 took the lane pins' ``VDD`` figures with a
+supply derived from the report's rounded drop in mV, so they overstate
+the drop. Sweep W8 repeated W7 with the solver's supply and gives the
+same top figures and worst phase.
 
 9.3 Drop per lane copy
 ----------------------
 
 The total drop of each lane copy at the sign-off phase is given in the
-following table (``scripts/ir_copies.py`` on T21R and S21R, the same as
-on T21S and S21). The last two rows add the lane's own worst drop to the
-worst pins of any phase of W7.
+following table (``scripts/ir_copies.py`` on T23S and S23).
 
-.. table:: Drop per lane copy, runs T21R, W7 and S21R (estimates)
+.. table:: Drop per lane copy, runs T23S and S23 (estimates)
 
    ===========  ======  ================  ================  =========  ================
    Copy         Rail    Top at the pins   Lane's own worst  Sum        Sum at 1.25
-                        (T21R)            (S21R)                       times
+                        (T23S)            (S23)                        times
    ===========  ======  ================  ================  =========  ================
-   ``u_lane0``  VDD     0.844%            0.414%            1.258%     1.572%
-   ``u_lane0``  VSS     0.397%            0.363%            0.759%     0.949%
-   ``u_lane1``  VDD     0.893%            0.414%            1.307%     1.634%
-   ``u_lane1``  VSS     0.482%            0.363%            0.845%     1.056%
-   ``u_lane2``  VDD     0.896%            0.414%            1.310%     1.638%
-   ``u_lane2``  VSS     0.464%            0.363%            0.827%     1.033%
-   ``u_lane3``  VDD     0.916%            0.414%            1.330%     1.663%
-   ``u_lane3``  VSS     0.457%            0.363%            0.819%     1.024%
-   ``u_lane3``  VDD     0.939% (W7)       0.414%            1.353%     1.692%
-   ``u_lane0``  VSS     0.543% (W7)       0.363%            0.906%     1.132%
+   ``u_lane0``  VDD     0.482%            0.415%            0.897%     1.121%
+   ``u_lane0``  VSS     0.437%            0.452%            0.889%     1.112%
+   ``u_lane1``  VDD     0.535%            0.415%            0.950%     1.187%
+   ``u_lane1``  VSS     0.531%            0.452%            0.983%     1.228%
+   ``u_lane2``  VDD     0.538%            0.415%            0.953%     1.191%
+   ``u_lane2``  VSS     0.507%            0.452%            0.959%     1.198%
+   ``u_lane3``  VDD     0.562%            0.415%            0.977%     1.222%
+   ``u_lane3``  VSS     0.503%            0.452%            0.955%     1.194%
    ===========  ======  ================  ================  =========  ================
 
 Every row is within 2.4%, or 3% at 1.25 times the power. The worst copy
-at the sign-off phase is ``u_lane3`` on ``VDD`` at 1.330% (1.663% at 1.25
-times), and with the worst pins of any phase ``u_lane3`` on ``VDD`` at
-1.353% (1.692% at 1.25 times).
+is ``u_lane1`` on ``VSS`` at 0.983% (1.228% at 1.25 times).
 
-The ``VDD`` rows above overstate the top's drop at the pins. The scripts
-took the supply as the report's drop in mV over its drop in percent, and
-the report rounds the mV to three digits, so that supply was 0.7031 V
-on T21S instead of the solver's 0.700 V, and the difference, about 3 mV,
-went whole into each copy's ``VDD`` drop. ``scripts/ir_sweep.py`` now takes
-the solver's supply from its log, as ``scripts/ir_copies.py`` already did
-for the conversion to mV. Run again on T21S and S21, ``scripts/ir_copies.py``
-gives ``u_lane3`` on ``VDD`` 0.509% at the pins and 0.923% in all (1.154%
-at 1.25 times), and every other ``VDD`` row 0.41 points lower at the
-workload's power; the ``VSS`` rows do not change. The two rows from sweep W7 were
-computed during the sweep with the rounded supply. Sweep W8 repeated
-all 200 phases on T21 with the corrected script: every phase passes, the
-worst phase and the top's figures are those of W7 (1.589% on ``VSS`` at
-5 um, 45 um, ``VDD`` first; 1.525% on ``VDD``), and with the worst pins
-of any phase the worst copy is ``u_lane3`` on ``VDD`` at 1.005% (1.256%
-at 1.25 times; 35 um, 45 um, ``VDD`` first), against W7's 1.353%. On
-``VSS`` the worst copy is ``u_lane0`` at 0.907% (1.133% at 1.25 times),
-as in W7.
+With the worst pins of any phase of sweep W8 and the lane's own worst
+drop of run S21, the worst copy was ``u_lane3`` on ``VDD`` at 1.005%
+(1.256% at 1.25 times; 35 um, 45 um, ``VDD`` first), and on ``VSS``
+``u_lane0`` at 0.907% (1.133% at 1.25 times).
+
+The scripts take the supply from the solver's log (0.700 V). The report
+rounds its drop in mV to three digits, and a supply taken as that figure
+over the drop in percent can be off by 0.5%, which would go whole into
+each copy's ``VDD`` drop.
 
 9.4 Drop maps
 -------------
@@ -703,21 +697,21 @@ at its own pins.
 .. figure:: images/ir_fps_top_vdd.png
    :width: 100%
 
-   ``VDD`` drop of the top at 1.25 times the power, run T21R, at the
+   ``VDD`` drop of the top at 1.25 times the power, run T23S, at the
    sign-off phase.
 
 .. figure:: images/ir_fps_top_vss.png
    :width: 100%
 
-   ``VSS`` drop of the top at 1.25 times the power, run T21R, at the
+   ``VSS`` drop of the top at 1.25 times the power, run T23S, at the
    sign-off phase.
 
 .. figure:: images/ir_fps_lane_vdd.png
    :width: 80%
 
-   ``VDD`` drop of the lane at 1.25 times the power, run S21R.
+   ``VDD`` drop of the lane at 1.25 times the power, run S23.
 
 .. figure:: images/ir_fps_lane_vss.png
    :width: 80%
 
-   ``VSS`` drop of the lane at 1.25 times the power, run S21R.
+   ``VSS`` drop of the lane at 1.25 times the power, run S23.
