@@ -201,7 +201,14 @@ top register's capture clock near 460 ps, so the hold buffers on the
 input fall 3.9 ps short. T23S times the same input from a top register
 and meets hold by 3.1 ps.
 
-ECO_AND_SWEEP
+The IR sweep W10 over the 200 bump phases of T23 started after T23S
+with 8 phases at a time beside the ECO's detailed route. It was stopped
+after 8 phases (x = 0 um, y = 0 to 15 um, both assignments), all within
+1.8%: the worst read 1.625% on ``VDD`` at 0 um, 15 um, ``VDD`` first,
+above the sign-off phase's 1.534%, and 1.437% on ``VSS``. The ECO top E5
+was built by ``make eco1`` on T23. Its detailed route had 1,172
+violations left after its second iteration when the build was stopped,
+so E5 has no sign-off run and no own check.
 
 6 Open
 ======

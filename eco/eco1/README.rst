@@ -627,6 +627,10 @@ the eight goals included, with E3S's figures.
 5.9 Open
 --------
 
+- At the current commit the stages start from top T23, the first layout
+  with the mends of release 1.4, and the ECO top E5 made on it has not
+  finished its detailed route (*Top T23 on the Mends of Release 1.4*,
+  section 5). The figures above are those of E4 on T22.
 - The repair at global route underestimates the wires to the new loads
   of released nets (section 5.4), and the swap stage closes what it
   leaves with threshold swaps only, with 10 ps of margin. Hold at FF

@@ -52,9 +52,13 @@ What is not done:
   at SS, against the clock tree's bound of 25 ps ahead and 8 ps after.
   The clock tree stage aligns on placement parasitics in a session whose
   timing is stale, and its delay cells scale apart from the lanes across
-  corners (doc/clock_tree.rst, section 4.1). The 200-phase IR sweep (W10)
-  and the ECO top's own checks had not finished on T23 when this was
-  written.
+  corners (doc/clock_tree.rst, section 4.1).
+- `make signoff` has not run to the end at this commit. The 200-phase IR
+  sweep on T23 (W10) was stopped after 8 phases, all within 1.8% (worst
+  1.625% on `VDD` at 0 um, 15 um, `VDD` first). The ECO top E5, made by
+  `make eco1` on T23, has not finished its detailed route, so it has no
+  sign-off run or own check. No `signoff run --release` was made on L27,
+  T23 or E5.
 - The back-pressure case `o2_held_end_status` takes 4 samples. The
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
