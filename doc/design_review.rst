@@ -161,7 +161,7 @@ held, and the run of the ECO testbench (``eco1_NAME``) that must cover each.
          carries ``config_rejected`` and ``unknown_kind``, but the                 pending ``unknown_kind`` and the points loaded so far
          table named ``config_rejected`` only
    E11   STOP 900 sent directly behind an END: held until the END's      None      No change                                              eco1_stop_behind_end
-         STATUS is sent. The closed cloud sends 4 samples, the STOP's
+         STATUS is taken. The closed cloud sends 4 samples, the STOP's
          STATUS follows the END's, and the next cloud sends the seed
          alone with ``early_stop``
    E12   STOP between RUN and the first HEADER, or ahead of the first    Low       Section 11.2: the row reads "Outside a cloud" and      eco1_stop_before_header
