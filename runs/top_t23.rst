@@ -11,7 +11,7 @@ Run T23 is the first layout of the top with four faults of release 1.4
 mended: a lost output word when ``out_ready`` is held low, an IR load
 below the stated peak workload, a lane clock alignment on a stale lane
 insertion, and a reset crossing reason that did not describe the RTL.
-E5 is ECO 1 made again on T23. Sections 1 to 4 give each fault and its
+E5 is ECO 1 tried again on T23. Sections 1 to 4 give each fault and its
 mend, section 5 the build and its checks, and section 6 what T23 leaves
 open. T23 is not a release.
 
@@ -206,9 +206,16 @@ with 8 phases at a time beside the ECO's detailed route. It was stopped
 after 8 phases (x = 0 um, y = 0 to 15 um, both assignments), all within
 1.8%: the worst read 1.625% on ``VDD`` at 0 um, 15 um, ``VDD`` first,
 above the sign-off phase's 1.534%, and 1.437% on ``VSS``. The ECO top E5
-was built by ``make eco1`` on T23. Its detailed route had 1,172
-violations left after its second iteration when the build was stopped,
-so E5 has no sign-off run and no own check.
+was started by ``make eco1`` on T23. Its detailed route stopped with
+``DRT-1231``: the scan input of ``u_scan.table_read_row[3]``, a released
+register, has no access point. E5 has no database, sign-off run or own
+check.
+
+The top's pins also moved. ``place_pins`` places each side's ports within
+its span, in order, and the new netlist moved them: on T23 ``in_data``
+lies at 244.140 to 250.188 um and ``out_data`` at 285.900 to 291.948 um,
+against 320.940 to 326.988 um and 318.156 to 324.204 um on T21 and T22.
+Only the scan ports stayed.
 
 6 Open
 ======
@@ -217,6 +224,10 @@ so E5 has no sign-off run and no own check.
   clock alignment checks. The alignment has to be measured in a fresh
   session, on parasitics close to the routed ones, and balanced across
   SS and FF, before the next layout.
-- The 200-phase sweep W10 and the ECO top's own checks did not run to the
-  end, and ``signoff run --release`` was not run on T23 or E5.
+- The 200-phase sweep W10 did not run to the end, ECO 1 on T23 stopped at
+  its detailed route (``DRT-1231``), and ``signoff run --release`` was not
+  run on T23.
+- T23's top pins differ from those of releases 1.3 and 1.4. They must be
+  fixed in place before the next release, so that a new netlist cannot
+  move them.
 

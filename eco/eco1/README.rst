@@ -628,8 +628,9 @@ the eight goals included, with E3S's figures.
 --------
 
 - At the current commit the stages start from top T23, the first layout
-  with the mends of release 1.4, and the ECO top E5 made on it has not
-  finished its detailed route (*Top T23 on the Mends of Release 1.4*,
+  with the mends of release 1.4, and the ECO's detailed route on it
+  stopped with ``DRT-1231`` (no access point on the scan input of
+  ``u_scan.table_read_row[3]``) (*Top T23 on the Mends of Release 1.4*,
   section 5). The figures above are those of E4 on T22.
 - The repair at global route underestimates the wires to the new loads
   of released nets (section 5.4), and the swap stage closes what it

@@ -32,7 +32,7 @@ arc has a late and an early table, and every input pin has a slew limit
 
 Since release 1.4 the RTL, flow and sign-off configurations carry four
 mends, and `make signoff` at this commit builds their first layout, top
-T23 on lane L27 with the ECO top E5 (runs/top_t23.rst). The sequencer
+T23 on lane L27, and tries ECO 1 on it (runs/top_t23.rst). The sequencer
 waits for the SAMPLE in flight, so no output word is lost however long
 `out_ready` is held low. Both levels take their power over the lanes'
 reads of a full iteration, in which every lane streams a point every
@@ -55,10 +55,16 @@ What is not done:
   corners (doc/clock_tree.rst, section 4.1).
 - `make signoff` has not run to the end at this commit. The 200-phase IR
   sweep on T23 (W10) was stopped after 8 phases, all within 1.8% (worst
-  1.625% on `VDD` at 0 um, 15 um, `VDD` first). The ECO top E5, made by
-  `make eco1` on T23, has not finished its detailed route, so it has no
-  sign-off run or own check. No `signoff run --release` was made on L27,
-  T23 or E5.
+  1.625% on `VDD` at 0 um, 15 um, `VDD` first). `make eco1` on T23
+  stopped at the ECO's detailed route (`DRT-1231`, no access point on the
+  scan input of `u_scan.table_read_row[3]`), so there is no ECO top on
+  T23. No `signoff run --release` was made on L27 or T23.
+- T23's top pins are not those of releases 1.3 and 1.4: `place_pins`
+  places each side's ports within its span from the netlist, and the new
+  netlist moved `in_data` from 320.940 to 244.140 um and `out_data` from
+  318.156 to 285.900 um (runs/top_t23.rst, section 5). The pin positions
+  must be fixed before the next release. doc/integration.rst describes
+  release 1.3's views.
 - The back-pressure case `o2_held_end_status` takes 4 samples. The
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
