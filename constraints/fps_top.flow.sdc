@@ -53,3 +53,14 @@ foreach endpoint [get_fanout -from $lane_output_pins -endpoints_only -flat] {
   }
 }
 set_clock_uncertainty -hold 18 [lsort -unique $lane_capture_clock_pins]
+
+# Hold from the core clock's input ports reads worse in flat timing than at
+# the top's sign-off, for the reason given for out_ready above: in the flat
+# netlist the ports' reference pin falls on a lane register. On top T23
+# (lanes L27) it was a register of u_lane2 at 351.8 ps at FF, and the paths
+# from mbist_start and scan_in[17] read -3.9 and -2.9 ps flat at FF. The
+# flow therefore holds these ports' first registers to 15 ps more; sign-off's
+# mode files do not carry this margin.
+set input_hold_flow_margin 15
+set_input_delay -min [expr { -$input_hold_flow_margin }] {*}$core_outside \
+  [get_ports [concat out_ready $core_test_inputs]]

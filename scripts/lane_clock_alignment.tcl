@@ -85,6 +85,7 @@ source flow/fps_top/lane_clock.tcl
 set mean [mean_register_latency]
 puts [format "Lane port-register insertion at SS: %.1f ps (%s)" $lane_port_insertion_ps $insertion]
 puts [format "Top registers' mean clock arrival at SS: %.1f ps" $mean]
+puts "Arrivals midway between early and late, as the lane's insertion is."
 puts ""
 puts [format "%-10s %12s %16s %12s" Lane "Clock pin" "Port registers" "From mean"]
 set failures {}

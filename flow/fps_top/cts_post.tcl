@@ -44,6 +44,13 @@ if { ![info exists lane_port_insertion_ps] || ![string is double -strict $lane_p
 }
 puts [format "Lane port registers' mean clock arrival at SS: %.1f ps (%s)" $lane_port_insertion_ps $insertion_file]
 
+# The far lanes' feed wires, each a straight M6 run of about 125 um across
+# the near lane, read about 90 ps in the placement estimate and 32.1 ps
+# (u_lane0) and 47.7 ps (u_lane3) on routed top T23 with its extracted
+# parasitics, midway between early and late, at SS and FF alike. The
+# rounds take these routed delays for the far wires (lane_pin_arrival).
+set ::lane_far_wire_ps [dict create u_lane0 32.1 u_lane3 47.7]
+
 set root [feed_lane_clocks]
 align_lane_clocks $root $lane_port_insertion_ps [list legalize_clock $reach]
 report_lane_clocks $lane_port_insertion_ps

@@ -20,6 +20,7 @@
 #   3. each lane pin gets delay buffers until its port registers, at
 #      the lane's measured port-register insertion behind the pin (the
 #      routed lane's port-skew check), meet the registers' mean.
+# Arrivals are midway between early and late, at SS.
 
 source [file join [file dirname [info script]] util.tcl]
 
@@ -93,6 +94,19 @@ proc feed_lane_clocks { } {
   return $root
 }
 
+# Clock arrivals are taken midway between early and late, as the lane's
+# port-register insertion is (scripts/port_clock_skew.tcl). On run T23 the
+# stage compared late top arrivals with that midpoint insertion, which read
+# every lane about 20 ps earlier than it was.
+proc clock_arrival { pin } {
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if { $late eq "" || $early eq "" } {
+    return ""
+  }
+  return [expr { ($late + $early) / 2.0 }]
+}
+
 # Mean arrival at the top's own core registers (lanes and memories aside)
 proc mean_register_latency { } {
   set sum   0.0
@@ -103,7 +117,7 @@ proc mean_register_latency { } {
       continue
     }
     set clocks  [get_property $pin clocks]
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [clock_arrival $pin]
     if { $arrival eq "" || [llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk" } {
       continue
     }
@@ -119,8 +133,22 @@ proc mean_register_latency { } {
 # Arrival at a lane's clock pin, read on legal placement. Read just after
 # the pin was connected again, before legalizing, it was stale in the
 # first run (318 ps where a fresh session read about 150).
+#
+# With ::lane_far_wire_ps set (the clock tree stage), a far lane's pin is
+# its feed buffer's output plus the given delay of the wire across the near
+# lane. The placement estimate reads that wire at about 90 ps, where the
+# routed wire, a straight M6 run of 125 um, takes 32 to 48 ps at SS and FF
+# alike. Without it (the routed check), the pin is read as it is.
 proc lane_pin_arrival { lane } {
-  return [get_property [get_pins "[$lane getName]/clk"] arrival_max_rise]
+  set name [$lane getName]
+  if { [info exists ::lane_far_wire_ps] && [dict exists $::lane_far_wire_ps $name] } {
+    set feed [get_pins -quiet clkfeed_$name/Y]
+    if { $feed eq "" } {
+      utl::error FLW 877 "Far lane $name has no feed buffer clkfeed_$name."
+    }
+    return [expr { [clock_arrival $feed] + [dict get $::lane_far_wire_ps $name] }]
+  }
+  return [clock_arrival [get_pins "$name/clk"]]
 }
 
 # Step 2. Delay buffers between the clock port's net and every load it had
@@ -157,11 +185,14 @@ proc delay_register_tree { root count } {
   }
 }
 
-# Step 3. Delay cells on a lane's branch, beside its side buffer in the
-# center's rows
+# Step 3. Delay buffers on a lane's branch, beside its side buffer in the
+# center's rows. They are BUFx24 stages like the root chain's, so that the
+# lane branch and the register tree scale alike across corners: a BUFx2
+# stage takes 9 ps at FF against 20 ps at SS, a BUFx24 stage 15 against
+# 25 ps, and the lanes' own trees 210 against 349 ps.
 proc delay_lane_branch { lane count } {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   lassign [dict get $::lane_clock_branch [$lane getName]] sink side
   lassign [[$block findInst $side] getLocation] x y
   set stages 0
@@ -183,12 +214,13 @@ proc delay_lane_branch { lane count } {
 }
 
 # Steps 2 and 3 in rounds, each measured on legal placement: the root
-# chain grows until no lane's port registers come after the registers'
-# mean, and each lane then gets delay cells until its port registers are
-# within a cell's delay ahead of the mean. The counts use a BUFx24 stage of
-# about 25 ps and a BUFx2 stage of about 20 ps at SS; the next round
+# chain grows until no lane's port registers come more than 8 ps after the
+# registers' mean, and each lane then gets the number of delay buffers
+# that puts its port registers between 20 ps ahead of the mean and 5 ps
+# after it. The counts use about 25 ps a BUFx24 stage at SS; the next round
 # measures what they gave.
 proc align_lane_clocks { root insertion legalize } {
+  set stage_ps 25.0
   for { set round 0 } { $round < 4 } { incr round } {
     {*}$legalize
     set mean   [mean_register_latency]
@@ -196,12 +228,12 @@ proc align_lane_clocks { root insertion legalize } {
     foreach lane [lane_instances] {
       set latest [expr { max($latest, [lane_pin_arrival $lane] + $insertion) }]
     }
-    set root_count [expr { $latest - $mean > 8.0 ? int(ceil(($latest - $mean - 4.0) / 25.0)) : 0 }]
+    set root_count [expr { $latest - $mean > 8.0 ? int(ceil(($latest - $mean - 4.0) / $stage_ps)) : 0 }]
     set lane_counts {}
     set changed $root_count
     foreach lane [lane_instances] {
-      set lead [expr { $mean + 25.0 * $root_count - [lane_pin_arrival $lane] - $insertion }]
-      set count [expr { $lead > 10.0 ? int(round($lead / 20.0)) : 0 }]
+      set lead [expr { $mean + $stage_ps * $root_count - [lane_pin_arrival $lane] - $insertion }]
+      set count [expr { max(0, int(ceil(($lead - 20.0) / $stage_ps))) }]
       lappend lane_counts $count
       incr changed $count
     }
@@ -209,7 +241,7 @@ proc align_lane_clocks { root insertion legalize } {
     foreach lane [lane_instances] {
       lappend pins [format %.1f [lane_pin_arrival $lane]]
     }
-    puts [format "Round %d: registers' mean %.1f ps, lane pins %s ps; %d root buffers, lane delay cells %s" \
+    puts [format "Round %d: registers' mean %.1f ps, lane pins %s ps; %d root buffers, lane delay buffers %s" \
       $round $mean $pins $root_count $lane_counts]
     if { $changed == 0 } {
       break
