@@ -13,8 +13,8 @@
 
 source [file join [file dirname [info script]] util.tcl]
 
-set pin_pitch 0.096
-set pin_size  {0.024 0.084}
+set ::pin_pitch 0.096
+set ::pin_size {0.024 0.084}
 
 # Pins at the pitch from a first centre, in the order given
 proc pin_row { first names } {
@@ -67,14 +67,14 @@ foreach {edge plan y} [list north $north [expr { $die_hi - 0.042 }] south $south
     if { $x < $center_lo || $x > $center_hi } {
       utl::error FLW 881 "Pin $name at $x um lies outside the center span $center_lo to $center_hi um."
     }
-    set track [expr { ($x - 0.012) / $pin_pitch }]
+    set track [expr { ($x - 0.012) / $::pin_pitch }]
     if { abs($track - round($track)) > 1e-6 } {
       utl::error FLW 882 "Pin $name at $x um is off the M5 track grid."
     }
     if { [get_ports -quiet $name] eq "" } {
       utl::error FLW 883 "Pin plan names $name, which is not a port."
     }
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $pin_size
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $::pin_size
     lappend placed $name
   }
 }
