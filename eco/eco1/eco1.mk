@@ -146,12 +146,19 @@ $(ECO1_WORK)/groute.sum: $(ECO1_WORK)/scan.done FORCE
 	  $(ECO1_LANE)/fps_lane_slow.lib $(ECO1_LANE)/fps_lane_fast.lib,\
 	  echo ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO1_REROUTE=$(ECO1_REROUTE) ECO1_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM);)
 
+# Pins that a detailed route found without an access point; their nets are
+# rerouted when the global route runs again (eco/eco1/flow/droute.tcl)
+ECO1_NO_ACCESS := $(ECO1_RESULTS)/eco1_no_access.txt
+
+ECO1_GROUTE = $(ECO1_ORFS) ECO1_INPUT=eco1_4_scan ECO1_OUTPUT=eco1_5_groute \
+  ECO1_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO1_REROUTE=$(ECO1_REROUTE) ECO1_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM) ECO1_NO_ACCESS_FILE=$(ECO1_NO_ACCESS) \
+  RUN_SCRIPT=$(ECO1_FLOW)/route.tcl RUN_LOG_NAME_STEM=eco1_5_groute run
+
 $(ECO1_WORK)/groute.done: $(ECO1_WORK)/groute.sum
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/eco1_4_scan.sdc
-	$(ECO1_ORFS) ECO1_INPUT=eco1_4_scan ECO1_OUTPUT=eco1_5_groute \
-	  ECO1_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO1_REROUTE=$(ECO1_REROUTE) ECO1_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM) \
-	  RUN_SCRIPT=$(ECO1_FLOW)/route.tcl RUN_LOG_NAME_STEM=eco1_5_groute run
+	rm -f $(ECO1_NO_ACCESS)
+	$(ECO1_GROUTE)
 	touch $@
 
 # The result takes the place of 5_route.odb, from which the stock finish
@@ -159,10 +166,18 @@ $(ECO1_WORK)/groute.done: $(ECO1_WORK)/groute.sum
 $(ECO1_WORK)/route.sum: $(ECO1_WORK)/groute.done FORCE
 	$(call write_sum,$(ECO1_RESULTS)/eco1_5_groute.odb $(ECO1_FLOW)/droute.tcl $(ECO1_FLOW)/eco_util.tcl)
 
+# Up to four detailed routes: after each that stops at pins without an
+# access point, the global route runs again with their nets rerouted.
 $(ECO1_WORK)/route.done: $(ECO1_WORK)/route.sum
-	$(ECO1_ORFS) ECO1_INPUT=eco1_5_groute ECO1_OUTPUT=eco1_5_route ECO1_ROUTE_MEMORY_GB=$(ECO1_ROUTE_MEMORY_GB) \
-	  RUN_SCRIPT=$(ECO1_FLOW)/droute.tcl RUN_LOG_NAME_STEM=eco1_5_route run
-	touch $@
+	for try in 1 2 3 4; do \
+	  if $(ECO1_ORFS) ECO1_INPUT=eco1_5_groute ECO1_OUTPUT=eco1_5_route ECO1_ROUTE_MEMORY_GB=$(ECO1_ROUTE_MEMORY_GB) \
+	       ECO1_NO_ACCESS_FILE=$(ECO1_NO_ACCESS) RUN_SCRIPT=$(ECO1_FLOW)/droute.tcl RUN_LOG_NAME_STEM=eco1_5_route run; then \
+	    touch $@; exit 0; \
+	  fi; \
+	  test -s $(ECO1_NO_ACCESS) || exit 1; \
+	  echo "Detailed route $$try stopped at pins without access point: $$(tr '\n' ' ' < $(ECO1_NO_ACCESS))"; \
+	  $(ECO1_GROUTE) || exit 1; \
+	done; exit 1
 
 # Threshold swaps on the routed ECO database with extracted parasitics, by
 # the released flow's own swap stage (flow/common/eco_vt.tcl), which needs

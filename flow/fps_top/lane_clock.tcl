@@ -213,35 +213,40 @@ proc delay_lane_branch { lane count } {
   }
 }
 
-# Steps 2 and 3 in rounds, each measured on legal placement: the root
-# chain grows until no lane's port registers come more than 8 ps after the
-# registers' mean, and each lane then gets the number of delay buffers
-# that puts its port registers between 20 ps ahead of the mean and 5 ps
-# after it. The counts use about 25 ps a BUFx24 stage at SS; the next round
-# measures what they gave.
+# Steps 2 and 3 in rounds, each measured on legal placement. The lanes'
+# port registers are aimed at 10 ps ahead of the registers' mean, the
+# middle of the bounds that scripts/lane_clock_alignment.tcl checks on the
+# routed top (25 ps ahead to 8 ps after): the placement estimate read the
+# routed alignment of T23 to within 4 ps. The root chain grows until no
+# lane comes more than 2 ps ahead of the mean, and each lane then gets the
+# number of delay buffers that brings it nearest 10 ps ahead. The counts
+# take a BUFx24 stage as about 17 ps, midway between early and late at SS
+# (the root chain's on T24); each round measures what the last one gave.
 proc align_lane_clocks { root insertion legalize } {
-  set stage_ps 25.0
-  for { set round 0 } { $round < 4 } { incr round } {
+  set stage_ps  17.0
+  set target_ps -10.0
+  set latest_ps -2.0
+  for { set round 0 } { $round < 6 } { incr round } {
     {*}$legalize
     set mean   [mean_register_latency]
-    set latest 0.0
+    set latest -1e9
     foreach lane [lane_instances] {
-      set latest [expr { max($latest, [lane_pin_arrival $lane] + $insertion) }]
+      set latest [expr { max($latest, [lane_pin_arrival $lane] + $insertion - $mean) }]
     }
-    set root_count [expr { $latest - $mean > 8.0 ? int(ceil(($latest - $mean - 4.0) / $stage_ps)) : 0 }]
+    set root_count [expr { $latest > $latest_ps ? int(ceil(($latest - $target_ps) / $stage_ps)) : 0 }]
     set lane_counts {}
     set changed $root_count
     foreach lane [lane_instances] {
-      set lead [expr { $mean + $stage_ps * $root_count - [lane_pin_arrival $lane] - $insertion }]
-      set count [expr { max(0, int(ceil(($lead - 20.0) / $stage_ps))) }]
+      set offset [expr { [lane_pin_arrival $lane] + $insertion - $mean - $stage_ps * $root_count }]
+      set count  [expr { max(0, int(round(($target_ps - $offset) / $stage_ps))) }]
       lappend lane_counts $count
       incr changed $count
     }
     set pins {}
     foreach lane [lane_instances] {
-      lappend pins [format %.1f [lane_pin_arrival $lane]]
+      lappend pins [format %+.1f [expr { [lane_pin_arrival $lane] + $insertion - $mean }]]
     }
-    puts [format "Round %d: registers' mean %.1f ps, lane pins %s ps; %d root buffers, lane delay buffers %s" \
+    puts [format "Round %d: registers' mean %.1f ps, lanes' port registers %s ps from it; %d root buffers, lane delay buffers %s" \
       $round $mean $pins $root_count $lane_counts]
     if { $changed == 0 } {
       break

@@ -53,7 +53,36 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set route_start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_5_route_drc.rpt -verbose 1 {*}$arguments
+# The router computes access points only for the cells on the nets that it
+# lays. When it rips up a released wire in a later iteration, a pin of
+# that net can lack one, and it stops with DRT-1231 (on T23, ten minutes
+# in, at the scan input of u_scan.table_read_row[3], whose net the ECO had
+# not touched). The pin is then written to ECO1_NO_ACCESS_FILE, and the
+# Makefile runs the global route again with that pin's net rerouted too.
+if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco1_5_route_drc.rpt -verbose 1 {*}$arguments } message] } {
+  flush stdout
+  after 2000
+  set pins {}
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if { [file readable $log] } {
+    set channel [open $log r]
+    foreach line [split [read $channel] "\n"] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+        lappend pins $pin
+      }
+    }
+    close $channel
+  }
+  if { [llength $pins] == 0 } {
+    utl::error FLW 991 "Detailed route failed: $message"
+  }
+  set channel [open $::env(ECO1_NO_ACCESS_FILE) a]
+  foreach pin [lsort -unique $pins] {
+    puts $channel $pin
+  }
+  close $channel
+  utl::error FLW 992 "Pins without access point, written to $::env(ECO1_NO_ACCESS_FILE): [lsort -unique $pins]"
+}
 set route_minutes [expr { ([clock seconds] - $route_start) / 60.0 }]
 
 # The router's own count; the stage fails below, once the database is

@@ -311,6 +311,31 @@ foreach net [neighbour_nets $::env(ECO1_START)/6_final.odb $::env(ECO1_NEIGHBOUR
   }
 }
 utl::info FLW 990 "Released nets beside the changed cells, rerouted as well: $neighbours."
+
+# Nets of pins that an earlier detailed route of this stage found without
+# an access point (droute.tcl)
+set no_access 0
+if { [file readable $::env(ECO1_NO_ACCESS_FILE)] } {
+  set channel [open $::env(ECO1_NO_ACCESS_FILE) r]
+  foreach pin [split [string trim [read $channel]] "\n"] {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $slash < 0 || $inst eq "NULL" } {
+      utl::error FLW 993 "No cell for pin $pin in $::env(ECO1_NO_ACCESS_FILE)."
+    }
+    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 994 "Pin $pin has no net."
+    }
+    set net [$iterm getNet]
+    if { $net ni $touched } {
+      lappend touched $net
+      incr no_access
+    }
+  }
+  close $channel
+}
+utl::info FLW 995 "Nets of pins without access point in an earlier detailed route, rerouted as well: $no_access."
 foreach net $touched {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
