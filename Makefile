@@ -271,6 +271,7 @@ TOP_CTS_INPUTS := \
   flow/fps_top/cts_pre.tcl \
   flow/fps_top/cts_post.tcl \
   flow/fps_top/lane_clock.tcl \
+  flow/fps_top/lane_measure.tcl \
   flow/fps_top/util.tcl \
   flow/common/memory_clock.tcl \
   flow/common/clock_leaves.tcl \

@@ -23,6 +23,7 @@
 # Arrivals are midway between early and late, at SS.
 
 source [file join [file dirname [info script]] util.tcl]
+set ::lane_measure_script [file join [file dirname [file normalize [info script]]] lane_measure.tcl]
 
 proc detach_lane_clocks { } {
   set ::lane_clock_detached {}
@@ -213,41 +214,64 @@ proc delay_lane_branch { lane count } {
   }
 }
 
-# Steps 2 and 3 in rounds, each measured on legal placement. The lanes'
-# port registers are aimed at 10 ps ahead of the registers' mean, the
-# middle of the bounds that scripts/lane_clock_alignment.tcl checks on the
-# routed top (25 ps ahead to 8 ps after): the placement estimate read the
-# routed alignment of T23 to within 4 ps. The root chain grows until no
-# lane comes more than 2 ps ahead of the mean, and each lane then gets the
-# number of delay buffers that brings it nearest 10 ps ahead. The counts
-# take a BUFx24 stage as about 17 ps, midway between early and late at SS
-# (the root chain's on T24); each round measures what the last one gave.
+# The registers' mean and each lane's pin arrival at SS, measured by
+# lane_measure.tcl in a session of its own on the round's database
+proc measure_alignment { } {
+  set odb [file join $::env(RESULTS_DIR) lane_clock_round.odb]
+  write_db $odb
+  set ::env(LANE_MEASURE_ODB)  $odb
+  set ::env(LANE_MEASURE_SDC)  $::env(TOP_SDC_FILE)
+  set ::env(LANE_MEASURE_LIBS) $::env(SLOW_LIB_FILES)
+  set ::env(LANE_MEASURE_FAR)  $::lane_far_wire_ps
+  if { [catch { exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit $::lane_measure_script 2>@1 } output] } {
+    utl::error FLW 878 "Lane clock measurement failed: [string range $output end-2000 end]"
+  }
+  file delete $odb
+  set result [dict create pins [dict create]]
+  foreach line [split $output "\n"] {
+    if { [regexp {^LANE_MEASURE mean (\S+)$} $line -> mean] } {
+      dict set result mean $mean
+    } elseif { [regexp {^LANE_MEASURE pin (\S+) (\S+)$} $line -> lane arrival] } {
+      dict set result pins $lane $arrival
+    }
+  }
+  if { ![dict exists $result mean] || [dict size [dict get $result pins]] != [llength [lane_instances]] } {
+    utl::error FLW 879 "Lane clock measurement gave no mean or not every lane: [string range $output end-2000 end]"
+  }
+  return $result
+}
+
+# Steps 2 and 3 in rounds, each measured on legal placement in a session
+# of its own (measure_alignment). The lanes' port registers are aimed at
+# 10 ps ahead of the registers' mean, the middle of the bounds that
+# scripts/lane_clock_alignment.tcl checks on the routed top (25 ps ahead
+# to 8 ps after). The root chain grows until no lane comes more than 2 ps
+# ahead of the mean, and each lane then gets the number of delay buffers
+# that brings it nearest 10 ps ahead. The counts take a BUFx24 stage as
+# about 20 ps at SS; each round measures what the last one gave.
 proc align_lane_clocks { root insertion legalize } {
-  set stage_ps  17.0
+  set stage_ps  20.0
   set target_ps -10.0
   set latest_ps -2.0
   for { set round 0 } { $round < 6 } { incr round } {
     {*}$legalize
-    set mean   [mean_register_latency]
-    set latest -1e9
+    set measured [measure_alignment]
+    set mean [dict get $measured mean]
+    set offsets {}
     foreach lane [lane_instances] {
-      set latest [expr { max($latest, [lane_pin_arrival $lane] + $insertion - $mean) }]
+      lappend offsets [expr { [dict get $measured pins [$lane getName]] + $insertion - $mean }]
     }
+    set latest [tcl::mathfunc::max {*}$offsets]
     set root_count [expr { $latest > $latest_ps ? int(ceil(($latest - $target_ps) / $stage_ps)) : 0 }]
     set lane_counts {}
     set changed $root_count
-    foreach lane [lane_instances] {
-      set offset [expr { [lane_pin_arrival $lane] + $insertion - $mean - $stage_ps * $root_count }]
-      set count  [expr { max(0, int(round(($target_ps - $offset) / $stage_ps))) }]
+    foreach offset $offsets {
+      set count [expr { max(0, int(round(($target_ps - $offset + $stage_ps * $root_count) / $stage_ps))) }]
       lappend lane_counts $count
       incr changed $count
     }
-    set pins {}
-    foreach lane [lane_instances] {
-      lappend pins [format %+.1f [expr { [lane_pin_arrival $lane] + $insertion - $mean }]]
-    }
     puts [format "Round %d: registers' mean %.1f ps, lanes' port registers %s ps from it; %d root buffers, lane delay buffers %s" \
-      $round $mean $pins $root_count $lane_counts]
+      $round $mean [lmap offset $offsets { format %+.1f $offset }] $root_count $lane_counts]
     if { $changed == 0 } {
       break
     }
@@ -256,13 +280,17 @@ proc align_lane_clocks { root insertion legalize } {
       delay_lane_branch $lane $count
     }
   }
+  if { $changed != 0 } {
+    utl::warn FLW 896 "Lane clock rounds ended with buffers still called for."
+  }
 }
 
 proc report_lane_clocks { insertion } {
-  set mean [mean_register_latency]
-  puts [format "Core registers' mean clock arrival: %.1f ps" $mean]
+  set measured [measure_alignment]
+  set mean [dict get $measured mean]
+  puts [format "Core registers' mean clock arrival at SS: %.1f ps" $mean]
   foreach lane [lane_instances] {
-    set arrival [lane_pin_arrival $lane]
+    set arrival [dict get $measured pins [$lane getName]]
     puts [format "%s: clock pin at %.1f ps, port registers %+.1f ps from the mean" [$lane getName] $arrival \
       [expr { $arrival + $insertion - $mean }]]
   }
