@@ -242,17 +242,21 @@ proc measure_alignment { } {
 }
 
 # Steps 2 and 3 in rounds, each measured on legal placement in a session
-# of its own (measure_alignment). The lanes' port registers are aimed at
-# 10 ps ahead of the registers' mean, the middle of the bounds that
-# scripts/lane_clock_alignment.tcl checks on the routed top (25 ps ahead
-# to 8 ps after). The root chain grows until no lane comes more than 2 ps
-# ahead of the mean, and each lane then gets the number of delay buffers
-# that brings it nearest 10 ps ahead. The counts take a BUFx24 stage as
-# about 20 ps at SS; each round measures what the last one gave.
+# of its own (measure_alignment). The bounds that
+# scripts/lane_clock_alignment.tcl checks on the routed top are 25 ps ahead
+# of the registers' mean to 8 ps after it; the rounds keep every lane's
+# port registers within 22 ps ahead to 2 ps after. While a lane comes more
+# than 2 ps after the mean, the root chain grows until the latest lane is
+# about 10 ps ahead. A lane more than 22 ps ahead then gets the fewest
+# delay buffers that bring it within the window, and the other lanes keep
+# their branches, since one buffer more or less would only move them to
+# the window's other end. The counts take a BUFx24 stage as about 20 ps at
+# SS; each round measures what the last one gave.
 proc align_lane_clocks { root insertion legalize } {
-  set stage_ps  20.0
-  set target_ps -10.0
-  set latest_ps -2.0
+  set stage_ps    20.0
+  set target_ps  -10.0
+  set latest_ps    2.0
+  set earliest_ps -22.0
   for { set round 0 } { $round < 6 } { incr round } {
     {*}$legalize
     set measured [measure_alignment]
@@ -266,7 +270,8 @@ proc align_lane_clocks { root insertion legalize } {
     set lane_counts {}
     set changed $root_count
     foreach offset $offsets {
-      set count [expr { max(0, int(round(($target_ps - $offset + $stage_ps * $root_count) / $stage_ps))) }]
+      set moved [expr { $offset - $stage_ps * $root_count }]
+      set count [expr { $moved < $earliest_ps ? int(ceil(($earliest_ps - $moved) / $stage_ps)) : 0 }]
       lappend lane_counts $count
       incr changed $count
     }
