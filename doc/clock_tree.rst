@@ -220,64 +220,50 @@ The tree then holds the top's registers and clock gates only. Afterwards:
    ``BUFx24`` beside it. The second buffer's wire crosses the near lane to
    the far lane's pin.
 2. One chain of ``BUFx24`` between the clock port and the tree delays every
-   top register alike, so every top register shares it. It is long
-   enough that no lane's port registers come more than 8 ps after the
-   registers' mean. A lane's port registers arrive at the lane pin's
-   arrival plus the lane's port-register insertion, the mean clock arrival
-   of the routed lane's data-port registers at SS. The Makefile's
-   insertion stage measures it with ``scripts/port_clock_skew.tcl`` and
-   writes it to ``port_insertion/insertion.tcl`` beside the lane's views,
-   and the clock tree stage reads it from there.
-3. Each lane's branch gets ``BUFx2`` delay cells beside its side buffer, in
-   the center's rows, until its port registers are within about one cell's
-   delay ahead of the mean.
+   top register alike, so every top register shares it.
+3. Each lane's branch gets ``BUFx24`` delay stages beside its side buffer,
+   in the center's rows.
 
-Steps 2 and 3 run in rounds (``align_lane_clocks``). Each round
-legalizes, measures, and adds the buffers that the shortfall calls for, at
-about 25 ps a ``BUFx24`` stage and 20 ps a ``BUFx2`` stage at SS. The next
-round measures what they gave. In the first tries the far lanes' feed
-buffer and delay cells stood at the far pins. Legalizing moved them along
-the crowded channels, and that added up to 60 ps of wire.
+A lane's port registers arrive at the lane pin's arrival plus the lane's
+port-register insertion: the mean clock arrival of the routed lane's
+data-port registers at SS, midway between early and late. The Makefile's
+insertion stage measures it with ``scripts/port_clock_skew.tcl`` and writes
+it to ``port_insertion/insertion.tcl`` beside the lane's views, and the
+clock tree stage reads it from there. The top's arrivals are also taken
+midway between early and late.
 
-The stage's own measurements are stale. On run T23 (lane insertion
-349.3 ps) the rounds added 13 root buffers and 2 to 7 delay cells a lane,
-and the stage reported every lane's port registers within -1.9 to +3.0 ps
-of the registers' mean of 676.9 ps. A fresh session on the stage's
-database, with the same constraints and placement parasitics, reads the
-mean at 719.8 ps and the lanes' port registers 8.2 to 33.4 ps after it.
-About half of the gap is wire resistance. The session that adds the
-buffers estimates the new clock nets with the signal wire's resistance,
-where a fresh session takes the clock wire's. The alignment of the routed
-top, read with its extracted parasitics by
-``scripts/lane_clock_alignment.tcl``, is given in the following table.
+Steps 2 and 3 run in rounds (``align_lane_clocks``). Each round legalizes,
+writes the database, and measures the alignment in a session of its own
+that loads the slow corner alone (``flow/fps_top/lane_measure.tcl``), with
+the stage's placement parasitics and clock wire setting. The stage itself
+loads both corners, and there a pin's early arrival is the fast corner's.
+The rounds keep every lane's port registers within 22 ps ahead of the top
+registers' mean to 2 ps after it, inside the bounds that
+``scripts/lane_clock_alignment.tcl`` checks on the routed top: no lane
+more than 25 ps ahead (about one ``BUFx24`` stage) or 8 ps after. While a
+lane comes more than 2 ps after the mean, the root chain grows until the
+latest lane is about 10 ps ahead. A lane more than 22 ps ahead then gets
+the fewest delay stages that bring it into the window. The counts take a
+``BUFx24`` stage as 20 ps; the next round measures what the stages gave.
+In the first tries the far lanes' feed buffer and delay cells stood at the
+far pins. Legalizing moved them along the crowded channels, and that
+added up to 60 ps of wire.
 
-.. table:: Lane port registers against the top registers' mean, T23 at SS
+The placement estimate of each far lane's feed wire, a straight M6 run of
+about 125 um across the near lane, is about 90 ps. The routed wire takes
+32.1 ps (``u_lane0``) and 47.7 ps (``u_lane3``), at SS and FF alike, on
+top T23 with its extracted parasitics. The rounds therefore read a far
+lane's pin as its feed buffer's output plus that routed wire delay. On
+T23's own database, this measure put the lanes within 4 ps of the routed
+alignment that the check reads.
 
-   =============  ===================  ==================  =====================
-   Lane           Stage report         Fresh session,      Routed, extracted
-                  (placement)          placement           parasitics
-   =============  ===================  ==================  =====================
-   ``u_lane0``    +1.6 ps              +11.7 ps            -54.7 ps
-   ``u_lane1``    -1.9 ps              +8.2 ps             +1.1 ps
-   ``u_lane2``    +0.9 ps              +31.2 ps            -3.1 ps
-   ``u_lane3``    +3.0 ps              +33.4 ps            -44.4 ps
-   Mean           676.9 ps             719.8 ps            661.5 ps
-   =============  ===================  ==================  =====================
+The delay stages are ``BUFx24`` like the root chain's, so that the lane
+branches and the register tree scale alike across corners. A ``BUFx2``
+stage takes about 9 ps at FF against 20 ps at SS, and a ``BUFx24`` stage
+15.5 ps against 25 ps. The lanes' data-port registers sit at 210.5 ps at FF
+against 349.3 ps at SS (lane L28).
 
-The routed far lanes, whose feed wires cross the near lanes, come 44.4
-and 54.7 ps ahead of the mean, outside the bounds of steps 2 and 3 (8 ps
-after, one ``BUFx24`` stage of 25 ps ahead), so the check fails on T23.
-The insertion is the midpoint of the lane's early and late arrivals, while
-the top's arrivals are late ones, which reads every lane about 17 ps
-early.
-
-The delay cells also scale apart from the lanes across corners. A
-``BUFx2`` stage of the lane branches takes about 9 ps at FF against 20 ps
-at SS, and a ``BUFx24`` stage of the root chain 15.5 ps against 25 ps, so
-the lanes' port registers that meet the mean at SS come early at FF. On
-T23 the global-route repair bought the hold of the lanes' return buses
-(``u_join.return_data`` and ``u_join.record_key``) at FF with 1,127 hold
-buffers.
+@@T24TABLE@@
 
 4.2 Bucket table
 ----------------

@@ -123,24 +123,30 @@ routed top at SS with its SPEF and the same insertion, reads the following.
    Mean           676.9 ps             719.8 ps            661.5 ps
    =============  ===================  ==================  =====================
 
-Three things stand between the stage's figures and the routed block. The
-stage's own session reads the new clock nets stale, about half of it
-with the signal wire's resistance in place of the clock wire's. The
-placement estimate of the far lanes' feed wires, which cross the near
-lane, is far slower than their routed wire. And the lane insertion is
-the midpoint of the lane's early and late arrivals, where the top's
-arrivals are late ones, so the comparison reads the lanes about 5% of
-the insertion early. The check therefore fails on T23, with the far
-lanes 44.4 and 54.7 ps ahead of the mean.
+Two things stand between the stage's figures and the routed block, as
+sessions on T23's databases after the build showed. The placement
+estimate of the far lanes' feed wires, which cross the near lane, is
+about 90 ps, where the routed wires take 32.1 ps (``u_lane0``) and
+47.7 ps (``u_lane3``). And the lane insertion is the midpoint of the
+lane's early and late arrivals, where the stage compared late arrivals,
+so it read the lanes about 20 ps earlier than they were. The check
+therefore fails on T23: taken midway between early and late, the routed
+lanes' port registers sit -28.9, +24.3, +20.3 and -19.2 ps from the
+mean. The "fresh session" column came from a session with the
+platform's default clock wire resistance (51 ohm/um). A session with the
+stage's setting (``set_wire_rc -clock -layer M5``) reads the routed
+database's clock tree as the stage reported it (676.9 ps), so the stage's
+own figures were not stale.
 
-Across corners the branch delay cells scale apart from the lanes and the
-root chain: a ``BUFx2`` stage takes about 9 ps at FF against 20 ps at SS,
-and a ``BUFx24`` stage of the root chain 15.5 ps against 25 ps. At FF the
-lanes' port registers came about 65 ps ahead of the top's capture clock
-on the return buses at global route, and the repair placed 1,127 hold
-buffers there (272 and 855 in its two rounds). The global-route stage
-took 40 minutes and the detailed route 82 minutes, with 7 iterations to
-reach 0 violations (16,188 after the first).
+At FF, taken midway and against the lane's FF insertion of 210.5 ps, the
+routed lanes' port registers sit -15.2, -3.2, -1.4 and +0.6 ps from the
+mean. The global-route repair still placed 1,127 hold buffers on the
+lanes' return buses (``u_join.return_data`` and ``u_join.record_key``),
+272 and 855 in its two rounds: the lanes and the top share only the clock
+port, so the 5% derates apply to about 450 ps of clock path on each side,
+and those capture registers sit on leaves after the top's mean. The
+global-route stage took 40 minutes and the detailed route 82 minutes,
+with 7 iterations to reach 0 violations (16,188 after the first).
 
 4 Reset crossing reason
 =======================

@@ -23,9 +23,6 @@ ECO1_SPREAD_RADIUS  ?= 8
 # Nets whose wires the detailed route lays again: all signal nets, or the
 # touched ones alone (eco/eco1/flow/route.tcl)
 ECO1_REROUTE ?= touched
-# Released signal nets of cells within this distance (um) of a new, moved
-# or resized cell are rerouted too (eco/eco1/flow/route.tcl)
-ECO1_NEIGHBOUR_UM ?= 1.0
 # Memory that the detailed route waits for, in GB
 ECO1_ROUTE_MEMORY_GB ?= 26
 
@@ -144,7 +141,7 @@ $(ECO1_WORK)/groute.sum: $(ECO1_WORK)/scan.done FORCE
 	$(call write_sum,$(ECO1_RESULTS)/eco1_4_scan.odb $(ECO1_START)/6_final.sdc $(ECO1_START)/6_final.spef \
 	  $(ECO1_FLOW)/route.tcl $(ECO1_FLOW)/eco_util.tcl flow/fps_top/backend.mk constraints/fps_top.flow.sdc \
 	  $(ECO1_LANE)/fps_lane_slow.lib $(ECO1_LANE)/fps_lane_fast.lib,\
-	  echo ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO1_REROUTE=$(ECO1_REROUTE) ECO1_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM);)
+	  echo ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO1_REROUTE=$(ECO1_REROUTE);)
 
 # Pins that a detailed route found without an access point; their nets are
 # rerouted when the global route runs again (eco/eco1/flow/droute.tcl)
@@ -152,7 +149,7 @@ ECO1_NO_ACCESS := $(ECO1_RESULTS)/eco1_no_access.txt
 
 ECO1_GROUTE = $(ECO1_ORFS) ECO1_INPUT=eco1_4_scan ECO1_OUTPUT=eco1_5_groute \
   ECO1_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO1_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  ECO1_REROUTE=$(ECO1_REROUTE) ECO1_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM) ECO1_NO_ACCESS_FILE=$(ECO1_NO_ACCESS) \
+  ECO1_REROUTE=$(ECO1_REROUTE) ECO1_NO_ACCESS_FILE=$(ECO1_NO_ACCESS) \
   RUN_SCRIPT=$(ECO1_FLOW)/route.tcl RUN_LOG_NAME_STEM=eco1_5_groute run
 
 $(ECO1_WORK)/groute.done: $(ECO1_WORK)/groute.sum

@@ -70,79 +70,6 @@ proc touched_nets { start_odb } {
   return $touched
 }
 
-# Signal nets of released cells within a distance of a new, moved or
-# resized cell. The detailed router found no access point on such a cell's
-# pin on top T23 (DRT-1231 on the scan input of u_scan.table_read_row[3],
-# whose net the ECO had not touched), since the released wires beside the
-# new cells were kept. These nets are rerouted with the touched ones.
-# Clock nets keep their wires.
-proc neighbour_nets { start_odb distance } {
-  set start [odb::dbDatabase_create]
-  odb::read_db $start $start_odb
-  set start_block [[$start getChip] getBlock]
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu $distance]
-  set tile  [ord::microns_to_dbu 10.0]
-  # Changed cells' boxes, grown by the distance, in tiles of 10 um
-  set tiles [dict create]
-  set changed 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    set old [$start_block findInst [$inst getName]]
-    if { $old ne "NULL" && [$old getLocation] eq [$inst getLocation] \
-           && [$old getOrient] eq [$inst getOrient] \
-           && [[$old getMaster] getName] eq [[$inst getMaster] getName] } {
-      continue
-    }
-    incr changed
-    set box [$inst getBBox]
-    set grown [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
-    lassign $grown x0 y0 x1 y1
-    for { set tx [expr { $x0 / $tile }] } { $tx <= $x1 / $tile } { incr tx } {
-      for { set ty [expr { $y0 / $tile }] } { $ty <= $y1 / $tile } { incr ty } {
-        dict lappend tiles $tx,$ty $grown
-      }
-    }
-  }
-  odb::dbDatabase_destroy $start
-  set nets [dict create]
-  set cells 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    set box [$inst getBBox]
-    set key "[expr { [$box xMin] / $tile }],[expr { [$box yMin] / $tile }]"
-    if { ![dict exists $tiles $key] } {
-      continue
-    }
-    set near 0
-    foreach grown [dict get $tiles $key] {
-      lassign $grown x0 y0 x1 y1
-      if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
-        set near 1
-        break
-      }
-    }
-    if { !$near } {
-      continue
-    }
-    incr cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
-        continue
-      }
-      dict set nets [$net getName] $net
-    }
-  }
-  utl::info FLW 989 "Cells within $distance um of the $changed new, moved or resized cells: $cells."
-  return [dict values $nets]
-}
-
 # The router's callbacks mark a net for rerouting when a pin connects
 proc reconnect { net } {
   set iterm [lindex [$net getITerms] 0]
@@ -303,14 +230,6 @@ if { [llength $moved_only] } {
 # ============================================================================
 
 set touched [touched_nets $::env(ECO1_START)/6_final.odb]
-set neighbours 0
-foreach net [neighbour_nets $::env(ECO1_START)/6_final.odb $::env(ECO1_NEIGHBOUR_UM)] {
-  if { $net ni $touched } {
-    lappend touched $net
-    incr neighbours
-  }
-}
-utl::info FLW 990 "Released nets beside the changed cells, rerouted as well: $neighbours."
 
 # Nets of pins that an earlier detailed route of this stage found without
 # an access point (droute.tcl)
