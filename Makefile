@@ -283,7 +283,7 @@ TOP_ROUTE_INPUTS := \
   flow/fps_top/global_route_repair.tcl \
   flow/fps_top/congestion.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-hold top-final top-views
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-views
 
 top-synth: $(TOP_WORK)/synth.done
 top-floorplan: $(TOP_WORK)/floorplan.done
@@ -292,7 +292,6 @@ top-cts: $(TOP_WORK)/cts.done
 top-groute: $(TOP_WORK)/groute.done
 top-route: $(TOP_WORK)/route.done
 top-eco: $(TOP_WORK)/eco.done
-top-hold: $(TOP_WORK)/hold.done
 top-final: $(TOP_WORK)/final.done
 top-views: $(TOP_WORK)/views.done
 
@@ -367,20 +366,6 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	touch $@
 
-# Hold buffers on the routed top where the swaps leave hold below the
-# same margin (flow/fps_top/eco_hold.tcl): a path from a lane's output pin
-# into a top register may have no top cell to swap, as on run T24.
-$(TOP_WORK)/hold.sum: FORCE
-	$(call write_sum,flow/fps_top/eco_hold.tcl constraints/fps_top.flow.sdc,echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
-
-$(TOP_WORK)/hold.done: $(TOP_WORK)/eco.done $(TOP_WORK)/hold.sum
-	$(TOP_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO_INPUT=5_5_eco ECO_SPEF=5_5_eco \
-	  ECO_OUTPUT=5_6_hold ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  RUN_SCRIPT=$(CURDIR)/flow/fps_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold run
-	cp $(TOP_RESULTS)/5_6_hold.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_6_hold.sdc $(TOP_RESULTS)/5_route.sdc
-	touch $@
-
 # The lane's own layout is merged into the top's GDS. LANE_VIEWS and
 # LANE_GDS may point at a saved copy of a lane run's views.
 LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
@@ -388,7 +373,7 @@ LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
 $(TOP_WORK)/final.sum: $(TOP_LANE_VIEWS) FORCE
 	$(call write_sum,$(LANE_GDS))
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/hold.done $(TOP_WORK)/final.sum
+$(TOP_WORK)/final.done: $(TOP_WORK)/eco.done $(TOP_WORK)/final.sum
 	$(TOP_ORFS) ADDITIONAL_GDS=$(LANE_GDS) do-finish do-gds
 	touch $@
 

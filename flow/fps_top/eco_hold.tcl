@@ -3,6 +3,14 @@
 # Hold buffers on the routed top, after the threshold swaps
 # ============================================================================
 
+# Not a stage of the build. Its one run, on top T24 at commit e6599c9
+# (ECO_INPUT=5_5_eco, ECO_SPEF=5_5_eco, ECO_OUTPUT=5_6_hold,
+# ECO_HOLD_MARGIN=5, ECO_SDC_FILE=constraints/fps_top.flow.sdc), added 23
+# buffers, which legalizing moved by up to 68 um among the locked cells,
+# and rerouted 46 nets; its detailed route read 850 violations after the
+# first iteration and 808 at 90% of the second, 18 minutes each, and was
+# stopped.
+
 # Run through ORFS's run target with both corners loaded, on the swapped
 # routed database (flow/common/eco_vt.tcl). The swaps slow the cells of a
 # short path, but a path from a lane's output pin to a top register may
