@@ -258,12 +258,35 @@ T23's own database, this measure put the lanes within 4 ps of the routed
 alignment that the check reads.
 
 The delay stages are ``BUFx24`` like the root chain's, so that the lane
-branches and the register tree scale alike across corners. A ``BUFx2``
-stage takes about 9 ps at FF against 20 ps at SS, and a ``BUFx24`` stage
-15.5 ps against 25 ps. The lanes' data-port registers sit at 210.5 ps at FF
-against 349.3 ps at SS (lane L28).
+branches and the register tree are built of the same cell across corners;
+on T23 a ``BUFx2`` delay cell took 9.1 ps at FF against about 20 ps at SS.
+The lanes' data-port registers sit at 210.5 ps at FF against 349.3 ps at SS
+(lane L28), and the rounds measure at SS only. Measured on the routed T24
+with its extracted parasitics at FF, one corner loaded, midway arrivals
+and that FF insertion, the lanes' port registers sit -3.2, -16.0, -4.8 and
++7.4 ps from the top registers' mean of 430.5 ps (``u_lane0`` to
+``u_lane3``).
 
-@@T24TABLE@@
+On top T24 (lane L28, insertion 349.3 ps) the rounds added 16 root
+buffers and 5 to 8 delay stages a lane, in five rounds. The stage's last
+measure and the routed top's, read by ``scripts/lane_clock_alignment.tcl``
+with the extracted parasitics, are given in the following table.
+
+.. table:: Lane port registers against the top registers' mean, T24 at SS, midway arrivals
+
+   =============  ==================  =====================
+   Lane           Stage, placement    Routed, extracted
+                  parasitics          parasitics
+   =============  ==================  =====================
+   ``u_lane0``    -16.0 ps            -13.9 ps
+   ``u_lane1``    -19.3 ps            -17.1 ps
+   ``u_lane2``    -1.0 ps             -4.2 ps
+   ``u_lane3``    -6.1 ps             -10.7 ps
+   Mean           701.7 ps            682.6 ps
+   =============  ==================  =====================
+
+Every lane lies within the bounds, and the routed offsets are within
+4.6 ps of the stage's.
 
 4.2 Bucket table
 ----------------

@@ -168,7 +168,10 @@ the block as drawn (R0), and no other orientation has been checked. The
 abstract obstructs M1 to M9 over the whole outline, so no SoC wire may
 cross the block. Every signal pin is a 0.024 x 0.084 um M5 shape on the
 north or south die edge. The pin centres in the LEF of T21 are given
-below. They are unchanged since T12.
+below. They are unchanged since T12. The top's pin plan
+(``flow/fps_top/pins.tcl``) places every signal pin at these positions
+before the pin placer runs, so that a new netlist cannot move them; the
+LEF of run T24 has them there.
 
 .. table:: Pin positions of ``fps_top``, run T21
 

@@ -202,6 +202,13 @@ that the stage does not give the figure.
                     lane clocks aligned to the               ps              ps                        (cells, T23S)
                     measured insertion of
                     349.3 ps (commit 29fdd31)
+   L28   fps_lane   clean build of 93d6ed4;     Finish       +21.9   0 ps    +0.3    0          0      4,559 um2
+                    DEF equal to L27's                       ps              ps                        (cells, S24)
+   T24   fps_top    fixed pins, lane clocks     Finish       +18.6   0 ps    -5.0    --         0      6,826 um2
+                    measured at SS in a                      ps              ps                        (cells, own
+                    session of their own, on                                                           check)
+                    L28's views (commits
+                    5bce7ec to 9d9e7bc)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -428,6 +435,14 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
                                                      at most 1.228% at 1.25x
    V5    as V4 on L27 with T23                       pass within the stated corrections: up to +2.4 ps (SS)
                                                      and +9.9 ps (FF) setup, +1.6 ps and +1.0 ps hold
+   S24   ``signoff/fps_lane.toml --record`` on L28   PASS: 28 checks pass; as S23
+   T24S  ``signoff/fps_top.toml --record`` on T24    fail, stopped after 26 checks: slack, hold -5.0 ps at
+                                                     FF (-4.3 ps at SS) from ``u_lane0/rt_data[89]`` to
+                                                     ``u_join.record_key[85]``, 4 endpoints in every mode;
+                                                     setup +18.6 ps; no record kept
+   T24P  ``signoff/fps_top.toml`` on T24             FAIL: 29 checks pass, slack fails as in T24S; levels on
+                                                     S24, DRC pass; 321.25 mW, ir 1.524%/1.615%; lane
+                                                     copies at most 1.228% at 1.25x
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

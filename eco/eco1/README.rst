@@ -627,11 +627,20 @@ the eight goals included, with E3S's figures.
 5.9 Open
 --------
 
-- At the current commit the stages start from top T23, the first layout
-  with the mends of release 1.4, and the ECO's detailed route on it
-  stopped with ``DRT-1231`` (no access point on the scan input of
-  ``u_scan.table_read_row[3]``) (*Top T23 on the Mends of Release 1.4*,
-  section 5). The figures above are those of E4 on T22.
+- At the current commit the stages start from the top that ``make``
+  builds. On top T23, the ECO's detailed route stopped with ``DRT-1231``
+  (no access point on the scan input of ``u_scan.table_read_row[3]``, a
+  released register whose net the ECO had not touched). The router
+  computes access points only for the cells on the nets that it lays, and
+  a released wire that it rips up later can leave a pin without one. The
+  detailed route stage now writes such pins to ``eco1_no_access.txt``, and
+  the Makefile runs the global route again with their nets rerouted and
+  routes again, up to four tries. On T23 the second try, with that one
+  net added, ended with 0 violations after 7 iterations (65.3 minutes,
+  with 4,817 released nets beside the changed cells also rerouted in that
+  run, a measure since dropped). No ECO top was finished on T24 (*Top
+  T24: Fixed Pins and Lane Clocks Measured at SS*, section 5). The
+  figures above are those of E4 on T22.
 - The repair at global route underestimates the wires to the new loads
   of released nets (section 5.4), and the swap stage closes what it
   leaves with threshold swaps only, with 10 ps of margin. Hold at FF

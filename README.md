@@ -31,40 +31,40 @@ arc has a late and an early table, and every input pin has a slew limit
 (doc/timing.rst, section 8).
 
 Since release 1.4 the RTL, flow and sign-off configurations carry four
-mends, and `make signoff` at this commit builds their first layout, top
-T23 on lane L27, and tries ECO 1 on it (runs/top_t23.rst). The sequencer
-waits for the SAMPLE in flight, so no output word is lost however long
-`out_ready` is held low. Both levels take their power over the lanes'
-reads of a full iteration, in which every lane streams a point every
-cycle. The top aligns its lane clocks to the routed lane's measured
-port-register insertion (349.3 ps at SS, where release 1.4 assumed
-307 ps). The reset crossing's reason states synchronous assertion and
-release. T23 and L27 pass sign-off (runs S23 and T23S, **SIGNOFF PASS**)
-but fail two of the project's own checks, so T23 is not a release (see
-the next list and the section "Top T23").
+mends. The sequencer waits for the SAMPLE in flight, so no output word is
+lost however long `out_ready` is held low. Both levels take their power
+over the lanes' reads of a full iteration, in which every lane streams a
+point every cycle. The top aligns its lane clocks to the routed lane's
+measured port-register insertion (349.3 ps at SS, where release 1.4
+assumed 307 ps). The reset crossing's reason states synchronous assertion
+and release. Their second layout, top T24 on lane L28 (runs/top_t24.rst),
+also fixes the top's pins at the positions of doc/integration.rst,
+measures the lane clock alignment in a slow-corner session of its own,
+and retries ECO 1's detailed route at pins without an access point. T24's
+lane clocks pass the routed alignment check (-17.1 to -4.2 ps from the
+top registers' mean), but T24 misses hold by 5.0 ps at FF on four lane
+return paths, in sign-off and in flat timing, so neither T24 nor any top
+at this commit is signed off (see the next list and the section "Top
+T24").
 
 What is not done:
-- Top T23 misses hold at FF by 3.9 ps in flat timing of the whole
-  hierarchy (`mbist_start` into `u_mbist_ctrl.lane_start`, timed from a
-  lane register's clock arrival), and its lane clocks are not aligned: on
-  the routed database the far lanes' port registers come 54.7 ps
-  (`u_lane0`) and 44.4 ps (`u_lane3`) ahead of the top registers' mean
-  at SS, against the clock tree's bound of 25 ps ahead and 8 ps after.
-  The clock tree stage aligns on placement parasitics in a session whose
-  timing is stale, and its delay cells scale apart from the lanes across
-  corners (doc/clock_tree.rst, section 4.1).
-- `make signoff` has not run to the end at this commit. The 200-phase IR
-  sweep on T23 (W10) was stopped after 8 phases, all within 1.8% (worst
-  1.625% on `VDD` at 0 um, 15 um, `VDD` first). `make eco1` on T23
-  stopped at the ECO's detailed route (`DRT-1231`, no access point on the
-  scan input of `u_scan.table_read_row[3]`), so there is no ECO top on
-  T23. No `signoff run --release` was made on L27 or T23.
-- T23's top pins are not those of releases 1.3 and 1.4: `place_pins`
-  places each side's ports within its span from the netlist, and the new
-  netlist moved `in_data` from 320.940 to 244.140 um and `out_data` from
-  318.156 to 285.900 um (runs/top_t23.rst, section 5). The pin positions
-  must be fixed before the next release. doc/integration.rst describes
-  release 1.3's views.
+- Top T24 fails sign-off: run T24S reads hold -5.0 ps at FF (-4.3 ps at
+  SS) from `u_lane0`'s `rt_data` into `u_join.record_key`, 4 endpoints in
+  every mode, and flat timing reads -5.1 ps on the same paths. Their top
+  side is one buffer, which the routed top's threshold swaps cannot
+  slow. A stage that places hold buffers on the routed top
+  (`flow/fps_top/eco_hold.tcl`) was tried once on T24 and stopped: its
+  detailed route read 850 violations after the first iteration and 808
+  at 90% of the second. It stays in the tree, outside the build.
+- `make signoff` has not run to the end at this commit, and no ECO top was
+  built on T24: ECO 1 was started on T24 and stopped when the hold stage
+  was tried. On T23, ECO 1's detailed route stopped at a pin without an
+  access point; with the retry that the Makefile now makes, its second
+  try ended with 0 violations. runs/signoff.csv holds the lane's figures
+  as S24 recorded them (equal to S23's), the top's of T23S and the ECO's
+  of E3R. No IR sweep and no `signoff run --release` was made on T24.
+- doc/integration.rst describes release 1.3's views. T24's pins are at
+  the positions that it gives.
 - The back-pressure case `o2_held_end_status` takes 4 samples. The
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
@@ -138,33 +138,35 @@ instances. Its record queues, per-lane running best and dispatch queues
 hold 3,760 of its 8,632 flip-flops (doc/spec.rst, section 9.2); nothing
 was padded or cut to move the count.
 
-## Top T23
+## Top T24
 
-T23 is the top that `make signoff` builds at this commit, on lane L27,
-which no mend changes. Its own checks ran as the steps of
-`scripts/signoff_all.sh`, side by side, on the same databases
-(runs/top_t23.rst, section 5). The sign-off runs S23 and T23S ran with
-`--record`, which wrote their figures to runs/signoff.csv.
+T24 is the top that the build at this commit makes without its hold
+stage, whose finish then reads the threshold swaps' database (commit
+9d9e7bc), on lane L28, whose database is byte-identical to L27's. Its own checks
+ran as the steps of `scripts/signoff_all.sh`, side by side, on the same
+databases (runs/top_t24.rst, section 3). S24 ran with `--record`. T24S,
+with `--record`, was stopped after 26 checks, once it had failed, and
+T24P is the top's configuration run again on T24 without `--record`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, 28 checks, record written (L27) | S23 |
-| Sign-off, top level | SIGNOFF PASS | PASS, 29 checks, level check on S23, record written | T23S |
-| Core clock at SS, hold at FF, top | 943 ps, 0 ps | setup +7.4 ps, hold +3.1 ps | T23S |
-| Flat timing, every mode, SS and FF | 0 ps | setup +7.4 ps; hold -3.9 ps at FF (func and mbist), -2.9 ps (shift): **miss** | own check on T23 and L27 |
-| Lane clock alignment, routed, SS | 25 ps ahead to 8 ps after the top registers' mean | -54.7, +1.1, -3.1 and -44.4 ps (u_lane0 to u_lane3): **miss** | own check on T23 |
-| Power, busiest window (lanes streaming every cycle) | a figure, not a limit | 321.09 mW (each lane copy 68.65 mW) | T23S, S23 |
-| Static IR, lane share | 0.6% per rail (0.75% at 1.25x) | VDD 0.415%, VSS 0.452% (0.519% and 0.565% at 1.25x) | S23 |
-| Static IR, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.534%, VSS 1.617% at the sign-off phase (1.917% and 2.021% at 1.25x) | T23S |
-| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.228% (u_lane1, VSS) at the sign-off phase | T23S, S23 |
+| Sign-off, lane | SIGNOFF PASS | PASS, 28 checks, record written (L28) | S24 |
+| Sign-off, top level | SIGNOFF PASS | **fail**: hold -5.0 ps at FF, 4 endpoints in every mode | T24S, T24P |
+| Core clock at SS, hold at FF, top | 943 ps, 0 ps | setup +18.6 ps, hold -5.0 ps: **miss** | T24S |
+| Flat timing, every mode, SS and FF | 0 ps | setup +18.6 ps; hold -5.1 ps at FF, -4.8 ps at SS: **miss** | own check on T24 and L28 |
+| Lane clock alignment, routed, SS | 25 ps ahead to 8 ps after the top registers' mean | -13.9, -17.1, -4.2 and -10.7 ps (u_lane0 to u_lane3) | own check on T24 |
+| Top pins | the positions of doc/integration.rst, section 3 | every signal pin there | T24's LEF |
+| Power, busiest window (lanes streaming every cycle) | a figure, not a limit | 321.25 mW (each lane copy 68.65 mW) | T24P, S24 |
+| Static IR, lane share | 0.6% per rail (0.75% at 1.25x) | VDD 0.415%, VSS 0.452% (0.519% and 0.565% at 1.25x) | S24 |
+| Static IR, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.524%, VSS 1.615% at the sign-off phase (1.905% and 2.019% at 1.25x) | T24P |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.228% (u_lane1, VSS) at the sign-off phase | T24P, S24 |
+| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 25.2 ps and 16.0 ps at SS in func | T24P |
 | Power window, every lane reading every cycle | every point memory reads each cycle | 256 of 256 cycles | own check (`scripts/macro_power.py`) |
-| Lane views against flat timing | the stated corrections | within them: up to +2.4 ps (SS) and +9.9 ps (FF) setup, +1.6 ps and +1.0 ps hold | V5 |
-| Port-register clock skew, lane / top | 47.15 ps | 32.0 ps at SS / 39.9 ps (clk) and 15.1 ps (fab_clk) at SS | own check on L27 / T23S |
-| Scan chains | every flip-flop on a chain, flushed | lane 4 of 4, top with the lanes 20 of 20 chains (23,265 flops) | own check on L27 and T23 |
-| No unknown control output after reset | none | pass on RTL and on the final netlists | own check on T23 and L27 |
-| SLVT share per level | 32% | lane 10.6%, top 11.1% by count | own check on L27, T23 |
-| Full iteration, every bucket dispatched | 600 cycles | 300 (workload), 360 (r3 and c3 clouds) | T23S |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20 | T23S |
+| Lane views against flat timing | the stated corrections | within them | own check on T24 and L28 |
+| Port-register clock skew, lane | 47.15 ps | 32.0 ps at SS | own check on L28 |
+| Scan chains | every flip-flop on a chain, flushed | lane 4 of 4, top with the lanes 20 of 20 chains | own check on L28 and T24 |
+| No unknown control output after reset | none | pass on RTL and on the final netlists | own check on T24 and L28 |
+| SLVT share per level | 32% | lane 10.6%, top 11.2% by count | own check on L28, T24 |
 
 ## Release 1.4
 
