@@ -436,7 +436,7 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    V5    as V4 on L27 with T23                       pass within the stated corrections: up to +2.4 ps (SS)
                                                      and +9.9 ps (FF) setup, +1.6 ps and +1.0 ps hold
    S24   ``signoff/fps_lane.toml --record`` on L28   PASS: 28 checks pass; as S23
-   T24S  ``signoff/fps_top.toml --record`` on T24    fail, stopped after 26 checks: slack, hold -5.0 ps at
+   T24S  ``signoff/fps_top.toml --record`` on T24    fail, stopped after 22 checks: slack, hold -5.0 ps at
                                                      FF (-4.3 ps at SS) from ``u_lane0/rt_data[89]`` to
                                                      ``u_join.record_key[85]``, 4 endpoints in every mode;
                                                      setup +18.6 ps; no record kept

@@ -67,11 +67,13 @@ ECO 1 detailed route
 
 The build ran in a fresh clone with ``build`` linked to an empty folder.
 ``make lane-views NUM_CORES=14`` at commit ``93d6ed4`` built L28, whose DEF
-is byte-identical to L27's (no lane input changed). ``make top-final`` at
-commit ``9d9e7bc`` built T24 from its synthesis, then ``make top-views`` and
-``make eco1`` ran side by side from T24's final stage, ``make eco1`` at
-commit ``f2eaf9d``, which changes only the ECO's route scripts. The
-sign-off runs ran with ``--record``, and the own checks of
+is byte-identical to L27's (no lane input changed). ``make top-final
+NUM_CORES=14`` built T24: its synthesis and floorplan at commit
+``5bce7ec``, its placement at ``a0010f1``, and its stages from the clock
+tree on at ``9d9e7bc``, after the two stopped tries of section 1. The
+inputs of every stage equal those at ``9d9e7bc``. Then ``make top-views``
+and ``make eco1`` ran side by side from T24's final stage. The lane's
+sign-off run ran with ``--record``, and the own checks of
 ``scripts/signoff_all.sh`` ran as its steps, side by side, on the same
 databases.
 
@@ -101,7 +103,8 @@ on T23.
 ========
 
 T24S is ``signoff run signoff/fps_top.toml --record`` on T24. It was
-stopped once it had failed, after 26 of its checks, when the hold stage
+stopped once it had failed, after 22 of its checks had run (21 pass,
+slack fails), when the hold stage
 of section 4 was tried; no record of T24 was kept. T24P is the same
 configuration run again on T24 without ``--record``, for the figures of
 the checks that T24S did not reach. S24 is ``signoff run
@@ -114,9 +117,9 @@ signoff/fps_lane.toml --record`` on L28.
    ====================  ==============================  ==================================================
    Lane sign-off         S24 on L28, ``--record``        ``SIGNOFF PASS fps_lane: 28 passed``
    Top sign-off          T24S on T24, ``--record``,      **fail**: slack, hold -5.0 ps at FF (-4.3 ps at
-                         stopped after 26 checks         SS) from ``u_lane0/rt_data[89]`` to
+                         stopped after 22 checks         SS) from ``u_lane0/rt_data[89]`` to
                                                          ``u_join.record_key[85]``, 4 endpoints in every
-                                                         mode; the other 25 checks that ran pass
+                                                         mode; the other 21 checks that ran pass
    Top sign-off          T24P on T24                     **fail**: 29 checks pass, slack fails as in T24S;
                                                          level check on S24 and DRC pass; 321.25 mW; IR
                                                          1.524% (``VDD``) and 1.615% (``VSS``), 1.905% and
@@ -139,9 +142,11 @@ signoff/fps_lane.toml --record`` on L28.
 The pins, the lane clock alignment and the flat hold of ``mbist_start``
 and ``scan_in`` are mended. The hold miss moved to four paths of the
 lanes' return bus, from ``u_lane0``'s ``rt_data`` registers 89, 87, 83 and 31
-into ``u_join.record_key`` (-5.1, -4.1, -3.3 and -0.6 ps flat at FF). The lane launches them about 14 ps ahead
-of the top registers' mean at SS, as the rounds placed it, and their top
-side is a single buffer that the threshold swaps cannot slow. The flow's
+into ``u_join.record_key`` (-5.1, -4.1, -3.3 and -0.6 ps flat at FF).
+The lane launches them about 14 ps ahead of the top registers' mean at
+SS, as the rounds placed it, and their top
+side is a single ``BUFx3_ASAP7_75t_R``, already of the slowest threshold
+flavor, so the threshold swaps cannot slow it. The flow's
 constraints hold those registers to 18 ps of uncertainty, and after the
 swaps the routed top read -14.3 ps there.
 

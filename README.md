@@ -145,7 +145,7 @@ stage, whose finish then reads the threshold swaps' database (commit
 9d9e7bc), on lane L28, whose database is byte-identical to L27's. Its own checks
 ran as the steps of `scripts/signoff_all.sh`, side by side, on the same
 databases (runs/top_t24.rst, section 3). S24 ran with `--record`. T24S,
-with `--record`, was stopped after 26 checks, once it had failed, and
+with `--record`, was stopped after 22 checks, once it had failed, and
 T24P is the top's configuration run again on T24 without `--record`.
 
 | Target | Limit | Measured | Run |
