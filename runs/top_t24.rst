@@ -10,7 +10,7 @@ Top T24: Fixed Pins and Lane Clocks Measured at SS
 Run T24 is the second layout of the top with the four mends of release
 1.4's faults (runs/top_t23.rst), built on lane L28. It mends what T23
 left open: the moved pins, the lane clock alignment, the flat hold miss
-at FF and ECO 1's stop at its detailed route. E6 is ECO 1 on T24.
+at FF and ECO 1's stop at its detailed route. E6 would be ECO 1 on T24.
 Section 1 gives each change, section 2 the build, section 3 the checks,
 section 4 the hold stage that T24's checks called for, section 5 the ECO
 top and section 6 what stays open. T24 is not a release.
@@ -136,6 +136,8 @@ signoff/fps_lane.toml --record`` on L28.
    Port clock skew       L28                             pass: 32.0 ps spread at SS
    Lane clock alignment  T24                             pass: -13.9, -17.1, -4.2 and -10.7 ps from the
                                                          mean at SS (``u_lane0`` to ``u_lane3``)
+   Lane clock alignment  T24 with the bad input          fail, as it should: +25.2 to +38.1 ps
+                         ``lane_insertion_late.tcl``
    View against flat     SS and FF, both directions      pass within the stated corrections
    ====================  ==============================  ==================================================
 
@@ -170,11 +172,14 @@ tree, outside the build.
 5 ECO top E6
 ============
 
-``make eco1`` started on T24 at commit ``f2eaf9d`` and was stopped in its
-first detailed route when the hold stage was tried, so there is no ECO
-top E6, no ECO sign-off run and no ECO own check on T24. The retry at
-pins without an access point ran on T23 only (*ECO 1: Stop Distance (Release 1.4)*,
-section 5.9).
+``make eco1`` started on T24 with the ECO scripts of commit ``f2eaf9d``
+and was stopped in its first detailed route when the hold stage was
+tried. Started again on T24 after the hold stage was stopped, it reused
+its earlier stages and read 5,869 violations after its detailed route's
+first iteration; it had not ended when this record was written. There is
+therefore no ECO top E6, no ECO sign-off run and no ECO own check on T24.
+The retry at pins without an access point ran to its end on T23 only
+(*ECO 1: Stop Distance (Release 1.4)*, section 5.9).
 
 6 Open
 ======

@@ -57,8 +57,9 @@ What is not done:
   detailed route read 850 violations after the first iteration and 808
   at 90% of the second. It stays in the tree, outside the build.
 - `make signoff` has not run to the end at this commit, and no ECO top was
-  built on T24: ECO 1 was started on T24 and stopped when the hold stage
-  was tried. On T23, ECO 1's detailed route stopped at a pin without an
+  built on T24: ECO 1 on T24 was stopped when the hold stage was tried,
+  and its second start had not ended its detailed route when this was
+  written. On T23, ECO 1's detailed route stopped at a pin without an
   access point; with the retry that the Makefile now makes, its second
   try ended with 0 violations. runs/signoff.csv holds the lane's figures
   as S24 recorded them (equal to S23's), the top's of T23S and the ECO's
