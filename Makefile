@@ -353,17 +353,31 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/groute.done
 # flow's finish stage on run T7 (-2.7 against +0.1 ps).
 TOP_ECO_HOLD_MARGIN := 5
 
+# Lane clock trim after the swaps (flow/fps_top/lane_clock_trim.tcl): hold
+# through each lane's pins in sign-off's functional mode file, up to
+# TOP_TRIM_HOLD_PS, with the lanes kept 1 ps inside the alignment check's
+# bounds of -25 and +8 ps at SS
+TOP_TRIM_HOLD_PS     := 10
+TOP_TRIM_LATEST_PS   := 7
+TOP_TRIM_EARLIEST_PS := -24
+TOP_TRIM_INPUTS := flow/fps_top/lane_clock_trim.tcl flow/fps_top/lane_clock.tcl flow/fps_top/util.tcl \
+  scripts/lane_clock_alignment.tcl constraints/fps_top.func.sdc constraints/fps_top.common.sdc $(LANE_INSERTION)
+
 $(TOP_WORK)/eco.sum: $(TOP_LANE_VIEWS) FORCE
-	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_top.flow.sdc \
+	$(call write_sum,flow/common/eco_vt.tcl constraints/fps_top.flow.sdc $(TOP_TRIM_INPUTS) \
 	  $(LANE_RESULTS)/fps_lane_slow.lib $(LANE_RESULTS)/fps_lane_fast.lib $(LANE_RESULTS)/fps_lane_typical.lib,\
-	  echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN);)
+	  echo ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_TRIM_HOLD_PS) $(TOP_TRIM_LATEST_PS) $(TOP_TRIM_EARLIEST_PS);)
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	$(TOP_ORFS) ECO_SDC_FILE=$(CURDIR)/constraints/fps_top.flow.sdc ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_5_eco \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco run
-	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ORFS) ECO_INPUT=5_5_eco ECO_OUTPUT=5_5_trim ECO_SPEF=5_5_eco \
+	  TRIM_SDC_FILE=$(CURDIR)/constraints/fps_top.func.sdc LANE_INSERTION=$(abspath $(LANE_INSERTION)) \
+	  TRIM_HOLD_PS=$(TOP_TRIM_HOLD_PS) TRIM_LATEST_PS=$(TOP_TRIM_LATEST_PS) TRIM_EARLIEST_PS=$(TOP_TRIM_EARLIEST_PS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/fps_top/lane_clock_trim.tcl RUN_LOG_NAME_STEM=5_5_trim run
+	cp $(TOP_RESULTS)/5_5_trim.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_5_trim.sdc $(TOP_RESULTS)/5_route.sdc
 	touch $@
 
 # The lane's own layout is merged into the top's GDS. LANE_VIEWS and
