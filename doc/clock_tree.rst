@@ -288,6 +288,44 @@ with the extracted parasitics, are given in the following table.
 Every lane lies within the bounds, and the routed offsets are within
 4.6 ps of the stage's.
 
+On T24 the lanes' return paths from ``u_lane0`` into ``u_join`` missed
+hold by 5.0 ps at FF in sign-off. Those paths share only the clock port
+with their capture registers, so the 5% derates act on about 450 ps of
+clock path each side, and their top side is one ``BUFx3_ASAP7_75t_R`` that
+no swap can slow. Since then the top's swap stage ends with a trim of the
+lane clocks (``flow/fps_top/lane_clock_trim.tcl``). It reads the routed
+database with sign-off's functional mode file and both corners, and while
+a lane's return paths hold by less than 10 ps it swaps one ``BUFx24`` of
+that lane's branch to the next slower flavor. The cells that also clock
+top registers stay as they are. Of the candidates, the stage takes the one
+that moves the lane's pin furthest at FF for each picosecond that it moves
+the lane at SS, because a flavor swap moves a branch two to three times
+as far at SS as at FF. A swap is refused when it would put a lane more
+than 24 ps ahead of the mean or 7 ps after it at SS, one picosecond inside
+the routed check's bounds, or lower any lane's boundary hold by more than
+0.5 ps below the lesser of its present value and the target. The stage
+runs the routed alignment check before and after, and starts from its
+offsets.
+
+The side buffer ``clkfeed_west`` drives the long wire to ``u_lane0``'s
+branch and ``u_lane1``'s pin. As ``BUFx24_ASAP7_75t_R`` it moves both
+lanes 7.0 ps later at FF and 15.6 ps at SS. A delay stage moves its lane
+2.0 to 2.4 ps at FF and 7.1 to 7.3 ps at SS. On T25 the stage swapped
+``clkfeed_west`` for ``u_lane0`` and ``clkdelay_u_lane3_0`` for
+``u_lane3``. The routed check then reads the offsets below.
+
+.. table:: Lane port registers against the top registers' mean, T25 at SS, midway arrivals
+
+   =============  ==================  =====================
+   Lane           T24, routed         T25, routed
+   =============  ==================  =====================
+   ``u_lane0``    -13.9 ps            +1.4 ps
+   ``u_lane1``    -17.1 ps            -1.8 ps
+   ``u_lane2``    -4.2 ps             -4.5 ps
+   ``u_lane3``    -10.7 ps            -3.6 ps
+   Mean           682.6 ps            682.6 ps
+   =============  ==================  =====================
+
 4.2 Bucket table
 ----------------
 

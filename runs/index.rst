@@ -209,6 +209,9 @@ that the stage does not give the figure.
                     session of their own, on                                                           check)
                     L28's views (commits
                     5bce7ec to 9d9e7bc)
+   T25   fps_top    T24 with the lane clock     Finish       +18.6   0 ps    +2.0    --         0      6,826 um2
+                    trim after the threshold                 ps              ps FF                     (cells, own
+                    swaps (commit 503f275)                                   (flat)                    check)
    ====  =========  ==========================  ===========  ======  ======  ======  =========  =====  =============
 
 Run L9's first sign-off run (S3) was cut off before its end and is not
@@ -443,6 +446,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    T24P  ``signoff/fps_top.toml`` on T24             FAIL: 29 checks pass, slack fails as in T24S; levels on
                                                      S24, DRC pass; 321.25 mW, ir 1.524%/1.615%; lane
                                                      copies at most 1.228% at 1.25x
+   T25S  ``signoff/fps_top.toml --record`` on T25    PASS: 29 checks pass, levels on S24; setup +18.6 ps,
+                                                     hold +2.1 ps, ir 1.524%/1.615%, 321.24 mW; lane copies
+                                                     at most 1.228% at 1.25x
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

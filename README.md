@@ -38,34 +38,30 @@ point every cycle. The top aligns its lane clocks to the routed lane's
 measured port-register insertion (349.3 ps at SS, where release 1.4
 assumed 307 ps). The reset crossing's reason states synchronous assertion
 and release. Their second layout, top T24 on lane L28 (runs/top_t24.rst),
-also fixes the top's pins at the positions of doc/integration.rst,
-measures the lane clock alignment in a slow-corner session of its own,
-and retries ECO 1's detailed route at pins without an access point. T24's
-lane clocks pass the routed alignment check (-17.1 to -4.2 ps from the
-top registers' mean), but T24 misses hold by 5.0 ps at FF on four lane
-return paths, in sign-off and in flat timing, so neither T24 nor any top
-at this commit is signed off (see the next list and the section "Top
-T24").
+also fixed the top's pins at the positions of doc/integration.rst and
+measured the lane clock alignment in a slow-corner session of its own,
+but missed hold by 5.0 ps at FF on four lane return paths. Top T25
+(runs/top_t25.rst) is T24 with a lane clock trim after the threshold
+swaps, which slows `u_lane0`'s clock branch by one flavor swap and changes
+no wire. T25 on L28 is the top that the build at this commit makes; its
+sign-off run T25S ends in **SIGNOFF PASS**, and its own checks pass (see
+the section "Top T25"). No ECO top has been signed off on T25 yet.
 
 What is not done:
-- Top T24 fails sign-off: run T24S reads hold -5.0 ps at FF (-4.3 ps at
-  SS) from `u_lane0`'s `rt_data` into `u_join.record_key`, 4 endpoints in
-  every mode, and flat timing reads -5.1 ps on the same paths. Their top
-  side is one buffer, which the routed top's threshold swaps cannot
-  slow. A stage that places hold buffers on the routed top
-  (`flow/fps_top/eco_hold.tcl`) was tried once on T24 and stopped: its
-  detailed route read 850 violations after the first iteration and 808
-  at 90% of the second. It stays in the tree, outside the build.
-- `make signoff` has not run to the end at this commit, and no ECO top was
-  built on T24: ECO 1 on T24 was stopped when the hold stage was tried,
-  and its second start had not ended its detailed route when this was
-  written. On T23, ECO 1's detailed route stopped at a pin without an
-  access point; with the retry that the Makefile now makes, its second
-  try ended with 0 violations. runs/signoff.csv holds the lane's figures
-  as S24 recorded them (equal to S23's), the top's of T23S and the ECO's
-  of E3R. No IR sweep and no `signoff run --release` was made on T24.
-- doc/integration.rst describes release 1.3's views. T24's pins are at
-  the positions that it gives.
+- The release steps have not been taken on T25: no `signoff run
+  --release`, and no `make signoff` from an empty build folder at this
+  commit. T25 was built in a folder that held T24's stages, and only the
+  stages after routing ran again (runs/top_t25.rst, section 3).
+- No ECO top on T25 (E7) has been signed off at this commit.
+- No IR sweep over the bump phases was made on T24 or T25; the last one
+  is W9 on T22.
+- The lane views read `u_lane0`'s return hold at FF better than flat
+  timing does: before the trim, the top's session with the views read
+  -4.3 ps as the worst of both corners where flat timing read -5.1 ps at
+  FF. The trim ranks its swaps by the fast corner's clock arrival for that
+  reason (runs/top_t25.rst, section 2).
+- doc/integration.rst describes release 1.3's views. T24's and T25's
+  pins are at the positions that it gives.
 - The back-pressure case `o2_held_end_status` takes 4 samples. The
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
@@ -79,7 +75,8 @@ What is not done:
   signoff` checks them.
 - Three mutants of the sign-off draws survive, lane 26 and top 8 and 104,
   because no input at the block's ports can show them (runs/mutants.rst).
-  Lane mutant 8 is caught by the lane's own bench, which does not count at
+  On T24 and T25 the top's draw numbers the loader's point-count mutant
+  103 (runs T24P and T25S). Lane mutant 8 is caught by the lane's own bench, which does not count at
   a release, so the lane's release run counts 28 of 30. The ECO's draw
   has the top's survivors 8 and 104, and none of its mutants lies in the
   logic that the ECO adds.
@@ -139,11 +136,32 @@ instances. Its record queues, per-lane running best and dispatch queues
 hold 3,760 of its 8,632 flip-flops (doc/spec.rst, section 9.2); nothing
 was padded or cut to move the count.
 
+## Top T25
+
+T25 is the top that the build at this commit makes, on lane L28 (S24).
+It is T24 with the lane clock trim after the threshold swaps
+(runs/top_t25.rst), which swapped `clkfeed_west` and `clkdelay_u_lane3_0`
+to `BUFx24_ASAP7_75t_R`. T25S ran with `--record` and wrote the top's row
+of runs/signoff.csv. The own checks that read the top ran on the same
+databases, as the steps of `scripts/signoff_all.sh` do.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off, top level | SIGNOFF PASS | PASS, 29 checks, level check on S24 included | T25S |
+| Core clock at SS, hold at FF, top | 943 ps, 0 ps | setup +18.6 ps, hold +2.1 ps at FF (+9.9 ps at SS) | T25S |
+| Flat timing, every mode, SS and FF | 0 ps | setup +18.6 ps; hold +2.0 ps at FF, +9.4 ps at SS | own check on T25 and L28 |
+| Lane clock alignment, routed, SS | 25 ps ahead to 8 ps after the top registers' mean | +1.4, -1.8, -4.5 and -3.6 ps (u_lane0 to u_lane3) | own check on T25 |
+| Power, busiest window | a figure, not a limit | 321.24 mW | T25S |
+| Static IR, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.524%, VSS 1.615% at the sign-off phase (1.905% and 2.019% at 1.25x) | T25S |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.228% (u_lane1, VSS) at the sign-off phase | own check on T25S and S24 |
+| Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 25.2 ps and 16.0 ps at SS in func | T25S |
+| Lane views against flat timing | the stated corrections | within them, SS and FF, both directions | own check on T25 and L28 |
+| Scan chains, four-state reset | every flip-flop flushed; no unknown control output | 20 of 20 chains; pass on the final netlists | own check on T25 and L28 |
+| SLVT share, top | 32% | 11.2% by count, 7.9% by area | own check on T25 |
+
 ## Top T24
 
-T24 is the top that the build at this commit makes without its hold
-stage, whose finish then reads the threshold swaps' database (commit
-9d9e7bc), on lane L28, whose database is byte-identical to L27's. Its own checks
+T24 is the top that the build at commit 9d9e7bc made, on lane L28, whose database is byte-identical to L27's. Its own checks
 ran as the steps of `scripts/signoff_all.sh`, side by side, on the same
 databases (runs/top_t24.rst, section 3). S24 ran with `--record`. T24S,
 with `--record`, was stopped after 22 checks, once it had failed, and
