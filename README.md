@@ -60,8 +60,6 @@ What is not done:
   -4.3 ps as the worst of both corners where flat timing read -5.1 ps at
   FF. The trim ranks its swaps by the fast corner's clock arrival for that
   reason (runs/top_t25.rst, section 2).
-- doc/integration.rst describes release 1.3's views. T24's and T25's
-  pins are at the positions that it gives.
 - The back-pressure case `o2_held_end_status` takes 4 samples. The
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
