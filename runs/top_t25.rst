@@ -86,9 +86,14 @@ put the lane past 7 ps after the mean and was refused.
 
 The session reads the return hold with the lane's timing views and both
 corners loaded. Its figure for ``u_lane0`` before the trim, -4.3 ps, is
-sign-off's SS figure, while flat timing reads -5.1 ps at FF, so the
-stage ranks the swaps by the fast corner's early arrival at the lane pin
-and not by that figure. The first tries of the stage read the database
+sign-off's SS figure, while sign-off, through the same views, reads
+-5.0 ps at FF and flat timing -5.1 ps, each with one corner loaded. The
+cause of the gap was not found. The stage therefore ranks the swaps by
+the fast corner's early arrival at the lane pin and not by that figure.
+A comment of the stage's script was corrected after T25 was built (it put
+the gap on the lane views); the stage, run again with the corrected
+script on T24's swapped database, wrote a database byte-identical to
+T25's. The first tries of the stage read the database
 with the flow's SDC still loaded under the mode file, and took the
 lane's clock pin as one of its inputs; both were mended before the run.
 The session's own SS offsets read about 7 ps below the alignment check's,

@@ -255,10 +255,10 @@ foreach lane [lane_instances] {
           }
         }
       }
-      # The fast corner's early arrival at the lane's pin, as the lane's
-      # views read the fast corner's return hold some ps better than flat
-      # timing does (T24: sign-off -5.0 ps at FF where this session read
-      # -4.3 ps at SS as the worst of both corners)
+      # The fast corner's early arrival at the lane's pin ranks the swaps.
+      # With both corners loaded, this session read u_lane0's worst return
+      # hold on T24 as -4.3 ps, the SS figure, where sign-off read -5.0 ps
+      # at FF with one corner loaded.
       set gain  [expr { $trial_early - $before_early }]
       set shift [expr { [dict get $trial_offsets $name] - $before_offset }]
       puts [format "  %s %s: FF pin %+.1f ps, return hold %+.1f ps, SS %+.1f ps%s" $name [$inst getName] \

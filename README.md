@@ -55,11 +55,12 @@ What is not done:
 - No ECO top on T25 (E7) has been signed off at this commit.
 - No IR sweep over the bump phases was made on T24 or T25; the last one
   is W9 on T22.
-- The lane views read `u_lane0`'s return hold at FF better than flat
-  timing does: before the trim, the top's session with the views read
-  -4.3 ps as the worst of both corners where flat timing read -5.1 ps at
-  FF. The trim ranks its swaps by the fast corner's clock arrival for that
-  reason (runs/top_t25.rst, section 2).
+- The top's flow sessions load both corners, and there the worst hold of
+  `u_lane0`'s return paths read -4.3 ps before the trim, sign-off's SS
+  figure, where sign-off and flat timing read -5.0 and -5.1 ps at FF,
+  one corner a session. The cause was not found. The trim ranks its swaps
+  by the fast corner's clock arrival at the lane pin for that reason
+  (runs/top_t25.rst, section 2).
 - The back-pressure case `o2_held_end_status` takes 4 samples. The
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
