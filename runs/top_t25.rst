@@ -84,16 +84,23 @@ put the lane past 7 ps after the mean and was refused.
    [WARNING FLW-1910] u_lane0: no swap within bounds, return hold 8.8 ps.
    u_lane3: clkdelay_u_lane3_0 to BUFx24_ASAP7_75t_R
 
-The session reads the return hold with the lane's timing views and both
-corners loaded. Its figure for ``u_lane0`` before the trim, -4.3 ps, is
-sign-off's SS figure, while sign-off, through the same views, reads
--5.0 ps at FF and flat timing -5.1 ps, each with one corner loaded. The
-cause of the gap was not found. The stage therefore ranks the swaps by
-the fast corner's early arrival at the lane pin and not by that figure.
-A comment of the stage's script was corrected after T25 was built (it put
-the gap on the lane views); the stage, run again with the corrected
-script on T24's swapped database, wrote a database byte-identical to
-T25's. The first tries of the stage read the database
+The first version of the stage read the return hold with both corners
+loaded and one ``read_spef`` without ``-corner``. It read ``u_lane0``'s
+worst return hold before the trim as -4.3 ps, sign-off's SS figure, where
+sign-off, through the same lane views, reads -5.0 ps at FF with one
+corner loaded. A session of the finished T25 gave the cause: with both
+corners loaded and one ``read_spef``, the worst path reads +8.8 ps at FF;
+with one ``read_spef -corner`` for each corner it reads +2.1 ps, as
+sign-off does and as a session with the fast corner alone does. The fast
+corner's clock and cell delays come out smaller without its own
+annotation (capture clock at the register 455.3 ps against 468.4 ps).
+The stage now reads the SPEF once for each corner. Run again on T24's
+swapped database, it read -5.0 ps before the trim and +2.1 ps after,
+made the same two swaps and wrote a database byte-identical to T25's.
+It still ranks the swaps by the fast corner's early arrival at the lane
+pin, since the worst of both corners can come from either.
+
+The first tries of the stage read the database
 with the flow's SDC still loaded under the mode file, and took the
 lane's clock pin as one of its inputs; both were mended before the run.
 The session's own SS offsets read about 7 ps below the alignment check's,
@@ -173,6 +180,11 @@ them:
   branch would have put the lane past the alignment bound, so more margin
   needs a change before routing, such as the capture registers of the
   lanes' return buses on an earlier leaf.
+- ``flow/common/eco_vt.tcl``, the threshold swaps of both levels, loads
+  both corners and reads the SPEF once without ``-corner``, so its hold
+  figures at FF are optimistic (section 2). Reading the SPEF for each
+  corner there changes an input of the lane's build and of the top's, and
+  was not done.
 - ``lane_clock_trim.tcl`` computes the top registers' mean with its own
   arrival rule, which repeats the loop of ``mean_register_latency`` in
   ``lane_clock.tcl``; sharing it would change an input of the clock tree

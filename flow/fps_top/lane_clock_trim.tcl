@@ -28,7 +28,11 @@ source [file join [file dirname $::trim_script] lane_clock.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TRIM_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF).spef
+# One read without -corner annotates the fast corner wrongly: on T25 it
+# read u_lane0's return hold at FF 6.7 ps better than sign-off.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF).spef
+}
 
 source $::env(LANE_INSERTION)
 set hold_target  $::env(TRIM_HOLD_PS)
@@ -255,10 +259,9 @@ foreach lane [lane_instances] {
           }
         }
       }
-      # The fast corner's early arrival at the lane's pin ranks the swaps.
-      # With both corners loaded, this session read u_lane0's worst return
-      # hold on T24 as -4.3 ps, the SS figure, where sign-off read -5.0 ps
-      # at FF with one corner loaded.
+      # The fast corner's early arrival at the lane's pin ranks the swaps,
+      # since the worst hold of both corners can come from either, and a
+      # swap moves the slow corner about three times as far.
       set gain  [expr { $trial_early - $before_early }]
       set shift [expr { [dict get $trial_offsets $name] - $before_offset }]
       puts [format "  %s %s: FF pin %+.1f ps, return hold %+.1f ps, SS %+.1f ps%s" $name [$inst getName] \

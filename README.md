@@ -55,12 +55,15 @@ What is not done:
 - No ECO top on T25 (E7) has been signed off at this commit.
 - No IR sweep over the bump phases was made on T24 or T25; the last one
   is W9 on T22.
-- The top's flow sessions load both corners, and there the worst hold of
-  `u_lane0`'s return paths read -4.3 ps before the trim, sign-off's SS
-  figure, where sign-off and flat timing read -5.0 and -5.1 ps at FF,
-  one corner a session. The cause was not found. The trim ranks its swaps
-  by the fast corner's clock arrival at the lane pin for that reason
-  (runs/top_t25.rst, section 2).
+- The flow's threshold-swap stage (`flow/common/eco_vt.tcl`, both
+  levels) loads both corners and reads the SPEF once, without `-corner`.
+  A session of T25 read so gives `u_lane0`'s worst return hold 6.7 ps
+  better at FF than sign-off does (+8.8 against +2.1 ps); with one
+  `read_spef -corner` for each corner it reads +2.1 ps. The swap stage's
+  hold decisions at FF therefore rest on optimistic figures. The lane
+  clock trim reads the SPEF for each corner; the swap stage is an input of
+  both levels' builds and has not been changed (runs/top_t25.rst,
+  sections 2 and 5).
 - The back-pressure case `o2_held_end_status` takes 4 samples. The
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
