@@ -42,8 +42,9 @@ also fixed the top's pins at the positions of doc/integration.rst and
 measured the lane clock alignment in a slow-corner session of its own,
 but missed hold by 5.0 ps at FF on four lane return paths. Top T25
 (runs/top_t25.rst) is T24 with a lane clock trim after the threshold
-swaps, which slows the clock branches of `u_lane0` and `u_lane3` by one
-flavor swap each and changes no wire. T25 on L28 is the top that the build at this commit makes; its
+swaps, which swaps two `BUFx24` of the lane clock feeds to the slower
+flavor, moves `u_lane0`, `u_lane1` and `u_lane3` later and changes no
+wire. T25 on L28 is the top that the build at this commit makes; its
 sign-off run T25S ends in **SIGNOFF PASS**, and its own checks pass (see
 the section "Top T25"). No ECO top has been signed off on T25 yet.
 
