@@ -449,6 +449,9 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    T25S  ``signoff/fps_top.toml --record`` on T25    PASS: 29 checks pass, levels on S24; setup +18.6 ps,
                                                      hold +2.1 ps, ir 1.524%/1.615%, 321.24 mW; lane copies
                                                      at most 1.228% at 1.25x
+   E7    ``make eco1`` on T25                        stopped: DRT-1231 in the third detailed-route iteration
+                                                     of each of three tries, at three different pins; the
+                                                     fourth try was stopped; no ECO top
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract

@@ -176,6 +176,15 @@ them:
 5 Open
 ======
 
+- ECO 1 on T25 (E7) was not finished. ``make eco1`` ran from T25's
+  final database beside the checks of section 4. Its detailed route
+  stopped with ``DRT-1231`` in the third iteration of each of three tries
+  at three different pins, and the fourth try was stopped (*ECO 1: Stop
+  Distance (Release 1.4)*, section 5.9). There is no ECO sign-off run and
+  no ECO own check on T25.
+- The IR sweep over the 200 bump phases on T25 is recorded in the table
+  of runs as W10 where it ran.
+
 - The hold margin at FF is 2.1 ps. Every further swap on ``u_lane0``'s
   branch would have put the lane past the alignment bound, so more margin
   needs a change before routing, such as the capture registers of the

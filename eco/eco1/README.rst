@@ -639,8 +639,15 @@ the eight goals included, with E3S's figures.
   net added, ended with 0 violations after 7 iterations (65.3 minutes,
   with 4,817 released nets beside the changed cells also rerouted in that
   run, a measure since dropped). No ECO top was finished on T24 (*Top
-  T24: Fixed Pins and Lane Clocks Measured at SS*, section 5). The
-  figures above are those of E4 on T22.
+  T24: Fixed Pins and Lane Clocks Measured at SS*, section 5). On T25
+  (E7) each of three tries stopped with ``DRT-1231`` early in the
+  router's third iteration, about 50 minutes in, each time at another
+  pin: the scan input of ``u_dispatch.buffer[215]``, the scan input of
+  ``u_scan.yz_term[0][113]`` and the data input of
+  ``u_output.gen_entry[0].value[46]``. The fourth try was stopped, so
+  the retry does not bound the stage's time, and no ECO top was
+  finished on T25 (*Top T25: Lane Clock Trim after the Threshold Swaps*,
+  section 5). The figures above are those of E4 on T22.
 - The repair at global route underestimates the wires to the new loads
   of released nets (section 5.4), and the swap stage closes what it
   leaves with threshold swaps only, with 10 ps of margin. Hold at FF

@@ -53,7 +53,11 @@ What is not done:
   --release`, and no `make signoff` from an empty build folder at this
   commit. T25 was built in a folder that held T24's stages, and only the
   stages after routing ran again (runs/top_t25.rst, section 3).
-- No ECO top on T25 (E7) has been signed off at this commit.
+- No ECO top was finished on T25. `make eco1` on T25 (E7) stopped with
+  `DRT-1231` in the third detailed-route iteration of each of three
+  tries, at a different pin each time, and its fourth try was stopped
+  (eco/eco1/README.rst, section 5.9). `make signoff` at this commit would
+  stop there too. The ECO figures below are those of E4 on T22.
 - No IR sweep over the bump phases was made on T24 or T25; the last one
   is W9 on T22.
 - The flow's threshold-swap stage (`flow/common/eco_vt.tcl`, both
