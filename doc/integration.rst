@@ -383,20 +383,16 @@ The assumptions behind the block's IR-drop sign-off are given below
                                                ``VSS`` first)
    Static drop of the lane, own run            0.415% on ``VDD``, 0.452% on ``VSS`` against 0.6%
                                                (run S24 on L28)
-   Worst static drop over all 200 phases       1.589% on ``VSS`` at 5 um, 45 um, ``VDD`` first,
-                                               and 1.525% on ``VDD`` at 40 um, 5 um, ``VSS``
-                                               first (sweep W9 on T22, 292.86 mW in T22S).
-                                               T25 has no sweep yet
+   Worst static drop over all 200 phases       1.615% on ``VSS`` at the sign-off phase, and
+                                               1.581% on ``VDD`` at 40 um, 45 um, ``VDD`` first
+                                               (sweep W10 on T25)
    Drop of a lane copy, both levels            1.228% at 1.25 times the workload's power
                                                against 3%, and 0.983% at the workload's power
                                                against 2.4% (``u_lane1``, ``VSS``; runs T25S
                                                and S24). With the worst pins of any phase
-                                               1.256% and 1.005% (``u_lane3``, ``VDD``; sweep
-                                               W9 on T22 with S22)
+                                               1.335% and 1.068% (``u_lane3``, ``VDD``; sweep
+                                               W10 on T25 with S24)
    ==========================================  ==================================================
-
-Sweep W9 ran at the lower power of T22 and does not bound T25, whose
-sign-off phase alone reads more on ``VSS`` than the worst phase of W9.
 
 The block's drop budget, 1.8% in the top and 0.6% in each lane at the
 workload's power (3% in all at 1.25 times that power), is counted from

@@ -449,6 +449,10 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    T25S  ``signoff/fps_top.toml --record`` on T25    PASS: 29 checks pass, levels on S24; setup +18.6 ps,
                                                      hold +2.1 ps, ir 1.524%/1.615%, 321.24 mW; lane copies
                                                      at most 1.228% at 1.25x
+   W10   ``scripts/ir_sweep.py``, all 200 phases on  all pass: worst top VSS 1.615% at the sign-off phase
+         T25, resumed, last 109 min at 14 a time     (10 um, 45 um, VSS first), VDD 1.581% (40 um, 45 um,
+                                                     VDD first); worst copy with the worst pins of any phase
+                                                     u_lane3 VDD 1.068% (1.335% at 1.25x)
    E7    ``make eco1`` on T25                        stopped: DRT-1231 in the third detailed-route iteration
                                                      of each of three tries, at three different pins; the
                                                      fourth try was stopped; no ECO top

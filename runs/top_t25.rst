@@ -143,6 +143,9 @@ did not change.
    Scan flush            top with the lanes              pass: 20 of 20 chains
    Four-state reset      final netlists                  pass
    View against flat     SS and FF, both directions      pass within the stated corrections
+   IR sweep              W10, 200 phases on T25          pass: 200 of 200 phases, worst 1.615% on ``VSS`` at
+                                                         the sign-off phase, 1.581% on ``VDD``; lane copies at
+                                                         most 1.335% at 1.25 times with the worst pins
    ====================  ==============================  ==================================================
 
 The worst hold in flat timing is now 2.0 ps at FF, on
@@ -182,8 +185,6 @@ them:
   at three different pins, and the fourth try was stopped (*ECO 1: Stop
   Distance (Release 1.4)*, section 5.9). There is no ECO sign-off run and
   no ECO own check on T25.
-- The IR sweep over the 200 bump phases on T25 is recorded in the table
-  of runs as W10 where it ran.
 
 - The hold margin at FF is 2.1 ps. Every further swap on ``u_lane0``'s
   branch would have put the lane past the alignment bound, so more margin

@@ -58,8 +58,6 @@ What is not done:
   tries, at a different pin each time, and its fourth try was stopped
   (eco/eco1/README.rst, section 5.9). `make signoff` at this commit would
   stop there too. The ECO figures below are those of E4 on T22.
-- No IR sweep over the bump phases was made on T24 or T25; the last one
-  is W9 on T22.
 - The flow's threshold-swap stage (`flow/common/eco_vt.tcl`, both
   levels) loads both corners and reads the SPEF once, without `-corner`.
   A session of T25 read so gives `u_lane0`'s worst return hold 6.7 ps
@@ -73,8 +71,10 @@ What is not done:
   reported case of 3 samples and a 3,000-cycle hold did not fail with
   release 1.4's sequencer on this bench's cloud, because the held seed and
   two queued words only just fill the output.
-- The sign-off phase (10 um, 45 um, `VSS` first) is the worst of the
-  200-phase sweep to within 0.0004 points: W9's worst is 1.5891% on `VSS` at 5 um, 45 um with `VDD` first, against 1.5887% at the sign-off phase.
+- On T25 the sign-off phase (10 um, 45 um, `VSS` first) is the worst of
+  the 200-phase sweep W10 (1.615% on `VSS`). On T22 it was the worst to
+  within 0.0004 points: W9's worst was 1.5891% on `VSS` at 5 um, 45 um
+  with `VDD` first, against 1.5887% at the sign-off phase.
 - The lane views still read lane boundary paths up to 10.0 ps (setup) and
   0.8 ps (hold) better than flat timing (run V4), because a lumped pin
   capacitance cannot express the lane's resistive clock input net. The
@@ -160,7 +160,8 @@ databases, as the steps of `scripts/signoff_all.sh` do.
 | Lane clock alignment, routed, SS | 25 ps ahead to 8 ps after the top registers' mean | +1.4, -1.8, -4.5 and -3.6 ps (u_lane0 to u_lane3) | own check on T25 |
 | Power, busiest window | a figure, not a limit | 321.24 mW | T25S |
 | Static IR, top share with the lanes' power | 1.8% per rail (2.25% at 1.25x) | VDD 1.524%, VSS 1.615% at the sign-off phase (1.905% and 2.019% at 1.25x) | T25S |
-| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.228% (u_lane1, VSS) at the sign-off phase | own check on T25S and S24 |
+| Drop per lane copy, top and lane added | 3% per rail at 1.25x | 1.228% (u_lane1, VSS) at the sign-off phase; 1.335% (u_lane3, VDD) with the worst pins of any phase | own check on T25S, S24 and W10 |
+| Static IR over all 200 bump phases, top share | 1.8% per rail | worst VSS 1.615% at the sign-off phase, VDD 1.581% (40 um, 45 um, VDD first) | W10 on T25 |
 | Port-register clock skew, top | 47.15 ps (clk), 62.5 ps (fab_clk) | 25.2 ps and 16.0 ps at SS in func | T25S |
 | Lane views against flat timing | the stated corrections | within them, SS and FF, both directions | own check on T25 and L28 |
 | Scan chains, four-state reset | every flip-flop flushed; no unknown control output | 20 of 20 chains; pass on the final netlists | own check on T25 and L28 |
