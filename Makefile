@@ -33,7 +33,7 @@ LANE_RESULTS := $(LANE_WORK)/results/asap7/fps_lane/base
 # command line. DFFHQx4 has no scan twin.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LANE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fps_lane/config.mk WORK_HOME=$(LANE_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)'
 
@@ -237,7 +237,7 @@ $(LANE_WORK)/insertion.done: $(LANE_WORK)/final.done $(LANE_WORK)/insertion.sum
 TOP_WORK    ?= $(CURDIR)/build/fps_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/fps_top/base
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fps_top/config.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)'
 
@@ -414,13 +414,34 @@ $(TOP_WORK)/views.done: $(TOP_WORK)/final.done $(TOP_WORK)/views.sum
 # ============================================================================
 
 .PHONY: views signoff check-scan check-four-state check-flat-timing check-physical check-port-skew
+.PHONY: signoff-lane signoff-top signoff-sweep signoff-eco1 signoff-eco1-worst
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
 # SPEF and SDC, under each level's results folder
 views: $(LANE_WORK)/views.done $(TOP_WORK)/views.done
 
-signoff: views
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh
+# The groups of scripts/signoff_all.sh, each once the databases it reads
+# are built, so that with make -j a level's sign-off runs beside the flow
+# of the next: the lane's beside the top's flow, the top's and the sweep
+# beside the ECO's stages. A group that fails lets the others run (the
+# leading -), and the tally of all of them decides. The sweep waits for
+# the top's sign-off, whose cores it would share. The ECO group's wait for
+# the ECO top is in eco/eco1/eco1.mk.
+SIGNOFF_GROUP = NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh
+
+signoff-lane: $(LANE_WORK)/views.done
+	-$(SIGNOFF_GROUP) lane
+signoff-top: $(LANE_WORK)/views.done $(TOP_WORK)/views.done signoff-lane
+	-$(SIGNOFF_GROUP) top
+signoff-sweep: $(TOP_WORK)/views.done signoff-top
+	-$(SIGNOFF_GROUP) sweep
+signoff-eco1: signoff-lane
+	-$(SIGNOFF_GROUP) eco1
+signoff-eco1-worst: signoff-eco1 signoff-sweep
+	-$(SIGNOFF_GROUP) eco1_worst
+
+signoff: views signoff-lane signoff-top signoff-sweep signoff-eco1 signoff-eco1-worst
+	$(SIGNOFF_GROUP) summary
 
 check-scan: $(LANE_WORK)/final.done $(TOP_WORK)/final.done
 	python3 scripts/scan/scan_flush.py $(LANE_RESULTS)/6_final.v --top fps_lane

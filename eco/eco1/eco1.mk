@@ -36,7 +36,7 @@ ECO1_PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Heavy jobs go first if memory runs out
 ECO1_HEAVY := choom -n 1000 --
 
-ECO1_ORFS = $(ECO1_HEAVY) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO1_ORFS = $(ECO1_HEAVY) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fps_top/config.mk WORK_HOME=$(ECO1_WORK) \
   NUM_CORES=$(ECO1_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' LANE_VIEWS=$(abspath $(ECO1_LANE)) \
   ECO1_START=$(abspath $(ECO1_START))
@@ -239,9 +239,18 @@ $(ECO1_WORK)/views.done: $(ECO1_WORK)/views.sum
 	touch $@
 
 # make views writes the ECO block's hand-off views beside the release's,
-# and make signoff (scripts/signoff_all.sh) signs the ECO off after both
-# released levels.
+# and make signoff (scripts/signoff_all.sh, group eco1) signs the ECO off
+# once its views are written.
 views: $(ECO1_WORK)/views.done
+signoff-eco1: $(ECO1_WORK)/views.done
+
+# On the released top the ECO's stages wait for the levels that they read,
+# so that make -j orders them: the synthesis reads the lane's views, the
+# cones the top's final database.
+ifeq ($(ECO1_START),build/fps_top/results/asap7/fps_top/base)
+$(ECO1_WORK)/synth.sum: | $(LANE_WORK)/views.done
+$(ECO1_WORK)/cones.sum: | $(TOP_WORK)/final.done
+endif
 
 # Picture of the ECO's cells in the center of the routed top, for the
 # documents (doc/images/fps_top_eco1_cells.png)

@@ -311,7 +311,11 @@ to `build/eco1/`), and `make signoff` then signs it off with
 `signoff/fps_top_eco1.toml` and runs the own checks on it
 (eco/eco1/README.rst, section 5).
 Every flow stage runs on seven threads whatever `NUM_CORES` says, so that
-each of these targets builds the same layout. Other targets:
+each of these targets builds the same layout. `make -j4 signoff
+NUM_CORES=8` runs each sign-off group of `scripts/signoff_all.sh` once its
+databases are built, beside the flow of the next level (the lane's
+sign-off beside the top's flow, the top's sign-off and the sweep beside
+the ECO's stages), and the tally of all groups decides. Other targets:
 `make sim` runs the bench in Verilator, `make lane-place`, `make lane-final`,
 `make top-place` and `make top-final` build one level to a stage, and
 `make images` draws the pictures in `doc/images`.
