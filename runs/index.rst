@@ -499,8 +499,17 @@ The runs below are runs of the sign-off tool, its function checks on the top lev
    L30   ``make signoff NUM_CORES=4`` from an empty  lane and top T27 built from synthesis, equal to L29
          build folder in a fresh clone at            and T26 in DEF, netlist, database, LEF and Liberty
          ``3ef2e28``, its checkout moved to          views (SPEF but its date line, GDS but its BGNLIB
-         ``174d46d`` before any ECO stage            and BGNSTR dates); stopped in its ECO stages, to be
-                                                     resumed in the same folder
+         ``174d46d`` before any ECO stage            and BGNSTR dates); stopped in its ECO stages; the
+                                                     folder was lost with the machine, and the run was
+                                                     not resumed
+   L31   ``make -j4 signoff NUM_CORES=8`` from an    lane built from synthesis in 80 min; the figures of
+         empty build folder in a fresh clone at      its sign-off run S26 equal S25's row of
+         ``84843c3``                                 ``runs/signoff.csv`` in every figure
+   S26   ``signoff/fps_lane.toml`` on L31, group     PASS: 29 checks pass; setup +21.9 ps, hold +4.1 ps,
+         ``lane`` of ``make signoff``                ir 0.415%/0.452%, 68.65 mW; the group's own checks
+                                                     pass (power window, scan flush, four-state RTL,
+                                                     port-register skew)
+   S26R  ``signoff/fps_lane.toml --release`` on L31  PASS: 29 checks pass, record against S25's row
    ====  ==========================================  ===========================================================
 
 Run T1 routed the top globally on M2 to M7 with a stand-in lane abstract
