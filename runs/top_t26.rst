@@ -12,7 +12,8 @@ since T25 (runs/top_t25.rst): the BIST control takes ``mbist_start`` only
 once the lanes have left reset, and the threshold-swap stage of both
 levels reads the SPEF once for each corner. Section 1 gives the causes,
 section 2 the build, section 3 the checks, section 4 the ECO top on T26,
-section 5 the release runs on T26 and L29 and section 6 what stays open.
+section 5 the release runs on T26 and L29, section 6 what stays open and
+section 7 the build from an empty folder at ``84843c3``.
 
 1 Causes and mends
 ==================
@@ -244,14 +245,70 @@ was kept, and the ECO's row stays that of the last passing run (E3R).
 - The ECO top on T26 (E12) fails its sign-off on the clock slew at TT
   (section 4). The leaf choice after placement (E13) has been judged at
   global route only.
-- ``make signoff`` from an empty build folder was started in a fresh
-  clone at ``3ef2e28`` (lane L30, top T27), with the checkout moved to
-  ``174d46d`` before any ECO stage ran. It built L30 and T27, equal to
-  L29 and T26 in DEF, netlist, database, LEF and Liberty views (the SPEF
-  differs in its date line, the GDS in the dates of its BGNLIB and
-  BGNSTR records), and was in its ECO stages when this record was
-  written. It resumes in the same folder. The release runs of section 5 were made on L29 and T26, not on
-  its result.
+- No ``make signoff`` from an empty build folder has finished on T26.
+  The first, in a fresh clone at ``3ef2e28`` (lane L30, top T27, the
+  checkout moved to ``174d46d`` before any ECO stage ran), built L30 and
+  T27, equal to L29 and T26 in DEF, netlist, database, LEF and Liberty
+  views (the SPEF differs in its date line, the GDS in the dates of its
+  BGNLIB and BGNSTR records), and was stopped in its ECO stages; its
+  folder was lost with the machine. The second, at ``84843c3``, is in
+  section 7.
 - T26's setup margin at SS is 2.9 ps, on a path inside ``u_scan``.
 - The 200-phase IR sweep was not run on T26. Its figures stay those of
   W10 on T25, whose grid and outline T26 shares.
+
+7 Builds from an empty folder at 84843c3 and f27f181
+====================================================
+
+At ``84843c3`` ``make signoff`` runs the groups of
+``scripts/signoff_all.sh`` as targets, each once its databases are
+built. ``f27f181`` changes only ``runs/index.rst``, so both commits build
+the same stages. Each build ran ``make -j4 signoff NUM_CORES=8`` from an
+empty build folder in a fresh clone, alone on the machine but for one
+CI run each and the release run below. Their flow stages ran on seven threads, as every
+build's do.
+
+The first, at ``84843c3``, ran from 22:31 UTC. Its top T28 was in its
+detailed route (1,443 violations after iteration 2, at about 02:51)
+when the build was stopped at about 03:10, and its build folder was
+lost with the machine. The second, at ``f27f181``, ran from 03:21 UTC.
+
+.. table:: Builds from an empty folder at 84843c3 and f27f181
+
+   =====  ==================================  ==================================================
+   Run    What ran                            Result
+   =====  ==================================  ==================================================
+   L31    ``84843c3``: the lane from          80 min
+          synthesis to its views
+   S26    group ``lane``: ``signoff/          ``SIGNOFF PASS fps_lane: 29 passed``, every figure
+          fps_lane.toml`` on L31 and four     of S25's row in ``runs/signoff.csv``; power window,
+          own checks                          scan flush, four-state RTL and port-register skew
+                                              pass
+   S26R   ``signoff/fps_lane.toml             ``SIGNOFF PASS fps_lane: 29 passed``, ``record``
+          --release`` on L31, by hand         against S25's row included
+   T28    ``84843c3``: the top on L31         stopped in its detailed route; folder lost
+   L32    ``f27f181``: the lane from          134 min: synthesis 2 min, floorplan and placement
+          synthesis to its views              11 min, clock tree 21 min, global route 18 min,
+                                              detailed route 55 min to 0 violations, swaps,
+                                              finish and views 21 min
+   S27    group ``lane``: ``signoff/          ``SIGNOFF PASS fps_lane: 29 passed``, every figure
+          fps_lane.toml`` on L32 and four     of S25's row in ``runs/signoff.csv`` to the digits
+          own checks                          written there; power window, scan flush, four-state
+                                              RTL and port-register skew pass
+   T29    ``f27f181``: the top on L32         synthesis 05:35 to 05:37, placement to 06:02, clock
+                                              tree to 06:12, global route with its timing repair
+                                              to 07:51 (repair 87 min; 0 overflow, 425,404 um);
+                                              stopped in its detailed route
+   T29S   group ``top`` on T29                not run: T29 was not routed
+   E14    ECO 1's stages on T29               the patched tree and its synthesis were made;
+                                              the stages on the routed top were not run
+   =====  ==================================  ==================================================
+
+The machine of L32 took 134 min for the lane where that of L31 took
+80 min, its detailed route alone 55 min. At that speed the top and the
+ECO top take more than six hours after the lane, so the whole chain
+takes more than eight. The build folder of L32 and T29, up to T29's
+global route, was copied out of the machine's cache folder to be resumed
+from T29's detailed route; the sweep group, the groups ``eco1`` and
+``eco1_worst``, the release runs and the hand-off views of T29 and of
+the ECO top have not run.

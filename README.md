@@ -46,19 +46,33 @@ threshold swaps, and read the SPEF once for each corner in the swap stage
 of both levels. Top T26 on lane L29 (runs/top_t26.rst) is the top that
 the build at this commit makes; its sign-off run T26S and the lane's S25
 end in **SIGNOFF PASS**, and their own checks pass (see the section "Top
-T26"); so do their release runs S25R and T26R. The ECO top on T26 (E12)
-does not yet pass its sign-off.
+T26"); so do their release runs S25R and T26R. No `make signoff` from an
+empty build folder has finished since release 1.4, and no ECO top that
+carries the mend has passed its sign-off (runs/top_t26.rst, section 7).
 
 What is not done:
-- No `make signoff` from an empty build folder has finished at this
-  commit. One was started in a fresh clone at commit 3ef2e28 (lane L30,
-  top T27), its checkout moved to 174d46d before any ECO stage. It had
-  built L30 and T27, equal to L29 and T26 in DEF, netlist, LEF and
-  Liberty views, and was in its ECO stages at the time of this commit;
-  it resumes in the same folder. By the stage times of L30,
-  T27 and E12 the whole run takes about eight hours on this machine. The release
-  runs S25R and T26R were made on the development databases L29 and T26
-  (runs/top_t26.rst, section 5).
+- No `make signoff` from an empty build folder has finished since
+  release 1.4's at commit 1bbf504. Its layout (lane L26, top T22, ECO top
+  E4) is the last that finished and signed off, and both of its tops,
+  the delivered ECO top E4 included, lose output words when `out_ready`
+  is held low: held for about three iterations, the output queue takes a
+  SAMPLE while full and loses a word, and with a short sample count the
+  END's STATUS is lost and the END never answered (runs/top_t23.rst,
+  section 1). T26 carries the mend; no ECO top that carries it has
+  passed its sign-off.
+- From an empty folder the chain of stages takes more than eight hours
+  on the current machine. The build at commit f27f181, whose stages are
+  those of this commit, built lane L32 in 134 min and signed it off
+  (S27: **SIGNOFF PASS**, with S25's figures and the four own checks
+  passing), and routed top T29 globally with no overflow; T29 was in its
+  detailed route when the build was stopped. Earlier builds took
+  3 h 18 min for T26 and about two hours for the ECO stages on T26, and
+  the ECO top's sign-off and own checks take about 45 min more. The
+  folders of the two builds before it were lost with their machines
+  (runs L30 and T28). The release runs S25R and T26R were made on the
+  development databases L29 and T26 (runs/top_t26.rst, section 5), and no
+  release run or hand-off view has been made from a build from an empty
+  folder since release 1.4.
 - The ECO top on T26 (E12) fails its sign-off on the clock slew at TT:
   65.96 ps at `u_loader.stop_distance[4]`, 9 of 8,668 clock pins over
   60 ps, all of them new registers, with every other check and the eight
@@ -157,7 +171,9 @@ T26 is the top that the build at this commit makes, on lane L29
 levels' rows of runs/signoff.csv. The own checks ran as the steps of
 `scripts/signoff_all.sh` do, on the same databases. The records of the
 layouts before it, T24 with its hold miss and T25 with the first lane
-clock trim, are runs/top_t24.rst and runs/top_t25.rst.
+clock trim, are runs/top_t24.rst and runs/top_t25.rst. Lane L32, built
+from an empty folder at commit f27f181, signs off as S27 with every
+figure of S25's row (runs/top_t26.rst, section 7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -187,7 +203,10 @@ Release 1.4 is recorded at commit 1bbf504, on the databases of its
 closing run (lane L26, top T22, ECO top E4), with the release bars. Both
 tops ran at the sign-off phase of the bump map (10 um, 45 um, `VSS`
 first). The ECO top is delivered beside the released top; the released
-top's figures are those of release 1.3.
+top's figures are those of release 1.3. Both tops of release 1.4, the
+ECO top E4 included, lose output words when `out_ready` is held low
+(runs/top_t23.rst, section 1); the mend is in the RTL since, and no
+layout of the ECO top with it has been signed off.
 
 | Level | `signoff run --release` | Figures |
 |---|---|---|
